@@ -1,0 +1,515 @@
+Mahaleb-CSA specification
+=========================
+
+Mahaleb-CSA aggregates VOQ congestion state for one group of eight 800G ports.
+It takes signed byte deltas from the ingress traffic manager (TM), keeps a
+28-bit occupancy and a 3-bit congestion level for each of 4,096 VOQs (512
+devices by 8 traffic classes), and sends every level change to the fabric
+interface in 256-bit flits. It is built in ASAP7 at a core clock of 1.0625 GHz
+(941 ps) as a two-level hierarchy. Eight copies of one hardened port partition
+(``csa_port``) sit under a top (``csa_top``) that holds its own logic and all 16
+SRAMs. The ports, formats, registers and ordering rules are given in the
+Mahaleb-CSA interface, and this document does not repeat them.
+
+.. table:: Levels
+
+   ========= ============ ===================== ===================================================================
+   Level     Module       Instances             Contents
+   ========= ============ ===================== ===================================================================
+   partition ``csa_port`` ``u_port0..u_port7``  Receive, Match, Accumulate, Evict and Egress units, register block,
+                                                clock switch
+   top       ``csa_top``  one                   T1 capture, crossbar with arbiters and merge, 16 bank slices,
+                                                flit packer, AHB-Lite slave and register file
+   ========= ============ ===================== ===================================================================
+
+The coalescing depth ``COALESCE_DEPTH`` is 64 entries, set in ``csa_pkg`` and
+never overridden at an instance. It may be set between 32 and 96 once, after the
+trial synthesis, to bring the partition nearest 20,000 cells. Kit cells are
+instantiated only inside the wrappers ``csa_sram``, ``csa_icg``, ``csa_sync``,
+``csa_reset_sync``, ``csa_clk_switch`` and ``csa_clk_test_mux``.
+
+Port partition
+--------------
+
+The partition's units run on ``port_clk`` except the core side of the crossing
+FIFO, the egress register in line-locked mode, and the register block, which run
+on ``core_clk``.
+
+Receive
+   The beat register samples ``tm_data`` every cycle and writes non-idle beats
+   into an input queue of 8 beats, one per credit. Owed credits are counted and
+   returned as ``tm_credit`` pulses. After the port side leaves reset the
+   partition waits 16 cycles and then returns all 8 credits.
+
+Match
+   Two events of one beat on the same VOQ are summed first. Each event is then
+   compared with all 64 tags. A miss allocates the entry at the ring pointer and
+   evicts it when it is valid. The tag and valid bit are written at the end of
+   Match, so the next beat already sees the new owner and an event for the old
+   VOQ misses.
+
+Accumulate
+   The entry's 29-bit signed sum is updated. An event that hits the victim being
+   evicted in the same beat is added to the evicted update. An add that would
+   leave the 29-bit range is taken as a miss. The entry is evicted with its old
+   sum and restarted with the event, and input stalls while the eviction queue
+   is full. The eight per-TC totals (32-bit signed, wrapping) are updated from
+   the raw events.
+
+Evict
+   An eviction queue of 4 updates absorbs beats with two misses. The flush timer
+   evicts the longest-held entry every ``FLUSH_PERIOD`` cycles when no miss needs
+   the slot, and a flush command walks the buffer and evicts every valid entry.
+
+Egress
+   In line-locked mode a crossing FIFO of 16 entries with Gray pointers carries
+   updates to ``core_clk``, and its output register drives ``upd_*``. In
+   fabric-locked mode the FIFO is bypassed and a ``port_clk`` register drives
+   ``upd_*``. The output select changes only inside a clock switch.
+
+Top pipeline
+------------
+
+The top runs on ``core_clk``. Every path that crosses the die is a register
+stage, and every ready that comes back is registered, with a skid buffer sized
+to its round trip. No grant crosses the die in the cycle in which it is made.
+
+.. table:: Top stages
+
+   ===== ===================================== ===========================================================================
+   Stage Place                                 Work
+   ===== ===================================== ===========================================================================
+   T1    channel above each partition          Capture register and 2-entry skid buffer, registered ``upd_ready``
+   T2    crossbar, middle of the north region  2-entry skid buffer per partition, registered ready back to T1
+   T3    crossbar                              Bank decode, round-robin arbitration of 8 requesters per bank,
+                                               same-entry match, grant
+   T4    crossbar to bank slice                Merge (32-bit sum of the granted deltas), issue register at the slice
+   T5    bank slice                            SRAM read, match against the operations 1, 2 and 3 ahead
+   T6    bank slice                            Two-way forward select and 28-bit saturating add (the loop)
+   T7    bank slice                            Level from 7 thresholds, change detect, masked SRAM write at the end
+   T8    bank slice                            Record FIFO of 8 records
+   T9    north region, middle                  Record bus register toward the flit packer
+   T10   east end                              Flit register at the ``fc_*`` pins, valid/ready with skid buffer
+   ===== ===================================== ===========================================================================
+
+At T3 the round-robin winner for a bank is granted together with every other
+requester whose head is on the same entry, and T4 adds their deltas. A bank
+takes an operation only while its record FIFO has a free slot for every
+operation in flight, which the crossbar tracks with a count of free slots per
+bank. The entry probe is granted at T3 as a zero-delta operation in a cycle with
+no update for its bank.
+
+The write of an operation happens at the end of its T7, with occupancy from the
+T6 result register and level from the T7 logic. An operation reads the SRAM at
+the start of its T5, so the operations 1 and 2 ahead have not written yet, and
+the one 3 ahead writes on the very edge that samples the read. T5 compares the
+entry with all three. When the operation 1 ahead matches, T6 adds to the T6
+result register itself. This is the one-cycle loop, made of that register, a
+two-way select and the 28-bit saturating add. Otherwise T6 adds to the operand chosen in T5,
+outside the loop, which is the forward register of the nearest matching
+operation 2 or 3 ahead, or the SRAM data when neither matches. The value of the
+operation 3 ahead therefore comes from a register and never from the SRAM. The
+old level follows the same rule. T7 takes it from the level register of a
+matching operation 1 or 2 ahead, and otherwise from the value chosen in T5.
+
+The SRAM gives no defined data when a read and a write meet on one word on one
+edge. Every write is masked to one entry, and an operation uses only its own
+entry of the word that it reads. An operation on the other entry of that word
+therefore needs no forward and is never held back.
+
+Bank initialization
+~~~~~~~~~~~~~~~~~~~
+
+After the core reset is released, every bank writes zero to its 128 words in
+order, one word per cycle, and sends a level-0 record for both entries of each
+word. A word is written only when the record FIFO has room for both records, so
+back pressure on ``fc_ready`` slows initialization and loses nothing. The
+fabric interface's copy of the levels is rebuilt this way without a reset of its
+own. ``upd_ready`` rises and ``INIT_DONE`` is set after the last word of every
+bank has been written. With ``fc_ready`` high this takes about 250 cycles,
+since each bank sends one record per flit and its record FIFO holds 8.
+
+Memories
+--------
+
+Each bank uses one ``fakeregfile_128x64`` (8.36 x 33.6 um, 1R1W with separate
+``rclk`` and ``wclk``, 64-bit write mask, all pins on the west edge on M4)
+through ``csa_sram`` (instance ``u_bank<b>.u_sram.u_mem``). An SRAM word holds
+two entries, written by mask so that one half is written without disturbing the
+other. Read data is valid 218 ps after the ``rclk`` edge.
+
+Both clock pins run on ``core_clk``. ``rclk`` is gated by the read enable and
+``wclk`` by the write enable through ``csa_icg``. The gating is there for power.
+The Liberty charges 1.345 pJ on every edge of each clock pin, which is 5.7 mW
+per macro ungated at 1.0625 GHz and 91 mW for the 16, before the 2.5 mW per
+macro that the statement of work assumes. At the full workload each bank reads
+and writes in about half the cycles, which halves that figure, and an idle bank
+draws none of it. The static IR drop check adds the 2.5 mW to the Liberty
+power, so the gating reduces the drop as well.
+
+The SRAM inputs need 50 ps of hold at every corner, so each bank channel keeps
+room for hold buffers. The kit ships one typical Liberty for the macro and no
+slow or fast view. The SDC applies a 10% derate to these instances at every
+corner, which covers the difference that a slow view would show at ASAP7's
+corners only roughly. Every timing figure on a path through an SRAM, the T6
+loop among them, is therefore an estimate.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ============= =========================================== ======== =============================================
+   Clock         Source                                      Period   Reaches
+   ============= =========================================== ======== =============================================
+   ``core_clk``  top port (fabric PLL)                       941 ps   top, SRAMs, egress, partition core sides
+   ``tm_clk``    top port (line PLL), asynchronous           1,000 ps partition clock switches
+   ``port_clk``  generated at ``u_clk_switch/u_clk_or/Y``    source   partition port side
+   ``hclk``      top port, asynchronous                      4 ns     AHB slave and the hclk side of the bridge
+   ``scan_clk``  top port                                    10 ns    every register in scan shift
+   ============= =========================================== ======== =============================================
+
+.. table:: Modes and their SDC
+
+   ================= ============================================ ==============================================
+   Mode              Definition                                   Clocks timed
+   ================= ============================================ ==============================================
+   ``fabric_locked`` ``port_clk`` generated from ``core_clk``.     ``core_clk``, ``tm_clk``, ``hclk``,
+                     The FIFO is bypassed and the partition-to-    ``port_clk``
+                     top paths are timed synchronously.
+   ``line_locked``   ``port_clk`` generated from ``tm_clk``. The  ``core_clk``, ``tm_clk``, ``hclk``,
+                     egress comes from the FIFO's core side.       ``port_clk``
+   ``scan_shift``    ``scan_mode`` = 1 and ``scan_en`` = 1, every ``scan_clk``, ``core_clk``, ``tm_clk``
+                     root selects ``scan_clk``. ``core_clk`` and
+                     ``tm_clk`` stay defined for the clock
+                     switch's own registers.
+   ================= ============================================ ==============================================
+
+``csa_clk_switch`` has one ICG per source. Each is enabled by the select
+synchronized in its own source's clock, with each side's enable fed back to the
+other, and an OR of the two gated clocks forms ``port_clk``.
+``csa_clk_test_mux`` (``u_port_test_mux``) follows it and selects ``scan_clk``
+when ``scan_mode`` is 1. The partition's core side has its own test mux
+(``u_core_test_mux``), and so do ``core_clk`` and ``hclk`` at the top.
+``core_rst_n`` clears both enables asynchronously and holds the tm side low, so
+a core reset returns ``port_clk`` to ``core_clk`` even when ``tm_clk`` has
+stopped. The switch's control registers run on the raw source clocks and are
+kept out of the scan chains.
+
+The top is timed with Liberty views of the partition, written after its tree is
+built, one corner per session, from an SDC with both generated clocks on the
+switch output and no driving cell on the clock ports. In each top mode the arcs
+of the unused source are disabled by pin group, each with a written reason. In
+``fabric_locked`` every arc from ``tm_clk`` is disabled. In ``line_locked`` the
+arcs from ``core_clk`` to ``tm_data`` and ``tm_credit`` and from ``tm_clk`` to
+``upd_*`` are disabled, and the ``core_clk`` arcs of ``upd_*`` and ``csr_*``
+stay. Flat timing across the hierarchy checks these views mode by mode.
+
+Clock switch sequence
+~~~~~~~~~~~~~~~~~~~~~
+
+Software stops the TM before it writes ``CLK_SEL``, and restarts it once
+``SWITCH_BUSY`` reads 0. The partition then goes through these steps:
+
+1. It stops returning credits and holds the flush timer.
+2. Normal ``upd_valid``/``upd_ready`` transfers go on until every valid bit from
+   the beat register through Match, Accumulate, the eviction queue, the FIFO and
+   the egress register has been clear, and ``tm_credit`` low, for one cycle.
+3. ``upd_valid`` is masked on the core side.
+4. The running source's enable is closed, and the other opens only after the
+   closed enable has been seen in the new source's clock.
+5. The egress select changes, the mask is lifted, ``CLK_ACTIVE`` follows
+   ``CLK_SEL``, and owed credits are returned.
+
+The clock is stopped between the two sources, and every pulse of ``port_clk`` is
+a whole pulse of one source, never shorter than half a ``core_clk`` period. The
+drain in step 2 is what keeps an update that is still two stages upstream from
+landing in the deselected path.
+
+Crossings
+---------
+
+Every crossing has a ``set_max_delay`` with ``-ignore_clock_latency`` and a
+false hold path, and none uses a clock group. The bound is 941 ps, the smaller
+period, in both directions, so that two steps of a Gray pointer can't skew into
+one capture.
+
+.. table:: Clock domain crossings
+
+   ================================== ===================== ======================================= =======
+   Crossing                           Clocks                Method                                  Bound
+   ================================== ===================== ======================================= =======
+   Crossing FIFO pointers             port_clk, core_clk    Gray pointers through ``csa_sync``      941 ps
+   Register port request and answer   core_clk, port_clk    Toggle handshake, data held stable      941 ps
+   Clock switch selects and enables   core_clk, tm_clk      ``csa_sync`` in each source's clock     941 ps
+   AHB bridge                         hclk, core_clk        Toggle handshake, data held stable      941 ps
+   Port side reset status             port_clk, core_clk    ``csa_sync`` into ``PORT_IN_RESET``     941 ps
+   Reset inputs                       asynchronous          ``csa_reset_sync`` in each domain       941 ps
+   ``upd_*`` in fabric-locked mode    port_clk, core_clk    Synchronous, timed at 941 ps            skew
+   ================================== ===================== ======================================= =======
+
+In fabric-locked mode the partition's egress registers are clocked through its
+own switch and must lie within 100 ps of the T1 capture registers. The
+per-partition skew report at these registers is a deliverable.
+
+Resets
+------
+
+Every reset input is asynchronous and active low and enters each domain through
+``csa_reset_sync``, which asserts at once and releases after two edges of that
+domain's clock. Registers use the synchronized reset synchronously, so every
+register but those of the clock switch has a scan twin. No port accepts a
+transfer while the logic behind it is in reset or initializing.
+
+.. table:: What each reset does alone
+
+   ================= =============================================================================
+   Reset             Effect
+   ================= =============================================================================
+   ``core_rst_n``    Resets the top, the register file, the core side of the AHB bridge and every
+                     partition's core and port sides, and with them every attached TM. Returns
+                     every partition to ``core_clk``. Starts bank initialization at release.
+   ``port_rst_n[i]`` Resets partition i's receiver, coalescing buffer, totals, eviction queue and
+                     both sides of its crossing FIFO, and its TM. Other partitions and the banks
+                     go on.
+   ``hresetn``       Resets the AHB slave and the hclk side of the bridge. The core side drops an
+                     access in flight through a synchronized copy, and a partition whose answer
+                     it was waiting for is marked stale.
+   ================= =============================================================================
+
+Partition i's port side is in reset while ``port_rst_n[i]`` or ``core_rst_n``
+is asserted. The TM on port i is reset under the same condition.
+
+A reset must stay asserted until every domain that it clears has seen it at
+clock edges through both stages of its synchronizer, so that clearing never
+rests on the asynchronous path alone. Each domain therefore needs three periods
+of its clock, two for the synchronizer's stages and one for the phase of the
+asynchronous input. The slowest domain decides.
+
+.. table:: Minimum reset length
+
+   ================= ============================================= ============== ========
+   Reset             Slowest domain it clears                      Needed         Minimum
+   ================= ============================================= ============== ========
+   ``core_rst_n``    hclk side of the bridge (aborts its access)   3 x 4 ns       20 ns
+   ``port_rst_n[i]`` port side on ``tm_clk`` (1,000 ps)            3 x 1 ns       20 ns
+   ``hresetn``       AHB slave on ``hclk``                          3 x 4 ns       20 ns
+   ================= ============================================= ============== ========
+
+The minimum for all three is 20 ns, five ``hclk`` periods. It covers the largest
+need, 12 ns, with two ``hclk`` periods to spare, and lets the system drive the
+resets from one generator. During a core reset ``port_clk`` is stopped, since
+both switch enables are cleared. The port sides are cleared after the release
+instead, because the core-side enable reopens within three ``core_clk`` edges
+and the port side's synchronizer then holds its reset for two ``port_clk``
+edges. The 16-cycle wait before the first credit covers the TM's own reset
+synchronizer, which is not on this chip.
+
+The banks hold the sum over all eight partitions, so the share of one partition
+can't be removed afterwards. A port reset alone is therefore given only after
+the TM has stopped and a flush has ended with ``BUFFER_EMPTY`` = 1, and then the
+state stays exact. In mid-traffic, each VOQ loses the deltas that partition i
+had taken from the TM but not yet transferred on ``upd_*``. Because a partition
+sends the updates of one VOQ in order, what reached the bank is a prefix of
+that partition's events for the VOQ, and the other partitions' contributions
+stay exact. Otherwise the port resets are given together with ``core_rst_n``.
+
+Scan
+----
+
+Each partition has 2 chains and the top 2, 18 in all, on ``scan_in[17:0]`` and
+``scan_out[17:0]``. They are stitched by location after global placement, and the
+RTL ties ``scan_out`` low until then. The clock switch's control registers run
+on the raw source clocks and stay out of the chains, and no chain ends on a
+synchronizer's first stage. ASAP7's scan flop has only a QN output, so the
+chains invert.
+
+Throughput and latency
+----------------------
+
+A beat carries two events. When half of them hit the buffer, each beat has one
+miss on average, and once the buffer is full every miss evicts one valid
+entry. The partition then produces one update per cycle, which is exactly what
+the egress sends, and the eviction queue of 4 absorbs beats with two misses. A
+partition thus takes two events per ``port_clk`` cycle. If more than half miss,
+the eviction queue fills, Match stalls, the input queue fills and credits slow
+the TM.
+
+The credit round trip is 5 cycles. A beat sampled at edge 0 is written to the
+input queue at edge 1 and leaves it at edge 2, its credit pulse is registered at
+edge 3, the TM samples it at edge 4, and the next beat is sampled at edge 5.
+Eight credits cover this with three to spare, so the TM can send a beat every
+cycle.
+
+In fabric-locked mode eight partitions offer 8 updates per ``core_clk`` cycle,
+and each bank takes one operation per cycle. The top reaches 8 when, in each
+cycle, the partitions' updates go to different banks or merge on one entry. With
+uniformly random banks, head-of-line blocking at the eight T2 heads limits it.
+A simple model of eight queue heads over 16 banks with round-robin grants gives
+about 6.3 updates per cycle, so the sustained workload must spread its updates
+across the banks. In line-locked mode the partitions offer at most 8 x 941/1,000
+= 7.5 updates per ``core_clk`` cycle.
+
+From the partition's egress register to the flit at the pins takes 10
+``core_clk`` cycles, one for each of T1 to T10, against the limit of 12 without
+contention. The two spare cycles allow one more register stage on a long route
+if placement needs it.
+
+Floorplan
+---------
+
+Sizes below are first-cut estimates (0.3645 um\ :sup:`2` per scanned register,
+since every register is an SDFHx1, and 0.07 to 0.08 um\ :sup:`2` per other
+cell). The trial synthesis figures will replace them, and the outlines will be
+derived again with the same rules.
+
+Partition
+~~~~~~~~~
+
+About 4,400 registers take 4,400 x 0.3645 = 1,604 um\ :sup:`2` and 15,600 other
+cells at 0.08 um\ :sup:`2` take 1,248 um\ :sup:`2`, 2,852 um\ :sup:`2` in all. At
+60% utilization this needs 4,753 um\ :sup:`2`. The width is 40 um, so that
+eight partitions and seven 6 um channels fill 362 um of the die, and the height
+is then 119 um (441 rows of 0.27 um). The outline is 40 x 119 um, which is
+4,760 um\ :sup:`2`.
+
+The 65 TM pins sit on the south edge at about 0.6 um pitch. Every other pin sits
+on the north edge, with the clocks at its middle. The receiver is placed at the
+south, the coalescing buffer in the middle, and the eviction queue, FIFO and
+register block at the north. Routing uses M1 to M5, with the supply pins on the
+M5 straps.
+
+Top
+~~~
+
+The top's area counts cells and macros, partitions included, over the core, as
+the placer does.
+
+.. table:: Top area
+
+   ===================== ====================================================== ===============
+   Item                  Derivation                                             um\ :sup:`2`
+   ===================== ====================================================== ===============
+   Partitions            8 x 4,760                                              38,080
+   SRAMs                 16 x 8.36 x 33.6                                       4,495
+   Top cells             7,500 x 0.3645 + 22,500 x 0.068                        4,270
+   Total                                                                        46,845
+   Core at 52%           46,845 / 0.52                                          90,090
+   ===================== ====================================================== ===============
+
+A 2:1 core of that area is 424 x 212 um. Counted without the macros and
+partitions, the same 52% would give a die too narrow for the partition row.
+
+.. table:: Top outline
+
+   ============================ =========================================== ==========
+   Band (south to north)        Contents                                    Height
+   ============================ =========================================== ==========
+   South strip                  port buffers along the TM pins              6 um
+   Partition row                ``u_port0`` to ``u_port7`` from the west    119 um
+   Capture channel              T1 above each partition                     6 um
+   SRAM row                     16 SRAMs (R0, pins west), 12 um channel     33.6 um
+                                west of each
+   North region                 crossbar, bank slice logic, T9 record bus,  47.4 um
+                                clock and reset pins
+   ============================ =========================================== ==========
+
+Across the die, a 4 um west strip holds the scan pins, the partition row takes
+362 um, and the east end takes the remaining 58 um. It holds the flit packer and
+T10 beside the FC pins in the south-east, and the register file and AHB slave
+under the AHB pins in the north-east. The SRAM row with its channels takes 16 x
+(8.36 + 12) = 326 um of the 362 um. The widest channel is the 12 um bank
+channel. Channels between partitions, the south strip and the capture channel
+are 6 um, so no channel is wider than 12 um.
+
+Each bank slice keeps its SRAM-facing logic and hold buffers in its 12 x 33.6 =
+403 um\ :sup:`2` channel, and the rest above its SRAM in the north region. The
+crossbar is placed in the middle of the north region, so no update or grant
+travels further than half the die in one cycle.
+
+The pins on the south edge run from west to east in the order of the TM's and
+the fabric interface's ports: ``tm0_data[0]`` to ``tm0_data[63]`` and
+``tm0_credit`` under ``u_port0``, then each following TM under its own
+partition, and ``fc_data[0]`` to ``fc_data[255]``, ``fc_valid`` and
+``fc_ready`` at the east end. The AHB pins sit at the east end of the north
+edge, and the scan pins on the west edge.
+
+The update buses and the record bus run east to west on M6 (horizontal, 64 nm
+pitch) over the north region and over the SRAM row, which blocks only M1 to M4,
+with taps on M5 and M7. These 47.4 + 33.6 = 81 um hold 1,265 tracks, and about
+1,090 remain after the M6 straps. The busiest cut, just east of the crossbar,
+carries four update buses of 43 wires (172), eight bank issue buses of 41 wires
+(328) and the records of banks 0 to 7 with their readies (136), 636 wires in
+all, which is 58% of the free tracks. The top crosses partitions on M6 and M7
+only.
+
+Clock trees
+~~~~~~~~~~~
+
+In a partition the switch, test mux and ICG alone take 140 to 195 ps at SS, so
+the partition budget is 340 ps from its clock pin to its registers, with 80 ps
+of skew. ``port_clk`` and the core side each have their own tree. At the top
+``core_clk`` runs from its pin on the north edge to a trunk along the SRAM row,
+which reaches the eight partition clock pins within 150 ps. A partition's egress
+registers therefore sit at 340 + 150 = 490 ps, or 515 ps with the 5% derate,
+which leaves 85 ps against the 600 ps insertion limit in both functional modes.
+The top's registers and SRAM clock gates hang on the top tree and are delayed
+to the partitions' measured latency, so that every register of one clock, at
+both levels, stays within 100 ps. ``tm_clk`` and ``scan_clk`` have balanced
+trunks to the eight partitions.
+
+Power
+~~~~~
+
+Followpins run on M1 and M2. A partition has M5 straps, which are its supply
+pins. The top has M5 over its rows and the SRAMs, which joins the SRAMs' M4
+supply pins, and M6 and M7 above, with M7 as its supply pins. The static IR
+limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top,
+since the drops of the two levels add.
+
+The power estimate is 130 to 180 mW. The SRAMs contribute the assumed 16 x 2.5
+= 40 mW plus about 46 mW of gated clock energy at the full workload. Registers,
+clock trees and logic are estimated at 45 to 95 mW for 177,000 cells. Over the
+0.090 mm\ :sup:`2` core this is 1.4 to 2.0 W/mm\ :sup:`2`. The workload run's
+activity replaces this estimate.
+
+Cell count of the top
+---------------------
+
+The statement of work puts the top at 17,000 cells of its own. The top is
+planned at about 30,000, and the trial synthesis gives the figure that replaces
+this one. The reason is its registers. Every path that crosses the die is a
+register stage with a skid buffer (T1, T2, T4, T9, T10), each of the 16 bank
+slices carries a pipeline with three forward registers and a record FIFO, and
+the flit is 256 bits wide with its own skid buffer. These registers come to
+about 7,500, which alone is 44% of 17,000 cells. A bank slice needs at least 548
+registers, so the 16 slices may take more than that first count. The die has room
+for it, since every further 1,000 registers add 365 um\ :sup:`2`, 0.4% of the
+core.
+
+Targets
+-------
+
+.. table:: Targets of the statement of work
+
+   ============================================= ============================================= ==============================
+   Target                                        Value                                         Checked by
+   ============================================= ============================================= ==============================
+   Core clock                                    1.0625 GHz (941 ps)                           sign-off timing
+   Corner                                        SS, 0.63 V, 100 C with OCV, hold also at FF   sign-off timing
+   Setup and hold uncertainty                    28 ps and 8 ps                                SDC, sign-off timing
+   TM input and ``tm<i>_credit`` output delay    380 ps                                        port budgets
+   Flow-control input and output delay           420 ps                                        port budgets
+   AHB input and output delay                    2.0 ns                                        port budgets
+   Insertion delay, pin to any flop              under 600 ps, both functional modes           own insertion script
+   Skew                                          80 ps in a partition, 100 ps across           own skew script
+   SLVT cells                                    at most 25%                                   own cell count script
+   Utilization at start                          60% in partitions, 52% at top                 floorplan check in CI
+   Top channels                                  at most 12 um                                 floorplan check in CI
+   Routing layers                                M1 to M5 in partitions, M1 to M7 at top       sign-off routing
+   Static IR drop                                at most 3% per rail, 2.5 mW per SRAM          sign-off ir
+   Events per partition                          2 per ``port_clk`` cycle                      testbench run test=workload
+   Updates into the banks                        8 per ``core_clk`` cycle, spread across banks testbench run test=workload
+   Latency without contention                    at most 12 ``core_clk`` cycles                latency simulation
+   Clock switch                                  no pulse under 470 ps and no lost event       clock switch simulation
+   ============================================= ============================================= ==============================
