@@ -391,20 +391,23 @@ Where requests meet
    Two events of one beat that both miss                    Event 0 allocates first. The two victims leave in that
                                                             order.
    An event on the VOQ evicted in the same beat             Added to the evicted update, so nothing is lost.
+   The same, where the sum would leave the 29-bit range     The event is sent as an update of its own, after the
+                                                            evicted one.
    An event on that VOQ in the next beat                    A miss, since the tag already names the new owner. A
                                                             new entry starts and its update follows the first.
    An add that would leave the 29-bit range                 Taken as a miss. The entry is sent with its old sum and
                                                             restarts with the event, stalling input while the
                                                             eviction queue is full. The sum stays exact.
-   Same-entry updates from several partitions, one cycle    Merged at T4 into one operation with a 32-bit sum. At
-                                                            most one record results.
+   Same-entry updates from several partitions, one cycle    Merged at T4 into one operation with a 32-bit sum and
+                                                            one saturating add, so a clamp acts on the sum and not
+                                                            on each update. At most one record results.
    Same bank, different entries, one cycle                  Round-robin order. The others wait, nothing is lost.
    Same-entry operations 1, 2 or 3 cycles apart in a bank   The later one uses the earlier result and level by
                                                             forwarding. Three apart, the earlier one writes on the
                                                             edge of the later read, so the value comes from a
                                                             register and never from the SRAM.
-   The two entries of one word, 3 cycles apart              The later operation is held one cycle, so no read meets
-                                                            a write of its word. Only throughput changes.
+   The two entries of one word, 3 cycles apart              The later operation takes the word from the register
+                                                            of that write, never from the SRAM. Nothing waits.
    Entry probe and in-flight updates                        The probe sees every update granted to the bank before
                                                             it and none after it.
    Threshold write and in-flight operations                 Order free. An operation near the write uses either

@@ -1,0 +1,74 @@
+#!/bin/sh
+# Own simulations of csa_top
+#
+# Usage: tests/run_sims.sh [TEST [PLUSARG ...]]
+# With no argument every test runs. Plusargs go to the one named test. These
+# bad inputs must each end in FAIL: clock_switch +fault=interlock (one switch
+# with both gates open), clock_switch +fault=lost_event (one event counted but
+# not sent), latency +late_flit=20 (fc_ready low for 20 cycles), and
+# four_state +fault=x (one upd_valid forced unknown).
+
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+build=$root/build/sims
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if [ -z "$rtl" ]; then
+  echo "SIM FAIL: no RTL files in design.json"
+  exit 1
+fi
+
+run_test() {
+  name=$1
+  shift
+  bench=tests/$name/${name}_tb.sv
+  out=$build/$name
+  mkdir -p "$out"
+  if [ ! -f "$bench" ]; then
+    echo "SIM FAIL: $bench not found"
+    return 1
+  fi
+
+  # compile with the kit's cell models, read in place
+  echo "sim: compiling $name"
+  if ! iverilog -g2012 -o "$out/$name.vvp" -s ${name}_tb -I tests/common \
+      $rtl tb/models/fakeregfile_128x64.v \
+      tests/common/csa_test_tm.sv tests/common/csa_test_pulse.sv "$bench" \
+      "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
+      "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+      > "$out/compile.log" 2>&1; then
+    grep -i error "$out/compile.log" | head -20
+    echo "SIM FAIL: $name does not compile"
+    return 1
+  fi
+
+  # run, printing progress, and look for the verdict
+  echo "sim: running $name $*"
+  start=$(date +%s)
+  timeout 1200 vvp -n "$out/$name.vvp" "$@" 2>&1 | grep --line-buffered -v 'VCD info' | tee "$out/$name.log"
+  seconds=$(( $(date +%s) - start ))
+  if grep -q "^$name PASS" "$out/$name.log" && ! grep -q "^$name FAIL" "$out/$name.log"; then
+    echo "SIM PASS: $name in $seconds s"
+    return 0
+  fi
+  echo "SIM FAIL: $name after $seconds s"
+  return 1
+}
+
+if [ $# -gt 0 ]; then
+  run_test "$@"
+  exit $?
+fi
+
+failed=0
+for name in clock_switch latency four_state; do
+  run_test $name || failed=1
+done
+if [ $failed -ne 0 ]; then
+  echo "SIM FAIL"
+  exit 1
+fi
+echo "SIM PASS"
