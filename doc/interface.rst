@@ -201,7 +201,8 @@ every grouping gives the same result.
 
 A change of a threshold takes effect at the next operation on each entry. An
 entry's level is not recomputed until then, and no record is sent for the
-change alone. An entry probe is such an operation.
+change alone. An entry probe reads the entry and writes nothing, so it does not
+recompute the level either.
 
 AHB-Lite slave
 --------------
@@ -280,13 +281,15 @@ included. Each counter is read at its own cycle, so freeze them before you
 read a consistent set.
 
 A write to ``ENTRY_SELECT`` clears ``DONE`` and starts a probe, a zero-delta
-operation on that entry through its bank pipeline. The probe has the lowest
-priority and is granted in a cycle with no update for that bank. It is ordered
-after every update granted to that bank before it, and before every update
-granted after it. When it completes, ``ENTRY_DATA`` holds the entry as the probe
-wrote it and ``DONE`` is 1. A write to ``ENTRY_SELECT`` while a probe is still
-pending is ignored, so wait for ``DONE`` first. A probe written during bank
-initialization waits for ``INIT_DONE``.
+read of that entry through its bank pipeline. It writes nothing and sends no
+record. The probe is granted at T3 in a cycle with no update for that bank. If it
+has waited 16 cycles, the bank's next grant is withheld for one cycle, so a
+probe completes even under full load. It is ordered after every update granted
+to that bank before it, and before every update granted after it. When it
+completes, ``ENTRY_DATA`` holds the entry's occupancy and stored level and
+``DONE`` is 1. A write to ``ENTRY_SELECT`` while a probe is still pending is
+ignored, so wait for ``DONE`` first. A probe written during bank initialization
+waits for ``INIT_DONE``.
 
 .. table:: Partition registers (``csr_addr`` = k)
 
@@ -344,7 +347,8 @@ entries of each word (half 0 first), as soon as its record FIFO has room for
 both. ``fc_valid`` may therefore be 1 during initialization, for these records
 only. You receive exactly 4,096 level-0 records, each VOQ once, and in each
 bank's slot in word order. ``upd_ready`` rises and ``INIT_DONE`` reads 1 after
-every bank has cleared its last word. With ``fc_ready`` held 1, initialization
+every bank has cleared its last word and its last initialization record has
+left its record FIFO, so initialization needs ``fc_ready``. With ``fc_ready`` held 1, initialization
 takes about 250 ``core_clk`` cycles, since each bank sends one record per flit
 and its record FIFO holds 8.
 
@@ -406,8 +410,8 @@ Where requests meet
                                                             forwarding. Three apart, the earlier one writes on the
                                                             edge of the later read, so the value comes from a
                                                             register and never from the SRAM.
-   The two entries of one word, 3 cycles apart              The later operation takes the word from the register
-                                                            of that write, never from the SRAM. Nothing waits.
+   The two entries of one word, 3 cycles apart              The write is masked to its own entry, which the later
+                                                            operation does not use. Nothing waits.
    Entry probe and in-flight updates                        The probe sees every update granted to the bank before
                                                             it and none after it.
    Threshold write and in-flight operations                 Order free. An operation near the write uses either

@@ -96,8 +96,9 @@ At T3 the round-robin winner for a bank is granted together with every other
 requester whose head is on the same entry, and T4 adds their deltas. A bank
 takes an operation only while its record FIFO has a free slot for every
 operation in flight, which the crossbar tracks with a count of free slots per
-bank. The entry probe is granted at T3 as a zero-delta operation in a cycle with
-no update for its bank.
+bank. The entry probe is granted at T3 as a read-only operation in a cycle with
+no update for its bank, and after 16 cycles of waiting it takes the next cycle
+of the bank.
 
 The write of an operation happens at the end of its T7, with occupancy from the
 T6 result register and level from the T7 logic. An operation reads the SRAM at
@@ -126,7 +127,7 @@ word. A word is written only when the record FIFO has room for both records, so
 back pressure on ``fc_ready`` slows initialization and loses nothing. The
 fabric interface's copy of the levels is rebuilt this way without a reset of its
 own. ``upd_ready`` rises and ``INIT_DONE`` is set after the last word of every
-bank has been written. With ``fc_ready`` high this takes about 250 cycles,
+bank has been written and its records have left the record FIFO. With ``fc_ready`` high this takes about 250 cycles,
 since each bank sends one record per flit and its record FIFO holds 8.
 
 Memories

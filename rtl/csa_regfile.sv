@@ -1,0 +1,276 @@
+// Register file
+
+module csa_regfile
+  import csa_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+
+  // Access from the bridge
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [11:0] request_addr,
+  input  logic [31:0] request_wdata,
+  output logic        response,
+  output logic        response_error,
+  output logic [31:0] response_rdata,
+  output logic        idle,
+
+  // Status
+  input  logic [BANKS-1:0] bank_init_done,
+  output logic             init_done,
+  input  logic [PORTS-1:0] port_in_reset,
+
+  output logic [OCCUPANCY_WIDTH-1:0] thresholds [THRESHOLDS],
+
+  // Measurement
+  input  logic [3:0] update_count,
+  input  logic [4:0] records_sent,
+
+  // Entry probe
+  output logic                       probe_request,
+  output logic [VOQ_WIDTH-1:0]       probe_voq,
+  input  logic                       probe_grant,
+  input  logic [BANKS-1:0]           probe_done,
+  input  logic [LEVEL_WIDTH-1:0]     probe_level [BANKS],
+  input  logic [OCCUPANCY_WIDTH-1:0] probe_occupancy [BANKS],
+
+  // Partition register ports
+  output logic [PORTS-1:0] csr_req,
+  output logic             csr_write,
+  output logic [5:0]       csr_addr,
+  output logic [31:0]      csr_wdata,
+  input  logic [PORTS-1:0] csr_ack,
+  input  logic [PORTS-1:0] csr_err,
+  input  logic [31:0]      csr_rdata [PORTS]
+);
+
+  localparam int TIMER_WIDTH = $clog2(CSR_TIMEOUT);
+
+  logic                       measure_run;
+  logic [31:0]                measure_cycles;
+  logic [31:0]                measure_updates;
+  logic [31:0]                measure_records;
+  logic [VOQ_WIDTH-1:0]       entry_select;
+  logic                       entry_done;
+  logic [LEVEL_WIDTH-1:0]     entry_level;
+  logic [OCCUPANCY_WIDTH-1:0] entry_occupancy;
+  logic [PORTS-1:0]           port_stale;
+  logic                       waiting;
+  logic [2:0]                 wait_port;
+  logic [TIMER_WIDTH-1:0]     wait_timer;
+
+  // Decode
+  logic       port_access;
+  logic [2:0] port_index;
+  logic       write_enable;
+  logic       write_measure;
+  logic       write_select;
+
+  assign port_access = request_addr >= ADDR_PORT_BASE;
+  assign port_index = request_addr[10:8];
+  assign write_enable = request & request_write & !port_access;
+  assign write_measure = write_enable & (request_addr == ADDR_MEAS_CTRL);
+  assign write_select = write_enable & (request_addr == ADDR_ENTRY_SELECT);
+  assign idle = !waiting;
+
+  // Bank initialization
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_done <= 1'b0;
+    end else begin
+      init_done <= &bank_init_done;
+    end
+  end
+
+  // Level thresholds
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int k = 0; k < THRESHOLDS; k++) begin
+        thresholds[k] <= OCCUPANCY_WIDTH'(k + 1) << 22;
+      end
+    end else begin
+      for (int k = 0; k < THRESHOLDS; k++) begin
+        if (write_enable && request_addr == ADDR_LEVEL_THRESH_1 + 12'(4 * k)) begin
+          thresholds[k] <= request_wdata[OCCUPANCY_WIDTH-1:0];
+        end
+      end
+    end
+  end
+
+  // Throughput measurement
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      measure_run <= 1'b0;
+      measure_cycles <= '0;
+      measure_updates <= '0;
+      measure_records <= '0;
+    end else begin
+      if (write_measure && request_wdata[0] && !measure_run) begin
+        measure_run <= 1'b1;
+        measure_cycles <= '0;
+        measure_updates <= '0;
+        measure_records <= '0;
+      end else begin
+        if (write_measure && !request_wdata[0]) begin
+          measure_run <= 1'b0;
+        end
+        if (measure_run) begin
+          measure_cycles <= measure_cycles + 32'd1;
+          measure_updates <= measure_updates + 32'(update_count);
+          measure_records <= measure_records + 32'(records_sent);
+        end
+      end
+    end
+  end
+
+  // Entry probe, one in flight; a result made stale by a new select is dropped
+  logic                       probe_wanted;
+  logic                       probe_flight;
+  logic                       probe_stale;
+  logic                       select_written;
+  logic                       probe_result;
+  logic [LEVEL_WIDTH-1:0]     result_level;
+  logic [OCCUPANCY_WIDTH-1:0] result_occupancy;
+
+  assign probe_request = probe_wanted & !probe_flight;
+  assign probe_voq = entry_select;
+  assign probe_result = probe_done != '0;
+
+  always_comb begin
+    result_level = '0;
+    result_occupancy = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (probe_done[b]) begin
+        result_level = result_level | probe_level[b];
+        result_occupancy = result_occupancy | probe_occupancy[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_select <= '0;
+      entry_done <= 1'b0;
+      entry_level <= '0;
+      entry_occupancy <= '0;
+      probe_wanted <= 1'b0;
+      probe_flight <= 1'b0;
+      probe_stale <= 1'b0;
+      select_written <= 1'b0;
+    end else begin
+      select_written <= write_select;
+      if (write_select) begin
+        entry_select <= request_wdata[VOQ_WIDTH-1:0];
+        entry_done <= 1'b0;
+        probe_wanted <= 1'b1;
+      end
+      if (probe_grant) begin
+        probe_flight <= 1'b1;
+        probe_stale <= select_written | write_select;
+        probe_wanted <= select_written | write_select;
+      end else if (write_select && probe_flight) begin
+        probe_stale <= 1'b1;
+      end
+      if (probe_result) begin
+        probe_flight <= 1'b0;
+        probe_stale <= 1'b0;
+        if (!probe_stale && !write_select) begin
+          entry_done <= 1'b1;
+          entry_level <= result_level;
+          entry_occupancy <= result_occupancy;
+        end
+      end
+    end
+  end
+
+  // Read data of the top registers
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    case (request_addr)
+      ADDR_ID: read_data = ID_VALUE;
+      ADDR_STATUS: read_data = {8'd0, port_in_reset, port_stale, 7'd0, init_done};
+      ADDR_MEAS_CTRL: read_data = {31'd0, measure_run};
+      ADDR_MEAS_CYCLES: read_data = measure_cycles;
+      ADDR_MEAS_UPDATES: read_data = measure_updates;
+      ADDR_MEAS_RECORDS: read_data = measure_records;
+      ADDR_ENTRY_SELECT: read_data = {20'd0, entry_select};
+      ADDR_ENTRY_DATA: read_data = {entry_done, entry_level, entry_occupancy};
+      default: begin
+        for (int k = 0; k < THRESHOLDS; k++) begin
+          if (request_addr == ADDR_LEVEL_THRESH_1 + 12'(4 * k)) begin
+            read_data = {4'd0, thresholds[k]};
+          end
+        end
+      end
+    endcase
+  end
+
+  // Responses and partition accesses
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      response <= 1'b0;
+      response_error <= 1'b0;
+      response_rdata <= '0;
+      waiting <= 1'b0;
+      wait_port <= '0;
+      wait_timer <= '0;
+      port_stale <= '0;
+      csr_req <= '0;
+      csr_write <= 1'b0;
+      csr_addr <= '0;
+      csr_wdata <= '0;
+    end else begin
+      response <= 1'b0;
+      csr_req <= '0;
+
+      // Clear a stale mark when the late acknowledge arrives
+      for (int i = 0; i < PORTS; i++) begin
+        if (port_stale[i] && csr_ack[i]) begin
+          port_stale[i] <= 1'b0;
+        end
+      end
+
+      if (request && !port_access) begin
+        response <= 1'b1;
+        response_error <= 1'b0;
+        response_rdata <= request_write ? 32'd0 : read_data;
+      end
+
+      if (request && port_access) begin
+        if (port_stale[port_index]) begin
+          response <= 1'b1;
+          response_error <= 1'b1;
+          response_rdata <= '0;
+        end else begin
+          csr_req[port_index] <= 1'b1;
+          csr_write <= request_write;
+          csr_addr <= request_addr[7:2];
+          csr_wdata <= request_wdata;
+          waiting <= 1'b1;
+          wait_port <= port_index;
+          wait_timer <= '0;
+        end
+      end
+
+      if (waiting) begin
+        wait_timer <= wait_timer + 1'b1;
+        if (csr_ack[wait_port]) begin
+          waiting <= 1'b0;
+          response <= 1'b1;
+          response_error <= csr_err[wait_port];
+          response_rdata <= csr_err[wait_port] ? 32'd0 : csr_rdata[wait_port];
+        end else if (wait_timer == '1) begin
+          waiting <= 1'b0;
+          response <= 1'b1;
+          response_error <= 1'b1;
+          response_rdata <= '0;
+          port_stale[wait_port] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

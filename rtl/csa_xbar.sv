@@ -1,0 +1,364 @@
+// Update crossbar
+
+module csa_xbar
+  import csa_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+  input  logic init_done,
+
+  // Updates from the capture stages
+  input  logic [PORTS-1:0]              in_valid,
+  input  logic [VOQ_WIDTH-1:0]          in_voq [PORTS],
+  input  logic [UPDATE_DELTA_WIDTH-1:0] in_delta [PORTS],
+  output logic [PORTS-1:0]              in_ready,
+
+  // Entry probe
+  input  logic                 probe_request,
+  input  logic [VOQ_WIDTH-1:0] probe_voq,
+  output logic                 probe_grant,
+
+  // Operations to the banks
+  output logic [BANKS-1:0]             op_valid,
+  output logic [WORD_ADDR_WIDTH-1:0]   op_word [BANKS],
+  output logic [BANKS-1:0]             op_half,
+  output logic [MERGE_DELTA_WIDTH-1:0] op_delta [BANKS],
+  output logic [BANKS-1:0]             op_probe,
+  input  logic [1:0]                   credit_return [BANKS],
+
+  output logic [3:0] update_count
+);
+
+  localparam int BANK_WIDTH = $clog2(BANKS);
+  localparam int CREDIT_WIDTH = $clog2(RECORD_FIFO_DEPTH) + 1;
+  localparam int SKID_WIDTH = VOQ_WIDTH + UPDATE_DELTA_WIDTH + BANK_WIDTH + BANKS;
+  localparam int SUM_WIDTH = MERGE_DELTA_WIDTH;
+
+  // T2 skid buffer for each partition
+  logic [PORTS-1:0]              head_valid;
+  logic [VOQ_WIDTH-1:0]          head_voq [PORTS];
+  logic [UPDATE_DELTA_WIDTH-1:0] head_delta [PORTS];
+  logic [BANK_WIDTH-1:0]         head_bank [PORTS];
+  logic [BANKS-1:0]              head_bank_select [PORTS];
+  logic [BANK_WIDTH-1:0]         in_bank [PORTS];
+  logic [BANKS-1:0]              in_bank_select [PORTS];
+  logic [PORTS-1:0]              granted;
+
+  // Decode the bank on the way in, off the arbitration path
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      in_bank[p] = in_voq[p][6:3] ^ {in_voq[p][2:0], 1'b0};
+      in_bank_select[p] = BANKS'(1) << in_bank[p];
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_skid
+    csa_skid #(
+      .WIDTH (SKID_WIDTH)
+    ) u_skid (
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .in_valid  (in_valid[p]),
+      .in_data   ({in_voq[p], in_delta[p], in_bank[p], in_bank_select[p]}),
+      .in_ready  (in_ready[p]),
+      .out_valid (head_valid[p]),
+      .out_data  ({head_voq[p], head_delta[p], head_bank[p], head_bank_select[p]}),
+      .out_ready (granted[p])
+    );
+  end
+
+  // T3: bank requests and same-entry match
+  logic [PORTS-1:0] same_entry [PORTS];
+  logic [PORTS-1:0] bank_request [BANKS];
+  logic [BANKS-1:0] bank_requested;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        same_entry[p][q] = head_valid[p] & head_valid[q] & (head_voq[p] == head_voq[q]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bank_request[b][p] = head_valid[p] & head_bank_select[p][b];
+      end
+      bank_requested[b] = bank_request[b] != '0;
+    end
+  end
+
+  // T3: one winner per bank while the bank holds a credit
+  logic                    init_seen;
+  logic [CREDIT_WIDTH-1:0] credit [BANKS];
+  logic [BANKS-1:0]        credit_available;
+  logic [PORTS-1:0]        bank_winner [BANKS];
+  logic [PORTS-1:0]        winner;
+
+  // Keep a local copy of the initialization flag, which comes from afar
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_seen <= 1'b0;
+    end else begin
+      init_seen <= init_done;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_arbiter
+    assign credit_available[b] = init_seen & (credit[b] != '0);
+
+    csa_rr_arbiter #(
+      .WIDTH (PORTS)
+    ) u_arbiter (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .request (bank_request[b]),
+      .enable  (credit_available[b]),
+      .grant   (bank_winner[b])
+    );
+  end
+
+  always_comb begin
+    winner = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      winner = winner | bank_winner[b];
+    end
+  end
+
+  // Grant every requester on the winner's entry; the lowest one leads the group
+  logic [PORTS-1:0] lower_same;
+  logic [PORTS-1:0] leader;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      lower_same[p] = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        lower_same[p] = lower_same[p] | same_entry[p][q];
+      end
+      granted[p] = (same_entry[p] & winner) != '0;
+      leader[p] = granted[p] & !lower_same[p];
+    end
+  end
+
+  // Probe: lowest priority, only in a cycle without update requests for its bank
+  logic [BANK_WIDTH-1:0] probe_bank;
+  logic                  probe_take;
+
+  assign probe_bank = probe_voq[6:3] ^ {probe_voq[2:0], 1'b0};
+  assign probe_take = probe_request & !probe_grant & credit_available[probe_bank] & !bank_requested[probe_bank];
+
+  // Credits: one per free record slot at the bank
+  logic [BANKS-1:0]        bank_taken;
+  logic [CREDIT_WIDTH-1:0] credit_returned [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_taken[b] = (bank_winner[b] != '0) | (probe_take & (probe_bank == BANK_WIDTH'(b)));
+    end
+  end
+
+  // Add the returns first, so the late grant only selects between two counts
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      credit_returned[b] = credit[b] + CREDIT_WIDTH'(credit_return[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        credit[b] <= CREDIT_WIDTH'(RECORD_FIFO_DEPTH);
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        credit[b] <= bank_taken[b] ? credit_returned[b] - 1'b1 : credit_returned[b];
+      end
+    end
+  end
+
+  // T3 register: the grant, the heads and the same-entry masks
+  logic [PORTS-1:0]              merge_leader;
+  logic [PORTS-1:0]              merge_granted;
+  logic [PORTS-1:0]              merge_mask [PORTS];
+  logic [UPDATE_DELTA_WIDTH-1:0] merge_delta [PORTS];
+  logic [BANK_WIDTH-1:0]         merge_bank [PORTS];
+  logic [WORD_ADDR_WIDTH-1:0]    merge_word [PORTS];
+  logic [PORTS-1:0]              merge_half;
+  logic                          merge_probe;
+  logic [BANK_WIDTH-1:0]         merge_probe_bank;
+  logic [WORD_ADDR_WIDTH-1:0]    merge_probe_word;
+  logic                          merge_probe_half;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merge_leader <= '0;
+      merge_granted <= '0;
+      merge_probe <= 1'b0;
+      probe_grant <= 1'b0;
+    end else begin
+      merge_leader <= leader;
+      merge_granted <= granted;
+      merge_probe <= probe_take;
+      probe_grant <= probe_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      merge_mask[p] <= same_entry[p];
+      merge_delta[p] <= head_delta[p];
+      merge_bank[p] <= head_bank[p];
+      merge_word[p] <= {head_voq[p][11:7], head_voq[p][2:1]};
+      merge_half[p] <= head_voq[p][0];
+    end
+    merge_probe_bank <= probe_bank;
+    merge_probe_word <= {probe_voq[11:7], probe_voq[2:1]};
+    merge_probe_half <= probe_voq[0];
+  end
+
+  // Count the grants off the arbitration path
+  logic [3:0] granted_count;
+
+  always_comb begin
+    granted_count = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      granted_count = granted_count + 4'(merge_granted[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      update_count <= '0;
+    end else begin
+      update_count <= granted_count;
+    end
+  end
+
+  // T4: reduce each group's deltas to two rows at its leader
+  function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b, input logic [SUM_WIDTH-1:0] c);
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [SUM_WIDTH-1:0] sum_row [PORTS];
+  logic [SUM_WIDTH-1:0] carry_row [PORTS];
+
+  // Wallace tree over eight terms; terms below the leader are zero
+  always_comb begin
+    logic [SUM_WIDTH-1:0] term [PORTS];
+    logic [SUM_WIDTH-1:0] row [12];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        term[q] = (q > p && merge_mask[p][q]) ? SUM_WIDTH'(signed'(merge_delta[q])) : '0;
+      end
+      term[p] = SUM_WIDTH'(signed'(merge_delta[p]));
+      {row[1], row[0]} = compress(term[0], term[1], term[2]);
+      {row[3], row[2]} = compress(term[3], term[4], term[5]);
+      {row[5], row[4]} = compress(row[0], row[1], row[2]);
+      {row[7], row[6]} = compress(row[3], term[6], term[7]);
+      {row[9], row[8]} = compress(row[4], row[5], row[6]);
+      {row[11], row[10]} = compress(row[8], row[9], row[7]);
+      sum_row[p] = row[10];
+      carry_row[p] = row[11];
+    end
+  end
+
+  // Add the two rows in 8-bit blocks for either carry in, so that the route
+  // stage only chains the block carries
+  localparam int BLOCK_WIDTH = 8;
+  localparam int BLOCKS = SUM_WIDTH / BLOCK_WIDTH;
+  localparam int SLICE = BLOCK_WIDTH + 1;
+
+  logic [BLOCKS*SLICE-1:0] sum_carry_clear [PORTS];
+  logic [BLOCKS*SLICE-1:0] sum_carry_set [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < BLOCKS; k++) begin
+        sum_carry_clear[p][k*SLICE +: SLICE] = SLICE'(sum_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]) + SLICE'(carry_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]);
+        sum_carry_set[p][k*SLICE +: SLICE] = SLICE'(sum_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]) + SLICE'(carry_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]) + 1'b1;
+      end
+    end
+  end
+
+  // T4 register at the crossbar
+  logic [PORTS-1:0]           route_leader;
+  logic [BLOCKS*SLICE-1:0]    route_carry_clear [PORTS];
+  logic [BLOCKS*SLICE-1:0]    route_carry_set [PORTS];
+  logic [BANK_WIDTH-1:0]      route_bank [PORTS];
+  logic [WORD_ADDR_WIDTH-1:0] route_word [PORTS];
+  logic [PORTS-1:0]           route_half;
+  logic                       route_probe;
+  logic [BANK_WIDTH-1:0]      route_probe_bank;
+  logic [WORD_ADDR_WIDTH-1:0] route_probe_word;
+  logic                       route_probe_half;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      route_leader <= '0;
+      route_probe <= 1'b0;
+    end else begin
+      route_leader <= merge_leader;
+      route_probe <= merge_probe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      route_carry_clear[p] <= sum_carry_clear[p];
+      route_carry_set[p] <= sum_carry_set[p];
+      route_bank[p] <= merge_bank[p];
+      route_word[p] <= merge_word[p];
+      route_half[p] <= merge_half[p];
+    end
+    route_probe_bank <= merge_probe_bank;
+    route_probe_word <= merge_probe_word;
+    route_probe_half <= merge_probe_half;
+  end
+
+  // Finish each group's sum on the way to the bank by chaining the block carries
+  logic [SUM_WIDTH-1:0] group_sum [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic             carry;
+      logic [SLICE-1:0] slice;
+      carry = 1'b0;
+      for (int k = 0; k < BLOCKS; k++) begin
+        slice = carry ? route_carry_set[p][k*SLICE +: SLICE] : route_carry_clear[p][k*SLICE +: SLICE];
+        group_sum[p][k*BLOCK_WIDTH +: BLOCK_WIDTH] = slice[BLOCK_WIDTH-1:0];
+        carry = slice[BLOCK_WIDTH];
+      end
+    end
+  end
+
+  // Route each leader's operation to its bank; the bank's SRAM takes the
+  // read address from here on the edge that loads its issue register
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      op_valid[b] = 1'b0;
+      op_word[b] = '0;
+      op_half[b] = 1'b0;
+      op_delta[b] = '0;
+      op_probe[b] = route_probe & (route_probe_bank == BANK_WIDTH'(b));
+      for (int p = 0; p < PORTS; p++) begin
+        if (route_leader[p] && route_bank[p] == BANK_WIDTH'(b)) begin
+          op_valid[b] = 1'b1;
+          op_word[b] = op_word[b] | route_word[p];
+          op_half[b] = op_half[b] | route_half[p];
+          op_delta[b] = op_delta[b] | group_sum[p];
+        end
+      end
+      if (op_probe[b]) begin
+        op_valid[b] = 1'b1;
+        op_word[b] = route_probe_word;
+        op_half[b] = route_probe_half;
+      end
+    end
+  end
+
+endmodule
