@@ -7,6 +7,7 @@ module csa_bank
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
 
   // Operation from the crossbar
   input  logic                         op_valid,
@@ -52,7 +53,6 @@ module csa_bank
   logic                        operand_probe;
   logic [OCCUPANCY_WIDTH-1:0]  operand_base;
   logic [LEVEL_WIDTH-1:0]      operand_level;
-  logic [ENTRY_WIDTH-1:0]      operand_sibling;
   logic                        operand_match;
 
   // Result register (T7)
@@ -62,14 +62,12 @@ module csa_bank
   logic                       result_probe;
   logic [OCCUPANCY_WIDTH-1:0] result_occupancy;
   logic [LEVEL_WIDTH-1:0]     result_level;
-  logic [ENTRY_WIDTH-1:0]     result_sibling;
 
-  // Last write: its entry and its view of the other entry of the word
+  // Last write
   logic                       written_valid;
   logic [WORD_ADDR_WIDTH-1:0] written_word;
   logic                       written_half;
   logic [ENTRY_WIDTH-1:0]     written_entry;
-  logic [ENTRY_WIDTH-1:0]     written_sibling;
 
   // SRAM pins
   logic                       sram_read_enable;
@@ -140,31 +138,25 @@ module csa_bank
   end
 
   // T5: forward from the operations two and three ahead
-  // The operation three ahead writes on the edge that samples this read, so
-  // the SRAM data is unusable for that word and the written register stands in.
-  logic                   read_word_written;
-  logic                   read_same_half;
+  // The operation three ahead writes its entry on the edge that samples this
+  // read, so those SRAM bits are unusable and the written register stands in.
+  // A write to the other entry of the word leaves this entry's bits intact.
+  logic                   read_entry_written;
   logic [ENTRY_WIDTH-1:0] read_entry;
-  logic [ENTRY_WIDTH-1:0] read_sibling;
-  logic [ENTRY_WIDTH-1:0] sram_low;
-  logic [ENTRY_WIDTH-1:0] sram_high;
   logic                   read_match_one;
   logic                   read_match_two;
   logic                   unused_spare_bits;
 
   assign unused_spare_bits = sram_read_data[SRAM_WIDTH-1] ^ sram_read_data[ENTRY_WIDTH];
-  assign sram_low = sram_read_data[ENTRY_WIDTH-1:0];
-  assign sram_high = sram_read_data[SRAM_WIDTH-2:SRAM_WIDTH/2];
-  assign read_word_written = written_valid & (written_word == issue_word);
-  assign read_same_half = written_half == issue_half;
+  assign read_entry_written = written_valid & (written_word == issue_word) & (written_half == issue_half);
 
   always_comb begin
-    if (read_word_written) begin
-      read_entry = read_same_half ? written_entry : written_sibling;
-      read_sibling = read_same_half ? written_sibling : written_entry;
+    if (read_entry_written) begin
+      read_entry = written_entry;
+    end else if (issue_half) begin
+      read_entry = sram_read_data[SRAM_WIDTH-2:SRAM_WIDTH/2];
     end else begin
-      read_entry = issue_half ? sram_high : sram_low;
-      read_sibling = issue_half ? sram_low : sram_high;
+      read_entry = sram_read_data[ENTRY_WIDTH-1:0];
     end
   end
 
@@ -186,7 +178,6 @@ module csa_bank
     operand_probe <= issue_probe;
     operand_base <= read_match_two ? result_occupancy : read_entry[OCCUPANCY_WIDTH-1:0];
     operand_level <= read_entry[ENTRY_WIDTH-1:OCCUPANCY_WIDTH];
-    operand_sibling <= read_sibling;
     operand_match <= read_match_one;
   end
 
@@ -207,13 +198,10 @@ module csa_bank
     end
   end
 
-  // T6 and T7: a write of the same entry brings its level, a write of the
-  // other entry of the word brings the new sibling
+  // T6 and T7: a write of the same entry brings its level
   logic operand_entry_written;
-  logic operand_sibling_written;
 
   assign operand_entry_written = written_valid & (written_word == operand_word) & (written_half == operand_half);
-  assign operand_sibling_written = written_valid & (written_word == operand_word) & (written_half != operand_half);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -229,21 +217,16 @@ module csa_bank
     result_probe <= operand_probe;
     result_occupancy <= loop_result;
     result_level <= operand_entry_written ? written_entry[ENTRY_WIDTH-1:OCCUPANCY_WIDTH] : operand_level;
-    result_sibling <= operand_sibling_written ? written_entry : operand_sibling;
   end
 
   logic                   result_entry_written;
-  logic                   result_sibling_written;
   logic [LEVEL_WIDTH-1:0] old_level;
-  logic [ENTRY_WIDTH-1:0] sibling;
   logic [LEVEL_WIDTH-1:0] new_level;
   logic                   update_write;
   logic                   level_change;
 
   assign result_entry_written = written_valid & (written_word == result_word) & (written_half == result_half);
-  assign result_sibling_written = written_valid & (written_word == result_word) & (written_half != result_half);
   assign old_level = result_entry_written ? written_entry[ENTRY_WIDTH-1:OCCUPANCY_WIDTH] : result_level;
-  assign sibling = result_sibling_written ? written_entry : result_sibling;
 
   // Count the thresholds met
   always_comb begin
@@ -258,7 +241,8 @@ module csa_bank
   assign update_write = result_valid & !result_probe;
   assign level_change = new_level != old_level;
 
-  // Write at the end of T7; both halves carry the entry and the mask picks one
+  // Write at the end of T7; both halves carry the entry and the mask picks
+  // one, except that initialization clears both
   logic [ENTRY_WIDTH-1:0] write_entry;
 
   assign write_entry = init_write ? '0 : {new_level, result_occupancy};
@@ -279,7 +263,6 @@ module csa_bank
     written_word <= result_word;
     written_half <= result_half;
     written_entry <= {result_probe ? old_level : new_level, result_occupancy};
-    written_sibling <= sibling;
   end
 
   // Clear every word once after reset, with room for both level-0 records
@@ -336,6 +319,7 @@ module csa_bank
   ) u_record_fifo (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .push       (fifo_push),
     .push_data  (new_record),
     .pop        (fifo_pop),

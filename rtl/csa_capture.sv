@@ -5,6 +5,7 @@ module csa_capture
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          scan_en,
   input  logic                          enable,
   input  logic                          upd_valid,
   input  logic [VOQ_WIDTH-1:0]          upd_voq,
@@ -20,12 +21,12 @@ module csa_capture
 
   logic             capture_valid;
   logic [WIDTH-1:0] capture_data;
-  logic [WIDTH-1:0] skid_head;
-  logic [WIDTH-1:0] skid_tail;
+  logic [WIDTH-1:0] skid_entry [2];
+  logic             skid_write_pointer;
+  logic             skid_read_pointer;
   logic [1:0]       skid_count;
   logic [1:0]       skid_count_next;
   logic             skid_empty;
-  logic             skid_full;
   logic             skid_push;
   logic             skid_pop;
   logic             capture_valid_next;
@@ -48,9 +49,8 @@ module csa_capture
 
   // Pass the capture register straight on while the skid buffer is empty
   assign skid_empty = skid_count == 2'd0;
-  assign skid_full = skid_count == 2'd2;
   assign out_valid = !skid_empty | capture_valid;
-  assign {out_voq, out_delta} = skid_empty ? capture_data : skid_head;
+  assign {out_voq, out_delta} = skid_empty ? capture_data : skid_entry[skid_read_pointer];
 
   assign skid_pop = !skid_empty & out_ready;
   assign skid_push = capture_valid & (!skid_empty | !out_ready);
@@ -71,27 +71,38 @@ module csa_capture
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_count <= 2'd0;
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer <= 1'b0;
       upd_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       upd_ready <= enable & (pending_next < 2'd2);
+      if (skid_push) begin
+        skid_write_pointer <= !skid_write_pointer;
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= !skid_read_pointer;
+      end
     end
   end
 
-  // Head and tail shift toward the output; unused loads are harmless
-  logic head_from_tail;
-  logic head_from_capture;
-  logic head_keep;
-  logic tail_keep;
+  // Clock each skid entry only when it is written
+  for (genvar i = 0; i < 2; i++) begin : gen_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] entry_q;
 
-  assign head_from_tail = skid_full & skid_pop;
-  assign head_from_capture = skid_empty | (skid_pop & !skid_full);
-  assign head_keep = !skid_empty & !skid_pop;
-  assign tail_keep = skid_full & !skid_pop;
+    csa_icg u_gate (
+      .clk         (clk),
+      .enable      (skid_push && skid_write_pointer == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
 
-  always_ff @(posedge clk) begin
-    skid_head <= ({WIDTH{head_from_tail}} & skid_tail) | ({WIDTH{head_from_capture}} & capture_data) | ({WIDTH{head_keep}} & skid_head);
-    skid_tail <= ({WIDTH{tail_keep}} & skid_tail) | ({WIDTH{!tail_keep}} & capture_data);
+    always_ff @(posedge entry_clock) begin
+      entry_q <= capture_data;
+    end
+
+    assign skid_entry[i] = entry_q;
   end
 
 endmodule

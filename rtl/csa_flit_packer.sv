@@ -5,6 +5,7 @@ module csa_flit_packer
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
 
   // Record FIFO heads
   input  logic [BANKS-1:0]        record_valid,
@@ -34,12 +35,24 @@ module csa_flit_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < BANKS; s++) begin
-      if (record_ready[s]) begin
-        bus_data[s] <= record_data[s];
-      end
+  // Clock each slot's data only when it may take a record. An empty slot
+  // loads too, so that no slot carries unknown bits after initialization.
+  for (genvar s = 0; s < BANKS; s++) begin : gen_slot
+    logic                    slot_clock;
+    logic [RECORD_WIDTH-2:0] slot_q;
+
+    csa_icg u_gate (
+      .clk         (clk),
+      .enable      (record_ready[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_q <= record_data[s];
     end
+
+    assign bus_data[s] = slot_q;
   end
 
   // Slot s carries the record of bank s
@@ -62,6 +75,7 @@ module csa_flit_packer
   ) u_flit_skid (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (bus_valid != '0),
     .in_data   ({flit_count, flit}),
     .in_ready  (flit_ready),

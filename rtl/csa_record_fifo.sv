@@ -6,6 +6,7 @@ module csa_record_fifo #(
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_en,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -14,35 +15,52 @@ module csa_record_fifo #(
   output logic [$clog2(DEPTH):0] count
 );
 
-  localparam int COUNT_WIDTH = $clog2(DEPTH) + 1;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = POINTER_WIDTH + 1;
 
-  // Entry 0 is the head, so the output comes straight from a register
-  logic [WIDTH-1:0]       storage [DEPTH];
-  logic [COUNT_WIDTH-1:0] fill_slot;
+  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [DEPTH-1:0]         entry_clock;
 
   assign head_valid = count != '0;
-  assign head_data = storage[0];
+  assign head_data = storage[read_pointer];
 
-  // New entries land above the last one that stays
-  assign fill_slot = pop ? count - 1'b1 : count;
+  // Clock each entry only when it is written, since it holds for many cycles
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic [WIDTH-1:0] entry_q;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && fill_slot == COUNT_WIDTH'(i)) begin
-        storage[i] <= push_data;
-      end else if (pop && i < DEPTH - 1) begin
-        storage[i] <= storage[i + 1];
-      end
+    csa_icg u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_WIDTH'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      entry_q <= push_data;
     end
+
+    assign storage[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= '0;
-    end else if (push && !pop) begin
-      count <= count + 1'b1;
-    end else if (pop && !push) begin
-      count <= count - 1'b1;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module csa_regfile
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
 
   // Access from the bridge
   input  logic        request,
@@ -83,44 +84,67 @@ module csa_regfile
     end
   end
 
-  // Level thresholds
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int k = 0; k < THRESHOLDS; k++) begin
-        thresholds[k] <= OCCUPANCY_WIDTH'(k + 1) << 22;
-      end
-    end else begin
-      for (int k = 0; k < THRESHOLDS; k++) begin
-        if (write_enable && request_addr == ADDR_LEVEL_THRESH_1 + 12'(4 * k)) begin
-          thresholds[k] <= request_wdata[OCCUPANCY_WIDTH-1:0];
-        end
+  // Level thresholds, each clocked only by reset and its own write
+  for (genvar k = 0; k < THRESHOLDS; k++) begin : gen_threshold
+    localparam logic [11:0] ADDRESS = ADDR_LEVEL_THRESH_1 + 12'(4 * k);
+
+    logic                       threshold_load;
+    logic                       threshold_clock;
+    logic [OCCUPANCY_WIDTH-1:0] threshold_q;
+
+    assign threshold_load = !reset_n | (write_enable & (request_addr == ADDRESS));
+
+    csa_icg u_gate (
+      .clk         (clk),
+      .enable      (threshold_load),
+      .test_enable (scan_en),
+      .gated_clk   (threshold_clock)
+    );
+
+    always_ff @(posedge threshold_clock) begin
+      if (!reset_n) begin
+        threshold_q <= OCCUPANCY_WIDTH'(k + 1) << 22;
+      end else begin
+        threshold_q <= request_wdata[OCCUPANCY_WIDTH-1:0];
       end
     end
+
+    assign thresholds[k] = threshold_q;
   end
 
   // Throughput measurement
+  logic measure_start;
+  logic measure_clock;
+
+  assign measure_start = write_measure & request_wdata[0] & !measure_run;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       measure_run <= 1'b0;
+    end else if (measure_start) begin
+      measure_run <= 1'b1;
+    end else if (write_measure && !request_wdata[0]) begin
+      measure_run <= 1'b0;
+    end
+  end
+
+  // Clock the counters only while they run, start or reset
+  csa_icg u_measure_gate (
+    .clk         (clk),
+    .enable      (!reset_n || measure_run || measure_start),
+    .test_enable (scan_en),
+    .gated_clk   (measure_clock)
+  );
+
+  always_ff @(posedge measure_clock) begin
+    if (!reset_n || measure_start) begin
       measure_cycles <= '0;
       measure_updates <= '0;
       measure_records <= '0;
     end else begin
-      if (write_measure && request_wdata[0] && !measure_run) begin
-        measure_run <= 1'b1;
-        measure_cycles <= '0;
-        measure_updates <= '0;
-        measure_records <= '0;
-      end else begin
-        if (write_measure && !request_wdata[0]) begin
-          measure_run <= 1'b0;
-        end
-        if (measure_run) begin
-          measure_cycles <= measure_cycles + 32'd1;
-          measure_updates <= measure_updates + 32'(update_count);
-          measure_records <= measure_records + 32'(records_sent);
-        end
-      end
+      measure_cycles <= measure_cycles + 32'd1;
+      measure_updates <= measure_updates + 32'(update_count);
+      measure_records <= measure_records + 32'(records_sent);
     end
   end
 
@@ -130,12 +154,14 @@ module csa_regfile
   logic                       probe_stale;
   logic                       select_written;
   logic                       probe_result;
+  logic                       probe_accept;
   logic [LEVEL_WIDTH-1:0]     result_level;
   logic [OCCUPANCY_WIDTH-1:0] result_occupancy;
 
   assign probe_request = probe_wanted & !probe_flight;
   assign probe_voq = entry_select;
   assign probe_result = probe_done != '0;
+  assign probe_accept = probe_result & !probe_stale & !write_select;
 
   always_comb begin
     result_level = '0;
@@ -152,8 +178,6 @@ module csa_regfile
     if (!reset_n) begin
       entry_select <= '0;
       entry_done <= 1'b0;
-      entry_level <= '0;
-      entry_occupancy <= '0;
       probe_wanted <= 1'b0;
       probe_flight <= 1'b0;
       probe_stale <= 1'b0;
@@ -175,12 +199,30 @@ module csa_regfile
       if (probe_result) begin
         probe_flight <= 1'b0;
         probe_stale <= 1'b0;
-        if (!probe_stale && !write_select) begin
+        if (probe_accept) begin
           entry_done <= 1'b1;
-          entry_level <= result_level;
-          entry_occupancy <= result_occupancy;
         end
       end
+    end
+  end
+
+  // Clock the probe result only when it is taken
+  logic entry_clock;
+
+  csa_icg u_entry_gate (
+    .clk         (clk),
+    .enable      (!reset_n || probe_accept),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    if (!reset_n) begin
+      entry_level <= '0;
+      entry_occupancy <= '0;
+    end else begin
+      entry_level <= result_level;
+      entry_occupancy <= result_occupancy;
     end
   end
 
@@ -213,15 +255,11 @@ module csa_regfile
     if (!reset_n) begin
       response <= 1'b0;
       response_error <= 1'b0;
-      response_rdata <= '0;
       waiting <= 1'b0;
       wait_port <= '0;
       wait_timer <= '0;
       port_stale <= '0;
       csr_req <= '0;
-      csr_write <= 1'b0;
-      csr_addr <= '0;
-      csr_wdata <= '0;
     end else begin
       response <= 1'b0;
       csr_req <= '0;
@@ -236,19 +274,14 @@ module csa_regfile
       if (request && !port_access) begin
         response <= 1'b1;
         response_error <= 1'b0;
-        response_rdata <= request_write ? 32'd0 : read_data;
       end
 
       if (request && port_access) begin
         if (port_stale[port_index]) begin
           response <= 1'b1;
           response_error <= 1'b1;
-          response_rdata <= '0;
         end else begin
           csr_req[port_index] <= 1'b1;
-          csr_write <= request_write;
-          csr_addr <= request_addr[7:2];
-          csr_wdata <= request_wdata;
           waiting <= 1'b1;
           wait_port <= port_index;
           wait_timer <= '0;
@@ -261,16 +294,58 @@ module csa_regfile
           waiting <= 1'b0;
           response <= 1'b1;
           response_error <= csr_err[wait_port];
-          response_rdata <= csr_err[wait_port] ? 32'd0 : csr_rdata[wait_port];
         end else if (wait_timer == '1) begin
           waiting <= 1'b0;
           response <= 1'b1;
           response_error <= 1'b1;
-          response_rdata <= '0;
           port_stale[wait_port] <= 1'b1;
         end
       end
     end
+  end
+
+  // Response data, clocked only with a response
+  logic partition_answer;
+  logic response_load;
+  logic response_clock;
+
+  assign partition_answer = waiting & csr_ack[wait_port] & !csr_err[wait_port];
+  assign response_load = request | waiting;
+
+  csa_icg u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (request && !port_access && !request_write) begin
+      response_rdata <= read_data;
+    end else if (partition_answer) begin
+      response_rdata <= csr_rdata[wait_port];
+    end else begin
+      response_rdata <= '0;
+    end
+  end
+
+  // Partition request fields, clocked only when a request leaves
+  logic csr_load;
+  logic csr_clock;
+
+  assign csr_load = request & port_access & !port_stale[port_index];
+
+  csa_icg u_csr_gate (
+    .clk         (clk),
+    .enable      (csr_load),
+    .test_enable (scan_en),
+    .gated_clk   (csr_clock)
+  );
+
+  always_ff @(posedge csr_clock) begin
+    csr_write <= request_write;
+    csr_addr <= request_addr[7:2];
+    csr_wdata <= request_wdata;
   end
 
 endmodule

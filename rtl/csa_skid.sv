@@ -5,6 +5,7 @@ module csa_skid #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -53,10 +54,23 @@ module csa_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry[write_pointer] <= in_data;
+  // Clock each entry only when it is written, since it may hold for many cycles
+  for (genvar i = 0; i < 2; i++) begin : gen_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] entry_q;
+
+    csa_icg u_gate (
+      .clk         (clk),
+      .enable      (take && write_pointer == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= in_data;
     end
+
+    assign entry[i] = entry_q;
   end
 
 endmodule

@@ -346,6 +346,7 @@ module csa_top
     csa_capture u_capture (
       .clk       (core_clock),
       .reset_n   (core_reset_n),
+      .scan_en   (scan_en),
       .enable    (init_done),
       .upd_valid (upd_valid[p]),
       .upd_voq   (upd_voq[p]),
@@ -373,6 +374,7 @@ module csa_top
   csa_xbar u_xbar (
     .clk           (core_clock),
     .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
     .init_done     (init_done),
     .in_valid      (capture_valid),
     .in_voq        (capture_voq),
@@ -405,6 +407,7 @@ module csa_top
   ) u_bank0 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[0]),
     .op_word         (op_word[0]),
     .op_half         (op_half[0]),
@@ -426,6 +429,7 @@ module csa_top
   ) u_bank1 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[1]),
     .op_word         (op_word[1]),
     .op_half         (op_half[1]),
@@ -447,6 +451,7 @@ module csa_top
   ) u_bank2 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[2]),
     .op_word         (op_word[2]),
     .op_half         (op_half[2]),
@@ -468,6 +473,7 @@ module csa_top
   ) u_bank3 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[3]),
     .op_word         (op_word[3]),
     .op_half         (op_half[3]),
@@ -489,6 +495,7 @@ module csa_top
   ) u_bank4 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[4]),
     .op_word         (op_word[4]),
     .op_half         (op_half[4]),
@@ -510,6 +517,7 @@ module csa_top
   ) u_bank5 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[5]),
     .op_word         (op_word[5]),
     .op_half         (op_half[5]),
@@ -531,6 +539,7 @@ module csa_top
   ) u_bank6 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[6]),
     .op_word         (op_word[6]),
     .op_half         (op_half[6]),
@@ -552,6 +561,7 @@ module csa_top
   ) u_bank7 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[7]),
     .op_word         (op_word[7]),
     .op_half         (op_half[7]),
@@ -573,6 +583,7 @@ module csa_top
   ) u_bank8 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[8]),
     .op_word         (op_word[8]),
     .op_half         (op_half[8]),
@@ -594,6 +605,7 @@ module csa_top
   ) u_bank9 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[9]),
     .op_word         (op_word[9]),
     .op_half         (op_half[9]),
@@ -615,6 +627,7 @@ module csa_top
   ) u_bank10 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[10]),
     .op_word         (op_word[10]),
     .op_half         (op_half[10]),
@@ -636,6 +649,7 @@ module csa_top
   ) u_bank11 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[11]),
     .op_word         (op_word[11]),
     .op_half         (op_half[11]),
@@ -657,6 +671,7 @@ module csa_top
   ) u_bank12 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[12]),
     .op_word         (op_word[12]),
     .op_half         (op_half[12]),
@@ -678,6 +693,7 @@ module csa_top
   ) u_bank13 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[13]),
     .op_word         (op_word[13]),
     .op_half         (op_half[13]),
@@ -699,6 +715,7 @@ module csa_top
   ) u_bank14 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[14]),
     .op_word         (op_word[14]),
     .op_half         (op_half[14]),
@@ -720,6 +737,7 @@ module csa_top
   ) u_bank15 (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid[15]),
     .op_word         (op_word[15]),
     .op_half         (op_half[15]),
@@ -742,6 +760,7 @@ module csa_top
   csa_flit_packer u_flit_packer (
     .clk          (core_clock),
     .reset_n      (core_reset_n),
+    .scan_en      (scan_en),
     .record_valid (record_valid),
     .record_data  (record_data),
     .record_ready (record_ready),
@@ -818,6 +837,7 @@ module csa_top
   csa_regfile u_regfile (
     .clk             (core_clock),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .request         (register_request),
     .request_write   (register_write),
     .request_addr    (register_addr),

@@ -5,6 +5,7 @@ module csa_xbar
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
   input  logic init_done,
 
   // Updates from the capture stages
@@ -31,14 +32,13 @@ module csa_xbar
 
   localparam int BANK_WIDTH = $clog2(BANKS);
   localparam int CREDIT_WIDTH = $clog2(RECORD_FIFO_DEPTH) + 1;
-  localparam int SKID_WIDTH = VOQ_WIDTH + UPDATE_DELTA_WIDTH + BANK_WIDTH + BANKS;
+  localparam int SKID_WIDTH = VOQ_WIDTH + UPDATE_DELTA_WIDTH + BANKS;
   localparam int SUM_WIDTH = MERGE_DELTA_WIDTH;
 
   // T2 skid buffer for each partition
   logic [PORTS-1:0]              head_valid;
   logic [VOQ_WIDTH-1:0]          head_voq [PORTS];
   logic [UPDATE_DELTA_WIDTH-1:0] head_delta [PORTS];
-  logic [BANK_WIDTH-1:0]         head_bank [PORTS];
   logic [BANKS-1:0]              head_bank_select [PORTS];
   logic [BANK_WIDTH-1:0]         in_bank [PORTS];
   logic [BANKS-1:0]              in_bank_select [PORTS];
@@ -58,11 +58,12 @@ module csa_xbar
     ) u_skid (
       .clk       (clk),
       .reset_n   (reset_n),
+      .scan_en   (scan_en),
       .in_valid  (in_valid[p]),
-      .in_data   ({in_voq[p], in_delta[p], in_bank[p], in_bank_select[p]}),
+      .in_data   ({in_voq[p], in_delta[p], in_bank_select[p]}),
       .in_ready  (in_ready[p]),
       .out_valid (head_valid[p]),
-      .out_data  ({head_voq[p], head_delta[p], head_bank[p], head_bank_select[p]}),
+      .out_data  ({head_voq[p], head_delta[p], head_bank_select[p]}),
       .out_ready (granted[p])
     );
   end
@@ -105,8 +106,18 @@ module csa_xbar
     end
   end
 
+  // Probe bank, and a probe that has waited too long
+  logic [BANK_WIDTH-1:0] probe_bank;
+  logic [4:0]            probe_wait;
+  logic                  probe_starved;
+  logic [BANKS-1:0]      bank_withheld;
+
+  assign probe_bank = probe_voq[6:3] ^ {probe_voq[2:0], 1'b0};
+  assign probe_starved = probe_wait[4];
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_arbiter
     assign credit_available[b] = init_seen & (credit[b] != '0);
+    assign bank_withheld[b] = probe_starved & (probe_bank == BANK_WIDTH'(b));
 
     csa_rr_arbiter #(
       .WIDTH (PORTS)
@@ -114,7 +125,7 @@ module csa_xbar
       .clk     (clk),
       .reset_n (reset_n),
       .request (bank_request[b]),
-      .enable  (credit_available[b]),
+      .enable  (credit_available[b] & !bank_withheld[b]),
       .grant   (bank_winner[b])
     );
   end
@@ -141,12 +152,22 @@ module csa_xbar
     end
   end
 
-  // Probe: lowest priority, only in a cycle without update requests for its bank
-  logic [BANK_WIDTH-1:0] probe_bank;
-  logic                  probe_take;
+  // Probe: lowest priority, only in a cycle without update requests for its
+  // bank. After 16 cycles of waiting, the bank's updates are held back for
+  // one grant so that a busy bank can't starve the probe.
+  logic probe_take;
 
-  assign probe_bank = probe_voq[6:3] ^ {probe_voq[2:0], 1'b0};
-  assign probe_take = probe_request & !probe_grant & credit_available[probe_bank] & !bank_requested[probe_bank];
+  assign probe_take = probe_request & !probe_grant & credit_available[probe_bank] & (!bank_requested[probe_bank] | probe_starved);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      probe_wait <= '0;
+    end else if (!probe_request || probe_grant || probe_take) begin
+      probe_wait <= '0;
+    end else if (!probe_starved) begin
+      probe_wait <= probe_wait + 1'b1;
+    end
+  end
 
   // Credits: one per free record slot at the bank
   logic [BANKS-1:0]        bank_taken;
@@ -185,7 +206,6 @@ module csa_xbar
   logic [BANK_WIDTH-1:0]         merge_bank [PORTS];
   logic [WORD_ADDR_WIDTH-1:0]    merge_word [PORTS];
   logic [PORTS-1:0]              merge_half;
-  logic                          merge_probe;
   logic [BANK_WIDTH-1:0]         merge_probe_bank;
   logic [WORD_ADDR_WIDTH-1:0]    merge_probe_word;
   logic                          merge_probe_half;
@@ -194,12 +214,10 @@ module csa_xbar
     if (!reset_n) begin
       merge_leader <= '0;
       merge_granted <= '0;
-      merge_probe <= 1'b0;
       probe_grant <= 1'b0;
     end else begin
       merge_leader <= leader;
       merge_granted <= granted;
-      merge_probe <= probe_take;
       probe_grant <= probe_take;
     end
   end
@@ -208,7 +226,7 @@ module csa_xbar
     for (int p = 0; p < PORTS; p++) begin
       merge_mask[p] <= same_entry[p];
       merge_delta[p] <= head_delta[p];
-      merge_bank[p] <= head_bank[p];
+      merge_bank[p] <= head_voq[p][6:3] ^ {head_voq[p][2:0], 1'b0};
       merge_word[p] <= {head_voq[p][11:7], head_voq[p][2:1]};
       merge_half[p] <= head_voq[p][0];
     end
@@ -267,28 +285,9 @@ module csa_xbar
     end
   end
 
-  // Add the two rows in 8-bit blocks for either carry in, so that the route
-  // stage only chains the block carries
-  localparam int BLOCK_WIDTH = 8;
-  localparam int BLOCKS = SUM_WIDTH / BLOCK_WIDTH;
-  localparam int SLICE = BLOCK_WIDTH + 1;
-
-  logic [BLOCKS*SLICE-1:0] sum_carry_clear [PORTS];
-  logic [BLOCKS*SLICE-1:0] sum_carry_set [PORTS];
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < BLOCKS; k++) begin
-        sum_carry_clear[p][k*SLICE +: SLICE] = SLICE'(sum_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]) + SLICE'(carry_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]);
-        sum_carry_set[p][k*SLICE +: SLICE] = SLICE'(sum_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]) + SLICE'(carry_row[p][k*BLOCK_WIDTH +: BLOCK_WIDTH]) + 1'b1;
-      end
-    end
-  end
-
-  // T4 register at the crossbar
+  // T4 register at the crossbar, holding each group's finished sum
   logic [PORTS-1:0]           route_leader;
-  logic [BLOCKS*SLICE-1:0]    route_carry_clear [PORTS];
-  logic [BLOCKS*SLICE-1:0]    route_carry_set [PORTS];
+  logic [SUM_WIDTH-1:0]       group_sum [PORTS];
   logic [BANK_WIDTH-1:0]      route_bank [PORTS];
   logic [WORD_ADDR_WIDTH-1:0] route_word [PORTS];
   logic [PORTS-1:0]           route_half;
@@ -303,14 +302,13 @@ module csa_xbar
       route_probe <= 1'b0;
     end else begin
       route_leader <= merge_leader;
-      route_probe <= merge_probe;
+      route_probe <= probe_grant;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      route_carry_clear[p] <= sum_carry_clear[p];
-      route_carry_set[p] <= sum_carry_set[p];
+      group_sum[p] <= sum_row[p] + carry_row[p];
       route_bank[p] <= merge_bank[p];
       route_word[p] <= merge_word[p];
       route_half[p] <= merge_half[p];
@@ -318,22 +316,6 @@ module csa_xbar
     route_probe_bank <= merge_probe_bank;
     route_probe_word <= merge_probe_word;
     route_probe_half <= merge_probe_half;
-  end
-
-  // Finish each group's sum on the way to the bank by chaining the block carries
-  logic [SUM_WIDTH-1:0] group_sum [PORTS];
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      logic             carry;
-      logic [SLICE-1:0] slice;
-      carry = 1'b0;
-      for (int k = 0; k < BLOCKS; k++) begin
-        slice = carry ? route_carry_set[p][k*SLICE +: SLICE] : route_carry_clear[p][k*SLICE +: SLICE];
-        group_sum[p][k*BLOCK_WIDTH +: BLOCK_WIDTH] = slice[BLOCK_WIDTH-1:0];
-        carry = slice[BLOCK_WIDTH];
-      end
-    end
   end
 
   // Route each leader's operation to its bank; the bank's SRAM takes the
