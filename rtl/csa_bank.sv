@@ -49,6 +49,7 @@ module csa_bank
   logic                        operand_valid;
   logic [WORD_ADDR_WIDTH-1:0]  operand_word;
   logic                        operand_half;
+  logic [WORD_ADDR_WIDTH+1:0]  operand_tag_inverted;
   logic [BANK_DELTA_WIDTH-1:0] operand_delta;
   logic                        operand_probe;
   logic [OCCUPANCY_WIDTH-1:0]  operand_base;
@@ -67,6 +68,7 @@ module csa_bank
   logic                       written_valid;
   logic [WORD_ADDR_WIDTH-1:0] written_word;
   logic                       written_half;
+  logic [WORD_ADDR_WIDTH:0]   written_address_inverted;
   logic [ENTRY_WIDTH-1:0]     written_entry;
 
   // SRAM pins
@@ -85,6 +87,7 @@ module csa_bank
 
   // Records
   logic                               new_record_valid;
+  logic                               new_record_init;
   logic [FIFO_WIDTH-1:0]              new_record;
   logic                               fifo_push;
   logic                               fifo_pop;
@@ -172,14 +175,17 @@ module csa_bank
   end
 
   always_ff @(posedge clk) begin
-    operand_word <= issue_word;
-    operand_half <= issue_half;
+    operand_tag_inverted <= ~{issue_word, issue_half, issue_probe};
     operand_delta <= clamped_delta;
-    operand_probe <= issue_probe;
     operand_base <= read_match_two ? result_occupancy : read_entry[OCCUPANCY_WIDTH-1:0];
     operand_level <= read_entry[ENTRY_WIDTH-1:OCCUPANCY_WIDTH];
     operand_match <= read_match_one;
   end
+
+  // The word, half and probe flag pass between flops unchanged, so they are
+  // kept inverted here and in the written register. The kit's flops have only
+  // a QN output, and this takes out an inverter on every bit of each hop.
+  assign {operand_word, operand_half, operand_probe} = ~operand_tag_inverted;
 
   // T6 loop: two-way select and saturating add
   logic [OCCUPANCY_WIDTH-1:0] loop_base;
@@ -259,11 +265,18 @@ module csa_bank
     end
   end
 
+  // The written register also carries the initialization record, since no
+  // operation runs while the banks initialize
   always_ff @(posedge clk) begin
-    written_word <= result_word;
-    written_half <= result_half;
+    if (init_step) begin
+      written_address_inverted <= ~init_index;
+    end else begin
+      written_address_inverted <= ~{result_word, result_half};
+    end
     written_entry <= {result_probe ? old_level : new_level, result_occupancy};
   end
+
+  assign {written_word, written_half} = ~written_address_inverted;
 
   // Clear every word once after reset, with room for both level-0 records
   logic [$clog2(RECORD_FIFO_DEPTH):0] record_slots_used;
@@ -292,22 +305,18 @@ module csa_bank
 
   // T8: pass a new record straight on while the FIFO is empty, else queue it.
   // Credits bound records and operations by the FIFO depth, so the new
-  // record register never has to hold.
+  // record never has to hold.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       new_record_valid <= 1'b0;
+      new_record_init <= 1'b0;
     end else begin
       new_record_valid <= (update_write & level_change) | init_step;
+      new_record_init <= init_step;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (init_step) begin
-      new_record <= {{LEVEL_WIDTH{1'b0}}, init_index};
-    end else begin
-      new_record <= {new_level, result_word, result_half};
-    end
-  end
+  assign new_record = {written_entry[ENTRY_WIDTH-1:OCCUPANCY_WIDTH] & {LEVEL_WIDTH{!new_record_init}}, written_word, written_half};
 
   assign record_valid = fifo_valid | new_record_valid;
   assign fifo_pop = fifo_valid & record_ready;
@@ -341,12 +350,21 @@ module csa_bank
   assign head_device_low = BANK ^ {head_class, 1'b0};
   assign record_data = {head_level, head_word[WORD_ADDR_WIDTH-1:2], head_device_low, head_class};
 
-  // Return a credit for each operation done without a record and each record sent
+  // Return a credit for each operation done without a record and each record
+  // sent. The level decides only the registered record flag, so an operation
+  // without a record returns its credit from T8, and the threshold compare
+  // ends on local registers.
+  logic operation_no_record;
+  logic record_sent;
+
+  assign operation_no_record = probe_done | (written_valid & !new_record_valid);
+  assign record_sent = record_valid & record_ready & init_done;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_return <= 2'd0;
     end else begin
-      credit_return <= {1'b0, result_valid & !(update_write & level_change)} + {1'b0, record_valid & record_ready & init_done};
+      credit_return <= {1'b0, operation_no_record} + {1'b0, record_sent};
     end
   end
 

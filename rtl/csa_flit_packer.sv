@@ -20,12 +20,17 @@ module csa_flit_packer
   output logic [4:0] records_sent
 );
 
-  // T9 record bus register for each bank, refilled whenever the flit stage takes it
+  // T10 takes the whole record bus whenever the flit register is free or leaving
+  logic flit_load;
+
+  assign flit_load = !fc_valid | fc_ready;
+
+  // T9 record bus register for each bank. A full slot holds until the flit
+  // register takes it, so the slots are the second stage behind the flit.
   logic [BANKS-1:0]        bus_valid;
   logic [RECORD_WIDTH-2:0] bus_data [BANKS];
-  logic                    flit_ready;
 
-  assign record_ready = ~bus_valid | {BANKS{flit_ready}};
+  assign record_ready = ~bus_valid | {BANKS{flit_load}};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -57,38 +62,61 @@ module csa_flit_packer
 
   // Slot s carries the record of bank s
   logic [FLIT_WIDTH-1:0] flit;
-  logic [4:0]            flit_count;
 
   always_comb begin
-    flit_count = '0;
     for (int s = 0; s < BANKS; s++) begin
       flit[RECORD_WIDTH*s +: RECORD_WIDTH] = {bus_valid[s], bus_data[s]};
-      flit_count = flit_count + 5'(bus_valid[s]);
     end
   end
 
   // T10 flit register at the pins
-  logic [4:0] sent_count;
+  logic bus_any;
+  logic flit_clock;
 
-  csa_skid #(
-    .WIDTH (FLIT_WIDTH + 5)
-  ) u_flit_skid (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (bus_valid != '0),
-    .in_data   ({flit_count, flit}),
-    .in_ready  (flit_ready),
-    .out_valid (fc_valid),
-    .out_data  ({sent_count, fc_data}),
-    .out_ready (fc_ready)
+  assign bus_any = bus_valid != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fc_valid <= 1'b0;
+    end else if (flit_load) begin
+      fc_valid <= bus_any;
+    end
+  end
+
+  // Clock the flit only when a new one enters, which also holds fc_data
+  // while the fabric interface stalls
+  csa_icg u_flit_gate (
+    .clk         (clk),
+    .enable      (flit_load & bus_any),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clock)
   );
+
+  // Store the flit inverted. The kit's flops have only a QN output, so this
+  // removes an inverter from each bit on both sides of the register.
+  logic [FLIT_WIDTH-1:0] flit_inverted;
+
+  always_ff @(posedge flit_clock) begin
+    flit_inverted <= ~flit;
+  end
+
+  assign fc_data = ~flit_inverted;
+
+  // Count the records of each flit taken
+  logic [4:0] flit_count;
+
+  always_comb begin
+    flit_count = '0;
+    for (int s = 0; s < BANKS; s++) begin
+      flit_count = flit_count + 5'(fc_data[RECORD_WIDTH*s + RECORD_WIDTH - 1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       records_sent <= '0;
     end else begin
-      records_sent <= (fc_valid & fc_ready) ? sent_count : 5'd0;
+      records_sent <= (fc_valid & fc_ready) ? flit_count : 5'd0;
     end
   end
 

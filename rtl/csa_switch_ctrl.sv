@@ -28,7 +28,7 @@ module csa_switch_ctrl (
 
   state_t state_q;
   logic   select_q;
-  logic   pending;
+  logic   pending_q;
   logic   drained_core;
   logic   drained_seen_q;
   logic   echo_core;
@@ -37,14 +37,15 @@ module csa_switch_ctrl (
   logic   port_idle_q;
   logic   drained_q;
 
-  // Core side sequence
-  assign pending = state_q != IDLE;
+  // Core side sequence; pending_q is a flop of its own, because a decode of
+  // state_q could glitch on the DRAIN to SWITCH step into the port side's synchronizer
   assign new_source_running = select_q ? (tm_active && !core_active) : (core_active && !tm_active);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state_q <= IDLE;
       select_q <= 1'b0;
+      pending_q <= 1'b0;
       drained_seen_q <= 1'b0;
     end else begin
       drained_seen_q <= drained_core && core_empty;
@@ -53,11 +54,13 @@ module csa_switch_ctrl (
           // Start only after the last switch's drained flag has cleared
           if (clk_sel != select_q && !drained_core) begin
             state_q <= DRAIN;
+            pending_q <= 1'b1;
           end
         end
         DRAIN: begin
           if (clk_sel == select_q) begin
             state_q <= IDLE;
+            pending_q <= 1'b0;
           end else if (drained_seen_q && drained_core && core_empty) begin
             state_q <= SWITCH;
             select_q <= clk_sel;
@@ -66,6 +69,7 @@ module csa_switch_ctrl (
         default: begin
           if (new_source_running && echo_core == select_q) begin
             state_q <= IDLE;
+            pending_q <= 1'b0;
           end
         end
       endcase
@@ -74,12 +78,12 @@ module csa_switch_ctrl (
 
   assign select = select_q;
   assign output_mask = state_q == SWITCH;
-  assign switch_busy = pending;
+  assign switch_busy = pending_q;
 
   // Port side drain: quiet for two cycles after the request is seen
   csa_sync u_pending_sync (
     .clk (port_clk),
-    .d   (pending),
+    .d   (pending_q),
     .q   (port_pending)
   );
 

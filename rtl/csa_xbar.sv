@@ -32,59 +32,76 @@ module csa_xbar
 
   localparam int BANK_WIDTH = $clog2(BANKS);
   localparam int CREDIT_WIDTH = $clog2(RECORD_FIFO_DEPTH) + 1;
-  localparam int SKID_WIDTH = VOQ_WIDTH + UPDATE_DELTA_WIDTH + BANKS;
+  localparam int QUEUE_WIDTH = VOQ_WIDTH + UPDATE_DELTA_WIDTH + BANK_WIDTH;
   localparam int SUM_WIDTH = MERGE_DELTA_WIDTH;
 
-  // T2 skid buffer for each partition
+  // T2 queue for each partition
   logic [PORTS-1:0]              head_valid;
   logic [VOQ_WIDTH-1:0]          head_voq [PORTS];
   logic [UPDATE_DELTA_WIDTH-1:0] head_delta [PORTS];
-  logic [BANKS-1:0]              head_bank_select [PORTS];
+  logic [BANK_WIDTH-1:0]         head_bank [PORTS];
   logic [BANK_WIDTH-1:0]         in_bank [PORTS];
-  logic [BANKS-1:0]              in_bank_select [PORTS];
   logic [PORTS-1:0]              granted;
 
   // Decode the bank on the way in, off the arbitration path
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       in_bank[p] = in_voq[p][6:3] ^ {in_voq[p][2:0], 1'b0};
-      in_bank_select[p] = BANKS'(1) << in_bank[p];
     end
   end
 
-  for (genvar p = 0; p < PORTS; p++) begin : gen_skid
-    csa_skid #(
-      .WIDTH (SKID_WIDTH)
-    ) u_skid (
+  for (genvar p = 0; p < PORTS; p++) begin : gen_queue
+    csa_xbar_queue #(
+      .WIDTH (QUEUE_WIDTH)
+    ) u_queue (
       .clk       (clk),
       .reset_n   (reset_n),
       .scan_en   (scan_en),
       .in_valid  (in_valid[p]),
-      .in_data   ({in_voq[p], in_delta[p], in_bank_select[p]}),
+      .in_data   ({in_voq[p], in_delta[p], in_bank[p]}),
       .in_ready  (in_ready[p]),
       .out_valid (head_valid[p]),
-      .out_data  ({head_voq[p], head_delta[p], head_bank_select[p]}),
+      .out_data  ({head_voq[p], head_delta[p], head_bank[p]}),
       .out_ready (granted[p])
     );
   end
 
-  // T3: bank requests and same-entry match
-  logic [PORTS-1:0] same_entry [PORTS];
-  logic [PORTS-1:0] bank_request [BANKS];
-  logic [BANKS-1:0] bank_requested;
+  // T3: compare each pair of heads once
+  logic [PORTS-1:0] pair_match [PORTS];
+  logic [PORTS-1:0] same_voq [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      for (int q = 0; q < PORTS; q++) begin
-        same_entry[p][q] = head_valid[p] & head_valid[q] & (head_voq[p] == head_voq[q]);
+      pair_match[p] = '0;
+      for (int q = p + 1; q < PORTS; q++) begin
+        pair_match[p][q] = head_valid[q] & (head_voq[p] == head_voq[q]);
       end
     end
   end
 
+  // Mirror the pairs; each bit also carries the other head's valid
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        if (q > p) begin
+          same_voq[p][q] = pair_match[p][q];
+        end else if (q < p) begin
+          same_voq[p][q] = pair_match[q][p] & head_valid[q];
+        end else begin
+          same_voq[p][q] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // T3: bank requests
+  logic [PORTS-1:0] bank_request [BANKS];
+  logic [BANKS-1:0] bank_requested;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < PORTS; p++) begin
-        bank_request[b][p] = head_valid[p] & head_bank_select[p][b];
+        bank_request[b][p] = head_valid[p] & (head_bank[p] == BANK_WIDTH'(b));
       end
       bank_requested[b] = bank_request[b] != '0;
     end
@@ -137,7 +154,7 @@ module csa_xbar
     end
   end
 
-  // Grant every requester on the winner's entry; the lowest one leads the group
+  // Take every head on a winner's VOQ; the lowest one leads the group
   logic [PORTS-1:0] lower_same;
   logic [PORTS-1:0] leader;
 
@@ -145,9 +162,9 @@ module csa_xbar
     for (int p = 0; p < PORTS; p++) begin
       lower_same[p] = 1'b0;
       for (int q = 0; q < p; q++) begin
-        lower_same[p] = lower_same[p] | same_entry[p][q];
+        lower_same[p] = lower_same[p] | same_voq[p][q];
       end
-      granted[p] = (same_entry[p] & winner) != '0;
+      granted[p] = head_valid[p] & (winner[p] | ((same_voq[p] & winner) != '0));
       leader[p] = granted[p] & !lower_same[p];
     end
   end
@@ -198,17 +215,47 @@ module csa_xbar
     end
   end
 
-  // T3 register: the grant, the heads and the same-entry masks
-  logic [PORTS-1:0]              merge_leader;
-  logic [PORTS-1:0]              merge_granted;
-  logic [PORTS-1:0]              merge_mask [PORTS];
-  logic [UPDATE_DELTA_WIDTH-1:0] merge_delta [PORTS];
-  logic [BANK_WIDTH-1:0]         merge_bank [PORTS];
-  logic [WORD_ADDR_WIDTH-1:0]    merge_word [PORTS];
-  logic [PORTS-1:0]              merge_half;
-  logic [BANK_WIDTH-1:0]         merge_probe_bank;
-  logic [WORD_ADDR_WIDTH-1:0]    merge_probe_word;
-  logic                          merge_probe_half;
+  // T3 merge, beside the arbitration: each head adds the deltas of the
+  // higher heads on its VOQ, which is the whole group's sum at its leader.
+  // The rows stay in carry-save form until T4.
+  function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b, input logic [SUM_WIDTH-1:0] c);
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [SUM_WIDTH-1:0] row_sum [PORTS];
+  logic [SUM_WIDTH-1:0] row_carry [PORTS];
+
+  always_comb begin
+    logic [SUM_WIDTH-1:0] term;
+    for (int p = 0; p < PORTS; p++) begin
+      row_sum[p] = SUM_WIDTH'(signed'(head_delta[p]));
+      row_carry[p] = '0;
+      for (int q = p + 1; q < PORTS; q++) begin
+        term = same_voq[p][q] ? SUM_WIDTH'(signed'(head_delta[q])) : '0;
+        if (q == p + 1) begin
+          row_carry[p] = term;
+        end else begin
+          {row_carry[p], row_sum[p]} = compress(row_sum[p], row_carry[p], term);
+        end
+      end
+    end
+  end
+
+  // T3 register
+  logic [PORTS-1:0]           merge_leader;
+  logic [PORTS-1:0]           merge_granted;
+  logic [SUM_WIDTH-1:0]       merge_sum [PORTS];
+  logic [SUM_WIDTH-1:0]       merge_carry [PORTS];
+  logic [BANK_WIDTH-1:0]      merge_bank [PORTS];
+  logic [WORD_ADDR_WIDTH-1:0] merge_word [PORTS];
+  logic [PORTS-1:0]           merge_half;
+  logic [BANK_WIDTH-1:0]      merge_probe_bank;
+  logic [WORD_ADDR_WIDTH-1:0] merge_probe_word;
+  logic                       merge_probe_half;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -224,9 +271,9 @@ module csa_xbar
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      merge_mask[p] <= same_entry[p];
-      merge_delta[p] <= head_delta[p];
-      merge_bank[p] <= head_voq[p][6:3] ^ {head_voq[p][2:0], 1'b0};
+      merge_sum[p] <= row_sum[p];
+      merge_carry[p] <= row_carry[p];
+      merge_bank[p] <= head_bank[p];
       merge_word[p] <= {head_voq[p][11:7], head_voq[p][2:1]};
       merge_half[p] <= head_voq[p][0];
     end
@@ -253,37 +300,26 @@ module csa_xbar
     end
   end
 
-  // T4: reduce each group's deltas to two rows at its leader
-  function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b, input logic [SUM_WIDTH-1:0] c);
-    logic [SUM_WIDTH-1:0] sum;
-    logic [SUM_WIDTH-1:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
-  logic [SUM_WIDTH-1:0] sum_row [PORTS];
-  logic [SUM_WIDTH-1:0] carry_row [PORTS];
-
-  // Wallace tree over eight terms; terms below the leader are zero
-  always_comb begin
-    logic [SUM_WIDTH-1:0] term [PORTS];
-    logic [SUM_WIDTH-1:0] row [12];
-    for (int p = 0; p < PORTS; p++) begin
-      for (int q = 0; q < PORTS; q++) begin
-        term[q] = (q > p && merge_mask[p][q]) ? SUM_WIDTH'(signed'(merge_delta[q])) : '0;
+  // T4: add the two rows with a Brent-Kung carry tree, which has half the
+  // cells of the flow's Kogge-Stone map and fits easily in this stage
+  function automatic logic [SUM_WIDTH-1:0] add_rows(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b);
+    logic [SUM_WIDTH-1:0] carry_generate;
+    logic [SUM_WIDTH-1:0] carry_propagate;
+    carry_generate = a & b;
+    carry_propagate = a ^ b;
+    for (int span = 1; span < SUM_WIDTH; span = span * 2) begin
+      for (int i = 2 * span - 1; i < SUM_WIDTH; i = i + 2 * span) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
       end
-      term[p] = SUM_WIDTH'(signed'(merge_delta[p]));
-      {row[1], row[0]} = compress(term[0], term[1], term[2]);
-      {row[3], row[2]} = compress(term[3], term[4], term[5]);
-      {row[5], row[4]} = compress(row[0], row[1], row[2]);
-      {row[7], row[6]} = compress(row[3], term[6], term[7]);
-      {row[9], row[8]} = compress(row[4], row[5], row[6]);
-      {row[11], row[10]} = compress(row[8], row[9], row[7]);
-      sum_row[p] = row[10];
-      carry_row[p] = row[11];
     end
-  end
+    for (int span = SUM_WIDTH / 4; span >= 1; span = span / 2) begin
+      for (int i = 3 * span - 1; i < SUM_WIDTH; i = i + 2 * span) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
+      end
+    end
+    return a ^ b ^ {carry_generate[SUM_WIDTH-2:0], 1'b0};
+  endfunction
 
   // T4 register at the crossbar, holding each group's finished sum
   logic [PORTS-1:0]           route_leader;
@@ -308,7 +344,7 @@ module csa_xbar
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      group_sum[p] <= sum_row[p] + carry_row[p];
+      group_sum[p] <= add_rows(merge_sum[p], merge_carry[p]);
       route_bank[p] <= merge_bank[p];
       route_word[p] <= merge_word[p];
       route_half[p] <= merge_half[p];
