@@ -1,0 +1,85 @@
+# Mahaleb-CSA top level: sign-off configuration
+include = "signoff/csa_top.limits.toml"
+design = "design.json"
+
+[vars]
+port_views = "build/flow/csa_port/abstract"
+
+[files]
+synth = "build/flow/csa_top/synth.v"
+odb = "build/flow/csa_top/final.odb"
+gds = "build/flow/csa_top/final.gds"
+
+# Modes, the main one first
+
+[[mode]]
+name = "fabric_locked"
+sdc = ["constraints/csa_top/fabric_locked.sdc"]
+
+[[mode]]
+name = "line_locked"
+sdc = ["constraints/csa_top/line_locked.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/csa_top/scan_shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "csa_port"
+lef = "$port_views/csa_port.lef"
+gds = "build/flow/csa_port/final.gds"
+lib = { slow = "$port_views/csa_port_SS.lib", typical = "$port_views/csa_port_TT.lib", fast = "$port_views/csa_port_FF.lib" }
+
+# Scan ports, timed in shift against scan_clk
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after global placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+reason = "each partition synchronizes its own resets, and its own sign-off checks that"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.upd_valid", "u_port*.upd_voq", "u_port*.upd_delta", "u_port*.csr_ack", "u_port*.csr_err", "u_port*.csr_rdata"]
+reason = "a partition drives its update and register outputs from core_clk registers in both modes; its tm_clk pin times only its TM pins in line-locked mode"
+
+[[crossing]]
+scheme = "other"
+from = ["gen_capture*.u_capture.upd_ready", "u_regfile.csr_*"]
+to = ["u_port*.upd_ready", "u_port*.csr_*"]
+reason = "a partition samples upd_ready and its register port on core_clk in both modes"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "port_rst_n"]
+reason = "asynchronous reset inputs, each released through csa_reset_sync here or in a partition"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request_level", "u_ahb_bridge.acknowledge_level"]
+reason = "request and acknowledge levels of the AHB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.held_*", "u_ahb_bridge.response_*"]
+reason = "held access and response of the AHB bridge, steady while the level that qualifies them crosses"
