@@ -151,6 +151,13 @@ full. A partition evicts an entry even when its sum is 0, so an update
 can carry a zero delta. The updates of one VOQ leave a partition in the order in
 which their deltas were taken from the TM.
 
+Each partition holds ``COALESCE_DEPTH`` (35) entries. A missing VOQ takes the
+entry at a ring pointer, which steps once per allocation, so the entries are
+replaced in the order in which they were allocated and a VOQ stays in the buffer
+until 35 further allocations have happened (or a flush, the flush timer or an
+overflow evicts it). An event whose VOQ is in the buffer is a hit and leaves no
+update of its own.
+
 Register port of a partition
 ----------------------------
 
@@ -284,7 +291,10 @@ A write to ``ENTRY_SELECT`` clears ``DONE`` and starts a probe, a zero-delta
 read of that entry through its bank pipeline. It writes nothing and sends no
 record. The probe is granted at T3 in a cycle with no update for that bank. If it
 has waited 16 cycles, the bank's next grant is withheld for one cycle, so a
-probe completes even under full load. It is ordered after every update granted
+probe completes even under full load of updates. Like any operation it needs a
+free slot in its bank's record FIFO, so it waits while ``fc_ready`` holds that
+FIFO full. A probe is never a forward source with a level of its own, so an
+update right behind it sees the stored level. It is ordered after every update granted
 to that bank before it, and before every update granted after it. When it
 completes, ``ENTRY_DATA`` holds the entry's occupancy and stored level and
 ``DONE`` is 1. A write to ``ENTRY_SELECT`` while a probe is still pending is

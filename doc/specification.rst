@@ -22,9 +22,11 @@ Mahaleb-CSA interface, and this document does not repeat them.
                                                 flit packer, AHB-Lite slave and register file
    ========= ============ ===================== ===================================================================
 
-The coalescing depth ``COALESCE_DEPTH`` is 64 entries, set in ``csa_pkg`` and
-never overridden at an instance. It may be set between 32 and 96 once, after the
-trial synthesis, to bring the partition nearest 20,000 cells. Kit cells are
+The coalescing depth ``COALESCE_DEPTH`` is 35 entries, set in ``csa_pkg`` and
+never overridden at an instance. The plan allowed 32 to 96 and started at 64.
+The trial synthesis gave 27,550 cells at 64 entries and 19,204 at 32, about 254
+cells an entry, so 35 entries bring the partition nearest 20,000 cells (19,805
+in the flow's synthesis). Kit cells are
 instantiated only inside the wrappers ``csa_sram``, ``csa_icg``, ``csa_sync``,
 ``csa_reset_sync``, ``csa_clk_switch`` and ``csa_clk_test_mux``.
 
@@ -43,7 +45,7 @@ Receive
 
 Match
    Two events of one beat on the same VOQ are summed first. Each event is then
-   compared with all 64 tags. A miss allocates the entry at the ring pointer and
+   compared with all 35 tags. A miss allocates the entry at the ring pointer and
    evicts it when it is valid. The tag and valid bit are written at the end of
    Match, so the next beat already sees the new owner and an event for the old
    VOQ misses.
@@ -71,8 +73,10 @@ Top pipeline
 ------------
 
 The top runs on ``core_clk``. Every path that crosses the die is a register
-stage, and every ready that comes back is registered, with a skid buffer sized
-to its round trip. No grant crosses the die in the cycle in which it is made.
+stage, and every ready that comes back from the crossbar is registered, with a
+queue sized to its round trip. No grant crosses the die in the cycle in which it
+is made. The one ready that is not registered is ``fc_ready``, which loads the
+flit register and refills the record bus in the same cycle (see T9 and T10).
 
 .. table:: Top stages
 
@@ -80,23 +84,31 @@ to its round trip. No grant crosses the die in the cycle in which it is made.
    Stage Place                                 Work
    ===== ===================================== ===========================================================================
    T1    channel above each partition          Capture register and 2-entry skid buffer, registered ``upd_ready``
-   T2    crossbar, middle of the north region  2-entry skid buffer per partition, registered ready back to T1
+   T2    crossbar, middle of the north region  3-entry queue per partition, ready registered from its count and push
    T3    crossbar                              Bank decode, round-robin arbitration of 8 requesters per bank,
-                                               same-entry match, grant
-   T4    crossbar to bank slice                Merge (32-bit sum of the granted deltas), issue register at the slice
+                                               pairwise VOQ compare of the heads, partial sums, grant
+   T4    crossbar to bank slice                Merge (32-bit sum of the leader's group), issue register at the slice
    T5    bank slice                            SRAM read, match against the operations 1, 2 and 3 ahead
    T6    bank slice                            Two-way forward select and 28-bit saturating add (the loop)
    T7    bank slice                            Level from 7 thresholds, change detect, masked SRAM write at the end
    T8    bank slice                            Record FIFO of 8 records
    T9    north region, middle                  Record bus register toward the flit packer
-   T10   east end                              Flit register at the ``fc_*`` pins, valid/ready with skid buffer
+   T10   east end                              Flit register at the ``fc_*`` pins, loaded when empty or taken
    ===== ===================================== ===========================================================================
 
-At T3 the round-robin winner for a bank is granted together with every other
-requester whose head is on the same entry, and T4 adds their deltas. A bank
+At T3 the heads of the eight requesters are compared pairwise on their VOQ, and
+each requester sums the deltas of the requesters above it on the same VOQ, so
+the lowest one of a group (its leader) holds the whole group's sum after T4. The
+round-robin winner for a bank is granted together with every other requester on
+the same VOQ, and the bank takes its leader's sum. The T2 queue computes its
+registered ready from its count and the push of this cycle, never from the
+grant, so arbitration ends on registers inside the crossbar. Three entries keep
+one update per cycle flowing with that ready. A bank
 takes an operation only while its record FIFO has a free slot for every
 operation in flight, which the crossbar tracks with a count of free slots per
-bank. The entry probe is granted at T3 as a read-only operation in a cycle with
+bank. An operation that makes no record returns its slot from a register at
+T8, one cycle after its level is known, so the threshold compare ends on a
+local register. The entry probe is granted at T3 as a read-only operation in a cycle with
 no update for its bank, and after 16 cycles of waiting it takes the next cycle
 of the bank.
 
@@ -113,10 +125,25 @@ operation 3 ahead therefore comes from a register and never from the SRAM. The
 old level follows the same rule. T7 takes it from the level register of a
 matching operation 1 or 2 ahead, and otherwise from the value chosen in T5.
 
-The SRAM gives no defined data when a read and a write meet on one word on one
-edge. Every write is masked to one entry, and an operation uses only its own
-entry of the word that it reads. An operation on the other entry of that word
-therefore needs no forward and is never held back.
+The kit gives no rule for a read and a write that meet on one word on one edge.
+The project assumes that only the bits that the write's mask selects are then
+undefined, and its SRAM model returns X in exactly those bits. Every write is
+masked to one entry, and an operation uses only its own entry of the word that
+it reads, so an operation on the other entry of that word needs no forward and
+is never held back.
+
+The level compare reads a copy of the seven thresholds held in registers beside
+the bank row and loaded every cycle from the register file at the east end. A
+threshold write therefore reaches the banks one cycle later, which the
+interface allows.
+
+Each bank's record FIFO feeds one register of the record bus (T9). The flit
+register (T10) takes every valid record register when it is empty or when
+``fc_ready`` takes the flit that it holds, and a record register refills from its
+FIFO in the cycle in which its record is taken. Each bank therefore sends one
+record per flit, and ``fc_data`` never changes while ``fc_valid`` is 1 and
+``fc_ready`` is 0. Note that ``fc_ready`` reaches all 16 record FIFOs in the
+cycle in which it is sampled, which the placement must allow for.
 
 Bank initialization
 ~~~~~~~~~~~~~~~~~~~
