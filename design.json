@@ -75,6 +75,7 @@
     "files": [
       "model/csa_ref.sv",
       "tb/csa_tb_pkg.sv",
+      "tb/csa_tb_env.sv",
       "tb/csa_tb_tm.sv",
       "tb/csa_tb_ahb.sv",
       "tb/csa_tb_fc.sv",

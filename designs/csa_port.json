@@ -65,6 +65,7 @@
       "rtl/csa_top.sv",
       "model/csa_ref.sv",
       "tb/csa_tb_pkg.sv",
+      "tb/csa_tb_env.sv",
       "tb/csa_tb_tm.sv",
       "tb/csa_tb_ahb.sv",
       "tb/csa_tb_fc.sv",

@@ -3,7 +3,9 @@ Mahaleb-CSA design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Each finding below has a failing case, and the plan and the specification carry
-its fix. A test marked planned does not exist yet.
+its fix. A test marked planned does not exist yet. The rework of the top after
+its first placement, and the coalescing depth chosen from the trial synthesis,
+were reviewed the same way from the specification alone (last table).
 
 .. csv-table:: Findings of the first review
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
@@ -40,3 +42,14 @@ its fix. A test marked planned does not exist yet.
    "3","A core reset alone zeroes the banks while the port sides keep buffered deltas and credits.","serious","``core_rst_n`` also resets every port side and its TM.","planned: testbench run test=resets (core reset mid-traffic)"
    "4","With ``fc_ready`` low, initialization overruns the record FIFO and level-0 records are lost.","serious","Clear a word only with room for both records, ``upd_ready`` after all entries.","planned: testbench run test=backpressure (``fc_ready`` low during initialization)"
    "5","A late ``csr_ack`` after a time-out answers the next access with the wrong data.","serious","Partition marked stale until the late ack or a core reset.","planned: testbench run test=csr (late ack, stale rule)"
+
+.. csv-table:: Findings of the review of the reworked top and the chosen depth
+   :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 6, 40, 9, 30, 25
+
+   "R3-1","``fc_ready`` enters with 420 ps of input delay and must reach the record FIFO of bank 0, about 575 um away, in the same cycle; the estimate leaves +15 to -95 ps.","serious","Open: judged on the placed top; the fallback is a two-entry flit skid at the pins with a registered ready to the record bus.","placed timing of ``fc_ready`` at SS"
+   "R3-2","If a probe's recomputed level were a forward source, an update right behind it would take that level and lose a record after a threshold change.","serious","Holds: a probe writes nothing and is no forward source, and its result carries the stored level. Stated in the interface.","planned: testbench case with updates 1 to 4 cycles behind a probe after a threshold write"
+   "R3-3","The specification called the whole word undefined on a read and write collision, yet needed no forward for the other entry.","minor","The assumption that only the written bits are undefined is stated, and the SRAM model follows it.","smoke and testbench cases on the other entry of a word three cycles apart"
+   "R3-4","A probe under ``fc_ready`` held low waits for a record slot, which the interface did not say.","minor","Stated in the interface.","documentation"
+   "R3-5","The documents still gave 64 entries after the depth was set to 35.","minor","Depth and derivation stated, the workload built from ``COALESCE_DEPTH``.","documentation, testbench run test=workload"
+   "R3-6","The T2 queue, merging by leader and the credit from T8 were worked cycle by cycle for throughput and order.","none","Hold as specified: one update per cycle with no bubble, eight credits cover the seven-cycle loop.","smoke runs at 8.000 updates per cycle"
