@@ -1,0 +1,27 @@
+# csa_port settings
+
+set top csa_port
+set vt_tags {R L SL}
+
+# Synthesis
+# Aim ABC below the 941 ps period, since it sees no flop overhead, uncertainty, derate or wire
+set abc_delay_target_ps 650
+set blackboxes {}
+set abc_script delay
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Floorplan
+set utilization 0.60
+set aspect_ratio 2.975
+set core_margin_um 1.08
+set min_layer M2
+set max_layer M5
+set macros {}
+set macro_orientations {R0}
+
+# Place
+set place_density 0.70
+set sdc_clock_ports {core_clk tm_clk scan_clk}
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_tile_um 10.0
+set slvt_limit_pct 25

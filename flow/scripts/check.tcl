@@ -1,0 +1,94 @@
+# Placement checks for CI
+
+source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+read_views SS
+read_db $out/place.odb
+set failures {}
+
+# Read the constraints, and fail on any name that matches nothing
+utl::teeStringBegin
+read_constraints
+set sdc_log [utl::teeStringEnd]
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {\[WARNING STA-\d+\]} $line]} {
+    lappend failures "constraint: $line"
+  }
+}
+
+# Check for unconstrained endpoints and unclocked registers
+utl::teeStringBegin
+set setup_clean [check_setup -verbose -unconstrained_endpoints -no_clock]
+set setup_log [utl::teeStringEnd]
+if {!$setup_clean} {
+  foreach line [lrange [split [string trim $setup_log] "\n"] 0 20] {
+    lappend failures "check_setup: $line"
+  }
+}
+
+# Return whether two boxes share any area
+proc boxes_overlap {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+# Check each macro lies inside the core on the manufacturing grid, in an allowed orientation, clear of the others
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macro_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_insts $inst
+  }
+}
+foreach inst $macro_insts {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend failures "macro $name: status [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name: outside the core"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend failures "macro $name: off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni $macro_orientations} {
+    lappend failures "macro $name: orientation [$inst getOrient]"
+  }
+  foreach other $macro_insts {
+    if {$other ne $inst && [boxes_overlap [$other getBBox] $box] && [string compare $name [$other getName]] < 0} {
+      lappend failures "macro $name: overlaps [$other getName]"
+    }
+  }
+}
+
+# Check every supply pin is on a supply net and each net's grid is joined
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {$open_supplies <= 10} {
+        lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+      }
+    }
+  }
+}
+if {$open_supplies > 10} {
+  lappend failures "supply: [expr {$open_supplies - 10}] more supply pins unconnected"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "supply: $net grid: $message"
+  }
+}
+
+puts "ci-place: [llength $macro_insts] macros, [llength [$block getInsts]] instances checked"
+foreach failure [lrange $failures 0 39] {
+  puts "ci-place: FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  puts "ci-place: FAIL ([llength $failures] findings)"
+  exit 1
+}
+puts "ci-place: PASS"

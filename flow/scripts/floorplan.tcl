@@ -1,0 +1,13 @@
+# Floorplan
+
+source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+source $flow_dir/lib/pins.tcl
+read_views SS
+read_verilog $out/synth.v
+link_design $top
+
+source $flow_dir/$block/floorplan.tcl
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_stage floorplan

@@ -1,0 +1,11 @@
+run,date,block,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),cells
+port-p1,2026-12-25,csa_port,place,-55.0,-9069.1,not run,not run,not run,4382.1,28227
+port-p2,2026-12-25,csa_port,place,3.5,0.0,not run,not run,not run,4368.6,27819
+port-p3,2026-12-25,csa_port,place,0.4,0.0,not run,not run,not run,4509.1,28574
+port-p4,2026-12-25,csa_port,place,25.6,0.0,not run,not run,not run,3208.7,20066
+top-p1,2026-12-25,csa_top,place,-441.1,-975021.9,not run,not run,not run,60204.6,75552
+port-p5,2026-12-25,csa_port,place,21.7,0.0,not run,not run,not run,3211.7,20113
+top-p2,2026-12-25,csa_top,place,-293.9,-6218.2,not run,not run,not run,58715.4,61785
+port-p6,2026-12-25,csa_port,place,22.7,0.0,not run,not run,not run,3211.0,20098
+port-p7,2026-12-25,csa_port,place,23.6,0.0,not run,not run,not run,3209.4,20162
+top-p3,2026-12-25,csa_top,place,-282.8,-20699.0,not run,not run,not run,58591.2,57861
