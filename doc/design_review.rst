@@ -11,25 +11,25 @@ were reviewed the same way from the specification alone (last table).
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 6, 40, 9, 30, 25
 
-   "DR-1","VOQ V is evicted for X in beat n, and V's event in beat n+1 still hits the slot, so its delta goes to X.","serious","Tag and valid bit written at the end of Match.","planned: testbench run test=coalesce, coalescing model"
-   "DR-2","Two updates on one entry one cycle apart cross a threshold and return, and the second reads a stale level, so no record is sent.","serious","T7 takes the old level of a matching operation ahead.","planned: testbench run test=hazards (1 to 4 cycles apart), bank pipeline model"
-   "DR-3","A switch taken while the last eviction is still in Match or Accumulate loses the update or counts it several times.","serious","Drain every valid bit and ``tm_credit`` for one cycle before switching.","planned: clock switch simulation (last beat 0 to 3 cycles before), testbench run test=switch"
-   "DR-4","With bank = ``voq[3:0]``, one traffic class uses two banks and each partition falls to 0.5 events per cycle.","serious","Bank ``device[3:0] ^ {tc, 1'b0}``.","planned: testbench run test=workload with a single TC"
-   "DR-5","A registered SRAM write moves the write to T8, and the operation three behind reads stale data.","minor","Write stays at the end of T7.","planned: testbench run test=hazards (3 cycles apart)"
+   "DR-1","VOQ V is evicted for X in beat n, and V's event in beat n+1 still hits the slot, so its delta goes to X.","serious","Tag and valid bit written at the end of Match.","testbench run test=hazards, credit and coalescing model"
+   "DR-2","Two updates on one entry one cycle apart cross a threshold and return, and the second reads a stale level, so no record is sent.","serious","T7 takes the old level of a matching operation ahead.","testbench run test=hazards (1 to 4 cycles apart, both ways), bank pipeline model"
+   "DR-3","A switch taken while the last eviction is still in Match or Accumulate loses the update or counts it several times.","serious","Drain every valid bit and ``tm_credit`` for one cycle before switching.","testbench run test=switch (last beat up to 15 cycles before the request), clock switch simulation"
+   "DR-4","With bank = ``voq[3:0]``, one traffic class uses two banks and each partition falls to 0.5 events per cycle.","serious","Bank ``device[3:0] ^ {tc, 1'b0}``.","testbench run test=workload (one TC, 2.0 events per port cycle and 8.0 updates per core cycle)"
+   "DR-5","A registered SRAM write moves the write to T8, and the operation three behind reads stale data.","minor","Write stays at the end of T7.","testbench run test=hazards (3 cycles apart)"
    "DR-6","Loading the forward register from the adder puts a second mux in the one-cycle loop.","minor","SRAM-or-forward choice made in T5.","planned: placed timing of the T6 loop at SS"
-   "DR-7","A credit pulse held while ``port_clk`` stops is counted four times, and a pulse in the first cycle after reset reaches a TM still in reset.","serious","Owed credits counted, returned 16 cycles after reset, none during a switch.","planned: testbench runs test=switch and test=resets, counting credits"
-   "DR-8","``tm_clk`` stops in line-locked mode, the partition never answers and AHB hangs.","serious","Core reset clears both enables, core-side select, 64-cycle time-out.","planned: testbench run test=csr (stopped ``tm_clk``)"
-   "DR-9","A port reset in mid-traffic drops buffered deltas, and the shared occupancy never recovers.","serious","Port reset alone only after drain and flush, offset stated.","planned: testbench run test=resets (after drain, and mid-traffic)"
+   "DR-7","A credit pulse held while ``port_clk`` stops is counted four times, and a pulse in the first cycle after reset reaches a TM still in reset.","serious","Owed credits counted, returned 16 cycles after reset, none during a switch.","testbench runs test=switch and test=port_reset (resets a cycle apart), credits counted by the TM model"
+   "DR-8","``tm_clk`` stops in line-locked mode, the partition never answers and AHB hangs.","serious","Core reset clears both enables, core-side select, 64-cycle time-out.","testbench run test=stall (stopped ``tm_clk``, ERROR, core reset, resume)"
+   "DR-9","A port reset in mid-traffic drops buffered deltas, and the shared occupancy never recovers.","serious","Port reset alone only after drain and flush, offset stated.","testbench run test=port_reset (exact after drain, stated offset in mid-traffic)"
    "DR-10","Disabling the unselected source's arcs removes live ``core_clk`` arcs in line-locked mode.","serious","Arcs disabled by pin group per mode.","planned: flat timing script against the top's sign-off"
-   "DR-11","With ``fc_ready`` low, hits of +262,143 wrap an entry's 29-bit sum after 513 beats.","minor","Overflowing add taken as a miss, 32-bit merge.","planned: testbench run test=backpressure"
-   "DR-12","Only ``scan_clk`` was defined in scan shift, so the switch's registers were unconstrained.","minor","``core_clk`` and ``tm_clk`` kept in scan_shift.","planned: sign-off constraint checks in scan_shift"
-   "DR-13","A 1,000 ps Gray bound lets two 941 ps pointer steps skew into one capture.","minor","941 ps in both directions.","planned: sign-off sdc check"
-   "DR-14","After a core reset alone the fabric keeps stale levels, since initialization sent nothing.","minor","Level-0 record for both entries of every cleared word.","planned: testbench run test=resets (4,096 records)"
+   "DR-11","With ``fc_ready`` low, hits of +262,143 wrap an entry's 29-bit sum after 513 beats.","minor","Overflowing add taken as a miss, 32-bit merge.","testbench run test=limits (``fc_ready`` low, maximum deltas)"
+   "DR-12","Only ``scan_clk`` was defined in scan shift, so the switch's registers were unconstrained.","minor","``core_clk`` and ``tm_clk`` kept in scan_shift.","sign-off early run, sdc and constrained items in scan_shift"
+   "DR-13","A 1,000 ps Gray bound lets two 941 ps pointer steps skew into one capture.","minor","941 ps in both directions.","sign-off early run, sdc items"
+   "DR-14","After a core reset alone the fabric keeps stale levels, since initialization sent nothing.","minor","Level-0 record for both entries of every cleared word.","testbench run test=core_reset (4,096 level-0 records)"
    "DR-15","A grant from partition 0 to bank 15 and back takes about 1,000 ps against 941 ps.","serious","Central crossbar, every die-crossing path registered.","planned: placed timing at SS of T1 to T2, T4 to T5 and T8 to T9"
-   "DR-16","4,400 scan registers fill 1,600 of the planned 2,200 um2 of a partition.","serious","Outline from registers, 40 x 119 um.","planned: trial synthesis area, outline derivation in the specification"
-   "DR-17","A bank slice (548 registers) does not fit its 403 um2 channel, and the top's registers alone are 44% of 17,000 cells.","serious","Slices extend into the north region, top planned at 30,000 cells.","planned: trial synthesis counts, placement density map"
+   "DR-16","4,400 scan registers fill 1,600 of the planned 2,200 um2 of a partition.","serious","Outline from registers, 40 x 119 um.","trial synthesis and the partition outline in the specification (run port-p4)"
+   "DR-17","A bank slice (548 registers) does not fit its 403 um2 channel, and the top's registers alone are 44% of 17,000 cells.","serious","Slices extend into the north region, top planned at 30,000 cells.","trial synthesis counts (runs top-p1 and top-p3)"
    "DR-18","592 bus wires against 516 free M6 tracks under the SRAM row.","serious","Buses also run over the SRAM row (about 1,090 tracks).","planned: top global-route congestion map"
-   "DR-19","The band between partitions and SRAMs was a 38 um channel.","serious","SRAM row 6 um above the partitions, logic to the north region and east end.","planned: floorplan check in CI"
+   "DR-19","The band between partitions and SRAMs was a 38 um channel.","serious","SRAM row 6 um above the partitions, logic to the north region and east end.","floorplan check (channel widths)"
    "DR-20","Switch, test mux and ICG take 140 to 195 ps before any tree, over the partition budget.","minor","340 ps in the partition, 150 ps top trunk.","planned: insertion delay and skew scripts"
    "DR-21","The SRAM Liberty charges 5.7 mW per macro ungated, on top of the 2.5 mW assumed.","minor","``rclk`` and ``wclk`` gated by their enables.","planned: sign-off power and ir"
 
@@ -37,11 +37,11 @@ were reviewed the same way from the specification alone (last table).
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 6, 40, 9, 30, 25
 
-   "1","The operation three ahead writes on the edge that samples the next read, so a same-entry operation three cycles behind reads undefined data.","serious","T5 matches the operations 1, 2 and 3 ahead, the third from a register.","planned: testbench run test=hazards (3 cycles apart, X-reporting SRAM model)"
-   "2","With ``upd_valid`` masked from the request, the egress register never empties and the switch waits forever.","serious","Transfers go on until drained, masked only then.","planned: clock switch simulation, testbench run test=switch"
-   "3","A core reset alone zeroes the banks while the port sides keep buffered deltas and credits.","serious","``core_rst_n`` also resets every port side and its TM.","planned: testbench run test=resets (core reset mid-traffic)"
-   "4","With ``fc_ready`` low, initialization overruns the record FIFO and level-0 records are lost.","serious","Clear a word only with room for both records, ``upd_ready`` after all entries.","planned: testbench run test=backpressure (``fc_ready`` low during initialization)"
-   "5","A late ``csr_ack`` after a time-out answers the next access with the wrong data.","serious","Partition marked stale until the late ack or a core reset.","planned: testbench run test=csr (late ack, stale rule)"
+   "1","The operation three ahead writes on the edge that samples the next read, so a same-entry operation three cycles behind reads undefined data.","serious","T5 matches the operations 1, 2 and 3 ahead, the third from a register.","testbench run test=hazards (3 cycles apart), bank pipeline model"
+   "2","With ``upd_valid`` masked from the request, the egress register never empties and the switch waits forever.","serious","Transfers go on until drained, masked only then.","testbench run test=switch (updates queued at the request), clock switch simulation"
+   "3","A core reset alone zeroes the banks while the port sides keep buffered deltas and credits.","serious","``core_rst_n`` also resets every port side and its TM.","testbench run test=core_reset (core reset alone in mid-traffic)"
+   "4","With ``fc_ready`` low, initialization overruns the record FIFO and level-0 records are lost.","serious","Clear a word only with room for both records, ``upd_ready`` after all entries.","testbench run test=core_reset (4,096 level-0 records after each core reset)"
+   "5","A late ``csr_ack`` after a time-out answers the next access with the wrong data.","serious","Partition marked stale until the late ack or a core reset.","testbench run test=stall (late ``csr_ack`` discarded, timed-out write)"
 
 .. csv-table:: Findings of the review of the reworked top and the chosen depth
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
