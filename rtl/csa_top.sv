@@ -394,7 +394,9 @@ module csa_top
 
   // T5 to T8 bank slices
   logic [OCCUPANCY_WIDTH-1:0] thresholds [THRESHOLDS];
-  logic [OCCUPANCY_WIDTH-1:0] bank_thresholds_q [THRESHOLDS];
+  logic [OCCUPANCY_WIDTH-1:0] west_thresholds_q [THRESHOLDS];
+  logic [OCCUPANCY_WIDTH-1:0] east_thresholds_inverted_q [THRESHOLDS];
+  logic [OCCUPANCY_WIDTH-1:0] east_thresholds [THRESHOLDS];
   logic [BANKS-1:0]           record_valid;
   logic [RECORD_WIDTH-2:0]    record_data [BANKS];
   logic [BANKS-1:0]           record_ready;
@@ -403,13 +405,17 @@ module csa_top
   logic [OCCUPANCY_WIDTH-1:0] probe_occupancy [BANKS];
   logic [BANKS-1:0]           bank_init_done;
 
-  // Copy the thresholds next to the bank row. The register file sits at the east
-  // end, too far from the banks for the compare to follow in the same cycle, and a
-  // threshold write may reach the banks one cycle later.
+  // Copy the thresholds next to each half of the bank row. The register file
+  // sits at the east end, too far from the banks for the compare to follow in
+  // the same cycle, and a threshold write may reach the banks one cycle later.
+  // The east copy is stored inverted so that synthesis keeps the two copies apart.
   for (genvar k = 0; k < THRESHOLDS; k++) begin : gen_bank_threshold
     always_ff @(posedge core_clock) begin
-      bank_thresholds_q[k] <= thresholds[k];
+      west_thresholds_q[k] <= thresholds[k];
+      east_thresholds_inverted_q[k] <= ~thresholds[k];
     end
+
+    assign east_thresholds[k] = ~east_thresholds_inverted_q[k];
   end
 
   csa_bank #(
@@ -424,7 +430,7 @@ module csa_top
     .op_delta        (op_delta[0]),
     .op_probe        (op_probe[0]),
     .credit_return   (credit_return[0]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[0]),
     .record_data     (record_data[0]),
     .record_ready    (record_ready[0]),
@@ -446,7 +452,7 @@ module csa_top
     .op_delta        (op_delta[1]),
     .op_probe        (op_probe[1]),
     .credit_return   (credit_return[1]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[1]),
     .record_data     (record_data[1]),
     .record_ready    (record_ready[1]),
@@ -468,7 +474,7 @@ module csa_top
     .op_delta        (op_delta[2]),
     .op_probe        (op_probe[2]),
     .credit_return   (credit_return[2]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[2]),
     .record_data     (record_data[2]),
     .record_ready    (record_ready[2]),
@@ -490,7 +496,7 @@ module csa_top
     .op_delta        (op_delta[3]),
     .op_probe        (op_probe[3]),
     .credit_return   (credit_return[3]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[3]),
     .record_data     (record_data[3]),
     .record_ready    (record_ready[3]),
@@ -512,7 +518,7 @@ module csa_top
     .op_delta        (op_delta[4]),
     .op_probe        (op_probe[4]),
     .credit_return   (credit_return[4]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[4]),
     .record_data     (record_data[4]),
     .record_ready    (record_ready[4]),
@@ -534,7 +540,7 @@ module csa_top
     .op_delta        (op_delta[5]),
     .op_probe        (op_probe[5]),
     .credit_return   (credit_return[5]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[5]),
     .record_data     (record_data[5]),
     .record_ready    (record_ready[5]),
@@ -556,7 +562,7 @@ module csa_top
     .op_delta        (op_delta[6]),
     .op_probe        (op_probe[6]),
     .credit_return   (credit_return[6]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[6]),
     .record_data     (record_data[6]),
     .record_ready    (record_ready[6]),
@@ -578,7 +584,7 @@ module csa_top
     .op_delta        (op_delta[7]),
     .op_probe        (op_probe[7]),
     .credit_return   (credit_return[7]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (west_thresholds_q),
     .record_valid    (record_valid[7]),
     .record_data     (record_data[7]),
     .record_ready    (record_ready[7]),
@@ -600,7 +606,7 @@ module csa_top
     .op_delta        (op_delta[8]),
     .op_probe        (op_probe[8]),
     .credit_return   (credit_return[8]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[8]),
     .record_data     (record_data[8]),
     .record_ready    (record_ready[8]),
@@ -622,7 +628,7 @@ module csa_top
     .op_delta        (op_delta[9]),
     .op_probe        (op_probe[9]),
     .credit_return   (credit_return[9]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[9]),
     .record_data     (record_data[9]),
     .record_ready    (record_ready[9]),
@@ -644,7 +650,7 @@ module csa_top
     .op_delta        (op_delta[10]),
     .op_probe        (op_probe[10]),
     .credit_return   (credit_return[10]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[10]),
     .record_data     (record_data[10]),
     .record_ready    (record_ready[10]),
@@ -666,7 +672,7 @@ module csa_top
     .op_delta        (op_delta[11]),
     .op_probe        (op_probe[11]),
     .credit_return   (credit_return[11]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[11]),
     .record_data     (record_data[11]),
     .record_ready    (record_ready[11]),
@@ -688,7 +694,7 @@ module csa_top
     .op_delta        (op_delta[12]),
     .op_probe        (op_probe[12]),
     .credit_return   (credit_return[12]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[12]),
     .record_data     (record_data[12]),
     .record_ready    (record_ready[12]),
@@ -710,7 +716,7 @@ module csa_top
     .op_delta        (op_delta[13]),
     .op_probe        (op_probe[13]),
     .credit_return   (credit_return[13]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[13]),
     .record_data     (record_data[13]),
     .record_ready    (record_ready[13]),
@@ -732,7 +738,7 @@ module csa_top
     .op_delta        (op_delta[14]),
     .op_probe        (op_probe[14]),
     .credit_return   (credit_return[14]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[14]),
     .record_data     (record_data[14]),
     .record_ready    (record_ready[14]),
@@ -754,7 +760,7 @@ module csa_top
     .op_delta        (op_delta[15]),
     .op_probe        (op_probe[15]),
     .credit_return   (credit_return[15]),
-    .thresholds      (bank_thresholds_q),
+    .thresholds      (east_thresholds),
     .record_valid    (record_valid[15]),
     .record_data     (record_data[15]),
     .record_ready    (record_ready[15]),
