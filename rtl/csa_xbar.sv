@@ -94,24 +94,12 @@ module csa_xbar
     end
   end
 
-  // T3: bank requests
-  logic [PORTS-1:0] bank_request [BANKS];
-  logic [BANKS-1:0] bank_requested;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        bank_request[b][p] = head_valid[p] & (head_bank[p] == BANK_WIDTH'(b));
-      end
-      bank_requested[b] = bank_request[b] != '0;
-    end
-  end
-
   // T3: one winner per bank while the bank holds a credit
   logic                    init_seen;
   logic [CREDIT_WIDTH-1:0] credit [BANKS];
   logic [BANKS-1:0]        credit_available;
-  logic [PORTS-1:0]        bank_winner [BANKS];
+  logic [BANKS-1:0]        bank_enable;
+  logic [BANKS-1:0]        bank_granted;
   logic [PORTS-1:0]        winner;
 
   // Keep a local copy of the initialization flag, which comes from afar
@@ -128,31 +116,31 @@ module csa_xbar
   logic [4:0]            probe_wait;
   logic                  probe_starved;
   logic [BANKS-1:0]      bank_withheld;
+  logic                  probe_bank_requested;
 
   assign probe_bank = probe_voq[6:3] ^ {probe_voq[2:0], 1'b0};
   assign probe_starved = probe_wait[4];
 
-  for (genvar b = 0; b < BANKS; b++) begin : gen_arbiter
-    assign credit_available[b] = init_seen & (credit[b] != '0);
-    assign bank_withheld[b] = probe_starved & (probe_bank == BANK_WIDTH'(b));
-
-    csa_rr_arbiter #(
-      .WIDTH (PORTS)
-    ) u_arbiter (
-      .clk     (clk),
-      .reset_n (reset_n),
-      .request (bank_request[b]),
-      .enable  (credit_available[b] & !bank_withheld[b]),
-      .grant   (bank_winner[b])
-    );
-  end
-
   always_comb begin
-    winner = '0;
     for (int b = 0; b < BANKS; b++) begin
-      winner = winner | bank_winner[b];
+      credit_available[b] = init_seen & (credit[b] != '0);
+      bank_withheld[b] = probe_starved & (probe_bank == BANK_WIDTH'(b));
+      bank_enable[b] = credit_available[b] & !bank_withheld[b];
     end
   end
+
+  csa_rr_arbiter #(
+    .REQUESTERS (PORTS),
+    .TARGETS    (BANKS)
+  ) u_arbiter (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .request        (head_valid),
+    .target         (head_bank),
+    .target_enable  (bank_enable),
+    .grant          (winner),
+    .target_granted (bank_granted)
+  );
 
   // Take every head on a winner's VOQ; the lowest one leads the group
   logic [PORTS-1:0] lower_same;
@@ -174,7 +162,14 @@ module csa_xbar
   // one grant so that a busy bank can't starve the probe.
   logic probe_take;
 
-  assign probe_take = probe_request & !probe_grant & credit_available[probe_bank] & (!bank_requested[probe_bank] | probe_starved);
+  always_comb begin
+    probe_bank_requested = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      probe_bank_requested = probe_bank_requested | (head_valid[p] & (head_bank[p] == probe_bank));
+    end
+  end
+
+  assign probe_take = probe_request & !probe_grant & credit_available[probe_bank] & (!probe_bank_requested | probe_starved);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -192,7 +187,7 @@ module csa_xbar
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_taken[b] = (bank_winner[b] != '0) | (probe_take & (probe_bank == BANK_WIDTH'(b)));
+      bank_taken[b] = bank_granted[b] | (probe_take & (probe_bank == BANK_WIDTH'(b)));
     end
   end
 

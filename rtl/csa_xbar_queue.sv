@@ -14,67 +14,88 @@ module csa_xbar_queue #(
   input  logic             out_ready
 );
 
-  localparam int DEPTH = 3;
-
-  logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] read_select;
-  logic [1:0]       count;
-  logic [1:0]       count_pushed;
   logic             push;
   logic             pop;
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic             head_load;
+  logic             body_empty;
+  logic             body_keep;
+  logic             body_take;
+  logic [1:0]       body_count;
+  logic             body_read;
+  logic             body_write;
+  logic [2:0]       count_pushed;
+  logic [WIDTH-1:0] body [2];
+  logic [WIDTH-1:0] head_next;
+  logic             head_clock;
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
-  assign out_valid = count != 2'd0;
-  assign count_pushed = count + {1'b0, push};
+  assign head_load = pop | !out_valid;
+  assign body_empty = body_count == 2'd0;
+  assign body_take = pop & !body_empty;
+  assign body_keep = push & !(body_empty & head_load);
+  assign count_pushed = {2'b00, out_valid} + {1'b0, body_count} + {2'b00, push};
 
-  // Ready is computed from the fill level and this cycle's push, never from
-  // the pop, so that the late grant ends on the count and pointers here. The
-  // third entry covers the cycle in which a freed entry is not yet seen.
+  // Keep the head in its own register and two entries behind it. Ready is
+  // computed from the fill level and this cycle's push, never from the pop,
+  // so the late grant ends on the head valid, the body count and pointers.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= 2'd0;
-      write_select <= DEPTH'(1);
-      read_select <= DEPTH'(1);
+      out_valid <= 1'b0;
+      body_count <= 2'd0;
+      body_read <= 1'b0;
+      body_write <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      count <= pop ? count_pushed - 2'd1 : count_pushed;
-      in_ready <= count_pushed != 2'd3;
-      if (push) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      in_ready <= count_pushed < 3'd3;
+      if (head_load) begin
+        out_valid <= !body_empty | push;
       end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      if (body_keep != body_take) begin
+        body_count <= body_keep ? body_count + 2'd1 : body_count - 2'd1;
+      end
+      if (body_take) begin
+        body_read <= !body_read;
+      end
+      if (body_keep) begin
+        body_write <= !body_write;
       end
     end
   end
 
-  // Select the head
-  always_comb begin
-    out_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      out_data = out_data | (read_select[i] ? entry[i] : '0);
-    end
+  // Reload the head from the oldest body entry, else from the input
+  assign head_next = body_empty ? in_data : body[body_read];
+
+  csa_icg u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    out_data <= head_next;
   end
 
-  // Clock each entry only when it is written
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic             entry_clock;
-    logic [WIDTH-1:0] entry_q;
+  // Write every push into the body slot at the write pointer. The pointer
+  // moves only when the entry stays there, so a push that goes straight to
+  // the head leaves a stale copy that the next push overwrites.
+  for (genvar i = 0; i < 2; i++) begin : gen_body
+    logic             body_clock;
+    logic [WIDTH-1:0] body_q;
 
     csa_icg u_gate (
       .clk         (clk),
-      .enable      (push & write_select[i]),
+      .enable      (push & (body_write == 1'(i))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clock)
+      .gated_clk   (body_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
-      entry_q <= in_data;
+    always_ff @(posedge body_clock) begin
+      body_q <= in_data;
     end
 
-    assign entry[i] = entry_q;
+    assign body[i] = body_q;
   end
 
 endmodule
