@@ -20,17 +20,16 @@ module csa_flit_packer
   output logic [4:0] records_sent
 );
 
-  // T10 takes the whole record bus whenever the flit register is free or leaving
-  logic flit_load;
-
-  assign flit_load = !fc_valid | fc_ready;
-
-  // T9 record bus register for each bank. A full slot holds until the flit
-  // register takes it, so the slots are the second stage behind the flit.
+  // T9 record bus register for each bank
   logic [BANKS-1:0]        bus_valid;
   logic [RECORD_WIDTH-2:0] bus_data [BANKS];
+  logic [BANKS-1:0]        taken;
 
-  assign record_ready = ~bus_valid | {BANKS{flit_load}};
+  // A slot learns that the flit took its record from the registered taken
+  // flag one cycle later, so fc_ready never reaches the slots or the record
+  // FIFOs. The slot then clears or refills, and each bank sends at most one
+  // record every two cycles.
+  assign record_ready = ~bus_valid | taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -60,26 +59,37 @@ module csa_flit_packer
     assign bus_data[s] = slot_q;
   end
 
+  // Offer each full slot whose record has not been taken yet
+  logic [BANKS-1:0] offer;
+  logic             offer_any;
+
+  assign offer = bus_valid & ~taken;
+  assign offer_any = offer != '0;
+
   // Slot s carries the record of bank s
   logic [FLIT_WIDTH-1:0] flit;
 
   always_comb begin
     for (int s = 0; s < BANKS; s++) begin
-      flit[RECORD_WIDTH*s +: RECORD_WIDTH] = {bus_valid[s], bus_data[s]};
+      flit[RECORD_WIDTH*s +: RECORD_WIDTH] = {offer[s], bus_data[s]};
     end
   end
 
-  // T10 flit register at the pins
-  logic bus_any;
+  // T10 flit register at the pins, loaded when empty or taken
+  logic flit_load;
   logic flit_clock;
 
-  assign bus_any = bus_valid != '0;
+  assign flit_load = !fc_valid | fc_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fc_valid <= 1'b0;
-    end else if (flit_load) begin
-      fc_valid <= bus_any;
+      taken <= '0;
+    end else begin
+      if (flit_load) begin
+        fc_valid <= offer_any;
+      end
+      taken <= offer & {BANKS{flit_load}};
     end
   end
 
@@ -87,7 +97,7 @@ module csa_flit_packer
   // while the fabric interface stalls
   csa_icg u_flit_gate (
     .clk         (clk),
-    .enable      (flit_load & bus_any),
+    .enable      (flit_load & offer_any),
     .test_enable (scan_en),
     .gated_clk   (flit_clock)
   );
@@ -102,8 +112,11 @@ module csa_flit_packer
 
   assign fc_data = ~flit_inverted;
 
-  // Count the records of each flit taken
+  // Count the records of each flit taken, a cycle late so that fc_ready
+  // drives a single register here
   logic [4:0] flit_count;
+  logic [4:0] flit_count_q;
+  logic       flit_taken;
 
   always_comb begin
     flit_count = '0;
@@ -114,10 +127,13 @@ module csa_flit_packer
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      records_sent <= '0;
+      flit_taken <= 1'b0;
     end else begin
-      records_sent <= (fc_valid & fc_ready) ? flit_count : 5'd0;
+      flit_taken <= fc_valid & fc_ready;
     end
+    flit_count_q <= flit_count;
   end
+
+  assign records_sent = flit_taken ? flit_count_q : 5'd0;
 
 endmodule
