@@ -47,7 +47,7 @@ were reviewed the same way from the specification alone (last table).
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 6, 40, 9, 30, 25
 
-   "R3-1","``fc_ready`` enters with 420 ps of input delay and must reach the record FIFO of bank 0, about 575 um away, in the same cycle; the estimate leaves +15 to -95 ps.","serious","Open: judged on the placed top; the fallback is a two-entry flit skid at the pins with a registered ready to the record bus.","placed timing of ``fc_ready`` at SS"
+   "R3-1","``fc_ready`` enters with 420 ps of input delay and must reach the record FIFO of bank 0, about 575 um away, in the same cycle; the estimate leaves +15 to -95 ps.","serious","Confirmed by run top-p3 (-90 ps). ``fc_ready`` now reaches only the flit packer's registers: taken flags tell each record register one cycle later, so each bank sends at most one record every two cycles.","placed timing of ``fc_ready`` at SS (run top-p4), testbench runs"
    "R3-2","If a probe's recomputed level were a forward source, an update right behind it would take that level and lose a record after a threshold change.","serious","Holds: a probe writes nothing and is no forward source, and its result carries the stored level. Stated in the interface.","planned: testbench case with updates 1 to 4 cycles behind a probe after a threshold write"
    "R3-3","The specification called the whole word undefined on a read and write collision, yet needed no forward for the other entry.","minor","The assumption that only the written bits are undefined is stated, and the SRAM model follows it.","smoke and testbench cases on the other entry of a word three cycles apart"
    "R3-4","A probe under ``fc_ready`` held low waits for a record slot, which the interface did not say.","minor","Stated in the interface.","documentation"

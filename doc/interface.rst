@@ -181,7 +181,9 @@ records without loss. Back pressure fills the record FIFOs, then stops the
 banks, and finally drops ``upd_ready``.
 
 Slot s carries only records of bank s, and a flit holds at most one record per
-bank. A flit with no valid slot is never sent. The records of one VOQ therefore
+bank. Of two flits that the design loads at consecutive load edges (edges where
+``fc_valid`` is 0 or ``fc_ready`` is 1), at most one carries a record in a given
+slot, so each bank sends at most one record every two cycles. A flit with no valid slot is never sent. The records of one VOQ therefore
 appear in the slot of its bank, in the order of the bank's operations on that
 entry, one per flit at most. Records of different banks keep no order
 between them, even when their updates came from one partition.
@@ -283,7 +285,8 @@ Writing ``RUN`` = 1 while it is 0 clears the three counters and starts them.
 Writing 1 while it is 1 changes nothing, and writing 0 freezes them. The
 counters wrap at 2\ :sup:`32`. ``MEAS_UPDATES`` counts each partition update
 once when the crossbar grants it, merged updates included and probes excluded.
-``MEAS_RECORDS`` counts valid slots of transferred flits, initialization records
+``MEAS_RECORDS`` counts valid slots of transferred flits, one cycle after the
+transfer, initialization records
 included. Each counter is read at its own cycle, so freeze them before you
 read a consistent set.
 
@@ -359,8 +362,8 @@ only. You receive exactly 4,096 level-0 records, each VOQ once, and in each
 bank's slot in word order. ``upd_ready`` rises and ``INIT_DONE`` reads 1 after
 every bank has cleared its last word and its last initialization record has
 left its record FIFO, so initialization needs ``fc_ready``. With ``fc_ready`` held 1, initialization
-takes about 250 ``core_clk`` cycles, since each bank sends one record per flit
-and its record FIFO holds 8.
+takes about 520 ``core_clk`` cycles, since each bank sends one record every two
+cycles.
 
 A port reset alone discards whatever partition i holds, and the banks keep the
 sum over all partitions, so its share can't be removed later. Give it alone only

@@ -75,8 +75,8 @@ Top pipeline
 The top runs on ``core_clk``. Every path that crosses the die is a register
 stage, and every ready that comes back from the crossbar is registered, with a
 queue sized to its round trip. No grant crosses the die in the cycle in which it
-is made. The one ready that is not registered is ``fc_ready``, which loads the
-flit register and refills the record bus in the same cycle (see T9 and T10).
+is made. ``fc_ready`` reaches only registers of the flit packer at the east end
+(see T9 and T10).
 
 .. table:: Top stages
 
@@ -138,12 +138,17 @@ threshold write therefore reaches the banks one cycle later, which the
 interface allows.
 
 Each bank's record FIFO feeds one register of the record bus (T9). The flit
-register (T10) takes every valid record register when it is empty or when
-``fc_ready`` takes the flit that it holds, and a record register refills from its
-FIFO in the cycle in which its record is taken. Each bank therefore sends one
-record per flit, and ``fc_data`` never changes while ``fc_valid`` is 1 and
-``fc_ready`` is 0. Note that ``fc_ready`` reaches all 16 record FIFOs in the
-cycle in which it is sampled, which the placement must allow for.
+register (T10) loads at every edge where ``fc_valid`` is 0 or ``fc_ready`` is 1,
+and it takes every record register that holds a record not yet taken. A register
+of taken flags at the east end tells each record register one cycle later that
+its record has gone, and it then clears or refills from its FIFO. Until then the
+flag keeps the flit register from taking that record again. Flits loaded at two
+consecutive load edges therefore never both carry a record of one bank, so each
+bank sends at most one record every two cycles, 8 records per cycle over the 16
+banks. That matches 8 updates per core cycle spread over the banks. A bank whose
+every operation makes a record is held to one operation every two cycles once
+its record FIFO is full. ``fc_ready`` reaches only the packer's registers, and
+``fc_data`` never changes while ``fc_valid`` is 1 and ``fc_ready`` is 0.
 
 Bank initialization
 ~~~~~~~~~~~~~~~~~~~
@@ -154,8 +159,8 @@ word. A word is written only when the record FIFO has room for both records, so
 back pressure on ``fc_ready`` slows initialization and loses nothing. The
 fabric interface's copy of the levels is rebuilt this way without a reset of its
 own. ``upd_ready`` rises and ``INIT_DONE`` is set after the last word of every
-bank has been written and its records have left the record FIFO. With ``fc_ready`` high this takes about 250 cycles,
-since each bank sends one record per flit and its record FIFO holds 8.
+bank has been written and its records have left the record FIFO. With ``fc_ready`` high this takes about 520 cycles,
+since each bank sends one record every two cycles.
 
 Memories
 --------
