@@ -145,7 +145,14 @@ package csa_ref;
             sum[slot] = total;
           end
         end else if (folded >= 0) begin
-          out[folded].delta += delta[e];
+          // A fold that would leave the 29-bit range goes out on its own, after the victim
+          if (out[folded].delta + delta[e] > SUM_MAX || out[folded].delta + delta[e] < SUM_MIN) begin
+            item.voq = voq[e];
+            item.delta = delta[e];
+            out.push_back(item);
+          end else begin
+            out[folded].delta += delta[e];
+          end
         end else begin
           if (valid[ring]) begin
             item.voq = tag[ring];

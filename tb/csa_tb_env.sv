@@ -140,6 +140,11 @@ package csa_tb_env;
       settle();
     endtask
 
+    function bit credits_home();
+      for (int p = 0; p < PORTS; p++) if (tm_ready[p] && tm_credits[p] != BEAT_CREDITS) return 0;
+      return 1;
+    endfunction
+
     function bit queues_empty();
       for (int p = 0; p < PORTS; p++) if (tm_queue[p].size() > 0 || tm_generate[p]) return 0;
       return 1;
@@ -187,6 +192,13 @@ package csa_tb_env;
                                           tm_credits[0], tm_credits[1], tm_credits[2], tm_credits[3],
                                           tm_credits[4], tm_credits[5], tm_credits[6], tm_credits[7]));
       #40;
+
+      // Let every partition take the beats it holds, since entries allocated during a flush may stay
+      polls = 0;
+      while (!credits_home() && polls < 500) begin
+        wait_core(8);
+        polls++;
+      end
       if (flush) begin
         for (int p = 0; p < PORTS; p++) begin
           if (ports[p].entries() > 0 || port_loose[p]) begin
@@ -732,12 +744,73 @@ package csa_tb_env;
         for (int k = 0; k < 3; k++) probe_check(mine[k][$urandom_range(mine[k].size() - 1)]);
       end
 
+      bank_fairness();
+
       // Heavy backpressure from the fabric
       fc_mode = FC_RANDOM;
       fc_percent = 10;
       random_traffic(120, 1, 4000, 100);
       drain("fc_ready mostly low");
       probe_some(3);
+    endtask
+
+    // Every partition sends misses to one bank at a time, 24 to each bank in
+    // turn, so all eight queue heads contend for that bank. Once the buffers
+    // are full each miss evicts one update, and a partition's accepted events
+    // follow its share of the grants.
+    task bank_fairness();
+      localparam int PER_BANK = 24;
+      localparam longint SPREAD_LIMIT = 12;
+      longint first [PORTS];
+      longint worst;
+      longint worst_cycle;
+      int polls;
+      bit busy;
+      note("incast: round-robin share of each bank among all eight partitions");
+      fc_mode = FC_ALWAYS;
+      for (int p = 0; p < PORTS; p++) begin
+        first[p] = tm_events[p];
+        for (int b = 0; b < BANKS; b++) begin
+          for (int i = 0; i < PER_BANK; i += 2) begin
+            int slot;
+            slot = 32 * p + i;
+            tm_queue[p].push_back(two_events(voq_at(b, slot >> 1, 0), pick_delta(1, 200), voq_at(b, slot >> 1, 1), pick_delta(1, 200)));
+          end
+        end
+      end
+
+      // Follow the spread of accepted events while the streams run
+      worst = 0;
+      worst_cycle = 0;
+      polls = 0;
+      do begin
+        longint low;
+        longint high;
+        @(core_tick);
+        polls++;
+        low = tm_events[0] - first[0];
+        high = low;
+        busy = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          longint taken;
+          taken = tm_events[p] - first[p];
+          if (taken < low) low = taken;
+          if (taken > high) high = taken;
+          if (tm_queue[p].size() > 0) busy = 1;
+        end
+        if (high - low > worst) begin
+          worst = high - low;
+          worst_cycle = core_cycle;
+        end
+      end while (busy && polls < 20000);
+      check_count++;
+      if (worst > SPREAD_LIMIT) begin
+        fail($sformatf("bank contention: accepted events of the partitions drift %0d apart (at cycle %0d), round-robin allows %0d",
+                       worst, worst_cycle, SPREAD_LIMIT));
+      end else begin
+        note($sformatf("incast: accepted events stayed within %0d of each other over %0d cycles of contention", worst, polls));
+      end
+      drain("bank fairness");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -747,6 +820,128 @@ package csa_tb_env;
       tm_queue[port].push_back(one_event(voq, delta));
       wait_sent(port);
       wait_core(40);
+    endtask
+
+    // The timer of every partition evicts four entries. FLUSH_PERIOD has bits
+    // 8:0 set, so any bit of it lost or added moves the evictions apart by a
+    // different amount. A write to a read-only register must leave it alone.
+    // The first eviction may come late, since the timer's sweep steps over
+    // the empty entries ahead of the oldest one, so only the later three,
+    // which sit side by side in the ring, are timed exactly.
+    task flush_timer_timing();
+      localparam int PERIOD = 511;
+      localparam int SLACK = 1;
+      int held [PORTS][4];
+      longint deadline;
+      bit missing;
+      set_thresholds(1000, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX);
+      note($sformatf("limits: FLUSH_PERIOD %0d on every partition, evictions timed by their records", PERIOD));
+      for (int p = 0; p < PORTS; p++) begin
+        port_write(p, REG_FLUSH_PERIOD, 32'(PERIOD));
+        port_write(p, REG_EVENT_COUNT, 32'hffff_ffff);
+        port_each[p] = 1;
+      end
+
+      // Queue four fresh entries per partition, in banks that no other partition uses
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          held[p][k] = voq_at(2 * p + (k & 1), 120 + (k >> 1), k >> 1);
+          if (occupancy[held[p][k]] != 0) fail($sformatf("bench: timer entry 0x%03x is not empty", held[p][k]));
+          record_cycle[held[p][k]] = -1;
+        end
+        tm_queue[p].push_back(two_events(held[p][0], 5000, held[p][1], 5000));
+        tm_queue[p].push_back(two_events(held[p][2], 5000, held[p][3], 5000));
+      end
+
+      // Wait for every record, then compare the spacing with the period
+      deadline = core_cycle + 4 * PERIOD + 400;
+      do begin
+        wait_core(16);
+        missing = 0;
+        for (int p = 0; p < PORTS; p++) for (int k = 0; k < 4; k++) if (record_cycle[held[p][k]] < 0) missing = 1;
+      end while (missing && core_cycle < deadline);
+      for (int p = 0; p < PORTS; p++) begin
+        longint first_gap;
+        longint span;
+        bit in_order;
+        in_order = 1;
+        for (int k = 0; k < 4; k++) begin
+          if (record_cycle[held[p][k]] < 0) in_order = 0;
+          if (k > 0 && record_cycle[held[p][k]] <= record_cycle[held[p][k - 1]]) in_order = 0;
+        end
+        first_gap = record_cycle[held[p][1]] - record_cycle[held[p][0]];
+        span = record_cycle[held[p][3]] - record_cycle[held[p][1]];
+        check_count++;
+        if (!in_order) fail($sformatf("partition %0d: timer evictions missing or out of order (cycles %0d %0d %0d %0d)", p,
+                                      record_cycle[held[p][0]], record_cycle[held[p][1]], record_cycle[held[p][2]], record_cycle[held[p][3]]));
+        else if (span < 2 * PERIOD - SLACK || span > 2 * PERIOD + SLACK || first_gap > PERIOD + SLACK)
+          fail($sformatf("partition %0d: timer evictions %0d then %0d cycles apart, FLUSH_PERIOD %0d gives at most %0d then %0d",
+                         p, first_gap, span, PERIOD, PERIOD, 2 * PERIOD));
+        else note($sformatf("partition %0d: timer evictions %0d then %0d cycles apart", p, first_gap, span));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        port_write(p, REG_FLUSH_PERIOD, 32'h0);
+        port_each[p] = 0;
+      end
+      drain("flush timer");
+    endtask
+
+    // Every bank holds entries with all occupancy and level bits set, in both
+    // halves, and then loses one unit. A stored bit that reads back wrong
+    // drops the level below LEVEL_THRESH_7 and sends a record. On the way,
+    // each partition folds an event into its victim where the sum leaves the
+    // 29-bit range.
+    task saturate_banks();
+      localparam int MAX_DELTA = 262143;
+      int entry [PORTS][4];
+      int victim;
+      set_thresholds(64'd1 << 20, 64'd1 << 22, 64'd1 << 24, 64'd1 << 26, 64'd1 << 27, OCC_MAX - 1000, OCC_MAX - 1);
+      note("limits: every bank and half at 2^28-1, folds past the 29-bit range on every partition");
+      for (int p = 0; p < PORTS; p++) begin
+        int filler;
+        int placed;
+        logic [63:0] data;
+        for (int k = 0; k < 4; k++) entry[p][k] = voq_at(2 * p + (k >> 1), 100 + p, k & 1);
+        victim = entry[p][0];
+
+        // Bring the victim just below the 29-bit limit, so that the event folded into it goes alone
+        for (int b = 0; b < 511; b++) tm_queue[p].push_back(two_events(victim, MAX_DELTA, victim, MAX_DELTA));
+        tm_queue[p].push_back(two_events(victim, MAX_DELTA, victim, 2000));
+
+        // Drive three more entries past saturation through the partition's own overflow
+        for (int k = 1; k < 4; k++) begin
+          for (int b = 0; b < 513; b++) tm_queue[p].push_back(two_events(entry[p][k], MAX_DELTA, entry[p][k], MAX_DELTA));
+        end
+
+        // Fill the rest of the ring so that the next miss takes the victim's slot
+        filler = 0;
+        placed = 0;
+        data = '0;
+        while (placed < COALESCE_DEPTH - 4) begin
+          int candidate;
+          candidate = port_voq(p, 256 + filler);
+          filler++;
+          if (candidate == entry[p][0] || candidate == entry[p][1] || candidate == entry[p][2] || candidate == entry[p][3]) continue;
+          if (placed % 2 == 0) data = {32'h0, event_word(candidate, 1)};
+          else begin
+            data[63:32] = event_word(candidate, 1);
+            tm_queue[p].push_back(data);
+          end
+          placed++;
+        end
+        if (placed % 2 == 1) tm_queue[p].push_back(data);
+        tm_queue[p].push_back(two_events(port_voq(p, 448), 1, victim, MAX_DELTA));
+      end
+      drain("saturation of every bank");
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          check_count++;
+          if (occupancy[entry[p][k]] != OCC_MAX) fail($sformatf("bench: VOQ 0x%03x not saturated in the model", entry[p][k]));
+        end
+        tm_queue[p].push_back(two_events(entry[p][0], -1, entry[p][1], -1));
+        tm_queue[p].push_back(two_events(entry[p][2], -1, entry[p][3], -1));
+      end
+      drain("one below saturation");
     endtask
 
     task test_limits();
@@ -819,6 +1014,9 @@ package csa_tb_env;
       drain("maximum deltas down");
       probe_check(merge_voq);
       check_counters(5, 1);
+
+      flush_timer_timing();
+      saturate_banks();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1260,29 +1458,33 @@ package csa_tb_env;
       fc_mode = FC_ALWAYS;
       set_thresholds(3000, 6000, 9000, 12000, 15000, 18000, 21000);
 
-      // Port reset after a drain and a flush: the state stays exact
+      // Port reset of each partition alone after a drain and a flush: the state stays exact
       random_traffic(150, -300, 2000);
       drain("before drained port reset");
-      note("port_reset: port_rst_n[3] alone after a drain");
-      port_rst_n[3] = 1'b0;
-      ->pins_changed;
-      port_reset_model(3, 1);
-      #4;
-      bus(0, port_addr(3, REG_EVENT_COUNT), 32'h0, data, status);
-      check_count++;
-      if (status != ERROR) fail($sformatf("EVENT_COUNT read during port reset answered %0d, expected ERROR", status));
-      port_read(3, REG_PORT_STATUS, data);
-      expect_equal("PORT_STATUS.PORT_IN_RESET during port reset", data[2], 1);
-      reg_read(ADDR_STATUS, data);
-      expect_equal("STATUS.PORT_IN_RESET during port reset", data[23:16], 8'h08);
-      bus(0, port_addr(3, 5), 32'h0, data, status);
-      expect_equal("unmapped partition index during port reset answers OKAY", status, OKAY);
-      #(RESET_NS);
-      align_to_hclk();
-      port_rst_n[3] = 1'b1;
-      ->pins_changed;
-      after_port_release("port_rst_n[3] release", 3);
-      wait_credits("after port reset");
+      for (int p = 0; p < PORTS; p++) begin
+        note($sformatf("port_reset: port_rst_n[%0d] alone after a drain", p));
+        port_rst_n[p] = 1'b0;
+        ->pins_changed;
+        port_reset_model(p, 1);
+        #4;
+        bus(0, port_addr(p, REG_EVENT_COUNT), 32'h0, data, status);
+        check_count++;
+        if (status != ERROR) fail($sformatf("partition %0d EVENT_COUNT read during port reset answered %0d, expected ERROR", p, status));
+        port_read(p, REG_PORT_STATUS, data);
+        expect_equal($sformatf("partition %0d PORT_STATUS.PORT_IN_RESET during port reset", p), data[2], 1);
+        reg_read(ADDR_STATUS, data);
+        expect_equal($sformatf("STATUS.PORT_IN_RESET during port_rst_n[%0d]", p), data[23:16], 8'h01 << p);
+        if (p == 3) begin
+          bus(0, port_addr(3, 5), 32'h0, data, status);
+          expect_equal("unmapped partition index during port reset answers OKAY", status, OKAY);
+        end
+        #(RESET_NS);
+        align_to_hclk();
+        port_rst_n[p] = 1'b1;
+        ->pins_changed;
+        after_port_release($sformatf("port_rst_n[%0d] release", p), p);
+        wait_credits($sformatf("after port_rst_n[%0d]", p));
+      end
       check_counters(3, 1);
       random_traffic(150, -300, 2000);
       drain("after drained port reset");
@@ -1608,7 +1810,10 @@ package csa_tb_env;
           tm_rate[p] = 40 + $urandom_range(60);
         end
         if (round == 1) begin
-          port_write(7, REG_FLUSH_PERIOD, 32'(1 + $urandom_range(20)));
+          int period;
+          period = 1 + $urandom_range(20);
+          note($sformatf("random: partition 7 FLUSH_PERIOD %0d", period));
+          port_write(7, REG_FLUSH_PERIOD, 32'(period));
           port_loose[7] = 1;
         end
         for (int p = 0; p < PORTS; p++) begin
@@ -1617,8 +1822,10 @@ package csa_tb_env;
         end
         drain($sformatf("random round %0d", round));
         probe_some(3);
-        check_counters($urandom_range(PORTS - 1), 1);
       end
+
+      // Check every total of every partition, after all classes in both events of a beat
+      for (int p = 0; p < PORTS; p++) check_counters(p, 1);
     endtask
 
     // Run one test by name

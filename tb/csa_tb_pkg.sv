@@ -89,6 +89,7 @@ package csa_tb_pkg;
   longint fc_records = 0;
   longint fc_last_cycle = 0;
   longint core_cycle = 0;
+  longint record_cycle [VOQS];
 
   localparam int FC_ALWAYS = 0;
   localparam int FC_RANDOM = 1;
@@ -228,6 +229,7 @@ package csa_tb_pkg;
         if (voq == trace_voq) note($sformatf("trace: record level %0d", slot[14:12]));
         problem = record(s, voq, int'(slot[14:12]));
         if (problem != "") fail(problem);
+        record_cycle[voq] = core_cycle;
       end
     end
   endfunction
