@@ -328,7 +328,10 @@ side's answer, so the bit never reads 1 while an update is still held. A write o
 ``CLK_SEL`` while ``SWITCH_BUSY`` is 1 is ignored, and a write of the value
 already selected starts no switch. The flush timer evicts the longest-held
 valid entry every ``FLUSH_PERIOD`` cycles, in a cycle where no miss needs the
-slot.
+slot. The request is served at the ring pointer, which steps over empty entries
+one per cycle, so an eviction can follow the timer by up to 35 cycles. The timer
+raises no request while the buffer is empty. ``FLUSH_BUSY`` reads 1 while a flush
+or a timer request is pending or any update is still held in the partition.
 
 Resets
 ------

@@ -287,11 +287,12 @@ module csa_coalesce
     end
   end
 
-  // Keep a timer request until it evicts a valid entry or the buffer is empty
+  // Keep a timer request until it evicts a valid entry or the buffer is empty;
+  // an empty buffer raises none, or a period of 1 would hold FLUSH_BUSY high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_pending_q <= 1'b0;
-    end else if (flush_period != '0 && !timer_hold && timer_expired) begin
+    end else if (flush_period != '0 && !timer_hold && timer_expired && !buffer_empty) begin
       timer_pending_q <= 1'b1;
     end else if (buffer_empty || (advance && sweep_take && ring_valid)) begin
       timer_pending_q <= 1'b0;
