@@ -944,6 +944,58 @@ package csa_tb_env;
       drain("one below saturation");
     endtask
 
+    // After a core reset with fc_ready low the banks can't finish their
+    // initialization, so upd_ready stays 0 and every eviction queue fills.
+    // Sums just below the 29-bit limit are then hit once more, and each add
+    // that overflows must wait for room in the queue, since it sends the old sum.
+    task overflow_full_queue();
+      localparam int MAX_DELTA = 262143;
+      localparam int CHARGED = 3;
+      localparam int EVICTIONS = 4;
+      int charged [PORTS][CHARGED];
+      int evicted [PORTS][$];
+      fc_mode = FC_LOW;
+      note("limits: overflowing hits with fc_ready low during bank initialization");
+      pulse_core_reset();
+      repeat (4) @(hclk_tick);
+      set_threshold(1, 1);
+      wait_credits("core reset with fc_ready low");
+
+      // Fill each ring, the last entries just below the 29-bit limit
+      for (int p = 0; p < PORTS; p++) begin
+        evicted[p].delete();
+        for (int i = 0; i < COALESCE_DEPTH - CHARGED; i += 2) begin
+          tm_queue[p].push_back(two_events(port_voq(p, 256 + i), 10 + i, port_voq(p, 257 + i), 11 + i));
+          evicted[p].push_back(port_voq(p, 256 + i));
+          evicted[p].push_back(port_voq(p, 257 + i));
+        end
+        for (int k = 0; k < CHARGED; k++) begin
+          charged[p][k] = port_voq(p, 200 + 9 * k);
+          for (int b = 0; b < 512; b++) tm_queue[p].push_back(two_events(charged[p][k], MAX_DELTA, charged[p][k], MAX_DELTA));
+        end
+      end
+
+      // Evict the oldest fillers, then overflow each charged entry in event 0
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < EVICTIONS; i++) tm_queue[p].push_back(one_event(port_voq(p, 320 + i), 7 + i));
+        for (int k = 0; k < CHARGED; k++) tm_queue[p].push_back(one_event(charged[p][k], MAX_DELTA));
+      end
+      wait_all_sent();
+      wait_core(60);
+
+      // Let the banks initialize and everything drain
+      note("limits: fc_ready released after the overflows");
+      fc_mode = FC_ALWAYS;
+      wait_init("overflow with a full eviction queue");
+      wait_credits("overflow with a full eviction queue");
+      drain("overflow with a full eviction queue");
+      for (int p = 0; p < PORTS; p += 3) begin
+        probe_check(charged[p][0]);
+        probe_check(evicted[p][0]);
+        probe_check(evicted[p][1]);
+      end
+    endtask
+
     task test_limits();
       int edge_voq;
       int full_voq;
@@ -1017,6 +1069,7 @@ package csa_tb_env;
 
       flush_timer_timing();
       saturate_banks();
+      overflow_full_queue();
     endtask
 
     // ---------------------------------------------------------------------------
