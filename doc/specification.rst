@@ -281,6 +281,16 @@ one capture.
    ``upd_*`` in fabric-locked mode    port_clk, core_clk    Synchronous, timed at 941 ps            skew
    ================================== ===================== ======================================= =======
 
+In fabric-locked mode ``port_clk`` is generated from ``core_clk``, so the
+partition's crossings then run inside one clock, and their false hold paths need
+a reason of their own. A first synchronizer stage that misses hold takes the new
+level one cycle early, which a two-stage synchronizer of a level or Gray code
+already allows. The data words need to be steady while they are sampled, and
+assertions in the RTL check that in every testbench run: no FIFO word is
+written while the FIFO is full, the held register access does not change while
+its request is up, and the port side's read data does not change while its
+acknowledge is up.
+
 In fabric-locked mode the partition's egress registers are clocked through its
 own switch and must lie within 100 ps of the T1 capture registers. The
 per-partition skew report at these registers is a deliverable.

@@ -100,4 +100,12 @@ module csa_cdc_fifo
     );
   end
 
+  // Check that no word is written while full, so a word that the read side may
+  // sample never changes; this stands behind the words' false hold paths
+  always @(posedge write_clk) begin
+    if (write_rst_n) begin
+      assert (!(write && full));
+    end
+  end
+
 endmodule

@@ -175,6 +175,28 @@ module csa_port_regs
     end
   end
 
+  // Check that the held access stays steady while the request is up, and the
+  // read data while the acknowledge is up; these stand behind the false hold
+  // paths from the handshake registers
+  logic [22:0] hold_last_q;
+  logic [31:0] port_rdata_last_q;
+  logic        port_ack_last_q;
+
+  always @(posedge core_clk) begin
+    hold_last_q <= {hold_write_q, hold_addr_q, hold_wdata_q};
+    if (core_rst_n && request_q) begin
+      assert ({hold_write_q, hold_addr_q, hold_wdata_q} == hold_last_q);
+    end
+  end
+
+  always @(posedge port_clk) begin
+    port_rdata_last_q <= port_rdata_q;
+    port_ack_last_q <= port_ack_q;
+    if (port_rst_n && port_ack_q && port_ack_last_q) begin
+      assert (port_rdata_q == port_rdata_last_q);
+    end
+  end
+
   assign flush_start = flush_start_q;
   assign flush_period = flush_period_q;
 
