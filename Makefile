@@ -17,7 +17,7 @@ TOP_FILES ?= $(call json_files,design.json)
 
 # Constraints of each block's main mode
 PORT_SDC ?= constraints/csa_port/fabric_locked.sdc
-PORT_VIEW_SDC ?= $(PORT_SDC)
+PORT_VIEW_SDC ?= flow/csa_port/views.sdc
 TOP_SDC ?= constraints/csa_top/fabric_locked.sdc
 
 # Hash the names and contents of files, and the stamps of the stages before, so a stage redoes only
@@ -43,7 +43,7 @@ TOP_PLACE := $(TOP)/place.$(call hash,$(TOP_SDC) $(PLACE_LIB),$(TOP_FLOORPLAN)).
 TOP_ENV := FLOW_BLOCK=csa_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_FILES="$(TOP_FILES)" FLOW_PORT_ABSTRACT=$(PORT)/abstract
 
 .PHONY: all synth-csa_port floorplan-csa_port place-csa_port abstract-csa_port \
-	synth-csa_top floorplan-csa_top place-csa_top ci-place clean-flow
+	synth-csa_top floorplan-csa_top place-csa_top ci-place ci signoff clean-flow
 
 all: place-csa_port abstract-csa_port place-csa_top
 
@@ -83,5 +83,29 @@ ci-place: $(PORT_PLACE)
 	@env $(PORT_ENV) $(OPENROAD) flow/scripts/check.tcl 2>&1 | tee $(PORT)/logs/check.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^ci-place: PASS' $(PORT)/logs/check.log
 
+# Checks of every landing: sources, bench and mutants, constraints of both levels, and the placed partition
+# An open item on signoff/pending leaves a run OPEN or PARTIAL with exit 0, and any other failure stops make.
+SIGNOFF := signoff run -j 4
+CHECK_PORT := env CHECK_BLOCK=csa_port CHECK_ODB=$(PORT)/place.odb CHECK_START_ODB=$(PORT)/floorplan.odb
+ci: ci-place abstract-csa_port synth-csa_top
+	$(SIGNOFF) signoff/csa_top.toml --only lock,design,bench,mutants --out build/ci/top
+	$(SIGNOFF) signoff/csa_port.toml --only lock,design,bench --out build/ci/port
+	$(SIGNOFF) signoff/csa_port.toml --early $(PORT)/place.odb --out build/ci/port_early
+	$(SIGNOFF) signoff/csa_top.toml --early $(TOP)/synth.v --out build/ci/top_early
+	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
+
+# Full sign-off of both levels, the partition first since the top's levels check reads its verdict
+CHECK_TOP := env CHECK_BLOCK=csa_top CHECK_ODB=$(TOP)/place.odb CHECK_START_ODB=$(TOP)/floorplan.odb
+signoff: place-csa_port abstract-csa_port place-csa_top
+	$(SIGNOFF) signoff/csa_port.toml
+	$(SIGNOFF) signoff/csa_top.toml
+	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
+	$(CHECK_TOP) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
+	$(MAKE) sims
+
 clean-flow:
 	rm -rf $(BUILD)/csa_port $(BUILD)/csa_top
+
+# Murphi models and own simulations
+include model/Makefile.inc
+include tests/Makefile.inc

@@ -9,3 +9,8 @@ top-p2,2026-12-25,csa_top,place,-293.9,-6218.2,not run,not run,not run,58715.4,6
 port-p6,2026-12-25,csa_port,place,22.7,0.0,not run,not run,not run,3211.0,20098
 port-p7,2026-12-25,csa_port,place,23.6,0.0,not run,not run,not run,3209.4,20162
 top-p3,2026-12-25,csa_top,place,-282.8,-20699.0,not run,not run,not run,58591.2,57861
+port-p8,2026-12-25,csa_port,place,23.6,0.0,not run,not run,not run,3209.1,20159
+port-p9,2026-12-25,csa_port,place,23.6,0.0,not run,not run,not run,3209.1,20159
+port-p10,2026-12-25,csa_port,place,38.7,0.0,not run,not run,not run,3230.1,20302
+top-p4,2026-12-25,csa_top,place,-0.1,-0.1,not run,not run,not run,58659.8,57703
+port-p11,2026-12-25,csa_port,place,17.8,0.0,not run,not run,not run,3217.1,20200

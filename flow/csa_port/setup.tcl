@@ -21,7 +21,6 @@ set macro_orientations {R0}
 
 # Place
 set place_density 0.70
-set sdc_clock_ports {core_clk tm_clk scan_clk}
-set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_chains {{scan_in[0] scan_out[0] port_clk} {scan_in[1] scan_out[1] core_clk}}
 set scan_tile_um 10.0
 set slvt_limit_pct 25

@@ -56,12 +56,14 @@ foreach inst $partitions {
 }
 
 # Place the SRAM row above the partitions, each with its channel on the west at the pins
+# Round each SRAM down to the site grid from the placed east edge of the one before, because rounding to the
+# nearest site let a channel grow past the 12 um limit.
 set sram_y [expr {$partition_y_um + $partition_height + $partition_channel_um}]
-set x 0.0
+set east_edge 0.0
 foreach inst $srams {
-  set x [expr {$x + $sram_channel_um}]
-  place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] [snap $sram_y 0.27]] -orientation R0
-  set x [expr {$x + [width_um $inst]}]
+  set x [format %.3f [expr {floor(($east_edge + $sram_channel_um) / 0.054 + 1e-6) * 0.054}]]
+  place_macro -macro_name [$inst getName] -location [list $x [snap $sram_y 0.27]] -orientation R0
+  set east_edge [ord::dbu_to_microns [[$inst getBBox] xMax]]
 }
 set sram_top [expr {$sram_y + [height_um [lindex $srams 0]]}]
 puts [format "SRAM row from y %.2f to %.2f um, %.1f um of north region" $sram_y $sram_top [expr {$die_height - $sram_top}]]

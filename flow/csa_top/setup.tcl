@@ -24,7 +24,6 @@ set sram_channel_um 12.0
 
 # Place
 set place_density 0.62
-set sdc_clock_ports {core_clk tm_clk hclk scan_clk}
-set scan_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}
+set scan_chains {{scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] hclk}}
 set scan_tile_um 10.0
 set slvt_limit_pct 25

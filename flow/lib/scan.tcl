@@ -30,59 +30,80 @@ proc scan_swap {scan_enable_port} {
   return $count
 }
 
-# Return the scan flops grouped by clock, each group in a serpentine order over square tiles of the core
-proc scan_order {tile_um} {
+# Return the scan flops of one clock in a serpentine order over square tiles of the core
+proc scan_order {clock_name tile_um} {
   set tile [expr {int($tile_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFHx1_* [[$inst getMaster] getName]]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set names {}
-    foreach clock [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] {
-      lappend names [get_full_name $clock]
+    set names [lmap clock [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] {get_full_name $clock}]
+    if {$names ne [list $clock_name]} {
+      continue
     }
-    set domain [join [lsort $names] +]
+    lassign [$inst getLocation] x y
     set row [expr {$y / $tile}]
     set forward [expr {$row % 2 == 0 ? 1 : -1}]
-    lappend flops [list $domain $row [expr {$forward * ($x / $tile)}] [expr {$forward * $x}] $inst]
+    lappend flops [list $row [expr {$forward * ($x / $tile)}] [expr {$forward * $x}] $inst]
   }
-  foreach index {3 2 1} {
+  foreach index {2 1 0} {
     set flops [lsort -integer -index $index $flops]
   }
-  set ordered {}
-  foreach entry [lsort -index 0 $flops] {
-    lappend ordered [lindex $entry 4]
-  }
-  return $ordered
+  return [lmap entry $flops {lindex $entry 3}]
 }
 
-# Stitch the placed scan flops into chains, one for each pair of scan input and output ports
-# Grouping by clock keeps each functional-mode SI path inside one clock but for a few joins.
+# Stop when a scan flop has no clock, several clocks, or a clock that no chain takes
+proc check_scan_clocks {chains} {
+  set chain_clocks [lsort -unique [lmap chain $chains {lindex $chain 2}]]
+  set stray {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFHx1_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set names [lmap clock [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] {get_full_name $clock}]
+    if {[llength $names] != 1 || [lindex $names 0] ni $chain_clocks} {
+      lappend stray "[$inst getName] ([join $names +])"
+    }
+  }
+  if {[llength $stray] > 0} {
+    error "[llength $stray] scan flops on no chain's clock, for example [lrange $stray 0 4]"
+  }
+}
+
+# Stitch the placed scan flops into chains, each chain {scan_in scan_out clock} taking flops of its own clock alone
+# A chain that crossed clocks would put a setup path between clocks on the join, timed in the functional modes
+# with scan_en held low, so every clock gets its own chains and chains of one clock share its flops evenly.
 # A chain must not end on a synchronizer's first stage, so such a flop is moved one place up its chain.
-proc scan_stitch {port_pairs tile_um} {
+proc scan_stitch {chains tile_um} {
   set block [ord::get_db_block]
-  set flops [scan_order $tile_um]
-  set chain_count [llength $port_pairs]
-  set length [expr {int(ceil(double([llength $flops]) / $chain_count))}]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [lindex $port_pairs $chain] in_port out_port
-    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    if {[string match *stage1_q* [[lindex $members end] getName]]} {
-      set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+  check_scan_clocks $chains
+  foreach clock [lsort -unique [lmap chain $chains {lindex $chain 2}]] {
+    set flops [scan_order $clock $tile_um]
+    set clock_chains [lsearch -all -inline -index 2 $chains $clock]
+    set chain_count [llength $clock_chains]
+    set length [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      lassign [lindex $clock_chains $chain] in_port out_port
+      set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+      if {[llength $members] == 0} {
+        error "chain from $in_port on $clock has no flops"
+      }
+      if {[string match *stage1_q* [[lindex $members end] getName]]} {
+        set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+      }
+      set previous [[$block findBTerm $in_port] getNet]
+      foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+      }
+      set out_bterm [$block findBTerm $out_port]
+      set old_net [$out_bterm getNet]
+      $out_bterm disconnect
+      $out_bterm connect $previous
+      remove_dead_drivers $old_net
+      puts "Chain $in_port to $out_port on $clock: [llength $members] flops, ending at [[lindex $members end] getName]"
     }
-    set previous [[$block findBTerm $in_port] getNet]
-    foreach inst $members {
-      [$inst findITerm SI] connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
-    set out_bterm [$block findBTerm $out_port]
-    set old_net [$out_bterm getNet]
-    $out_bterm disconnect
-    $out_bterm connect $previous
-    remove_dead_drivers $old_net
-    puts "Chain $chain: [llength $members] flops from $in_port, ending at [[lindex $members end] getName]"
   }
 }
 

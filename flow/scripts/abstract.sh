@@ -1,6 +1,8 @@
 #!/bin/bash
-# Write the partition's LEF and one Liberty view per corner
+# Partition views
 
+# Write each corner in a session of its own, because with several corners loaded every view takes the slow
+# corner's clock-to-output, which hides hold misses at the top.
 set -e
 for corner in SS FF TT; do
   echo "Writing the $corner view"

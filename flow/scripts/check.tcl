@@ -16,13 +16,30 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # Check for unconstrained endpoints and unclocked registers
-utl::teeStringBegin
-set setup_clean [check_setup -verbose -unconstrained_endpoints -no_clock]
-set setup_log [utl::teeStringEnd]
-if {!$setup_clean} {
-  foreach line [lrange [split [string trim $setup_log] "\n"] 0 20] {
-    lappend failures "check_setup: $line"
+# OpenSTA also lists a partition pin whose view has checks against a clock that this mode disables or holds
+# constant, even where another clock times that pin, so only pins with no timed path and clocks not held
+# constant count.
+set loose {}
+foreach {kind flags} {unclocked {0 0 0 1 0 0 0} unconstrained {0 0 0 0 1 0 0}} {
+  foreach finding [sta::check_timing_cmd {*}$flags] {
+    foreach name [lrange $finding 1 end] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        set pin [get_ports $name]
+      }
+      if {$kind eq "unclocked" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        continue
+      }
+      if {$kind eq "unconstrained" && [llength [find_timing_paths -to $pin -group_path_count 1]] > 0} {
+        continue
+      }
+      lappend loose "$kind $name"
+    }
   }
+}
+puts "ci-place: [llength $loose] unconstrained endpoints or unclocked registers"
+foreach item [lrange $loose 0 20] {
+  lappend failures "check_setup: $item"
 }
 
 # Return whether two boxes share any area

@@ -281,11 +281,11 @@ if {[dict exists $target channel_um]} {
     foreach gap [list $right $above] {
       if {$gap eq ""} continue
       set widest [expr {max($widest, $gap)}]
-      if {$gap > $limit} { lappend wide "[$inst getName] [format %.2f $gap] um" }
+      if {$gap > $limit} { lappend wide "[$inst getName] [format %.3f $gap] um" }
     }
   }
   judge channels [expr {[llength $macros] && ![llength $wide]}] \
-    [format "widest channel %.2f um between %d macros, limit %.0f um %s" $widest [llength $macros] $limit [lrange $wide 0 3]]
+    [format "widest channel %.3f um between %d macros, limit %.0f um %s" $widest [llength $macros] $limit [lrange $wide 0 3]]
 }
 
 # Supply straps within the top layer
@@ -315,14 +315,20 @@ proc next_in_chain {net seen} {
     set frontier [lassign $frontier current]
     if {[dict exists $visited [$current getName]]} continue
     dict set visited [$current getName] 1
+    # Look for the next SI before any scan output, because a flop's QN can drive a functional output as well
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$inst getName]]} {
+        return [list flop $inst]
+      }
+    }
     foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
     }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {[scan_flop $inst] && $pin eq "SI" && ![dict exists $seen [$inst getName]]} { return [list flop $inst] }
       # Pass through a partition from its scan input to the scan output of the same bit
       if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         set out [$inst findITerm "scan_out\[$bit\]"]
@@ -341,21 +347,48 @@ proc next_in_chain {net seen} {
   return {}
 }
 
+# Return the cell or port at the root of a flop's clock, traced up through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "no clock" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "undriven [$net getName]" }
+    set master [$driver getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    set inputs [lmap term [$driver getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
+    if {[llength $inputs] != 1 || [$master isSequential] || [$master isBlock]} { return [$driver getName] }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return "too deep"
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[scan_flop $inst]} { dict set scan_flops [$inst getName] 1 }
 }
 set chain_ports [lsort [lmap name [dict keys $pins] { if {[regexp {^scan_in\[\d+\]$} $name]} { set name } else { continue } }]]
 set seen {}
-set lengths {}
 set broken {}
 set bad_ends {}
+set chain_roots {}
+set mixed {}
 foreach in_port $chain_ports {
   set bterm [$block findBTerm $in_port]
   set net [$bterm getNet]
   set length 0
   set last ""
   set end ""
+  set roots {}
   while {$net ne "NULL"} {
     set step [next_in_chain $net $seen]
     if {![llength $step]} break
@@ -367,6 +400,7 @@ foreach in_port $chain_ports {
     dict set seen [$what getName] 1
     incr length
     set last [$what getName]
+    dict set roots [clock_root $what] 1
     set net [[$what findITerm QN] getNet]
   }
   if {$end eq ""} {
@@ -374,8 +408,12 @@ foreach in_port $chain_ports {
   } elseif {[string match *stage1_q* $last]} {
     lappend bad_ends "$in_port ends on $last"
   }
-  lappend lengths $length
-  puts "Chain from $in_port: $length flops to [expr {$end eq "" ? "no scan output" : $end}]"
+  if {[dict size $roots] > 1} {
+    lappend mixed "$in_port ([join [dict keys $roots] {, }])"
+  } elseif {$length > 0} {
+    dict lappend chain_roots [lindex [dict keys $roots] 0] $length
+  }
+  puts "Chain from $in_port: $length flops below [expr {$length ? [join [dict keys $roots] {, }] : "no own flop"}], to [expr {$end eq "" ? "no scan output" : $end}]"
 }
 # The top's own chains use scan_in[17:16], and the others run through the partitions
 set expected [expr {$block_name eq "csa_top" ? 16 + [dict get $target scan_chains] : [dict get $target scan_chains]}]
@@ -384,11 +422,17 @@ set loose [expr {[dict size $scan_flops] - $chained}]
 judge scan/chains [expr {[llength $chain_ports] == $expected && ![llength $broken]}] \
   "[llength $chain_ports] scan inputs, $expected expected, [llength $broken] chains broken [lrange $broken 0 3]"
 judge scan/flops [expr {[dict size $scan_flops] > 0 && $loose == 0}] "[dict size $scan_flops] scan flops, $chained on chains, $loose loose"
-set own_lengths [lmap length $lengths { if {$length > 0} { set length } else { continue } }]
-if {[llength $own_lengths]} {
-  set spread [expr {[tcl::mathfunc::max {*}$own_lengths] - [tcl::mathfunc::min {*}$own_lengths]}]
-  judge scan/balance [expr {$spread <= 1}] "own chain lengths $own_lengths"
+# Each chain stays below one clock root, so that no join between clocks is timed in the functional modes,
+# and chains below the same root share its flops evenly
+judge scan/clocks [expr {[dict size $chain_roots] && ![llength $mixed]}] \
+  "[llength $mixed] chains cross between clock roots [lrange $mixed 0 3]"
+set uneven {}
+dict for {root root_lengths} $chain_roots {
+  set spread [expr {[tcl::mathfunc::max {*}$root_lengths] - [tcl::mathfunc::min {*}$root_lengths]}]
+  if {$spread > 1} { lappend uneven "$root: $root_lengths" }
 }
+judge scan/balance [expr {![llength $uneven]}] \
+  "own chain lengths by clock root {$chain_roots}, [llength $uneven] roots uneven [lrange $uneven 0 3]"
 judge scan/ends [expr {![llength $bad_ends]}] "[llength $bad_ends] chains end on a synchronizer's first stage [lrange $bad_ends 0 3]"
 
 puts "floorplan_check $block_name: $checks checks, $failures failed"
