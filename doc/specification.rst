@@ -401,20 +401,20 @@ if placement needs it.
 Floorplan
 ---------
 
-Sizes below are first-cut estimates (0.3645 um\ :sup:`2` per scanned register,
-since every register is an SDFHx1, and 0.07 to 0.08 um\ :sup:`2` per other
-cell). The trial synthesis figures will replace them, and the outlines will be
-derived again with the same rules.
+The outlines follow from the synthesized netlists, with every plain flop counted
+as its scan twin (SDFHx1, 0.3645 um\ :sup:`2`), by the same rules as the plan's
+first cut. The plan's estimates were 40 x 119 um for a partition and 424 x 212 um
+for the top. The flow derives both again at each floorplan from the cell areas,
+and the figures below are those of runs port-p10 and top-p4.
 
 Partition
 ~~~~~~~~~
 
-About 4,400 registers take 4,400 x 0.3645 = 1,604 um\ :sup:`2` and 15,600 other
-cells at 0.08 um\ :sup:`2` take 1,248 um\ :sup:`2`, 2,852 um\ :sup:`2` in all. At
-60% utilization this needs 4,753 um\ :sup:`2`. The width is 40 um, so that
-eight partitions and seven 6 um channels fill 362 um of the die, and the height
-is then 119 um (441 rows of 0.27 um). The outline is 40 x 119 um, which is
-4,760 um\ :sup:`2`.
+The partition has 4,243 registers and 19,152 logic cells after synthesis (20,228
+with buffers), with 35 coalescing entries. Its cells take 3,198.7
+um\ :sup:`2` with the scan flops, so 60% utilization needs 5,331
+um\ :sup:`2`. The core is 42.34 x 125.82 um and the die 44.50 x 127.98 um, so
+that eight partitions and their 6 um channels make a row of 410 um.
 
 The 65 TM pins sit on the south edge at about 0.6 um pitch. Every other pin sits
 on the north edge, with the clocks at its middle. The receiver is placed at the
@@ -433,15 +433,16 @@ the placer does.
    ===================== ====================================================== ===============
    Item                  Derivation                                             um\ :sup:`2`
    ===================== ====================================================== ===============
-   Partitions            8 x 4,760                                              38,080
+   Partitions            8 x 44.50 x 127.98                                     45,557
    SRAMs                 16 x 8.36 x 33.6                                       4,495
-   Top cells             7,500 x 0.3645 + 22,500 x 0.068                        4,270
-   Total                                                                        46,845
-   Core at 52%           46,845 / 0.52                                          90,090
+   Top cells             9,687 scan registers and 41,432 other cells            7,984
+   Total                                                                        58,036
+   Core at 52%           58,036 / 0.52                                          111,609
    ===================== ====================================================== ===============
 
-A 2:1 core of that area is 424 x 212 um. Counted without the macros and
-partitions, the same 52% would give a die too narrow for the partition row.
+A 2:1 core of that area is 472.4 x 236.3 um, in a die of 474.6 x 238.4 um.
+Counted without the macros and partitions, the same 52% would give a die too
+narrow for the partition row.
 
 .. table:: Top outline
 
@@ -449,19 +450,19 @@ partitions, the same 52% would give a die too narrow for the partition row.
    Band (south to north)        Contents                                    Height
    ============================ =========================================== ==========
    South strip                  port buffers along the TM pins              6 um
-   Partition row                ``u_port0`` to ``u_port7`` from the west    119 um
+   Partition row                ``u_port0`` to ``u_port7`` from the west    128 um
    Capture channel              T1 above each partition                     6 um
    SRAM row                     16 SRAMs (R0, pins west), 12 um channel     33.6 um
                                 west of each
-   North region                 crossbar, bank slice logic, T9 record bus,  47.4 um
+   North region                 crossbar, bank slice logic, T9 record bus,  64.6 um
                                 clock and reset pins
    ============================ =========================================== ==========
 
-Across the die, a 4 um west strip holds the scan pins, the partition row takes
-362 um, and the east end takes the remaining 58 um. It holds the flit packer and
+Across the die, the partition row takes 410 um from the west, and the east end
+takes the remaining 64.6 um. It holds the flit packer and
 T10 beside the FC pins in the south-east, and the register file and AHB slave
 under the AHB pins in the north-east. The SRAM row with its channels takes 16 x
-(8.36 + 12) = 326 um of the 362 um. The widest channel is the 12 um bank
+(8.36 + 12) = 326 um of the 410 um. The widest channel is the 12 um bank
 channel. Channels between partitions, the south strip and the capture channel
 are 6 um, so no channel is wider than 12 um.
 
@@ -519,16 +520,33 @@ activity replaces this estimate.
 Cell count of the top
 ---------------------
 
-The statement of work puts the top at 17,000 cells of its own. The top is
-planned at about 30,000, and the trial synthesis gives the figure that replaces
-this one. The reason is its registers. Every path that crosses the die is a
-register stage with a skid buffer (T1, T2, T4, T9, T10), each of the 16 bank
-slices carries a pipeline with three forward registers and a record FIFO, and
-the flit is 256 bits wide with its own skid buffer. These registers come to
-about 7,500, which alone is 44% of 17,000 cells. A bank slice needs at least 548
-registers, so the 16 slices may take more than that first count. The die has room
-for it, since every further 1,000 registers add 365 um\ :sup:`2`, 0.4% of the
-core.
+The statement of work puts the top at 17,000 cells of its own, and the plan at
+about 30,000. Synthesis gives 49,084 logic cells (51,119 with buffers and ties)
+and 9,687 registers, within the bound of 51,000 synthesized cells, 1.5 times the
+34,000 that the limits allow. The reason is the registers and what stands in
+front of them.
+
+.. table:: Registers of the top
+
+   ================================================= ===========
+   Part                                              Registers
+   ================================================= ===========
+   16 bank slices (pipeline, forward, record FIFO)   4,912
+   Crossbar (T2 queues, T3 and T4)                   2,256
+   T1 capture and skid, 8 partitions                 1,032
+   Threshold copies beside the bank row              392
+   T9 record bus and T10 flit                        455
+   Register file, AHB slave and bridge               616
+   Reset synchronizers                               24
+   ================================================= ===========
+
+The registers alone come to 57% of 17,000 cells. The kit has no flip-flop with
+an enable, so every held register needs a clock gate or a mux, and the 16 banks
+each compare their result with 7 thresholds of 28 bits. The first synthesis gave
+70,384 cells. Clock-gated register groups, merging by leader in the crossbar and
+a single flit register brought it to the present figure without a change of
+function, throughput or latency. The die has room for it, since the top's cells
+take 8,000 of the core's 111,600 um\ :sup:`2`.
 
 Targets
 -------
