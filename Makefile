@@ -42,7 +42,7 @@ TOP_FLOORPLAN := $(TOP)/floorplan.$(call hash,flow/scripts/floorplan.tcl flow/li
 TOP_PLACE := $(TOP)/place.$(call hash,$(TOP_SDC) $(PLACE_LIB),$(TOP_FLOORPLAN)).stamp
 TOP_ENV := FLOW_BLOCK=csa_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_FILES="$(TOP_FILES)" FLOW_PORT_ABSTRACT=$(PORT)/abstract
 
-.PHONY: all synth-csa_port floorplan-csa_port place-csa_port abstract-csa_port \
+.PHONY: images all synth-csa_port floorplan-csa_port place-csa_port abstract-csa_port \
 	synth-csa_top floorplan-csa_top place-csa_top ci-place ci signoff clean-flow
 
 all: place-csa_port abstract-csa_port place-csa_top
@@ -102,6 +102,11 @@ signoff: place-csa_port abstract-csa_port place-csa_top
 	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
 	$(CHECK_TOP) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
 	$(MAKE) sims
+
+# Reduce the placement pictures for the documents (ImageMagick)
+images: place-csa_port place-csa_top
+	convert $(PORT)/place.png -resize x500 -colors 32 PNG8:doc/images/csa_port_place.png
+	convert $(TOP)/place.png -resize 800x -colors 32 PNG8:doc/images/csa_top_place.png
 
 clean-flow:
 	rm -rf $(BUILD)/csa_port $(BUILD)/csa_top
