@@ -11,8 +11,8 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 **Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans.
 Clock trees, routing, GDS and the full sign-off runs are not built yet, so most sign-off checks stand open in
-`signoff/pending`. The placement figures below come from runs port-p10 and top-p4, made on the sources of
-commit `451dcb8`; later commits changed only RTL assertions, documents and records. The testbench, mutation
+`signoff/pending`. The placement figures below come from runs port-p10 and top-p4, made on the RTL of commit
+`33208b8` with the flow of commit `451dcb8`; the RTL changes after `33208b8` add assertions only. The testbench, mutation
 and size figures come from sign-off runs on commit `8e8d48d`.
 
 ## Targets and results
