@@ -16,7 +16,6 @@
     "rtl/csa_coalesce.sv",
     "rtl/csa_evict_queue.sv",
     "rtl/csa_port.sv",
-    "rtl/csa_skid.sv",
     "rtl/csa_rr_arbiter.sv",
     "rtl/csa_capture.sv",
     "rtl/csa_xbar_queue.sv",

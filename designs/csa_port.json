@@ -50,7 +50,6 @@
   "bench": {
     "top": "csa_tb",
     "files": [
-      "rtl/csa_skid.sv",
       "rtl/csa_rr_arbiter.sv",
       "rtl/csa_capture.sv",
       "rtl/csa_xbar_queue.sv",
