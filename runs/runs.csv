@@ -14,3 +14,4 @@ port-p9,2026-12-25,csa_port,place,23.6,0.0,not run,not run,not run,3209.1,20159
 port-p10,2026-12-25,csa_port,place,38.7,0.0,not run,not run,not run,3230.1,20302
 top-p4,2026-12-25,csa_top,place,-0.1,-0.1,not run,not run,not run,58659.8,57703
 port-p11,2026-12-25,csa_port,place,17.8,0.0,not run,not run,not run,3217.1,20200
+top-p5,2026-12-25,csa_top,place,0.5,0.0,not run,not run,not run,58538.1,57570

@@ -11,23 +11,23 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 **Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans.
 Clock trees, routing, GDS and the full sign-off runs are not built yet, so most sign-off checks stand open in
-`signoff/pending`. The placement figures below come from runs port-p10 and top-p4, made on the RTL of commit
-`33208b8` with the flow of commit `451dcb8`; the RTL changes after `33208b8` add assertions only. The testbench, mutation
+`signoff/pending`. The placement figures below come from runs port-p11 and top-p5, made on the sources of commit
+`2a0f005`; the one later change to the sources removes a module that nothing instantiated. The testbench, mutation
 and size figures come from sign-off runs on commit `8e8d48d`.
 
 ## Targets and results
 
 | Target (statement of work) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 941 ps | csa_port: +38.7 ps WNS at SS after placement; csa_top: -0.1 ps WNS, -0.1 ps TNS (goal at this stage: no worse than -47 ps) | port-p10, top-p4 |
+| Core clock | 941 ps | csa_port: +17.8 ps WNS at SS after placement; csa_top: +0.5 ps WNS, 0 TNS (goal at this stage: no worse than -47 ps) | port-p11, top-p5 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | no pulse under 470.5 ps | shortest 470.5 ps, no lost event | tests/clock_switch |
-| Partition size | about 20,000 cells | 19,152 logic cells after synthesis, 20,302 placed (depth 35) | sign-off size check, port-p10 |
-| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis (9,687 registers), 57,703 placed | sign-off size check, top-p4 |
-| Utilization at start | 60% partition, 52% top | 60.5%, 52.6% | port-p10, top-p4 |
-| SLVT share | at most 25% of cells | 6.0% partition, 10.3% top | port-p10, top-p4 |
+| Partition size | about 20,000 cells | 19,152 logic cells after synthesis, 20,200 placed (depth 35) | sign-off size check, port-p11 |
+| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis (9,687 registers), 57,570 placed | sign-off size check, top-p5 |
+| Utilization at start | 60% partition, 52% top | 60.4%, 52.5% | port-p11, top-p5 |
+| SLVT share | at most 25% of cells | 6.0% partition, 10.2% top | port-p11, top-p5 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off early runs |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC | sign-off early runs |
 | Insertion delay, skew | under 600 ps; 80 ps partition, 100 ps hierarchy | not measured (no clock tree yet) | |
@@ -47,7 +47,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Clock tree, routing, GDS, hand-off views (LEF, Liberty, netlist, SPEF) and every sign-off check that needs them.
 - Timing is judged so far at placement, at the slow corner with ideal clocks. Setup repair left the top's
-  worst groups within a few picoseconds of zero (run top-p4), so the clock tree and real wires will reopen
+  worst groups within a few picoseconds of zero (runs top-p4 and top-p5), so the clock tree and real wires will reopen
   some of them. Hold, the fast corner and both other modes have not been timed on a layout.
 - Mutants: the top's check catches 30 of 30 drawn mutants over all modules and 18 of 20 in control logic, and
   the partition's 26 of 30 and 19 of 20. The survivors are listed below.
@@ -63,7 +63,7 @@ Open, each with its figure in `signoff/pending`:
   earlier, and a clock-switch interlock fault only merges `port_clk` edges. The clock-switch simulation, which
   measures every `port_clk` pulse, catches that kind of fault; the signoff bench cannot see internal clocks.
   Two control mutants of the top's register port cannot be reached from the top's ports.
-- The east end of the top holds little logic in top-p4, since the outline comes from the 52% rule with the
+- The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
 - SRAM timing rests on the kit's typical-only view with a 10% derate, and the top is timed through views of
   the placed partition with ideal clocks, so every top figure is an estimate.
