@@ -89,7 +89,7 @@ module csa_port_regs
       end else if (csr_req) begin
         ack_q <= 1'b1;
         rdata_q <= core_read;
-        if (csr_write && csr_addr == REG_PORT_CTRL) begin
+        if (csr_write && csr_addr == REG_PORT_CTRL && !switch_busy) begin
           clk_sel_q <= csr_wdata[0];
         end
       end else if (waiting_q && port_in_reset) begin

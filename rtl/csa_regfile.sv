@@ -148,20 +148,18 @@ module csa_regfile
     end
   end
 
-  // Entry probe, one in flight; a result made stale by a new select is dropped
+  // Entry probe, one in flight; a select written while one is pending is ignored
   logic                       probe_wanted;
   logic                       probe_flight;
-  logic                       probe_stale;
-  logic                       select_written;
+  logic                       select_taken;
   logic                       probe_result;
-  logic                       probe_accept;
   logic [LEVEL_WIDTH-1:0]     result_level;
   logic [OCCUPANCY_WIDTH-1:0] result_occupancy;
 
   assign probe_request = probe_wanted & !probe_flight;
   assign probe_voq = entry_select;
+  assign select_taken = write_select & !probe_wanted & !probe_flight;
   assign probe_result = probe_done != '0;
-  assign probe_accept = probe_result & !probe_stale & !write_select;
 
   always_comb begin
     result_level = '0;
@@ -180,28 +178,19 @@ module csa_regfile
       entry_done <= 1'b0;
       probe_wanted <= 1'b0;
       probe_flight <= 1'b0;
-      probe_stale <= 1'b0;
-      select_written <= 1'b0;
     end else begin
-      select_written <= write_select;
-      if (write_select) begin
+      if (select_taken) begin
         entry_select <= request_wdata[VOQ_WIDTH-1:0];
         entry_done <= 1'b0;
         probe_wanted <= 1'b1;
       end
       if (probe_grant) begin
         probe_flight <= 1'b1;
-        probe_stale <= select_written | write_select;
-        probe_wanted <= select_written | write_select;
-      end else if (write_select && probe_flight) begin
-        probe_stale <= 1'b1;
+        probe_wanted <= 1'b0;
       end
       if (probe_result) begin
         probe_flight <= 1'b0;
-        probe_stale <= 1'b0;
-        if (probe_accept) begin
-          entry_done <= 1'b1;
-        end
+        entry_done <= 1'b1;
       end
     end
   end
@@ -211,7 +200,7 @@ module csa_regfile
 
   csa_icg u_entry_gate (
     .clk         (clk),
-    .enable      (!reset_n || probe_accept),
+    .enable      (!reset_n || probe_result),
     .test_enable (scan_en),
     .gated_clk   (entry_clock)
   );

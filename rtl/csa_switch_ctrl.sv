@@ -58,10 +58,7 @@ module csa_switch_ctrl (
           end
         end
         DRAIN: begin
-          if (clk_sel == select_q) begin
-            state_q <= IDLE;
-            pending_q <= 1'b0;
-          end else if (drained_seen_q && drained_core && core_empty) begin
+          if (drained_seen_q && drained_core && core_empty) begin
             state_q <= SWITCH;
             select_q <= clk_sel;
           end

@@ -240,18 +240,23 @@ package csa_tb_env;
                      label, VOQS - skipped - wrong, skipped, record_count));
     endtask
 
-    // Read one entry through ENTRY_SELECT and ENTRY_DATA
-    task probe(input int voq, output longint value, output int value_level);
-      logic [31:0] data;
+    // Wait for DONE of the running probe
+    task wait_probe(input string label, output logic [31:0] data);
       int polls;
-      reg_write(ADDR_ENTRY_SELECT, 32'(voq));
       polls = 0;
       do begin
         reg_read(ADDR_ENTRY_DATA, data);
         polls++;
       end while (!data[31] && polls < 40);
       check_count++;
-      if (!data[31]) fail($sformatf("probe of VOQ 0x%03x never reports DONE", voq));
+      if (!data[31]) fail($sformatf("%s never reports DONE", label));
+    endtask
+
+    // Read one entry through ENTRY_SELECT and ENTRY_DATA
+    task probe(input int voq, output longint value, output int value_level);
+      logic [31:0] data;
+      reg_write(ADDR_ENTRY_SELECT, 32'(voq));
+      wait_probe($sformatf("probe of VOQ 0x%03x", voq), data);
       value = longint'(data[27:0]);
       value_level = int'(data[30:28]);
     endtask
@@ -954,11 +959,17 @@ package csa_tb_env;
       localparam int EVICTIONS = 4;
       int charged [PORTS][CHARGED];
       int evicted [PORTS][$];
+      int idle_voq;
+      logic [31:0] data;
       fc_mode = FC_LOW;
       note("limits: overflowing hits with fc_ready low during bank initialization");
       pulse_core_reset();
       repeat (4) @(hclk_tick);
       set_threshold(1, 1);
+
+      // Start a probe of an entry that nothing updates, which must wait for the initialization
+      idle_voq = port_voq(0, 100);
+      reg_write(ADDR_ENTRY_SELECT, 32'(idle_voq));
       wait_credits("core reset with fc_ready low");
 
       // Fill each ring, the last entries just below the 29-bit limit
@@ -982,11 +993,16 @@ package csa_tb_env;
       end
       wait_all_sent();
       wait_core(60);
+      reg_read(ADDR_ENTRY_DATA, data);
+      expect_equal("ENTRY_DATA.DONE of a probe written during the initialization", data[31], 0);
 
       // Let the banks initialize and everything drain
       note("limits: fc_ready released after the overflows");
       fc_mode = FC_ALWAYS;
       wait_init("overflow with a full eviction queue");
+      wait_probe("probe written during the initialization", data);
+      expect_equal("ENTRY_DATA of an entry that nothing updated", data, 32'h8000_0000);
+      reg_check("ENTRY_SELECT after the waiting probe", ADDR_ENTRY_SELECT, 32'(idle_voq));
       wait_credits("overflow with a full eviction queue");
       drain("overflow with a full eviction queue");
       for (int p = 0; p < PORTS; p += 3) begin
@@ -1421,6 +1437,32 @@ package csa_tb_env;
       end
       drain("switch with queued updates");
       probe_some(3);
+
+      switch_with_timer();
+      test_busy_writes();
+    endtask
+
+    // Run the flush timer of partition 0 through a switch each way; the
+    // switch holds the timer while it is pending
+    task switch_with_timer();
+      int held [3];
+      note("switch: partition 0 switched both ways with FLUSH_PERIOD 4");
+      fc_mode = FC_ALWAYS;
+      set_thresholds(1000, 2000, 3000, 4000, 5000, 6000, 7000);
+      for (int k = 0; k < 3; k++) held[k] = port_voq(0, 40 + k);
+      port_write(0, REG_FLUSH_PERIOD, 32'd4);
+      port_each[0] = 1;
+      step_event(0, held[0], 2500);
+      switch_clock(0, !tm_line[0]);
+      step_event(0, held[1], 4100);
+      step_event(0, held[0], -1700);
+      switch_clock(0, !tm_line[0]);
+      step_event(0, held[2], 900);
+      step_event(0, held[1], 1000);
+      port_write(0, REG_FLUSH_PERIOD, 32'd0);
+      port_each[0] = 0;
+      drain("switch with the flush timer");
+      for (int k = 0; k < 3; k++) probe_check(held[k]);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1846,6 +1888,62 @@ package csa_tb_env;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Writes while a switch or a probe is pending, which the interface
+    // description says are ignored
+
+    task test_busy_writes();
+      logic [31:0] data;
+      bit target;
+      int first_voq;
+      int second_voq;
+      set_thresholds(64, 128, 192, 256, 320, 384, 448);
+
+      // Hold the switch of partition 1 behind a stalled fabric
+      target = !tm_line[1];
+      note($sformatf("busy_writes: CLK_SEL %0d written back while partition 1 switches to CLK_SEL %0d", !target, target));
+      fc_mode = FC_LOW;
+      random_traffic(150, 1, 400, 120);
+      wait_core(800);
+      for (int p = 0; p < PORTS; p++) tm_stop_at[p] = core_cycle;
+      wait_core(20);
+      switch_clock(1, target, 0);
+      wait_core(100);
+      port_read(1, REG_PORT_STATUS, data);
+      expect_equal("partition 1 SWITCH_BUSY before the second write", data[1], 1);
+      port_write(1, REG_PORT_CTRL, 32'(!target));
+      reg_check("partition 1 PORT_CTRL after a write while SWITCH_BUSY", port_addr(1, REG_PORT_CTRL), 32'(target));
+      fc_mode = FC_ALWAYS;
+      finish_switch(1, target);
+
+      // Let the TM follow the clock that the partition really runs on. Where
+      // the switch was dropped, the TM has already moved to tm_clk and can
+      // miss the owed credits that come back on core_clk.
+      port_read(1, REG_PORT_STATUS, data);
+      tm_line[1] = data[0];
+      for (int p = 0; p < PORTS; p++) tm_stop_at[p] = -1;
+      drain("after the write while SWITCH_BUSY");
+
+      // Hold a probe behind a bank initialization that fc_ready stalls
+      note("busy_writes: ENTRY_SELECT written twice while the first probe waits");
+      first_voq = port_voq(2, 10);
+      second_voq = port_voq(5, 20);
+      fc_mode = FC_LOW;
+      pulse_core_reset();
+      repeat (4) @(hclk_tick);
+      reg_write(ADDR_ENTRY_SELECT, 32'(first_voq));
+      wait_core(40);
+      reg_read(ADDR_ENTRY_DATA, data);
+      expect_equal("ENTRY_DATA.DONE while the probe waits", data[31], 0);
+      reg_write(ADDR_ENTRY_SELECT, 32'(second_voq));
+      reg_check("ENTRY_SELECT after a write while the probe waits", ADDR_ENTRY_SELECT, 32'(first_voq));
+      fc_mode = FC_ALWAYS;
+      wait_init("busy_writes");
+      wait_probe("probe held by the initialization", data);
+      reg_check("ENTRY_SELECT once the probe is done", ADDR_ENTRY_SELECT, 32'(first_voq));
+      wait_credits("busy_writes");
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Random mix
 
     task test_random();
@@ -1898,6 +1996,10 @@ package csa_tb_env;
         "reset_mix": test_reset_mix();
         "stall": test_stall();
         "random": test_random();
+        "busy_writes": begin
+          start("busy_writes");
+          test_busy_writes();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (core_rst_n) wait_quiet("end of run");
