@@ -27,33 +27,61 @@ hash = $(shell (echo $(1) $(2); cat $(1) 2>&1) | sha256sum | cut -c1-16)
 OPEN_LIB := flow/lib/open.tcl flow/lib/kit.tcl
 PLACE_LIB := flow/scripts/place.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/scripts/image.py $(OPEN_LIB)
 
+CTS_LIB := flow/lib/routed.tcl flow/lib/balance.tcl flow/lib/report.tcl flow/scripts/repair.tcl $(OPEN_LIB)
+
 # csa_port stages
 PORT := $(BUILD)/csa_port
 PORT_SYNTH := $(PORT)/synth.$(call hash,$(PORT_FILES) flow/scripts/synth.tcl flow/lib/kit.tcl flow/csa_port/setup.tcl).stamp
 PORT_FLOORPLAN := $(PORT)/floorplan.$(call hash,flow/scripts/floorplan.tcl flow/lib/pins.tcl flow/csa_port/floorplan.tcl flow/csa_port/setup.tcl $(OPEN_LIB),$(PORT_SYNTH)).stamp
 PORT_PLACE := $(PORT)/place.$(call hash,$(PORT_SDC) $(PLACE_LIB),$(PORT_FLOORPLAN)).stamp
+PORT_CTS := $(PORT)/cts.$(call hash,$(PORT_SDC) flow/scripts/cts.tcl flow/scripts/cts.sh flow/csa_port/clock.tcl flow/csa_port/route.tcl $(CTS_LIB),$(PORT_PLACE)).stamp
+PORT_GRT := $(PORT)/grt.$(call hash,$(PORT_SDC) flow/scripts/grt.tcl flow/scripts/grt.sh flow/csa_port/clock.tcl flow/csa_port/route.tcl $(CTS_LIB),$(PORT_CTS)).stamp
+PORT_ROUTE := $(PORT)/route.$(call hash,flow/scripts/drt.tcl flow/csa_port/route.tcl $(OPEN_LIB),$(PORT_GRT)).stamp
+PORT_FINAL := $(PORT)/final.$(call hash,$(PORT_SDC) flow/scripts/final.tcl flow/scripts/final_fast.tcl flow/scripts/final.sh $(CTS_LIB),$(PORT_ROUTE)).stamp
 PORT_ABSTRACT := $(PORT)/abstract.$(call hash,$(PORT_VIEW_SDC) flow/scripts/abstract.tcl flow/scripts/abstract.sh $(OPEN_LIB),$(PORT_PLACE)).stamp
+PORT_TREE_VIEWS := $(PORT)/tree_views.$(call hash,$(PORT_VIEW_SDC) flow/scripts/abstract.tcl flow/scripts/abstract.sh $(OPEN_LIB),$(PORT_CTS)).stamp
+PORT_VIEWS := $(PORT)/views.$(call hash,$(PORT_VIEW_SDC) flow/scripts/abstract.tcl flow/scripts/abstract.sh $(OPEN_LIB),$(PORT_FINAL)).stamp
 PORT_ENV := FLOW_BLOCK=csa_port FLOW_OUT=$(PORT) FLOW_SDC=$(PORT_SDC) FLOW_FILES="$(PORT_FILES)"
 
 # csa_top stages
 TOP := $(BUILD)/csa_top
 TOP_SYNTH := $(TOP)/synth.$(call hash,$(TOP_FILES) flow/scripts/synth.tcl flow/lib/kit.tcl flow/csa_top/setup.tcl).stamp
-TOP_FLOORPLAN := $(TOP)/floorplan.$(call hash,flow/scripts/floorplan.tcl flow/lib/pins.tcl flow/csa_top/floorplan.tcl flow/csa_top/setup.tcl $(OPEN_LIB),$(TOP_SYNTH) $(PORT_ABSTRACT)).stamp
+TOP_FLOORPLAN := $(TOP)/floorplan.$(call hash,flow/scripts/floorplan.tcl flow/lib/pins.tcl flow/csa_top/floorplan.tcl flow/csa_top/setup.tcl $(OPEN_LIB),$(TOP_SYNTH) $(PORT_TREE_VIEWS)).stamp
 TOP_PLACE := $(TOP)/place.$(call hash,$(TOP_SDC) $(PLACE_LIB),$(TOP_FLOORPLAN)).stamp
-TOP_ENV := FLOW_BLOCK=csa_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_FILES="$(TOP_FILES)" FLOW_PORT_ABSTRACT=$(PORT)/abstract
+TOP_CTS := $(TOP)/cts.$(call hash,$(TOP_SDC) flow/scripts/cts.tcl flow/scripts/cts.sh flow/csa_top/clock.tcl flow/csa_top/route.tcl $(CTS_LIB),$(TOP_PLACE)).stamp
+TOP_GRT := $(TOP)/grt.$(call hash,$(TOP_SDC) flow/scripts/grt.tcl flow/scripts/grt.sh flow/csa_top/clock.tcl flow/csa_top/route.tcl $(CTS_LIB),$(TOP_CTS) $(PORT_VIEWS)).stamp
+TOP_ROUTE := $(TOP)/route.$(call hash,flow/scripts/drt.tcl flow/csa_top/route.tcl $(OPEN_LIB),$(TOP_GRT)).stamp
+TOP_FINAL := $(TOP)/final.$(call hash,$(TOP_SDC) flow/scripts/final.tcl flow/scripts/final_fast.tcl flow/scripts/final.sh $(CTS_LIB),$(TOP_ROUTE) $(PORT_FINAL)).stamp
+TOP_ENV := FLOW_BLOCK=csa_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_FILES="$(TOP_FILES)" \
+  FLOW_PORT_ABSTRACT=$(PORT)/views FLOW_PORT_GDS=$(PORT)/final.gds
+# The top is floorplanned, placed and given its clock tree on the partition's views after the partition's clock
+# tree, and timed on the routed partition's views from global routing on, where hold is repaired on them.
+# Both abstracts block M1 to M5 over the whole partition.
+TOP_EARLY_ENV := $(TOP_ENV) FLOW_PORT_ABSTRACT=$(PORT)/tree_views
 
 .PHONY: images all synth-csa_port floorplan-csa_port place-csa_port abstract-csa_port \
 	synth-csa_top floorplan-csa_top place-csa_top ci-place ci signoff clean-flow
 
-all: place-csa_port abstract-csa_port place-csa_top
+all: views-csa_port
+	$(MAKE) final-csa_top
 
 synth-csa_port: $(PORT_SYNTH)
 floorplan-csa_port: $(PORT_FLOORPLAN)
 place-csa_port: $(PORT_PLACE)
+cts-csa_port: $(PORT_CTS)
+grt-csa_port: $(PORT_GRT)
+route-csa_port: $(PORT_ROUTE)
+final-csa_port: $(PORT_FINAL)
+tree-views-csa_port: $(PORT_TREE_VIEWS)
+views-csa_port: $(PORT_VIEWS)
 abstract-csa_port: $(PORT_ABSTRACT)
 synth-csa_top: $(TOP_SYNTH)
 floorplan-csa_top: $(TOP_FLOORPLAN)
 place-csa_top: $(TOP_PLACE)
+cts-csa_top: $(TOP_CTS)
+grt-csa_top: $(TOP_GRT)
+route-csa_top: $(TOP_ROUTE)
+final-csa_top: $(TOP_FINAL)
 
 $(PORT_SYNTH):
 	@$(RUN) csa_port synth $@ env $(PORT_ENV) $(YOSYS) flow/scripts/synth.tcl
@@ -65,18 +93,54 @@ $(PORT_PLACE): | $(PORT_FLOORPLAN)
 	@test -f $(PORT_SDC) || { echo "missing $(PORT_SDC)"; exit 1; }
 	@$(RUN) csa_port place $@ env $(PORT_ENV) $(OPENROAD) flow/scripts/place.tcl
 
+$(PORT_CTS): | $(PORT_PLACE)
+	@$(RUN) csa_port cts $@ env $(PORT_ENV) flow/scripts/cts.sh
+
+$(PORT_GRT): | $(PORT_CTS)
+	@$(RUN) csa_port grt $@ env $(PORT_ENV) flow/scripts/grt.sh
+
+$(PORT_ROUTE): | $(PORT_GRT)
+	@$(RUN) csa_port route $@ env $(PORT_ENV) $(OPENROAD) flow/scripts/drt.tcl
+
+$(PORT_FINAL): | $(PORT_ROUTE)
+	@$(RUN) csa_port final $@ env $(PORT_ENV) flow/scripts/final.sh
+
+# Early views of the placed partition, for the checks of each landing
 $(PORT_ABSTRACT): | $(PORT_PLACE)
-	@$(RUN) csa_port abstract $@ env $(PORT_ENV) FLOW_SDC=$(PORT_VIEW_SDC) flow/scripts/abstract.sh
+	@$(RUN) csa_port abstract $@ env $(PORT_ENV) FLOW_SDC=$(PORT_VIEW_SDC) \
+	  FLOW_VIEW_ODB=$(PORT)/place.odb FLOW_VIEW_DIR=$(PORT)/abstract flow/scripts/abstract.sh
+
+# Views of the partition with its clock tree, for the top's floorplan and placement
+$(PORT_TREE_VIEWS): | $(PORT_CTS)
+	@$(RUN) csa_port tree_views $@ env $(PORT_ENV) FLOW_SDC=$(PORT_VIEW_SDC) FLOW_VIEW_TREE=1 \
+	  FLOW_VIEW_ODB=$(PORT)/cts.odb FLOW_VIEW_DIR=$(PORT)/tree_views flow/scripts/abstract.sh
+
+# Views of the routed partition, for the top
+$(PORT_VIEWS): | $(PORT_FINAL)
+	@$(RUN) csa_port views $@ env $(PORT_ENV) FLOW_SDC=$(PORT_VIEW_SDC) \
+	  FLOW_VIEW_ODB=$(PORT)/final.odb FLOW_VIEW_SPEF=$(PORT)/final.spef FLOW_VIEW_DIR=$(PORT)/views flow/scripts/abstract.sh
 
 $(TOP_SYNTH):
 	@$(RUN) csa_top synth $@ env $(TOP_ENV) $(YOSYS) flow/scripts/synth.tcl
 
-$(TOP_FLOORPLAN): | $(TOP_SYNTH) $(PORT_ABSTRACT)
-	@$(RUN) csa_top floorplan $@ env $(TOP_ENV) $(OPENROAD) flow/scripts/floorplan.tcl
+$(TOP_FLOORPLAN): | $(TOP_SYNTH) $(PORT_TREE_VIEWS)
+	@$(RUN) csa_top floorplan $@ env $(TOP_EARLY_ENV) $(OPENROAD) flow/scripts/floorplan.tcl
 
 $(TOP_PLACE): | $(TOP_FLOORPLAN)
 	@test -f $(TOP_SDC) || { echo "missing $(TOP_SDC)"; exit 1; }
-	@$(RUN) csa_top place $@ env $(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl
+	@$(RUN) csa_top place $@ env $(TOP_EARLY_ENV) $(OPENROAD) flow/scripts/place.tcl
+
+$(TOP_CTS): | $(TOP_PLACE)
+	@$(RUN) csa_top cts $@ env $(TOP_EARLY_ENV) flow/scripts/cts.sh
+
+$(TOP_GRT): | $(TOP_CTS) $(PORT_VIEWS)
+	@$(RUN) csa_top grt $@ env $(TOP_ENV) flow/scripts/grt.sh
+
+$(TOP_ROUTE): | $(TOP_GRT)
+	@$(RUN) csa_top route $@ env $(TOP_ENV) $(OPENROAD) flow/scripts/drt.tcl
+
+$(TOP_FINAL): | $(TOP_ROUTE) $(PORT_FINAL)
+	@$(RUN) csa_top final $@ env $(TOP_ENV) flow/scripts/final.sh
 
 # Check the placed partition's constraints, macros and supplies
 ci-place: $(PORT_PLACE)
@@ -88,25 +152,36 @@ ci-place: $(PORT_PLACE)
 SIGNOFF := signoff run -j 4
 CHECK_PORT := env CHECK_BLOCK=csa_port CHECK_ODB=$(PORT)/place.odb CHECK_START_ODB=$(PORT)/floorplan.odb
 ci: ci-place abstract-csa_port synth-csa_top
-	$(SIGNOFF) signoff/csa_top.toml --only lock,design,bench,mutants --out build/ci/top
-	$(SIGNOFF) signoff/csa_port.toml --only lock,design,bench --out build/ci/port
+	$(SIGNOFF) signoff/csa_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top
+	$(SIGNOFF) signoff/csa_port.toml --only lock,design,bench,coverage --out build/ci/port
 	$(SIGNOFF) signoff/csa_port.toml --early $(PORT)/place.odb --out build/ci/port_early
-	$(SIGNOFF) signoff/csa_top.toml --early $(TOP)/synth.v --out build/ci/top_early
+	$(SIGNOFF) signoff/csa_top.toml --early $(TOP)/synth.v -D port_views=$(PORT)/abstract --out build/ci/top_early
 	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
 
-# Full sign-off of both levels, the partition first since the top's levels check reads its verdict
+# Full sign-off of both levels from the sources, the partition first, since the top is built on its views and
+# the top's levels check reads its verdict. Each level's make runs afresh, so that its stamps follow the files
+# that the level before has just written. The project's own checks run afterwards, and any failure fails the
+# target at the end.
 CHECK_TOP := env CHECK_BLOCK=csa_top CHECK_ODB=$(TOP)/place.odb CHECK_START_ODB=$(TOP)/floorplan.odb
-signoff: place-csa_port abstract-csa_port place-csa_top
+signoff:
+	$(MAKE) views-csa_port
 	$(SIGNOFF) signoff/csa_port.toml
+	$(MAKE) final-csa_top
 	$(SIGNOFF) signoff/csa_top.toml
-	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
-	$(CHECK_TOP) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
-	$(MAKE) sims
+	@status=0; \
+	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
+	$(CHECK_TOP) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory hierarchy-checks || status=1; \
+	$(MAKE) --no-print-directory sim-scan || status=1; \
+	$(MAKE) --no-print-directory sims || status=1; \
+	exit $$status
 
 # Reduce the placement pictures for the documents (ImageMagick)
 images: place-csa_port place-csa_top
 	convert $(PORT)/place.png -resize x500 -colors 32 PNG8:doc/images/csa_port_place.png
 	convert $(TOP)/place.png -resize 800x -colors 32 PNG8:doc/images/csa_top_place.png
+	test ! -f $(PORT)/final.png || convert $(PORT)/final.png -resize x500 -colors 32 PNG8:doc/images/csa_port_final.png
+	test ! -f $(TOP)/final.png || convert $(TOP)/final.png -resize 800x -colors 32 PNG8:doc/images/csa_top_final.png
 
 clean-flow:
 	rm -rf $(BUILD)/csa_port $(BUILD)/csa_top

@@ -3,7 +3,7 @@ include = "signoff/csa_top.limits.toml"
 design = "design.json"
 
 [vars]
-port_views = "build/flow/csa_port/abstract"
+port_views = "build/flow/csa_port/views"
 
 [files]
 synth = "build/flow/csa_top/synth.v"
@@ -83,3 +83,10 @@ reason = "request and acknowledge levels of the AHB bridge"
 scheme = "qualified"
 from = ["u_ahb_bridge.held_*", "u_ahb_bridge.response_*"]
 reason = "held access and response of the AHB bridge, steady while the level that qualifies them crosses"
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "csa_ahb_bridge"
+text = ["end else if (!acknowledge_seen) begin"]
+reason = "CLEAR never finds the last acknowledge still high. The core side drops it within three core_clk cycles of the falling request, less than one hclk period, and the next access reaches CLEAR at least four hclk edges after the request fell. Only scan capture, with every root on scan_clk, runs both sides at one rate, and it is not a functional mode."

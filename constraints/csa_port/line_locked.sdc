@@ -52,6 +52,9 @@ set_output_delay {*}$core_edge -min 0 $upd_ports
 set bypass_registers [get_cells {u_egress.bypass_valid_q* u_egress.bypass_data_q*}]
 set_max_delay 941 -ignore_clock_latency -from $bypass_registers -to $upd_ports
 set_false_path -hold -from $bypass_registers -to $upd_ports
+# Bound upd_ready into the port side and drop its hold check, because it reaches the eviction queue and the bypass register only through the bypass side, which the egress select shuts out in this mode.
+set_max_delay 941 -ignore_clock_latency -from [get_ports upd_ready] -to [get_clocks port_clk]
+set_false_path -hold -from [get_ports upd_ready] -to [get_clocks port_clk]
 
 # Update ready and register port
 set core_inputs [get_ports {upd_ready csr_req csr_write csr_addr* csr_wdata*}]

@@ -21,7 +21,12 @@ estimate_parasitics -placement
 buffer_ports
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
+# Repair with the scan enable free, since the mode's case analysis makes it constant and repair then leaves its
+# thousands of loads on one unbuffered net
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize, repair setup at the slow corner, and legalize the repairs
 detailed_placement

@@ -1,0 +1,9 @@
+#!/bin/bash
+# Clock tree stage: the tree and setup at SS, hold at FF, then setup again at SS
+
+set -e
+openroad -exit -no_init flow/scripts/cts.tcl
+FLOW_CORNER=FF FLOW_CHECK=hold FLOW_MARGIN=cts_hold_margin_ps FLOW_PARASITICS=placement FLOW_FROM=cts_setup FLOW_TO=cts_hold \
+  openroad -exit -no_init flow/scripts/repair.tcl
+FLOW_CORNER=SS FLOW_CHECK=setup FLOW_MARGIN=cts_setup_margin_ps FLOW_PARASITICS=placement FLOW_FROM=cts_hold FLOW_TO=cts \
+  openroad -exit -no_init flow/scripts/repair.tcl

@@ -1,0 +1,9 @@
+#!/bin/bash
+# Global route stage: routing and setup at SS, hold at FF, then setup again at SS
+
+set -e
+openroad -exit -no_init flow/scripts/grt.tcl
+FLOW_CORNER=FF FLOW_CHECK=hold FLOW_MARGIN=grt_hold_margin_ps FLOW_PARASITICS=global_routing FLOW_FROM=grt_setup FLOW_TO=grt_hold \
+  openroad -exit -no_init flow/scripts/repair.tcl
+FLOW_CORNER=SS FLOW_CHECK=setup FLOW_MARGIN=grt_setup_margin_ps FLOW_PARASITICS=global_routing FLOW_FROM=grt_hold FLOW_TO=grt \
+  openroad -exit -no_init flow/scripts/repair.tcl

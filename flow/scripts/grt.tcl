@@ -1,0 +1,31 @@
+# Global route
+
+source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/routed.tcl
+read_views SS
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $dont_use_cells
+source $flow_dir/$block/route.tcl
+
+# Route globally and read the congestion
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_routed
+
+# Repair slew and setup on the routed estimate, then route the moved nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_setup_congestion.rpt
+check_placement -verbose
+
+global_connect
+estimate_parasitics -global_routing
+report_stage grt_setup
+write_stage grt_setup
