@@ -12,19 +12,23 @@ Hand-off views
 
 .. table:: Views of each level
 
-   =============== ===================================================== ==========================
+   =============== ===================================================== ================================
    View            Produced by                                           State
-   =============== ===================================================== ==========================
+   =============== ===================================================== ================================
    SDC, per mode   ``constraints/csa_top``, ``constraints/csa_port``     written for all three modes
-   Netlist         ``make``, synthesis and placement                     placed netlist only
-   LEF abstract    ``make abstract-csa_port`` (partition)                from the placed partition
-   Liberty         one corner per session                                from the placed partition
-   GDS, SPEF       routing and finishing stages                          not built yet
-   =============== ===================================================== ==========================
+   Netlist         ``make final-csa_port``, ``make final-csa_top``      not built yet
+   LEF abstract    ``make tree-views-csa_port``, ``make views-csa_port`` from the partition's clock tree
+   Liberty         one corner per session                                from the partition's clock tree
+   GDS, SPEF       ``make final-csa_port``, ``make final-csa_top``      not built yet
+   =============== ===================================================== ================================
 
-The partition's views written from the placed database have ideal clocks, so
-timing at the top that rests on them is an estimate until the routed views
-replace them.
+The partition's views from its clock-tree stage carry propagated clocks on
+estimated wires. The top is floorplanned, placed and given its tree on them,
+and reads the routed partition's views from global routing on, where its hold
+is repaired against them. Both abstracts block M1 to M5 over the whole
+partition and have the same pins. Each corner's Liberty view is written in a
+session of its own, since a session with several corners loaded gives every
+view the slow corner's clock-to-output.
 
 Pins and floorplan
 ------------------

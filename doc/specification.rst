@@ -509,6 +509,17 @@ to the partitions' measured latency, so that every register of one clock, at
 both levels, stays within 100 ps. ``tm_clk`` and ``scan_clk`` have balanced
 trunks to the eight partitions.
 
+As built so far, the trees miss this plan. The tree builder's own latency
+balancing delayed ``core_clk`` ahead of a partition's clock switch by about
+190 ps, since it balances the switch's gate as a leaf, and at the top it put
+the registers a full nanosecond after the partitions. Both levels therefore
+build their trees without it, and a balancing step of the flow
+(``flow/lib/balance.tcl``) puts delay chains ahead of the early branches. A
+partition's registers then reach about 620 ps from its pin with about 110 ps of
+spread, and the top's up to 1,027 ps at SS (runs port-r1 and top-r1). The depth
+comes from 107 clock gates, each with a tree of its own below the ``port_clk``
+tree, and from the top trunk, which reaches the partition pins at 282 to 330 ps.
+
 Power
 ~~~~~
 

@@ -73,8 +73,9 @@ set_output_delay {*}$ahb_edge -max 2000 $ahb_outputs
 set_output_delay {*}$ahb_edge -min 0 $ahb_outputs
 
 # Scan outputs
-# Bound the scan outputs to one core cycle and drop their hold checks, since only scan shift observes them and times them against scan_clk.
-set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
+# Bound the scan outputs to two core cycles and drop their hold checks, since only scan shift observes them and times them against scan_clk.
+# A partition's chain end leaves it after its own clock tree and crosses the die to the west edge, about 1,170 ps in all.
+set_max_delay 1882 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Resets

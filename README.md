@@ -9,52 +9,60 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 ![csa_top after placement: the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region](doc/images/csa_top_place.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans.
-Clock trees, routing, GDS and the full sign-off runs are not built yet, so most sign-off checks stand open in
-`signoff/pending`. The placement figures below come from runs port-p11 and top-p5, made on the sources of commit
-`2a0f005`; the one later change to the sources removes a module that nothing instantiated. The testbench, mutation
-and size figures come from sign-off runs on commit `8e8d48d`.
+**Status: not signed off.** Both levels are synthesized at full size, placed, and given their clock trees; the
+partition has also been globally routed, and its detailed routing was still running when these figures were
+taken. No level has a GDS or a full sign-off run yet, so most sign-off checks stand open in `signoff/pending`.
+The figures of the clock-tree and routing stages come from runs port-r1 and top-r1, made on the sources of
+commit `ef2725a` with the SDC of this commit; the placement figures of the earlier rows come from port-p11 and
+top-p5 (commit `2a0f005`). Bench, coverage and mutant figures come from sign-off runs on commit `c9d74d4`.
 
 ## Targets and results
 
 | Target (statement of work) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 941 ps | csa_port: +17.8 ps WNS at SS after placement; csa_top: +0.5 ps WNS, 0 TNS (goal at this stage: no worse than -47 ps) | port-p11, top-p5 |
+| Core clock | 941 ps | csa_port: -2.6 ps WNS at SS on the global route, hold met at FF in the flow; csa_top: -150.8 ps on core_clk and -232.1 ps on the scan-output bound after its clock tree | port-r1, top-r1 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | no pulse under 470.5 ps | shortest 470.5 ps, no lost event | tests/clock_switch |
-| Partition size | about 20,000 cells | 19,152 logic cells after synthesis, 20,200 placed (depth 35) | sign-off size check, port-p11 |
-| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis (9,687 registers), 57,570 placed | sign-off size check, top-p5 |
-| Utilization at start | 60% partition, 52% top | 60.4%, 52.5% | port-p11, top-p5 |
-| SLVT share | at most 25% of cells | 6.0% partition, 10.2% top | port-p11, top-p5 |
+| Partition size | about 20,000 cells | 22,733 cells after the tree and repairs | port-r1 |
+| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis, 64,876 after the tree and repairs | sign-off size check, top-r1 |
+| Utilization at start | 60% partition, 52% top | 60.4%, 52.7%; 67.2% and 53.4% after trees and hold repair | port-r1, top-r1 |
+| SLVT share | at most 25% of cells | 5.9% partition, 10.5% top | port-r1, top-r1 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off early runs |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC | sign-off early runs |
-| Insertion delay, skew | under 600 ps; 80 ps partition, 100 ps hierarchy | not measured (no clock tree yet) | |
+| Insertion delay | under 600 ps | missed: about 620 ps inside a partition, up to 1,027 ps at the top (SS) | port-r1, top-r1 |
+| Skew | 80 ps partition, 100 ps hierarchy | missed: about 110 ps inside a partition; the top's registers sit about 110 ps after the partitions' | port-r1, top-r1 |
 | Layers | M1 to M5 partition, M1 to M7 top | set in the flow, checked by the floorplan check | |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check on top-p4 |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | not measured (no routed grid yet) | |
-| Sign-off at both levels, every mode | SIGNOFF PASS | not run; `signoff run --only lock,design,bench` passes at both levels, mutants at the top | `make ci` (1,131 s) |
+| Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
+| Sign-off at both levels, every mode | SIGNOFF PASS | not run; lock, design, bench, coverage and mutants pass | `make ci` |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review table (`doc/`), the two Murphi models (`make model`), the
-RTL of both levels, the self-checking testbench (12 runs, all passing in signoff's bench check), the reference
-model, the clock-switch, latency and four-state simulations, the constraints of all three modes at both levels,
-and the flow through placement.
+RTL of both levels, the self-checking testbench (12 runs, all passing in signoff's bench check, 100% line and
+branch coverage), the reference model, the clock-switch, latency and four-state simulations, the constraints of
+all three modes at both levels, the flow through global routing with every stage scripted, and the project's own
+checks: the scan shift simulation (`make sim-scan`), flat timing across the hierarchy (`make flat-timing`), the
+clock report with the per-partition skew report (`make clock-report`) and the IR sum (`make ir-sum`). Each of
+these checks was seen to fail on a bad input; none has been run on routed netlists yet.
 
 Open, each with its figure in `signoff/pending`:
 
-- Clock tree, routing, GDS, hand-off views (LEF, Liberty, netlist, SPEF) and every sign-off check that needs them.
-- Timing is judged so far at placement, at the slow corner with ideal clocks. Setup repair left the top's
-  worst groups within a few picoseconds of zero (runs top-p4 and top-p5), so the clock tree and real wires will reopen
-  some of them. Hold, the fast corner and both other modes have not been timed on a layout.
-- Mutants: the top's check catches 30 of 30 drawn mutants over all modules and 18 of 20 in control logic, and
-  the partition's 26 of 30 and 19 of 20. The survivors are listed below.
-- Coverage is not measured yet; it joins CI at RTL freeze, which has not been declared.
-- The project's own scripts for flat timing across the hierarchy, the per-partition skew report, insertion delay
-  and the IR sum of the two levels are not written yet, since they need routed databases.
-- A scan shift simulation through every chain is not written yet.
+- Detailed routing of the partition is slow: three router iterations took about half an hour each on eight
+  threads and left 2,284 violations. The block is 67% full after the tree and the hold buffers, with M3 at 63%
+  of its tracks. The top's global and detailed routing have not run. Without them there is no GDS, no hand-off
+  view of the routed partition, and no full sign-off run at either level.
+- The clock trees miss the plan: a partition's registers sit at about 620 ps from its pin with about 110 ps of
+  spread, and the top's at up to 1,027 ps, against 600 ps of insertion delay, 80 ps and 100 ps of skew. The
+  tree builder's own balancing delayed the trees by hundreds of picoseconds and is off; the project's balancer
+  (`flow/lib/balance.tcl`) pads early branches and leaves the latency of the deepest one.
+- The top after its tree: `fc_ready` gates the flit clock directly and misses the gate's setup by 150.8 ps,
+  and the scan outputs missed their one-cycle bound in the functional modes, now two cycles.
+- RTL freeze is not declared, since the clock-tree and routing results may still call for RTL changes (the
+  flit gate's enable, the coalescing buffer's single gate for 579 registers).
 
 ## Known weaknesses
 
@@ -66,7 +74,14 @@ Open, each with its figure in `signoff/pending`:
 - The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
 - SRAM timing rests on the kit's typical-only view with a 10% derate, and the top is timed through views of
-  the placed partition with ideal clocks, so every top figure is an estimate.
+  the partition after its clock tree with estimated wires, so every top figure is an estimate.
+- The flow's sessions each load one corner, because OpenSTA here mixes the corners of a session (early delays
+  from the fast views, late ones from the slow). Hold is repaired at FF and setup at SS, and the last setup
+  pass keeps the hold buffers; the other two modes are not repaired by the flow.
+- The partition's chains are unequal (4,096 and 135 flops), since each takes the registers of one clock.
+- The balancer reads a register's arrival from OpenSTA's pin property, which differs from the latency that
+  `report_clock_latency` prints, so some branches stay early. The partition of port-r1 was balanced with an
+  earlier, slower form of the same procedure.
 - A bank whose every operation makes a record is held to one operation every two cycles once its record FIFO
   is full, because each bank sends one record every two cycles.
 - The testbench cannot place an entry probe at an exact cycle next to an update, so the review's case of
@@ -80,12 +95,13 @@ repository. `make model` also needs Debian's `rumur`, which `model/run_models.sh
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the partition through global placement with its constraint checks, sign-off's early runs on both levels, and the floorplan check |
-| `make` | Synthesis, floorplan and placement of both levels, with the partition's views for the top |
-| `make place-csa_port`, `make place-csa_top` | One level up to placement; each stage reruns only when its inputs change |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the partition through global placement with its constraint checks, sign-off's early runs on both levels, and the floorplan check |
+| `make` | Both levels through every stage, the partition first, with its views for the top |
+| `make STAGE-csa_port`, `make STAGE-csa_top` | One level up to a stage (synth, floorplan, place, cts, grt, route, final); each stage reruns only when its inputs change |
 | `make sims` | The clock-switch, latency and four-state simulations (Icarus) |
 | `make model` | The two Murphi models, outside CI |
-| `make signoff` | The full sign-off run of each level; it fails today for want of routed databases |
+| `make signoff` | Builds both levels to GDS, runs sign-off on the partition and then the top, and then the project's own checks |
+| `make sim-scan`, `make hierarchy-checks` | The scan shift simulation; flat timing, the clock report and the IR sum across the hierarchy |
 | `make images` | Remakes the pictures in `doc/images/` from the placement stages' own pictures (needs ImageMagick) |
 
 `build/` holds every result; it may be a link to a cache folder. Records of the runs are in `runs/`, with the
