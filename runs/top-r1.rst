@@ -63,22 +63,31 @@ now two core cycles, with the reason in the SDC. ``fc_ready`` gates the flit clo
 sits early in the tree with its 420 ps input budget spent; it needs the gate's clock later or ``fc_ready``
 registered first, and is open.
 
+Global route
+------------
+
+The stage ran on the partition's tree views, ahead of the routed views that the Makefile names for it, so that
+the top's detailed routing could start while the partition's was still running. Global routing needed three
+extra iterations and then had no overflow (M2 16%, M3 17%, M4 14%, M5 6%, M6 13%, M7 0.3% of the tracks).
+
+=====================================  ===========  ===========  ===========  ===========
+figure                                 routed       setup at SS  hold at FF   setup at SS
+=====================================  ===========  ===========  ===========  ===========
+core_clk WNS (ps)                      -205.8       -186.6       33.5         -186.7
+core_clk TNS (ps)                      -3,446.1     -1,153.7     0.0          -1,007.6
+failing endpoints                      272          31           0            21
+cells                                  64,876       65,174       65,269       65,297
+=====================================  ===========  ===========  ===========  ===========
+
+Hold repair added 95 buffers for 110 endpoints. The worst paths are still ``fc_ready`` into the flit clock
+gate (-186.7 ps) and into ``taken`` (-66.4 ps), then the record-valid decision of two banks (-37.1 ps).
+
 Open
 ----
 
-- Global and detailed routing of the flow's stages, extraction, GDS and sign-off of the top are not run. A
-  global route of this database on the tree views, outside the flow's stages, needed three extra iterations
-  and then had no overflow::
-
-    Layer   Resource   Demand   Usage (%)
-    M2       1787608   287630     16.09%
-    M3       2249382   390471     17.36%
-    M4       1735082   244748     14.11%
-    M5       1696381   107488      6.34%
-    M6       1454148   188842     12.99%
-    M7       1861317     5453      0.29%
-
-  Setup on that route read -205.8 ps (TNS -3,446 ps) before repair.
+- Detailed routing of the top, started on this database, had 23,614 markers after its first iteration (about
+  an hour, at a lower priority than the partition's route) when the session's runs stopped. Extraction, GDS and
+  sign-off of the top are not run.
 - Top registers sit about 110 ps after the partitions' clock tree path, and the top's latency (up to
   1,027 ps at SS) is far over the 600 ps limit.
 - 2,559 hold buffers and 2,054 delay buffers come from the deep, unbalanced tree.

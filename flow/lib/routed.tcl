@@ -28,7 +28,7 @@ proc write_gds {} {
       lappend layouts [file normalize $::env(FLOW_PORT_GDS)]
     }
   }
-  exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $kit_dir/KLayout/asap7.lyt \
+  exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $kit_dir/KLayout/asap7.lyt \
     --output $out/klayout.lyt --lef-files {*}$lefs --reference-dir $out >@ stdout 2>@ stderr
   # Let the SRAM cells stay empty, since the kit ships no layout for fakeregfile_128x64
   set ::env(GDS_ALLOW_EMPTY) {fakeregfile_128x64}

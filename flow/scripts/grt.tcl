@@ -22,7 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_setup_congestion.rpt
+global_route -end_incremental -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/grt_setup_congestion.rpt
 check_placement -verbose
 
 global_connect

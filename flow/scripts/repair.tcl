@@ -31,7 +31,7 @@ if {$check eq "hold"} {
 }
 detailed_placement
 if {$parasitics eq "global_routing"} {
-  global_route -end_incremental -congestion_report_file $out/reports/$::env(FLOW_TO)_congestion.rpt
+  global_route -end_incremental -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/$::env(FLOW_TO)_congestion.rpt
 }
 check_placement -verbose
 

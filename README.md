@@ -10,8 +10,8 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 ![csa_top after placement: the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region](doc/images/csa_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized at full size, placed, and given their clock trees; the
-partition has also been globally routed, and its detailed routing was still running when these figures were
-taken. No level has a GDS or a full sign-off run yet, so most sign-off checks stand open in `signoff/pending`.
+partition has also been globally routed, and its detailed routing was still running, with 257 markers left,
+when these figures were taken. The top's detailed routing was in its first iterations. No level has a GDS or a full sign-off run yet, so most sign-off checks stand open in `signoff/pending`.
 The figures of the clock-tree and routing stages come from runs port-r1 and top-r1, made on the sources of
 commit `ef2725a` with the SDC of this commit; the placement figures of the earlier rows come from port-p11 and
 top-p5 (commit `2a0f005`). Bench, coverage and mutant figures come from sign-off runs on commit `c9d74d4`.
@@ -20,13 +20,13 @@ top-p5 (commit `2a0f005`). Bench, coverage and mutant figures come from sign-off
 
 | Target (statement of work) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 941 ps | csa_port: -2.6 ps WNS at SS on the global route, hold met at FF in the flow; csa_top: -150.8 ps on core_clk and -232.1 ps on the scan-output bound after its clock tree | port-r1, top-r1 |
+| Core clock | 941 ps | csa_port: -2.6 ps WNS at SS on the global route, hold met at FF in the flow; csa_top: -186.7 ps at SS on the global route (fc_ready into the flit clock gate), hold met at FF in the flow | port-r1, top-r1 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | no pulse under 470.5 ps | shortest 470.5 ps, no lost event | tests/clock_switch |
 | Partition size | about 20,000 cells | 22,733 cells after the tree and repairs | port-r1 |
-| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis, 64,876 after the tree and repairs | sign-off size check, top-r1 |
+| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis, 65,297 after the tree, global route and repairs | sign-off size check, top-r1 |
 | Utilization at start | 60% partition, 52% top | 60.4%, 52.7%; 67.2% and 53.4% after trees and hold repair | port-r1, top-r1 |
 | SLVT share | at most 25% of cells | 5.9% partition, 10.5% top | port-r1, top-r1 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off early runs |
@@ -51,10 +51,11 @@ these checks was seen to fail on a bad input; none has been run on routed netlis
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed routing of the partition is slow: three router iterations took about half an hour each on eight
-  threads and left 2,284 violations. The block is 67% full after the tree and the hold buffers, with M3 at 63%
-  of its tracks. The top's global and detailed routing have not run. Without them there is no GDS, no hand-off
-  view of the routed partition, and no full sign-off run at either level.
+- Detailed routing of the partition does not converge: its iterations take 30 to 45 minutes each on eight
+  threads, and the markers levelled off at 257 after six of them. The block is 67% full after the tree and
+  the hold buffers, with M3 at 63% of its tracks. The top is globally routed with no overflow (-186.7 ps at
+  SS, on the partition's tree views) and its detailed routing had only begun. Without them there is no GDS,
+  no hand-off view of the routed partition, and no full sign-off run at either level.
 - The clock trees miss the plan: a partition's registers sit at about 620 ps from its pin with about 110 ps of
   spread, and the top's at up to 1,027 ps, against 600 ps of insertion delay, 80 ps and 100 ps of skew. The
   tree builder's own balancing delayed the trees by hundreds of picoseconds and is off; the project's balancer
