@@ -78,13 +78,13 @@ Detailed route
 The router's iterations each took 30 to 45 minutes on eight threads, whatever the number of markers left, and
 the count levelled off::
 
-  iteration        0       1       2      3      4      5
-  violations   11272    2525    2284    612    271    257
+  iteration        0       1       2      3      4      5      6      7
+  violations   11272    2525    2284    612    271    257    242    202
 
 M3 carries 63% of its tracks and the block is 67% full after the tree and the hold buffers, against 60% at the
 start. The rows are filled with decap and filler cells before the router runs, unlike the stock flow, which
 fills after it; whether that adds to the residual markers has not been tried. The route was still in its
-sixth iteration when the session's runs stopped, so the GDS, the views and the sign-off run are not part of
+ninth iteration when the session's runs stopped, so the GDS, the views and the sign-off run are not part of
 this record.
 
 Open
@@ -92,7 +92,7 @@ Open
 
 - Latency about 620 ps and skew about 110 ps inside the partition, against 340 ps and 80 ps planned.
 - 789 hold buffers and 550 delay buffers raise utilization from 60% to 67%, which slows detailed routing.
-- Detailed routing does not converge in reasonable time: 257 markers after six hours of iterations. The next
+- Detailed routing does not converge in reasonable time: 202 markers after eight iterations and more than five hours. The next
   run should cut the fill (routing first, fill after), the hold and delay buffers, or the utilization.
 - Not run: detailed route to the end, extraction, GDS, views, sign-off. Hold at FF and the other two modes are
   judged only by the flow's own repair sessions.

@@ -15,5 +15,5 @@ port-p10,2026-12-25,csa_port,place,38.7,0.0,not run,not run,not run,3230.1,20302
 top-p4,2026-12-25,csa_top,place,-0.1,-0.1,not run,not run,not run,58659.8,57703
 port-p11,2026-12-25,csa_port,place,17.8,0.0,not run,not run,not run,3217.1,20200
 top-p5,2026-12-25,csa_top,place,0.5,0.0,not run,not run,not run,58538.1,57570
-port-r1,2026-12-25,csa_port,grt (detailed route: 257 markers after 6 iterations),-2.6,-2.6,positive at FF after repair (flow),0,257 (router; not final),3585.4,22733
+port-r1,2026-12-25,csa_port,grt (detailed route: 202 markers after 8 iterations),-2.6,-2.6,positive at FF after repair (flow),0,202 (router; not final),3585.4,22733
 top-r1,2026-12-25,csa_top,grt (on the partition's tree views),-186.7,-1007.6,33.5 at FF (flow),0,not run,59655.3,65297

@@ -10,7 +10,7 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 ![csa_top after placement: the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region](doc/images/csa_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized at full size, placed, and given their clock trees; the
-partition has also been globally routed, and its detailed routing was still running, with 257 markers left,
+partition has also been globally routed, and its detailed routing was still running, with 202 markers left,
 when these figures were taken. The top's detailed routing was in its first iterations. No level has a GDS or a full sign-off run yet, so most sign-off checks stand open in `signoff/pending`.
 The figures of the clock-tree and routing stages come from runs port-r1 and top-r1, made on the sources of
 commit `ef2725a` with the SDC of this commit; the placement figures of the earlier rows come from port-p11 and
@@ -52,7 +52,7 @@ these checks was seen to fail on a bad input; none has been run on routed netlis
 Open, each with its figure in `signoff/pending`:
 
 - Detailed routing of the partition does not converge: its iterations take 30 to 45 minutes each on eight
-  threads, and the markers levelled off at 257 after six of them. The block is 67% full after the tree and
+  threads, and the markers stood at 202 after eight of them. The block is 67% full after the tree and
   the hold buffers, with M3 at 63% of its tracks. The top is globally routed with no overflow (-186.7 ps at
   SS, on the partition's tree views) and its detailed routing had only begun. Without them there is no GDS,
   no hand-off view of the routed partition, and no full sign-off run at either level.
