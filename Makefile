@@ -36,8 +36,9 @@ PORT_FLOORPLAN := $(PORT)/floorplan.$(call hash,flow/scripts/floorplan.tcl flow/
 PORT_PLACE := $(PORT)/place.$(call hash,$(PORT_SDC) $(PLACE_LIB),$(PORT_FLOORPLAN)).stamp
 PORT_CTS := $(PORT)/cts.$(call hash,$(PORT_SDC) flow/scripts/cts.tcl flow/scripts/cts.sh flow/csa_port/clock.tcl flow/csa_port/route.tcl $(CTS_LIB),$(PORT_PLACE)).stamp
 PORT_GRT := $(PORT)/grt.$(call hash,$(PORT_SDC) flow/scripts/grt.tcl flow/scripts/grt.sh flow/csa_port/clock.tcl flow/csa_port/route.tcl $(CTS_LIB),$(PORT_CTS)).stamp
-PORT_ROUTE := $(PORT)/route.$(call hash,flow/scripts/drt.tcl flow/csa_port/route.tcl $(OPEN_LIB),$(PORT_GRT)).stamp
-PORT_FINAL := $(PORT)/final.$(call hash,$(PORT_SDC) flow/scripts/final.tcl flow/scripts/final_fast.tcl flow/scripts/final.sh $(CTS_LIB),$(PORT_ROUTE)).stamp
+PORT_ROUTE := $(PORT)/route.$(call hash,flow/scripts/drt.tcl flow/csa_port/detail.tcl $(OPEN_LIB),$(PORT_GRT)).stamp
+PORT_ECO := $(PORT)/eco.$(call hash,$(PORT_SDC) flow/scripts/eco.tcl flow/csa_port/eco.tcl flow/csa_port/route.tcl flow/csa_port/detail.tcl $(CTS_LIB),$(PORT_ROUTE)).stamp
+PORT_FINAL := $(PORT)/final.$(call hash,$(PORT_SDC) flow/scripts/final.tcl flow/scripts/final_fast.tcl flow/scripts/final.sh flow/scripts/wires.py $(CTS_LIB),$(PORT_ROUTE)).stamp
 PORT_ABSTRACT := $(PORT)/abstract.$(call hash,$(PORT_VIEW_SDC) flow/scripts/abstract.tcl flow/scripts/abstract.sh $(OPEN_LIB),$(PORT_PLACE)).stamp
 PORT_TREE_VIEWS := $(PORT)/tree_views.$(call hash,$(PORT_VIEW_SDC) flow/scripts/abstract.tcl flow/scripts/abstract.sh $(OPEN_LIB),$(PORT_CTS)).stamp
 PORT_VIEWS := $(PORT)/views.$(call hash,$(PORT_VIEW_SDC) flow/scripts/abstract.tcl flow/scripts/abstract.sh $(OPEN_LIB),$(PORT_FINAL)).stamp
@@ -49,14 +50,15 @@ TOP_SYNTH := $(TOP)/synth.$(call hash,$(TOP_FILES) flow/scripts/synth.tcl flow/l
 TOP_FLOORPLAN := $(TOP)/floorplan.$(call hash,flow/scripts/floorplan.tcl flow/lib/pins.tcl flow/csa_top/floorplan.tcl flow/csa_top/setup.tcl $(OPEN_LIB),$(TOP_SYNTH) $(PORT_TREE_VIEWS)).stamp
 TOP_PLACE := $(TOP)/place.$(call hash,$(TOP_SDC) $(PLACE_LIB),$(TOP_FLOORPLAN)).stamp
 TOP_CTS := $(TOP)/cts.$(call hash,$(TOP_SDC) flow/scripts/cts.tcl flow/scripts/cts.sh flow/csa_top/clock.tcl flow/csa_top/route.tcl $(CTS_LIB),$(TOP_PLACE)).stamp
-TOP_GRT := $(TOP)/grt.$(call hash,$(TOP_SDC) flow/scripts/grt.tcl flow/scripts/grt.sh flow/csa_top/clock.tcl flow/csa_top/route.tcl $(CTS_LIB),$(TOP_CTS) $(PORT_VIEWS)).stamp
-TOP_ROUTE := $(TOP)/route.$(call hash,flow/scripts/drt.tcl flow/csa_top/route.tcl $(OPEN_LIB),$(TOP_GRT)).stamp
-TOP_FINAL := $(TOP)/final.$(call hash,$(TOP_SDC) flow/scripts/final.tcl flow/scripts/final_fast.tcl flow/scripts/final.sh $(CTS_LIB),$(TOP_ROUTE) $(PORT_FINAL)).stamp
+TOP_GRT := $(TOP)/grt.$(call hash,$(TOP_SDC) flow/scripts/grt.tcl flow/scripts/grt.sh flow/csa_top/clock.tcl flow/csa_top/route.tcl $(CTS_LIB),$(TOP_CTS)).stamp
+TOP_ROUTE := $(TOP)/route.$(call hash,flow/scripts/drt.tcl flow/csa_top/detail.tcl $(OPEN_LIB),$(TOP_GRT)).stamp
+TOP_ECO := $(TOP)/eco.$(call hash,$(TOP_SDC) flow/scripts/eco.tcl flow/csa_top/eco.tcl flow/csa_top/route.tcl flow/csa_top/detail.tcl $(CTS_LIB),$(TOP_ROUTE) $(PORT_VIEWS)).stamp
+TOP_FINAL := $(TOP)/final.$(call hash,$(TOP_SDC) flow/scripts/final.tcl flow/scripts/final_fast.tcl flow/scripts/final.sh flow/scripts/wires.py $(CTS_LIB),$(TOP_ROUTE) $(PORT_VIEWS)).stamp
 TOP_ENV := FLOW_BLOCK=csa_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_FILES="$(TOP_FILES)" \
   FLOW_PORT_ABSTRACT=$(PORT)/views FLOW_PORT_GDS=$(PORT)/final.gds
-# The top is floorplanned, placed and given its clock tree on the partition's views after the partition's clock
-# tree, and timed on the routed partition's views from global routing on, where hold is repaired on them.
-# Both abstracts block M1 to M5 over the whole partition.
+# The top is floorplanned, placed, given its clock tree and routed on the partition's views after the
+# partition's clock tree, so that both levels route side by side; its final stage times it on the routed
+# partition's views and merges the partition's GDS. Both abstracts block M1 to M5 over the whole partition.
 TOP_EARLY_ENV := $(TOP_ENV) FLOW_PORT_ABSTRACT=$(PORT)/tree_views
 
 .PHONY: images all synth-csa_port floorplan-csa_port place-csa_port abstract-csa_port \
@@ -71,6 +73,7 @@ place-csa_port: $(PORT_PLACE)
 cts-csa_port: $(PORT_CTS)
 grt-csa_port: $(PORT_GRT)
 route-csa_port: $(PORT_ROUTE)
+eco-csa_port: $(PORT_ECO)
 final-csa_port: $(PORT_FINAL)
 tree-views-csa_port: $(PORT_TREE_VIEWS)
 views-csa_port: $(PORT_VIEWS)
@@ -81,6 +84,7 @@ place-csa_top: $(TOP_PLACE)
 cts-csa_top: $(TOP_CTS)
 grt-csa_top: $(TOP_GRT)
 route-csa_top: $(TOP_ROUTE)
+eco-csa_top: $(TOP_ECO)
 final-csa_top: $(TOP_FINAL)
 
 $(PORT_SYNTH):
@@ -101,6 +105,11 @@ $(PORT_GRT): | $(PORT_CTS)
 
 $(PORT_ROUTE): | $(PORT_GRT)
 	@$(RUN) csa_port route $@ env $(PORT_ENV) $(OPENROAD) flow/scripts/drt.tcl
+
+# Hold ECO on the routed database, kept outside the chain of stages: on the routed partition its router pass
+# reported 365,411 markers at 30% of its first pass, though only 11 nets had been unrouted
+$(PORT_ECO): | $(PORT_ROUTE)
+	@$(RUN) csa_port eco $@ env $(PORT_ENV) $(OPENROAD) flow/scripts/eco.tcl
 
 $(PORT_FINAL): | $(PORT_ROUTE)
 	@$(RUN) csa_port final $@ env $(PORT_ENV) flow/scripts/final.sh
@@ -133,13 +142,16 @@ $(TOP_PLACE): | $(TOP_FLOORPLAN)
 $(TOP_CTS): | $(TOP_PLACE)
 	@$(RUN) csa_top cts $@ env $(TOP_EARLY_ENV) flow/scripts/cts.sh
 
-$(TOP_GRT): | $(TOP_CTS) $(PORT_VIEWS)
-	@$(RUN) csa_top grt $@ env $(TOP_ENV) flow/scripts/grt.sh
+$(TOP_GRT): | $(TOP_CTS)
+	@$(RUN) csa_top grt $@ env $(TOP_EARLY_ENV) flow/scripts/grt.sh
 
 $(TOP_ROUTE): | $(TOP_GRT)
-	@$(RUN) csa_top route $@ env $(TOP_ENV) $(OPENROAD) flow/scripts/drt.tcl
+	@$(RUN) csa_top route $@ env $(TOP_EARLY_ENV) $(OPENROAD) flow/scripts/drt.tcl
 
-$(TOP_FINAL): | $(TOP_ROUTE) $(PORT_FINAL)
+$(TOP_ECO): | $(TOP_ROUTE) $(PORT_VIEWS)
+	@$(RUN) csa_top eco $@ env $(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl
+
+$(TOP_FINAL): | $(TOP_ROUTE) $(PORT_VIEWS)
 	@$(RUN) csa_top final $@ env $(TOP_ENV) flow/scripts/final.sh
 
 # Check the placed partition's constraints, macros and supplies

@@ -1,7 +1,12 @@
 # csa_port routing
 
-# Keep a quarter of each layer's tracks free, as the kit's pin access needs
-set_global_routing_layer_adjustment M2-M5 0.25
+# Keep M2, which holds the rails and most pin access, half free, and push its horizontal load up to M4:
+# at a flat 0.25 the first global route used M2 51%, M3 63%, M4 22% and M5 32%, and the router's first
+# pass left 4,100 of its 11,300 markers on M2 (run port-r1).
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
 
 # Margins of the repair on the global route
 set grt_setup_margin_ps 5

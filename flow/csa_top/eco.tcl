@@ -1,6 +1,6 @@
 # csa_top ECO
 
-# Repair hold at the fast corner, SRAM inputs included
-repair_timing -hold -hold_margin 2
-detailed_placement
-check_placement
+set eco_hold_margin_ps 2
+
+# One router pass, which routes the new nets; the markers left by the main route stay for the next round
+set eco_drt_end_iter 1

@@ -1,15 +1,18 @@
-# Detailed route
+# Detailed route, then fill
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 read_views SS
 read_db $out/grt.odb
+source $flow_dir/$block/detail.tcl
 
-# Route on eight threads, since detailed routing is most of the flow's time
-set_thread_count 8
-source $flow_dir/$block/route.tcl
+# Route on a pinned thread count, so that a run repeats exactly
+set_thread_count $drt_threads
+set_routing_layers -signal $min_layer-$max_layer
+detailed_route -output_drc $out/reports/drt_violations.rpt -droute_end_iter $drt_end_iter \
+  -save_guide_updates -verbose 1
 
-# Fill the rows first, so the router sees the fillers' rails
-# Each Vt needs fillers of its own implant, so the list holds every flavour in use.
+# Fill the rows after routing, as the kit's stock flow does. Each Vt needs fillers of its own implant,
+# so the list holds every flavour in use.
 set fillers {}
 foreach vt $vt_tags {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -19,7 +22,4 @@ foreach vt $vt_tags {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-
-set_routing_layers -signal $min_layer-$max_layer
-detailed_route -output_drc $out/reports/drt_violations.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
 write_stage route

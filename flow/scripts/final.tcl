@@ -23,5 +23,17 @@ report_clock_tree final
 # Stream out, with the cells' and macros' layouts merged in
 write_gds
 
-# Draw the routed layout
+# Draw the routed layout, and its wires on M2 and above
 draw_layout $out/final.def $out/final.png
+set lefs [kit_lef $vt_tags]
+foreach macro $macros {
+  lappend lefs [lindex [macro_views $macro SS] 0]
+}
+set die [[ord::get_db_block] getDieArea]
+set scale [expr {1600.0 / max([$die dx], [$die dy])}]
+exec klayout -zz -r $flow_dir/scripts/wires.py -rd kit=$kit_dir -rd lefs=$lefs -rd def_file=$out/final.def \
+  -rd png=$out/final_wires.png -rd layers=20,30,40,50,60,70 \
+  -rd width=[expr {int([$die dx] * $scale)}] -rd height=[expr {int([$die dy] * $scale)}] >@ stdout 2>@ stderr
+
+# Count antenna violations; the kit's LEF gives no antenna rules, so repair has nothing to act on
+check_antennas -report_file $out/reports/antennas.rpt
