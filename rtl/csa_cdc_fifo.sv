@@ -100,10 +100,19 @@ module csa_cdc_fifo
     );
   end
 
+  // Check only once a reset has been seen, because registers start random in gate-level runs
+  logic write_reset_seen = 1'b0;
+
+  always @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no word is written while full, so a word that the read side may
   // sample never changes; this stands behind the words' false hold paths
   always @(posedge write_clk) begin
-    if (write_rst_n) begin
+    if (write_rst_n && write_reset_seen) begin
       assert (!(write && full));
     end
   end

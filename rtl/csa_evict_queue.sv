@@ -81,9 +81,18 @@ module csa_evict_queue
   assign head_delta = head[UPDATE_DELTA_WIDTH-1:0];
   assign count = count_q;
 
+  // Check only once a reset has been seen, because registers start random in gate-level runs
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The coalescing buffer reserves room before it pushes
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (count_q + (POINTER_WIDTH+1)'(push[0]) + (POINTER_WIDTH+1)'(push[1])
               <= (POINTER_WIDTH+1)'(DEPTH) + (POINTER_WIDTH+1)'(pop));
     end

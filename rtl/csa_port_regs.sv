@@ -182,9 +182,26 @@ module csa_port_regs
   logic [31:0] port_rdata_last_q;
   logic        port_ack_last_q;
 
+  // Check only once a reset has been seen, because registers start random in gate-level runs
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  logic port_reset_seen = 1'b0;
+
+  always @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      port_reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge core_clk) begin
     hold_last_q <= {hold_write_q, hold_addr_q, hold_wdata_q};
-    if (core_rst_n && request_q) begin
+    if (core_rst_n && core_reset_seen && request_q) begin
       assert ({hold_write_q, hold_addr_q, hold_wdata_q} == hold_last_q);
     end
   end
@@ -192,7 +209,7 @@ module csa_port_regs
   always @(posedge port_clk) begin
     port_rdata_last_q <= port_rdata_q;
     port_ack_last_q <= port_ack_q;
-    if (port_rst_n && port_ack_q && port_ack_last_q) begin
+    if (port_rst_n && port_reset_seen && port_ack_q && port_ack_last_q) begin
       assert (port_rdata_q == port_rdata_last_q);
     end
   end

@@ -64,9 +64,18 @@ module csa_record_fifo #(
     end
   end
 
+  // Check only once a reset has been seen, because registers start random in gate-level runs
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Overflow and underflow never happen by construction
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!(push && !pop && count == COUNT_WIDTH'(DEPTH)));
       assert (!(pop && !head_valid));
     end

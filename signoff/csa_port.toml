@@ -58,6 +58,13 @@ modes = ["scan_shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the widest writable partition field is FLUSH_PERIOD[15:0], so the upper half of the shared 32-bit register write bus is not read"
+
 # Scan
 
 [[inserted]]
@@ -127,8 +134,8 @@ reason = "held access and read data, steady while the request or acknowledge tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_switch_ctrl.state_q", "u_switch_ctrl.select_q", "u_switch_ctrl.drained_q", "u_switch_ctrl.u_select_sync.stage2_q"]
-reason = "switch request, select, drain and echo of the clock switch sequence"
+from = ["u_switch_ctrl.pending_q", "u_switch_ctrl.select_q", "u_switch_ctrl.drained_q", "u_switch_ctrl.u_select_sync.stage2_q"]
+reason = "switch request (its own flop, so that no state decode can glitch into the synchronizer), select, drain and echo of the clock switch sequence"
 
 [[crossing]]
 scheme = "synchroniser"
