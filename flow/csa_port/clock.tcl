@@ -7,10 +7,13 @@ set cts_hold_margin_ps 10
 proc build_clock_tree {} {
   # Move both test muxes beside the clock switch at the clock pins
   # The placer left the port mux halfway down the block, so the switch's OR gate drove the trunk unbuffered.
+  # Each takes the OR gate's orientation too, since a cell flipped against its row puts VDD on the VSS rail.
   set block [ord::get_db_block]
-  lassign [[$block findInst u_clk_switch.u_clk_or] getLocation] x y
+  set switch_or [$block findInst u_clk_switch.u_clk_or]
+  lassign [$switch_or getLocation] x y
   foreach {name offset} {u_port_test_mux.u_mux 540 u_core_test_mux.u_mux 1404} {
     set inst [$block findInst $name]
+    $inst setOrient [$switch_or getOrient]
     $inst setLocation [expr {$x + $offset}] $y
     $inst setPlacementStatus FIRM
   }

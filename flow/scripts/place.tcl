@@ -17,8 +17,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch $scan_chains $scan_tile_um
 
 # Buffer the ports and repair slew, capacitance and fanout
+# buffer_ports skips inputs under case analysis, so the scan inputs are freed while it runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_in*]
 buffer_ports
+set_case_analysis 0 [get_ports scan_in*]
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
