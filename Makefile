@@ -192,8 +192,8 @@ signoff:
 images: place-csa_port place-csa_top
 	convert $(PORT)/place.png -resize x500 -colors 32 PNG8:doc/images/csa_port_place.png
 	convert $(TOP)/place.png -resize 800x -colors 32 PNG8:doc/images/csa_top_place.png
-	test ! -f $(PORT)/final.png || convert $(PORT)/final.png -resize x500 -colors 32 PNG8:doc/images/csa_port_final.png
-	test ! -f $(TOP)/final.png || convert $(TOP)/final.png -resize 800x -colors 32 PNG8:doc/images/csa_top_final.png
+	test ! -f $(PORT)/final_wires.png || convert $(PORT)/final_wires.png -resize x800 -colors 32 PNG8:doc/images/csa_port_route.png
+	test ! -f $(TOP)/final_wires.png || convert $(TOP)/final_wires.png -colors 32 PNG8:doc/images/csa_top_route.png
 
 clean-flow:
 	rm -rf $(BUILD)/csa_port $(BUILD)/csa_top

@@ -50,6 +50,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after global placement"
 
+# Structure
+
+[[allow]]
+what = "constant_output"
+names = ["fc_data[3]", "fc_data[19]", "fc_data[35]", "fc_data[51]", "fc_data[67]", "fc_data[83]", "fc_data[99]", "fc_data[115]", "fc_data[131]", "fc_data[147]", "fc_data[163]", "fc_data[179]", "fc_data[195]", "fc_data[211]", "fc_data[227]", "fc_data[243]"]
+reason = "bit 3 of each record slot is bit 0 of the record's device number, which the bank map fixes to bit 0 of the slot's bank"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave serves NONSEQ and SEQ alike, and IDLE and BUSY alike, so only HTRANS[1] decides a transfer"
+
 # Crossings
 
 [[crossing]]
@@ -60,8 +72,8 @@ reason = "each partition synchronizes its own resets, and its own sign-off check
 
 [[crossing]]
 scheme = "other"
-from = ["u_port*.upd_valid", "u_port*.upd_voq", "u_port*.upd_delta", "u_port*.csr_ack", "u_port*.csr_err", "u_port*.csr_rdata"]
-reason = "a partition drives its update and register outputs from core_clk registers in both modes; its tm_clk pin times only its TM pins in line-locked mode"
+from = ["u_port*.upd_valid", "u_port*.upd_voq", "u_port*.upd_delta"]
+reason = "a partition drives its update outputs from core_clk registers in both modes; its tm_clk pin times only its TM pins in line-locked mode"
 
 [[crossing]]
 scheme = "other"
