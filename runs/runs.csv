@@ -17,3 +17,5 @@ port-p11,2026-12-25,csa_port,place,17.8,0.0,not run,not run,not run,3217.1,20200
 top-p5,2026-12-25,csa_top,place,0.5,0.0,not run,not run,not run,58538.1,57570
 port-r1,2026-12-25,csa_port,grt (detailed route: 202 markers after 8 iterations),-2.6,-2.6,positive at FF after repair (flow),0,202 (router; not final),3585.4,22733
 top-r1,2026-12-25,csa_top,grt (on the partition's tree views),-186.7,-1007.6,33.5 at FF (flow),0,not run,59655.3,65297
+port-r2,2026-12-25,csa_port,final and sign-off (SIGNOFF FAIL),-4.6 (sign-off SS; flow +57.0),not kept,-8.0 at FF (sign-off),0,3 (sign-off DRC; 74 router markers),3596.8,22890
+top-r2,2026-12-25,csa_top,final and partial sign-off (run cut off),-93.5 (sign-off SS; flow +86.5),not kept,-1.1 at FF (flow and sign-off),0,not judged (145 router markers),not kept,65297

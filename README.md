@@ -7,63 +7,92 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after placement: the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region](doc/images/csa_top_place.png)
+![csa_top after routing (run top-r2): the eight partitions along the south edge, the SRAM row above them with the buses on M6, the crossbar and bank logic in the north region](doc/images/csa_top_route.png)
 
-**Status: not signed off.** Both levels are synthesized at full size, placed, and given their clock trees; the
-partition has also been globally routed, and its detailed routing was still running, with 202 markers left,
-when these figures were taken. The top's detailed routing was in its first iterations. No level has a GDS or a full sign-off run yet, so most sign-off checks stand open in `signoff/pending`.
-The figures of the clock-tree and routing stages come from runs port-r1 and top-r1, made on the sources of
-commit `ef2725a` with the SDC of this commit; the placement figures of the earlier rows come from port-p11 and
-top-p5 (commit `2a0f005`). Bench, coverage and mutant figures come from sign-off runs on commit `c9d74d4`.
+**Status: not signed off.** Both levels now reach a GDS and a full sign-off run: the partition in run port-r2
+and the top, with eight copies of that partition, in run top-r2. Neither run passes. Their findings stand in
+`signoff/pending` and are listed below. The figures of this README come from runs port-r2 and top-r2, made on
+the flow of commit `24f6b4b` and the RTL of commit `c9d74d4`, and from their sign-off runs on commit
+`7f12586`, whose RTL differs only in simulation checkers. The fixes of commit `4f05e65` (test mux
+orientation, scan input buffers, scan-shift hold repair) have not yet been through a full run.
+
+**RTL freeze** is declared at commit `7f12586`. The runs to GDS called for one RTL change, in the assertions
+of the simulation checkers (see runs/port-r2), and none in the logic. From here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target (statement of work) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 941 ps | csa_port: -2.6 ps WNS at SS on the global route, hold met at FF in the flow; csa_top: -186.7 ps at SS on the global route (fc_ready into the flit clock gate), hold met at FF in the flow | port-r1, top-r1 |
+| Core clock | 941 ps | csa_port: -4.6 ps setup at SS and -8.0 ps hold at FF in fabric-locked mode (2 endpoints each); csa_top: -93.5 ps setup at SS on `fc_ready` into the flit clock gates and up to -60.2 ps on four banks' T7 paths, -1.1 ps hold at FF | port-r2, top-r2 sign-off |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | no pulse under 470.5 ps | shortest 470.5 ps, no lost event | tests/clock_switch |
-| Partition size | about 20,000 cells | 22,733 cells after the tree and repairs | port-r1 |
-| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis, 65,297 after the tree, global route and repairs | sign-off size check, top-r1 |
-| Utilization at start | 60% partition, 52% top | 60.4%, 52.7%; 67.2% and 53.4% after trees and hold repair | port-r1, top-r1 |
-| SLVT share | at most 25% of cells | 5.9% partition, 10.5% top | port-r1, top-r1 |
-| Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off early runs |
-| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC | sign-off early runs |
-| Insertion delay | under 600 ps | missed: about 620 ps inside a partition, up to 1,027 ps at the top (SS) | port-r1, top-r1 |
-| Skew | 80 ps partition, 100 ps hierarchy | missed: about 110 ps inside a partition; the top's registers sit about 110 ps after the partitions' | port-r1, top-r1 |
-| Layers | M1 to M5 partition, M1 to M7 top | set in the flow, checked by the floorplan check | |
+| Partition size | about 20,000 cells | 22,890 cells after the tree and repairs | port-r2 |
+| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis, 65,297 after the tree, global route and repairs | sign-off size check, top-r2 |
+| Utilization at start | 60% partition, 52% top | 60.4%, 52.7%; 67.4% and 53.4% after trees and hold repair | port-r2, top-r2 |
+| SLVT share | at most 25% of cells | 6.0% partition, 11.4% top | port-r2, top-r2 |
+| Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
+| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC | sign-off sdc check |
+| Insertion delay | under 600 ps | csa_port: at most 563 ps at SS (sign-off's clock latency); csa_top: the flow reads its registers at up to 570 ps from `core_clk` at SS on the extracted layout; sign-off's clocks check did not report (run cut off) | port-r2, top-r2 sign-off |
+| Skew | 80 ps partition, 100 ps hierarchy | missed inside a partition: 187 ps in sign-off's skew figure, 106 ps among the `port_clk` registers in the flow's report (SS); the top's skew was not judged (run cut off) | port-r2, top-r2 |
+| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r2, top-r2 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check on top-p4 |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | not measured (no routed grid yet) | |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition not measured (its grid is cut at the test mux); the top passed sign-off's ir check in top-r2, whose figures were lost with the cut-off run | sign-off ir |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | not run; lock, design, bench, coverage and mutants pass | `make ci` |
+| Sign-off at both levels, every mode | SIGNOFF PASS | SIGNOFF FAIL at both levels; see below | port-r2, top-r2 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review table (`doc/`), the two Murphi models (`make model`), the
-RTL of both levels, the self-checking testbench (12 runs, all passing in signoff's bench check, 100% line and
-branch coverage), the reference model, the clock-switch, latency and four-state simulations, the constraints of
-all three modes at both levels, the flow through global routing with every stage scripted, and the project's own
-checks: the scan shift simulation (`make sim-scan`), flat timing across the hierarchy (`make flat-timing`), the
-clock report with the per-partition skew report (`make clock-report`) and the IR sum (`make ir-sum`). Each of
-these checks was seen to fail on a bad input; none has been run on routed netlists yet.
+RTL of both levels (frozen), the self-checking testbench (12 runs, all passing in sign-off's bench check, 100%
+line and branch coverage), the reference model, the clock-switch, latency and four-state simulations, the
+constraints of all three modes at both levels, the flow from synthesis to GDS at both levels with every stage
+scripted, and the project's own checks: the scan shift simulation (`make sim-scan`), flat timing across the
+hierarchy (`make flat-timing`), the clock report with the per-partition skew report (`make clock-report`) and
+the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input; none has been run on the
+routed netlists yet.
+
+In sign-off of port-r2 these checks pass: design, bench, coverage, mutants, size, structure, crossings,
+equivalence, RTL, placement, parasitics, power, corners, sdc, constrained and exceptions; gate-level simulation
+passes 24 of 24 runs with the checkers of commit `7f12586`. Antenna and macros have nothing to judge (the kit
+has no antenna rules, and the partition holds no macro). In sign-off of top-r2 these
+pass: design, bench, coverage, mutants, size, equivalence, placement, grid, antenna, parasitics, power, IR
+and corners. The machine running that sign-off was restarted before its DRC, routing, clocks, constraint,
+levels and goals checks reported, and the build folder was lost with it, so those checks have no verdict on
+top-r2 and the top has no row in `runs/signoff.csv`.
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed routing of the partition does not converge: its iterations take 30 to 45 minutes each on eight
-  threads, and the markers stood at 202 after eight of them. The block is 67% full after the tree and
-  the hold buffers, with M3 at 63% of its tracks. The top is globally routed with no overflow (-186.7 ps at
-  SS, on the partition's tree views) and its detailed routing had only begun. Without them there is no GDS,
-  no hand-off view of the routed partition, and no full sign-off run at either level.
-- The clock trees miss the plan: a partition's registers sit at about 620 ps from its pin with about 110 ps of
-  spread, and the top's at up to 1,027 ps, against 600 ps of insertion delay, 80 ps and 100 ps of skew. The
-  tree builder's own balancing delayed the trees by hundreds of picoseconds and is off; the project's balancer
-  (`flow/lib/balance.tcl`) pads early branches and leaves the latency of the deepest one.
-- The top after its tree: `fc_ready` gates the flit clock directly and misses the gate's setup by 150.8 ps,
-  and the scan outputs missed their one-cycle bound in the functional modes, now two cycles.
-- RTL freeze is not declared, since the clock-tree and routing results may still call for RTL changes (the
-  flit gate's enable, the coalescing buffer's single gate for 579 registers).
+- The partition's port test mux was fixed beside the clock switch without its row's orientation, so its VDD
+  and VSS pins sit on the opposite rails. The grid, IR and LVS checks fail on it. The flow now orients it
+  (commit `4f05e65`), not yet rerun.
+- Detailed routing is time-boxed at six passes in the partition and four at the top, and leaves 74 and 145
+  markers. Sign-off finds 11 shorts and 3 DRC markers in the partition.
+- Timing of port-r2: -4.6 ps setup and -8.0 ps hold in fabric-locked mode; in line-locked mode `upd_ready`
+  misses its 941 ps bound into the bypass register by 382 ps, because the input's reference latency counts
+  against the bound; in scan shift -186 ps of hold from `scan_in`, since the flow did not repair that mode
+  (now added). Three register clock pins reach 72 ps of slew at TT, against 60 ps.
+- The scan inputs had no port buffers, since `buffer_ports` skips inputs under case analysis (now buffered).
+- The top of top-r2: setup misses on `fc_ready` into the flit clock gates (-93.5 ps at SS), which sit early
+  in the tree, and on four banks' T7 level paths (up to -60.2 ps); in line-locked mode the TM ports miss by
+  -515 ps (`tm_credit`) and -642 ps of hold (`tm_data`); scan shift has -523 ps of hold on 739 endpoints.
+- The top's `scan_mode` net reaches the test muxes with 1.8 ns of slew, since repair leaves nets under case
+  analysis alone, and `scan_clk` drives 95.5 fF against 92.2 fF.
+- The top is routed on the partition's tree views, whose LEF differs from the routed partition's in its
+  implant-layer obstructions (sign-off's macros check). The top's router leaves 145 markers and sign-off finds
+  10 shorts.
+- Sign-off's RTL comparison of the top finds 425 RTL registers without a partner in the final netlist, since
+  synthesis renames the crossbar's credit array and the flit register; the comparison of the synthesized and
+  final netlists passes.
+- Gate-level runs of the top from random starting values fail: the synthesized netlists with two of three
+  seeds, the final netlists with one (an unexpected level-7 record right after initialization). Runs from
+  all ones pass, as do the partition's runs with the top in RTL. Not yet diagnosed; an RTL fix, if it comes
+  to that, has this failing test as its reason.
+- A hold ECO stage on the routed database (`make eco-csa_port`) is written but kept out of the chain: on the
+  routed partition its router pass reported 365,411 markers at 30% of its first pass, though it had unrouted
+  only 11 nets.
 
 ## Known weaknesses
 
