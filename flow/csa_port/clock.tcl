@@ -41,14 +41,33 @@ proc build_clock_tree {} {
     lassign [$inst getLocation] x y
     set net [[$inst findITerm Y] getNet]
     set loads {}
+    set load_x 0
+    set load_y 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lassign [[$iterm getInst] getLocation] lx ly
+        incr load_x $lx
+        incr load_y $ly
       }
     }
     incr ::clock_delay_count
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clktrunk_$::clock_delay_count -net_name clktrunk_net_$::clock_delay_count
+
+    # Repeat a trunk longer than 40 um halfway to its loads
+    # In port-r2 one trunk buffer drove 64 um of wire to the root of port_clk, and three clock pins reached
+    # 72 ps of slew at TT after routing, against 60 ps.
+    set load_x [expr {$load_x / [llength $loads]}]
+    set load_y [expr {$load_y / [llength $loads]}]
+    set length [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+    if {$length > 40} {
+      incr ::clock_delay_count
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+        -location [list [ord::dbu_to_microns [expr {($x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($y + $load_y) / 2}]]] \
+        -buffer_name clktrunk_$::clock_delay_count -net_name clktrunk_net_$::clock_delay_count
+      puts [format "Repeated the trunk of %s halfway along %.1f um" $name $length]
+    }
   }
   detailed_placement
 

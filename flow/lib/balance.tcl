@@ -40,7 +40,11 @@ proc insert_delay_chain {load_pins count buffer_cell location} {
     if {[llength $iterms] > 1} {
       set cell BUFx8_ASAP7_75t_L
     }
+    # Skip the names of chains that an earlier session built
     incr ::clock_delay_count
+    while {[$block findInst clkdelay_$::clock_delay_count] ne "NULL" || [$block findNet clkdelay_net_$::clock_delay_count] ne "NULL"} {
+      incr ::clock_delay_count
+    }
     set buffer [odb::dbInst_create $block [$db findMaster $cell] clkdelay_$::clock_delay_count]
     set buffer_net [odb::dbNet_create $block clkdelay_net_$::clock_delay_count]
     $buffer_net setSigType CLOCK

@@ -21,6 +21,33 @@ write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
 puts "Wrote $view_dir/${top}_$corner.lib"
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
-  puts "Wrote $view_dir/$top.lef"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef.full
+  # Keep the obstructions of the metal and cut layers alone: the fillers of the routed block add implant-layer
+  # obstructions that the tree views lack, so the LEF in the top's layout (the tree views') and the routed
+  # block's LEF differed. The top places nothing over the block, and its GDS brings the block's own layers.
+  set in [open $view_dir/$top.lef.full]
+  set lef [open $view_dir/$top.lef w]
+  set in_obs 0
+  set keep 1
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+      set keep 1
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set keep [regexp {^[MV][0-9]$} [lindex [string trim $line] 1]]
+    }
+    if {!$in_obs || $keep || $word eq "OBS"} {
+      puts $lef $line
+    } else {
+      incr dropped
+    }
+  }
+  close $in
+  close $lef
+  file delete $view_dir/$top.lef.full
+  puts "Wrote $view_dir/$top.lef, leaving out $dropped lines of obstructions on other layers"
 }

@@ -8,7 +8,14 @@ FLOW_CORNER=FF FLOW_CHECK=hold FLOW_MARGIN=cts_hold_margin_ps FLOW_PARASITICS=pl
 
 # Repair hold in scan shift too, where both test muxes pass scan_clk and the clock switch is out of the path
 scan_sdc=${FLOW_SDC/fabric_locked/scan_shift}
-FLOW_SDC=$scan_sdc FLOW_CORNER=SS FLOW_CHECK=hold FLOW_MARGIN=cts_hold_margin_ps FLOW_PARASITICS=placement FLOW_FROM=cts_hold FLOW_TO=cts_scan_slow \
+scan_from=cts_hold
+
+# Balance the scan clock between the branches of the tree first, where the block says how
+if [ -f flow/$FLOW_BLOCK/scan_clock.tcl ]; then
+  FLOW_SDC=$scan_sdc FLOW_FROM=cts_hold FLOW_TO=cts_scan_clock openroad -exit -no_init flow/scripts/scan_clock.tcl
+  scan_from=cts_scan_clock
+fi
+FLOW_SDC=$scan_sdc FLOW_CORNER=SS FLOW_CHECK=hold FLOW_MARGIN=cts_hold_margin_ps FLOW_PARASITICS=placement FLOW_FROM=$scan_from FLOW_TO=cts_scan_slow \
   openroad -exit -no_init flow/scripts/repair.tcl
 FLOW_SDC=$scan_sdc FLOW_CORNER=FF FLOW_CHECK=hold FLOW_MARGIN=cts_hold_margin_ps FLOW_PARASITICS=placement FLOW_FROM=cts_scan_slow FLOW_TO=cts_scan_fast \
   openroad -exit -no_init flow/scripts/repair.tcl

@@ -17,6 +17,9 @@ write_spef $out/final.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Read the parasitics again, since the port loads of the SDC leave the extracted nets timed wrongly until then
+read_spef $out/final.spef
 report_stage final
 report_clock_tree final
 

@@ -9,6 +9,9 @@ read_spef $out/final.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Read the parasitics again, since the port loads of the SDC leave the extracted nets timed wrongly until then
+read_spef $out/final.spef
 report_clock_tree final_ff
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/reports/final_ff_hold_paths.txt
 report_tns -min -digits 1

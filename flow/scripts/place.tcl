@@ -17,19 +17,18 @@ global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch $scan_chains $scan_tile_um
 
 # Buffer the ports and repair slew, capacitance and fanout
-# buffer_ports skips inputs under case analysis, so the scan inputs are freed while it runs.
+# buffer_ports and repair_design leave nets under case analysis alone, so the test ports that the mode holds
+# constant are freed while they run: the scan inputs, the scan enable with its thousands of loads, the scan
+# mode select of the test muxes (1.8 ns of slew at the top when left alone) and, at the top, the scan clock
+# (95.5 fF on its port when left alone). The constraints are read again afterwards.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_in*]
+set test_ports [get_ports {scan_in* scan_en scan_mode scan_clk}]
+unset_case_analysis $test_ports
 buffer_ports
-set_case_analysis 0 [get_ports scan_in*]
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
-
-# Repair with the scan enable free, since the mode's case analysis makes it constant and repair then leaves its
-# thousands of loads on one unbuffered net
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+read_constraints
 
 # Legalize, repair setup at the slow corner, and legalize the repairs
 detailed_placement

@@ -12,6 +12,11 @@ read_views $corner
 read_db $out/$::env(FLOW_FROM).odb
 set ::clock_tree_built 1
 read_constraints
+# Free the scan enable in scan shift: OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, which left most registers of the partition untimed in shift
+if {[string match *scan_shift* $::env(FLOW_SDC)]} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $dont_use_cells
