@@ -57,9 +57,13 @@ module csa_tb;
   always @(posedge tm_clk) ->tm_tick;
 
   // Reset pins, driven by the test steps
-  logic core_rst_pin = 1'b0;
-  logic [7:0] port_rst_pin = 8'h00;
-  logic hresetn_pin = 1'b0;
+  // They start released, so that the first step asserts them with a falling
+  // edge. A pin held low from time zero fires no negedge, and a partition's
+  // port reset synchronizer, whose clock is stopped in reset, then keeps its
+  // random start value.
+  logic core_rst_pin = 1'b1;
+  logic [7:0] port_rst_pin = 8'hff;
+  logic hresetn_pin = 1'b1;
 
   always @(pins_changed) begin
     core_rst_pin = core_rst_n;
