@@ -177,13 +177,18 @@ Flow-control flits
 A flit is transferred at a ``core_clk`` edge where ``fc_valid`` and ``fc_ready``
 are both 1. Once ``fc_valid`` is 1, it stays 1 with ``fc_data`` unchanged until
 the transfer. ``fc_ready`` may fall at any time, and the design then holds
-records without loss. Back pressure fills the record FIFOs, then stops the
-banks, and finally drops ``upd_ready``.
+records without loss. Back pressure fills a skid register of one flit behind
+the pins, then the record FIFOs, then stops the banks, and finally drops
+``upd_ready``.
 
 Slot s carries only records of bank s, and a flit holds at most one record per
-bank. Of two flits that the design loads at consecutive load edges (edges where
-``fc_valid`` is 0 or ``fc_ready`` is 1), at most one carries a record in a given
-slot, so each bank sends at most one record every two cycles. A flit with no valid slot is never sent. The records of one VOQ therefore
+bank. A load edge is an edge where ``fc_valid`` is 0 or ``fc_ready`` is 1. Of
+the flits that the design loads at the last two of three consecutive load edges,
+at most one carries a record in a given slot, so with ``fc_ready`` held at 1
+each bank sends at most one record every two cycles. Right after a stall, the
+flit that waited at the pins, the flit in the skid register and the next flit
+can each carry a record in one slot and be sent at consecutive edges. A flit
+with no valid slot is never sent. The records of one VOQ therefore
 appear in the slot of its bank, in the order of the bank's operations on that
 entry, one per flit at most. Records of different banks keep no order
 between them, even when their updates came from one partition.

@@ -75,8 +75,7 @@ Top pipeline
 The top runs on ``core_clk``. Every path that crosses the die is a register
 stage, and every ready that comes back from the crossbar is registered, with a
 queue sized to its round trip. No grant crosses the die in the cycle in which it
-is made. ``fc_ready`` reaches only registers of the flit packer at the east end
-(see T9 and T10).
+is made. ``fc_ready`` reaches only the T10 registers beside the ``fc_*`` pins.
 
 .. table:: Top stages
 
@@ -93,7 +92,7 @@ is made. ``fc_ready`` reaches only registers of the flit packer at the east end
    T7    bank slice                            Level from 7 thresholds, change detect, masked SRAM write at the end
    T8    bank slice                            Record FIFO of 8 records
    T9    north region, middle                  Record bus register toward the flit packer
-   T10   east end                              Flit register at the ``fc_*`` pins, loaded when empty or taken
+   T10   east end                              Flit register at the ``fc_*`` pins and a skid register of one flit
    ===== ===================================== ===========================================================================
 
 At T3 the heads of the eight requesters are compared pairwise on their VOQ, and
@@ -137,18 +136,27 @@ the bank row and loaded every cycle from the register file at the east end. A
 threshold write therefore reaches the banks one cycle later, which the
 interface allows.
 
-Each bank's record FIFO feeds one register of the record bus (T9). The flit
-register (T10) loads at every edge where ``fc_valid`` is 0 or ``fc_ready`` is 1,
-and it takes every record register that holds a record not yet taken. A register
-of taken flags at the east end tells each record register one cycle later that
-its record has gone, and it then clears or refills from its FIFO. Until then the
-flag keeps the flit register from taking that record again. Flits loaded at two
-consecutive load edges therefore never both carry a record of one bank, so each
-bank sends at most one record every two cycles, 8 records per cycle over the 16
-banks. That matches 8 updates per core cycle spread over the banks. A bank whose
-every operation makes a record is held to one operation every two cycles once
-its record FIFO is full. ``fc_ready`` reaches only the packer's registers, and
-``fc_data`` never changes while ``fc_valid`` is 1 and ``fc_ready`` is 0.
+Each bank's record FIFO feeds one register of the record bus (T9). T10 is a
+skid buffer at the pins. Its flit register drives ``fc_data`` and loads at every
+edge where ``fc_valid`` is 0 or ``fc_ready`` is 1, and a skid register of one
+flit stands behind it. While the skid register is empty, T10 takes every record
+register that holds a record not yet taken. The new flit goes to the flit
+register when it loads and to the skid register otherwise, and the skid flit
+moves on at the next load. A register of taken flags at the east end tells each
+record register one cycle later that its record has gone, and it then clears or
+refills from its FIFO. Until then the flag keeps T10 from taking that record
+again. Two flits that T10 takes at consecutive edges therefore never both carry
+a record of one bank, so each bank sends at most one record every two cycles, 8
+records per cycle over the 16 banks. That matches 8 updates per core cycle
+spread over the banks. A bank whose every operation makes a record is held to
+one operation every two cycles once its record FIFO is full.
+
+``fc_ready`` reaches only the flit register, the skid register and their valid
+flags, and the record bus sees only the registered skid flag. Both registers
+have a clock gate for each 16-bit slot, because ``fc_ready`` reaches the gates'
+enables and a gate of 16 registers sits late in the clock tree. ``fc_data``
+never changes while ``fc_valid`` is 1 and ``fc_ready`` is 0. With ``fc_ready``
+at 1 the skid register stays empty and a record passes T10 in one cycle.
 
 Bank initialization
 ~~~~~~~~~~~~~~~~~~~
@@ -539,8 +547,8 @@ Cell count of the top
 ---------------------
 
 The statement of work puts the top at 17,000 cells of its own, and the plan at
-about 30,000. Synthesis gives 49,084 logic cells (51,119 with buffers and ties)
-and 9,687 registers, within the bound of 51,000 synthesized cells, 1.5 times the
+about 30,000. Synthesis gives 49,468 logic cells (51,503 with buffers and ties)
+and 9,904 registers, within the bound of 51,000 synthesized cells, 1.5 times the
 34,000 that the limits allow. The reason is the registers and what stands in
 front of them.
 
@@ -553,7 +561,7 @@ front of them.
    Crossbar (T2 queues, T3 and T4)                   2,256
    T1 capture and skid, 8 partitions                 1,032
    Threshold copies beside the bank row              392
-   T9 record bus and T10 flit                        455
+   T9 record bus, T10 flit and skid                  672
    Register file, AHB slave and bridge               616
    Reset synchronizers                               24
    ================================================= ===========
@@ -562,9 +570,11 @@ The registers alone come to 57% of 17,000 cells. The kit has no flip-flop with
 an enable, so every held register needs a clock gate or a mux, and the 16 banks
 each compare their result with 7 thresholds of 28 bits. The first synthesis gave
 70,384 cells. Clock-gated register groups, merging by leader in the crossbar and
-a single flit register brought it to the present figure without a change of
-function, throughput or latency. The die has room for it, since the top's cells
-take 8,000 of the core's 111,600 um\ :sup:`2`.
+a single flit register brought it to 49,084 without a change of function,
+throughput or latency. The skid register at T10 then added 217 registers and
+384 cells, so that ``fc_ready`` reaches only registers beside its pin. The die
+has room for it, since the top's cells take 8,000 of the core's 111,600
+um\ :sup:`2`.
 
 Targets
 -------

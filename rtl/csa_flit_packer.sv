@@ -25,10 +25,9 @@ module csa_flit_packer
   logic [RECORD_WIDTH-2:0] bus_data [BANKS];
   logic [BANKS-1:0]        taken;
 
-  // A slot learns that the flit took its record from the registered taken
-  // flag one cycle later, so fc_ready never reaches the slots or the record
-  // FIFOs. The slot then clears or refills, and each bank sends at most one
-  // record every two cycles.
+  // A slot learns that T10 took its record from the registered taken flag
+  // one cycle later. The slot then clears or refills, and each bank sends at
+  // most one record every two cycles.
   assign record_ready = ~bus_valid | taken;
 
   always_ff @(posedge clk) begin
@@ -75,42 +74,78 @@ module csa_flit_packer
     end
   end
 
-  // T10 flit register at the pins, loaded when empty or taken
+  // T10 skid buffer at the pins. The record bus sees only the registered
+  // skid flag, so fc_ready drives no path back toward the banks.
   logic flit_load;
-  logic flit_clock;
+  logic push;
+  logic skid_valid;
 
   assign flit_load = !fc_valid | fc_ready;
+  assign push = offer_any & !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fc_valid <= 1'b0;
+      skid_valid <= 1'b0;
       taken <= '0;
     end else begin
       if (flit_load) begin
-        fc_valid <= offer_any;
+        fc_valid <= skid_valid | offer_any;
       end
-      taken <= offer & {BANKS{flit_load}};
+      skid_valid <= !flit_load & (skid_valid | push);
+      taken <= offer & {BANKS{!skid_valid}};
     end
   end
 
-  // Clock the flit only when a new one enters, which also holds fc_data
-  // while the fabric interface stalls
-  csa_icg u_flit_gate (
-    .clk         (clk),
-    .enable      (flit_load & offer_any),
-    .test_enable (scan_en),
-    .gated_clk   (flit_clock)
-  );
+  // Clock a flit slot when a new flit enters, and a skid slot when a pushed
+  // flit finds the flit register full. The gates stay per slot because
+  // fc_ready reaches their enables, and a gate of 16 registers sits late in
+  // the clock tree.
+  logic flit_enable;
+  logic skid_enable;
 
-  // Store the flit inverted. The kit's flops have only a QN output, so this
-  // removes an inverter from each bit on both sides of the register.
-  logic [FLIT_WIDTH-1:0] flit_inverted;
+  assign flit_enable = flit_load & (skid_valid | offer_any);
+  assign skid_enable = push & !flit_load;
 
-  always_ff @(posedge flit_clock) begin
-    flit_inverted <= ~flit;
+  // Store both registers inverted. The kit's flops have only a QN output, so
+  // this removes an inverter from each bit on both sides of the flit register.
+  for (genvar s = 0; s < BANKS; s++) begin : gen_flit_slot
+    logic                    flit_clock;
+    logic                    skid_clock;
+    logic [RECORD_WIDTH-1:0] record;
+    logic [RECORD_WIDTH-1:0] flit_inverted;
+    logic [RECORD_WIDTH-1:0] skid_inverted;
+
+    assign record = flit[RECORD_WIDTH*s +: RECORD_WIDTH];
+
+    csa_icg u_flit_gate (
+      .clk         (clk),
+      .enable      (flit_enable),
+      .test_enable (scan_en),
+      .gated_clk   (flit_clock)
+    );
+
+    csa_icg u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_enable),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      skid_inverted <= ~record;
+    end
+
+    always_ff @(posedge flit_clock) begin
+      if (skid_valid) begin
+        flit_inverted <= skid_inverted;
+      end else begin
+        flit_inverted <= ~record;
+      end
+    end
+
+    assign fc_data[RECORD_WIDTH*s +: RECORD_WIDTH] = ~flit_inverted;
   end
-
-  assign fc_data = ~flit_inverted;
 
   // Count the records of each flit taken, a cycle late so that fc_ready
   // drives a single register here
