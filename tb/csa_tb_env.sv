@@ -14,6 +14,11 @@ package csa_tb_env;
   localparam int ERROR = 1;
   localparam int RESET_NS = 20;
 
+  // Every entry of the steps that read sums bit by bit ends at exactly this
+  // value. With LEVEL_THRESH_1 at it and LEVEL_THRESH_2 one above, a sum
+  // that is off in any bit leaves a level other than 1.
+  localparam longint SUM_TARGET = 200000;
+
   class csa_env;
 
     string test_name;
@@ -423,6 +428,27 @@ package csa_tb_env;
     // Shared steps
 
     bit side_done;
+
+    // Entries that one step has taken for itself
+    bit reserved [int];
+
+    function bit is_fresh(int voq);
+      return occupancy[voq] == 0 && level[voq] == 0 && seen_level[voq] == 0 && !uncertain[voq] && !reserved.exists(voq);
+    endfunction
+
+    // Take an entry at 0 that no other part of the step uses, in one bank or, for bank -1, in any
+    function int take_fresh(int bank);
+      for (int tries = 0; tries < 8192; tries++) begin
+        int voq;
+        voq = bank < 0 ? int'($urandom_range(VOQS - 1)) : voq_at(bank, $urandom_range(127), $urandom_range(1));
+        if (is_fresh(voq)) begin
+          reserved[voq] = 1;
+          return voq;
+        end
+      end
+      fail($sformatf("bench: no entry at 0 left in bank %0d", bank));
+      return 0;
+    endfunction
 
     // Place one event so that the next miss of the partition evicts it
     function void plant(int port, int voq, int delta);
@@ -1101,6 +1127,113 @@ package csa_tb_env;
                                            addr, size, status, wanted));
     endtask
 
+    // A probe of each bank in turn waits behind updates of that bank. Every
+    // update makes a record, and fc_ready low holds the records. Partition 7
+    // first fills the bank's record path, so the bank runs out of record slots,
+    // and then every partition queues updates for the bank. The probe waits
+    // well past 16 cycles. When the records leave, the probe must take the
+    // bank alone and read an entry that no update touches, and the queued
+    // updates must be granted in rotation, which their records show in the
+    // order of the bank's slot.
+    task probe_under_load();
+      localparam int FILLERS = 16;
+      localparam int LOADED = 4;
+      longint saved [1:7];
+      logic [31:0] data;
+      note("ahb: a probe of each bank held behind updates of the same bank");
+      for (int k = 1; k <= 7; k++) saved[k] = thresh[k];
+      set_thresholds(1, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX);
+      for (int p = 0; p < PORTS; p++) begin
+        port_write(p, REG_FLUSH_PERIOD, 32'd1);
+        port_each[p] = 1;
+      end
+      reserved.delete();
+
+      for (int b = 0; b < BANKS; b++) begin
+        int quiet;
+        int polls;
+        int owner [int];
+        quiet = take_fresh(b);
+
+        // Fill the bank's record path from partition 7, then queue updates from all
+        fc_mode = FC_LOW;
+        for (int k = 0; k < FILLERS + PORTS * LOADED; k += 2) begin
+          int port;
+          int voq [2];
+          port = k < FILLERS ? PORTS - 1 : (k - FILLERS) / LOADED;
+          for (int e = 0; e < 2; e++) begin
+            voq[e] = take_fresh(b);
+            owner[voq[e]] = port;
+            record_cycle[voq[e]] = -1;
+          end
+          tm_queue[port].push_back(two_events(voq[0], pick_delta(100, 900), voq[1], pick_delta(100, 900)));
+          if (k == FILLERS - 2) begin
+            wait_all_sent();
+            wait_core(40);
+          end
+        end
+        wait_all_sent();
+        wait_core(60);
+
+        // Start the probe, let it wait, then release the records
+        reg_write(ADDR_ENTRY_SELECT, 32'(quiet));
+        wait_core(40);
+        reg_read(ADDR_ENTRY_DATA, data);
+        expect_equal($sformatf("ENTRY_DATA.DONE of the probe held in bank %0d", b), data[31], 0);
+        fc_mode = FC_ALWAYS;
+        wait_probe($sformatf("probe held in bank %0d", b), data);
+        expect_equal($sformatf("ENTRY_DATA of VOQ 0x%03x, probed under the updates of bank %0d", quiet, b), data[30:0],
+                     {3'(level[quiet]), 28'(occupancy[quiet])});
+
+        // Empty the bank, so that the next bank's updates do not queue behind it
+        polls = 0;
+        while (pending_records() > 0 && polls < 200) begin
+          wait_core(8);
+          polls++;
+        end
+        check_rotation(b, owner);
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        port_write(p, REG_FLUSH_PERIOD, 32'd0);
+        port_each[p] = 0;
+      end
+      drain("probes under load");
+      for (int k = 1; k <= 7; k++) set_threshold(k, saved[k]);
+    endtask
+
+    // Put the records of one bank in slot order and name the partition of
+    // each. Past the fill from partition 7, a partition may take the bank
+    // twice in a row only when no other partition has an update left for it.
+    task check_rotation(input int bank, input int owner [int]);
+      int order [$];
+      string text;
+      foreach (owner[voq]) begin
+        int at;
+        if (record_cycle[voq] < 0) continue;
+        at = order.size();
+        while (at > 0 && record_cycle[order[at - 1]] > record_cycle[voq]) at--;
+        order.insert(at, voq);
+      end
+      check_count++;
+      if (order.size() != owner.size()) fail($sformatf("bank %0d: %0d of %0d records in its slot", bank, order.size(), owner.size()));
+      while (order.size() > 0 && owner[order[0]] == PORTS - 1) void'(order.pop_front());
+      text = "";
+      foreach (order[n]) text = {text, $sformatf("%0d", owner[order[n]])};
+      for (int n = 0; n + 1 < order.size(); n++) begin
+        if (owner[order[n]] == owner[order[n + 1]]) begin
+          for (int later = n + 2; later < order.size(); later++) begin
+            if (owner[order[later]] != owner[order[n]]) begin
+              fail($sformatf("bank %0d: partition %0d granted twice in a row while partition %0d waited (partitions in grant order %s)",
+                             bank, owner[order[n]], owner[order[later]], text));
+              return;
+            end
+          end
+        end
+      end
+      note($sformatf("bank %0d: probe exact, grants in rotation %s", bank, text));
+    endtask
+
     task test_ahb();
       logic [31:0] data;
       int status;
@@ -1202,6 +1335,7 @@ package csa_tb_env;
       reg_read(ADDR_ENTRY_DATA, data);
       check_count++;
       if (!data[31] || data[27:0] != 28'(occupancy[pool[0]])) fail($sformatf("repeated probe of VOQ 0x%03x reads 0x%08x", pool[0], data));
+      probe_under_load();
 
       // hresetn alone in mid-traffic, its edge swept over a partition register access
       note("ahb: hresetn alone in mid-traffic, swept over a partition access");
@@ -1370,6 +1504,115 @@ package csa_tb_env;
                                                    records_of[entry[0]]));
       else note($sformatf("hazards: same-cycle updates of VOQ 0x%03x gave %0d records", entry[0], records_of[entry[0]]));
       probe_check(entry[0]);
+
+      // Check sums bit by bit, each entry against one level
+      set_thresholds(SUM_TARGET, SUM_TARGET + 1, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX);
+      buffer_read_ports();
+      merge_rows();
+    endtask
+
+    // Read every slot of every coalescing buffer once through each read port.
+    // The buffers start empty, so 35 misses fill each ring in order and the
+    // next 35 replace the same slots in the same order. Event 0 hits the
+    // first entries, event 1 evicts them, event 1 hits the second entries,
+    // event 0 evicts them, and the drain's flush reads the third. No slot is
+    // read within two beats of its last write, so every read comes from the
+    // array and none from the forward path.
+    task buffer_read_ports();
+      int first [PORTS][COALESCE_DEPTH];
+      int second [PORTS][COALESCE_DEPTH];
+      int third [PORTS][COALESCE_DEPTH];
+      int part [PORTS][COALESCE_DEPTH];
+      note("hazards: every coalescing buffer slot read through both ports");
+      reserved.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < COALESCE_DEPTH; s++) begin
+          first[p][s] = take_fresh(-1);
+          second[p][s] = take_fresh(-1);
+          third[p][s] = take_fresh(-1);
+        end
+      end
+
+      // Allocate the first entries through event 0, then hit them through event 0
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < COALESCE_DEPTH; s++) begin
+          part[p][s] = pick_delta(1000, int'(SUM_TARGET) - 1000);
+          tm_queue[p].push_back(one_event(first[p][s], part[p][s]));
+        end
+        for (int s = 0; s < COALESCE_DEPTH; s++) tm_queue[p].push_back(one_event(first[p][s], int'(SUM_TARGET) - part[p][s]));
+      end
+
+      // Evict them through event 1, whose entries event 1 then hits
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < COALESCE_DEPTH; s++) begin
+          part[p][s] = pick_delta(1000, int'(SUM_TARGET) - 1000);
+          tm_queue[p].push_back({event_word(second[p][s], part[p][s]), 32'h0});
+        end
+        for (int s = 0; s < COALESCE_DEPTH; s++) tm_queue[p].push_back({event_word(second[p][s], int'(SUM_TARGET) - part[p][s]), 32'h0});
+      end
+
+      // Evict the second entries through event 0; the flush sweeps the third
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < COALESCE_DEPTH; s++) tm_queue[p].push_back(one_event(third[p][s], int'(SUM_TARGET)));
+      end
+      drain("buffer read ports");
+    endtask
+
+    // Pairs of partitions send the same VOQs in the same cycles, each with
+    // deltas of its own. Their updates then meet at T3 in every cycle, and
+    // the row of the lower partition in the merge adder sums the pair. The
+    // two rounds make each of partitions 0 to 6 lead a pair. The last delta
+    // of each VOQ brings its entry to SUM_TARGET.
+    task merge_rows();
+      localparam int POOL = 40;
+      localparam int REPEAT = 4;
+      localparam int PART_MAX = 25000;
+      int partner [2][PORTS] = '{'{1, 0, 3, 2, 5, 4, 7, 6}, '{7, 2, 1, 4, 3, 6, 5, 0}};
+      for (int round = 0; round < 2; round++) begin
+        note($sformatf("hazards: merge round %0d, pairs of partitions on the same VOQs in the same cycles", round));
+        reserved.delete();
+        for (int p = 0; p < PORTS; p++) begin
+          int twin;
+          int order [$];
+          int own [$];
+          int other [$];
+          longint total [int];
+          int last [int];
+          twin = partner[round][p];
+          if (twin < p) continue;
+
+          // Shuffle the pool, each VOQ REPEAT times
+          for (int k = 0; k < POOL; k++) begin
+            int voq;
+            voq = take_fresh(-1);
+            for (int r = 0; r < REPEAT; r++) order.push_back(voq);
+          end
+          for (int n = order.size() - 1; n > 0; n--) begin
+            int pick;
+            int held;
+            pick = $urandom_range(n);
+            held = order[n];
+            order[n] = order[pick];
+            order[pick] = held;
+          end
+          foreach (order[n]) last[order[n]] = n;
+
+          // Draw the deltas, then close each VOQ's sum on the twin's last event
+          foreach (order[n]) begin
+            own.push_back(pick_delta(1, PART_MAX));
+            other.push_back(last[order[n]] == n ? 0 : pick_delta(1, PART_MAX));
+            if (!total.exists(order[n])) total[order[n]] = 0;
+            total[order[n]] += own[n] + other[n];
+          end
+          foreach (order[n]) if (last[order[n]] == n) other[n] = int'(SUM_TARGET - total[order[n]]);
+
+          for (int n = 0; n < order.size(); n += 2) begin
+            tm_queue[p].push_back(two_events(order[n], own[n], order[n + 1], own[n + 1]));
+            tm_queue[twin].push_back(two_events(order[n], other[n], order[n + 1], other[n + 1]));
+          end
+        end
+        drain($sformatf("merge round %0d", round));
+      end
     endtask
 
     // ---------------------------------------------------------------------------
