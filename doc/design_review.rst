@@ -22,7 +22,7 @@ were reviewed the same way from the specification alone (last table).
    "DR-9","A port reset in mid-traffic drops buffered deltas, and the shared occupancy never recovers.","serious","Port reset alone only after drain and flush, offset stated.","testbench run test=port_reset (exact after drain, stated offset in mid-traffic)"
    "DR-10","Disabling the unselected source's arcs removes live ``core_clk`` arcs in line-locked mode.","serious","Arcs disabled by pin group per mode.","flat timing script (tests/flat_timing), seen to fail on bad inputs; its run on the routed netlists of port-r2 and top-r2 was lost with the machine before it finished (runs/top-r2), so it is open"
    "DR-11","With ``fc_ready`` low, hits of +262,143 wrap an entry's 29-bit sum after 513 beats.","minor","Overflowing add taken as a miss, 32-bit merge.","testbench run test=limits (``fc_ready`` low, maximum deltas)"
-   "DR-12","Only ``scan_clk`` was defined in scan shift, so the switch's registers were unconstrained.","minor","``core_clk`` and ``tm_clk`` kept in scan_shift.","sign-off early run, sdc and constrained items in scan_shift"
+   "DR-12","Only ``scan_clk`` was defined in scan shift, so the switch's registers were unconstrained.","minor","``core_clk`` and ``tm_clk`` kept in scan_shift.","sign-off early run, sdc and constrained items in scan_shift; on the routed partition (port-r3) scan shift is timed on every register and misses hold by 4.8 ps at one scan input"
    "DR-13","A 1,000 ps Gray bound lets two 941 ps pointer steps skew into one capture.","minor","941 ps in both directions.","sign-off early run, sdc items"
    "DR-14","After a core reset alone the fabric keeps stale levels, since initialization sent nothing.","minor","Level-0 record for both entries of every cleared word.","testbench run test=core_reset (4,096 level-0 records)"
    "DR-15","A grant from partition 0 to bank 15 and back takes about 1,000 ps against 941 ps.","serious","Central crossbar, every die-crossing path registered.","sign-off timing of the routed top (top-r2): no crossbar path misses; at SS the flit gates' enable (-93.5 ps) and four banks' T7 record-valid paths (up to -60.2 ps) do"
@@ -30,8 +30,8 @@ were reviewed the same way from the specification alone (last table).
    "DR-17","A bank slice (548 registers) does not fit its 403 um2 channel, and the top's registers alone are 44% of 17,000 cells.","serious","Slices extend into the north region, top planned at 30,000 cells.","trial synthesis counts (runs top-p1 and top-p3)"
    "DR-18","592 bus wires against 516 free M6 tracks under the SRAM row.","serious","Buses also run over the SRAM row (about 1,090 tracks).","detailed route of the top (top-r2) on M2 to M7, 145 markers left and no overflow at global route; M6 carries the buses over the SRAM row in the routed picture"
    "DR-19","The band between partitions and SRAMs was a 38 um channel.","serious","SRAM row 6 um above the partitions, logic to the north region and east end.","floorplan check (channel widths)"
-   "DR-20","Switch, test mux and ICG take 140 to 195 ps before any tree, over the partition budget.","minor","340 ps in the partition, 150 ps top trunk.","sign-off clocks of the routed partition (port-r2): at most 563 ps of latency, 187 ps of skew over the limit; the top's clocks check did not report before its run was cut off (runs/top-r2)"
-   "DR-21","The SRAM Liberty charges 5.7 mW per macro ungated, on top of the 2.5 mW assumed.","minor","``rclk`` and ``wclk`` gated by their enables.","sign-off power and ir of the routed top (top-r2) pass; the partition's ir waits for its grid to be whole (port-r2)"
+   "DR-20","Switch, test mux and ICG take 140 to 195 ps before any tree, over the partition budget.","minor","340 ps in the partition, 150 ps top trunk.","sign-off clocks of the routed partition (port-r3): 537 ps of latency and 69 ps of skew, though the flow's own report reads the ``port_clk`` registers 150 ps apart; the partition's pin-to-register latency is 470 ps and the top trunk 300 ps at SS, against 340 and 150 planned; the top's clocks are not yet judged on a routed top"
+   "DR-21","The SRAM Liberty charges 5.7 mW per macro ungated, on top of the 2.5 mW assumed.","minor","``rclk`` and ``wclk`` gated by their enables.","sign-off power and ir of the routed top (top-r2) pass; the partition's ir passes at 0.23% (port-r3)"
 
 .. csv-table:: Findings of the second review
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"

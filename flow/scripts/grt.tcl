@@ -18,12 +18,15 @@ estimate_parasitics -global_routing
 report_stage grt_routed
 
 # Repair slew and setup on the routed estimate, then route the moved nets again
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/grt_setup_congestion.rpt
-check_placement -verbose
+# A block can leave this out (FLOW_GRT_REPAIR=0): at the top the incremental reroute stopped with GRT-0228.
+if {![info exists ::env(FLOW_GRT_REPAIR)] || $::env(FLOW_GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100
+  detailed_placement
+  global_route -end_incremental -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/grt_setup_congestion.rpt
+  check_placement -verbose
+}
 
 global_connect
 estimate_parasitics -global_routing

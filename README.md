@@ -9,39 +9,42 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 ![csa_top after routing (run top-r2): the eight partitions along the south edge, the SRAM row above them with the buses on M6, the crossbar and bank logic in the north region](doc/images/csa_top_route.png)
 
-**Status: not signed off.** Both levels now reach a GDS and a full sign-off run: the partition in run port-r2
-and the top, with eight copies of that partition, in run top-r2. Neither run passes. Their findings stand in
-`signoff/pending` and are listed below. The figures of this README come from runs port-r2 and top-r2, made on
-the flow of commit `24f6b4b` and the RTL of commit `c9d74d4`, and from their sign-off runs on commit
-`7f12586`, whose RTL differs only in simulation checkers. The fixes of commit `4f05e65` (test mux
-orientation, scan input buffers, scan-shift hold repair) have not yet been through a full run.
+**Status: not signed off.** Both levels reach a GDS and a full sign-off run, and neither passes. The
+partition's latest run is port-r3 (flow of commit `0747436`, partition RTL of the freeze), whose sign-off on
+commit `3f27f6c` leaves two endpoints of slack (-1.3 ps setup, -4.8 ps hold in scan shift), four pins 7 ps over
+the slew limit, and one cluster of router markers, shorts and DRC markers among the coalescing sums' clock
+gates. The top's latest complete sign-off findings are those of run top-r2 (flow of commit `24f6b4b`, top RTL
+before the skid buffer of commit `85b1a86`); its next run, top-r3, is described in `runs/top-r3.rst`. Figures
+below name their run; open items stand in `signoff/pending`.
 
-**RTL freeze** is declared at commit `7f12586`. The runs to GDS called for one RTL change, in the assertions
-of the simulation checkers (see runs/port-r2), and none in the logic. From here on an RTL change needs a
-reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed once, with a report as its
+reason: T10 became a skid buffer (commit `85b1a86`), since sign-off of top-r2 read -93.5 ps on `fc_ready` into
+the flit clock gate and the clock-tree stage of the next top run -667.7 ps. The testbench has changed twice:
+its reset pins start released, so the partitions' asynchronous resets see a falling edge in gate-level runs
+from random values (commit `77e002b`), and four mutants of a second draw are now caught (commit `3f27f6c`).
 
 ## Targets and results
 
 | Target (statement of work) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 941 ps | csa_port: -4.6 ps setup at SS and -8.0 ps hold at FF in fabric-locked mode (2 endpoints each); csa_top: -93.5 ps setup at SS on `fc_ready` into the flit clock gates and up to -60.2 ps on four banks' T7 paths, -1.1 ps hold at FF | port-r2, top-r2 sign-off |
+| Core clock | 941 ps | csa_port: -1.3 ps setup at SS (one clock-gate enable), +19.4 ps in line-locked mode, -4.8 ps hold in scan shift (one scan input); csa_top: -93.5 ps setup at SS on `fc_ready` into the flit clock gates and up to -60.2 ps on four banks' T7 paths, -1.1 ps hold at FF | port-r3 sign-off, top-r2 sign-off |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
-| Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
+| Latency, FIFO output to flit | 12 core cycles | 10 in both modes, with the skid buffer too | tests/latency |
 | Clock-switch pulses | no pulse under 470.5 ps | shortest 470.5 ps, no lost event | tests/clock_switch |
-| Partition size | about 20,000 cells | 22,890 cells after the tree and repairs | port-r2 |
-| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,084 logic cells after synthesis, 65,297 after the tree, global route and repairs | sign-off size check, top-r2 |
-| Utilization at start | 60% partition, 52% top | 60.4%, 52.7%; 67.4% and 53.4% after trees and hold repair | port-r2, top-r2 |
-| SLVT share | at most 25% of cells | 6.0% partition, 11.4% top | port-r2, top-r2 |
+| Partition size | about 20,000 cells | 20,136 synthesized, 22,815 placed after the tree and repairs | port-r3 sign-off |
+| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,468 logic cells after synthesis with the skid buffer; 65,297 placed in top-r2 | synthesis, top-r2 |
+| Utilization at start | 60% partition, 52% top | 60.9%, 52.6%; 67.0% and 53.4% after trees and hold repair | port-r3, top-r2 |
+| SLVT share | at most 25% of cells | 5.6% partition, 11.4% top | port-r3, top-r2 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC | sign-off sdc check |
-| Insertion delay | under 600 ps | csa_port: at most 563 ps at SS (sign-off's clock latency); csa_top: the flow reads its registers at up to 570 ps from `core_clk` at SS on the extracted layout; sign-off's clocks check did not report (run cut off) | port-r2, top-r2 sign-off |
-| Skew | 80 ps partition, 100 ps hierarchy | missed inside a partition: 187 ps in sign-off's skew figure, 106 ps among the `port_clk` registers in the flow's report (SS); the top's skew was not judged (run cut off) | port-r2, top-r2 |
-| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r2, top-r2 |
+| Insertion delay | under 600 ps | csa_port: 537 ps in sign-off's clock latency; the flow's extracted report reads the `port_clk` registers at 464 to 614 ps from the pin; csa_top: not judged (top-r2's sign-off was cut off) | port-r3 sign-off, flow report |
+| Skew | 80 ps partition, 100 ps hierarchy | csa_port: 69 ps in sign-off's skew figure, 21 ps at the port registers; 150 ps among the `port_clk` registers in the flow's report; across the hierarchy not measured | port-r3 |
+| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r3, top-r2 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check on top-p4 |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition not measured (its grid is cut at the test mux); the top passed sign-off's ir check in top-r2, whose figures were lost with the cut-off run | sign-off ir |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.23%; the top passed sign-off's ir check in top-r2, whose figures were lost with the cut-off run | port-r3 sign-off, top-r2 |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | SIGNOFF FAIL at both levels; see below | port-r2, top-r2 sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | SIGNOFF FAIL at both levels; see below | port-r3, top-r2 sign-off |
 
 ## What is closed and what is open
 
@@ -51,45 +54,39 @@ line and branch coverage), the reference model, the clock-switch, latency and fo
 constraints of all three modes at both levels, the flow from synthesis to GDS at both levels with every stage
 scripted, and the project's own checks: the scan shift simulation (`make sim-scan`), flat timing across the
 hierarchy (`make flat-timing`), the clock report with the per-partition skew report (`make clock-report`) and
-the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input; none has been run on the
-routed netlists yet.
+the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input.
 
-In sign-off of port-r2 these checks pass: design, bench, coverage, mutants, size, structure, crossings,
-equivalence, RTL, placement, parasitics, power, corners, sdc, constrained and exceptions; gate-level simulation
-passes 24 of 24 runs with the checkers of commit `7f12586`. Antenna and macros have nothing to judge (the kit
-has no antenna rules, and the partition holds no macro). In sign-off of top-r2 these
-pass: design, bench, coverage, mutants, size, equivalence, placement, grid, antenna, parasitics, power, IR
-and corners. The machine running that sign-off was restarted before its DRC, routing, clocks, constraint,
-levels and goals checks reported, and the build folder was lost with it, so those checks have no verdict on
-top-r2 and the top has no row in `runs/signoff.csv`.
+In sign-off of port-r3 these checks pass: lock, design, bench, coverage, mutants, gatesim (24 of 24), size,
+structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power, corners, clocks, sdc,
+constrained and exceptions. Antenna and macros have nothing to judge (the kit has no antenna rules, and the
+partition holds no macro). In sign-off of top-r2 these passed: design, bench, coverage, mutants, size,
+equivalence, placement, grid, antenna, parasitics, power, IR and corners; its DRC, routing, clocks,
+constraint, levels and goals checks had not reported when its machine was restarted.
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition's port test mux was fixed beside the clock switch without its row's orientation, so its VDD
-  and VSS pins sit on the opposite rails. The grid, IR and LVS checks fail on it. The flow now orients it
-  (commit `4f05e65`), not yet rerun.
-- Detailed routing is time-boxed at six passes in the partition and four at the top, and leaves 74 and 145
-  markers. Sign-off finds 11 shorts and 3 DRC markers in the partition.
-- Timing of port-r2: -4.6 ps setup and -8.0 ps hold in fabric-locked mode; in line-locked mode `upd_ready`
-  misses its 941 ps bound into the bypass register by 382 ps, because the input's reference latency counts
-  against the bound; in scan shift -186 ps of hold from `scan_in`, since the flow did not repair that mode
-  (now added). Three register clock pins reach 72 ps of slew at TT, against 60 ps.
-- The scan inputs had no port buffers, since `buffer_ports` skips inputs under case analysis (now buffered).
-- The top of top-r2: setup misses on `fc_ready` into the flit clock gates (-93.5 ps at SS), which sit early
-  in the tree, and on four banks' T7 level paths (up to -60.2 ps); in line-locked mode the TM ports miss by
-  -515 ps (`tm_credit`) and -642 ps of hold (`tm_data`); scan shift has -523 ps of hold on 739 endpoints.
-- The top's `scan_mode` net reaches the test muxes with 1.8 ns of slew, since repair leaves nets under case
-  analysis alone, and `scan_clk` drives 95.5 fF against 92.2 fF.
-- The top is routed on the partition's tree views, whose LEF differs from the routed partition's in its
-  implant-layer obstructions (sign-off's macros check). The top's router leaves 145 markers and sign-off finds
-  10 shorts.
-- Sign-off's RTL comparison of the top finds 425 RTL registers without a partner in the final netlist, since
-  synthesis renames the crossbar's credit array and the flit register; the comparison of the synthesized and
-  final netlists passes.
-- Gate-level runs of the top from random starting values fail: the synthesized netlists with two of three
-  seeds, the final netlists with one (an unexpected level-7 record right after initialization). Runs from
-  all ones pass, as do the partition's runs with the top in RTL. Not yet diagnosed; an RTL fix, if it comes
-  to that, has this failing test as its reason.
+- The partition's router stalls at one spot among the coalescing sums' clock gates (x = 32 to 40 um, y = 56
+  to 76 um): 159 markers after eight passes, which sign-off sees as 108 routing markers, 11 shorts and 6 DRC
+  markers. The gates need room of their own at placement.
+- Partition timing of port-r3: one clock-gate enable 1.3 ps short at SS, one scan input 4.8 ps short of hold in
+  scan shift, and four data pins at 327 ps of slew against 320 ps. The flow's final slack now equals
+  sign-off's, since it reads the parasitics again after the SDC.
+- The top of top-r2: setup misses on `fc_ready` into the flit clock gates (-93.5 ps at SS), which sat early in
+  the tree (the skid buffer of commit `85b1a86` is the fix), and on four banks' T7 level paths (up to -60.2
+  ps); in line-locked mode the TM ports miss by -515 ps (`tm_credit`) and -642 ps of hold (`tm_data`); scan
+  shift had -523 ps of hold on 739 endpoints.
+- The top's `scan_mode` net reached the test muxes with 1.8 ns of slew and `scan_clk` drove 95.5 fF in top-r2;
+  placement now frees those ports while it repairs. The top's layout used the tree views' LEF, whose
+  implant-layer obstructions differed from the routed partition's; the abstracts now keep metal and cut
+  obstructions only.
+- Sign-off's RTL comparison of the top finds 425 RTL registers without a partner in the final netlist of
+  top-r2, since synthesis renames the crossbar's credit array and the flit register.
+- Gate-level runs of the top from random starting values failed in top-r2. The cause was the testbench (its
+  reset pins started low, so no negedge reached the partitions' asynchronous resets); with the fix, sign-off's
+  gatesim passes on the synthesized netlist from seeds 1 to 3 and all ones. The final netlist is not yet run.
+- The top's global-route stage stops with GRT-0228 in the incremental reroute of setup repair (an edge usage
+  of 65535, three times, at two places beside the east partition), so the top is routed on the repairs of its
+  clock-tree stage (`FLOW_GRT_REPAIR=0`). The cause is not yet found.
 - A hold ECO stage on the routed database (`make eco-csa_port`) is written but kept out of the chain: on the
   routed partition its router pass reported 365,411 markers at 30% of its first pass, though it had unrouted
   only 11 nets.
@@ -101,6 +98,13 @@ Open, each with its figure in `signoff/pending`:
   earlier, and a clock-switch interlock fault only merges `port_clk` edges. The clock-switch simulation, which
   measures every `port_clk` pulse, catches that kind of fault; the signoff bench cannot see internal clocks.
   Two control mutants of the top's register port cannot be reached from the top's ports.
+- A second draw of the top's mutants (`--seed 2`) catches 28 of 30 and 19 of 20 control mutants. Its three
+  survivors change nothing that the specification fixes: the clock switch leaving its drain one cycle earlier
+  once the FIFO is drained, the AHB acknowledge cleared by its own path within the minimum reset instead of by
+  the reset, and a partition register access performed two or three times.
+- The top's clock tree is deep: before balancing its registers sit 700 to 1,000 ps from `core_clk` at SS on
+  estimated wires, and the partition pins 300 ps, twice the plan's 150 ps trunk. The insertion-delay target
+  at the top is not met by that structure, and flat timing has not yet measured it on a routed top.
 - The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
 - SRAM timing rests on the kit's typical-only view with a 10% derate, and the top is timed through views of
