@@ -16,7 +16,7 @@ were reviewed the same way from the specification alone (last table).
    "DR-3","A switch taken while the last eviction is still in Match or Accumulate loses the update or counts it several times.","serious","Drain every valid bit and ``tm_credit`` for one cycle before switching.","testbench run test=switch (last beat up to 15 cycles before the request), clock switch simulation"
    "DR-4","With bank = ``voq[3:0]``, one traffic class uses two banks and each partition falls to 0.5 events per cycle.","serious","Bank ``device[3:0] ^ {tc, 1'b0}``.","testbench run test=workload (one TC, 2.0 events per port cycle and 8.0 updates per core cycle)"
    "DR-5","A registered SRAM write moves the write to T8, and the operation three behind reads stale data.","minor","Write stays at the end of T7.","testbench run test=hazards (3 cycles apart)"
-   "DR-6","Loading the forward register from the adder puts a second mux in the one-cycle loop.","minor","SRAM-or-forward choice made in T5.","sign-off timing of the routed top at SS (top-r2): no T6 loop path misses; the T7 level paths into four banks' record-valid registers miss by up to 60.2 ps"
+   "DR-6","Loading the forward register from the adder puts a second mux in the one-cycle loop.","minor","SRAM-or-forward choice made in T5.","sign-off timing of the routed top at SS (top-r3): no T6 loop path misses; the T7 threshold compares into ``new_record_valid`` miss by up to 60.4 ps"
    "DR-7","A credit pulse held while ``port_clk`` stops is counted four times, and a pulse in the first cycle after reset reaches a TM still in reset.","serious","Owed credits counted, returned 16 cycles after reset, none during a switch.","testbench runs test=switch and test=port_reset (resets a cycle apart), credits counted by the TM model"
    "DR-8","``tm_clk`` stops in line-locked mode, the partition never answers and AHB hangs.","serious","Core reset clears both enables, core-side select, 64-cycle time-out.","testbench run test=stall (stopped ``tm_clk``, ERROR, core reset, resume)"
    "DR-9","A port reset in mid-traffic drops buffered deltas, and the shared occupancy never recovers.","serious","Port reset alone only after drain and flush, offset stated.","testbench run test=port_reset (exact after drain, stated offset in mid-traffic)"
@@ -25,13 +25,13 @@ were reviewed the same way from the specification alone (last table).
    "DR-12","Only ``scan_clk`` was defined in scan shift, so the switch's registers were unconstrained.","minor","``core_clk`` and ``tm_clk`` kept in scan_shift.","sign-off early run, sdc and constrained items in scan_shift; on the routed partition (port-r3) scan shift is timed on every register and misses hold by 4.8 ps at one scan input"
    "DR-13","A 1,000 ps Gray bound lets two 941 ps pointer steps skew into one capture.","minor","941 ps in both directions.","sign-off early run, sdc items"
    "DR-14","After a core reset alone the fabric keeps stale levels, since initialization sent nothing.","minor","Level-0 record for both entries of every cleared word.","testbench run test=core_reset (4,096 level-0 records)"
-   "DR-15","A grant from partition 0 to bank 15 and back takes about 1,000 ps against 941 ps.","serious","Central crossbar, every die-crossing path registered.","sign-off timing of the routed top (top-r2): no crossbar path misses; at SS the flit gates' enable (-93.5 ps) and four banks' T7 record-valid paths (up to -60.2 ps) do"
+   "DR-15","A grant from partition 0 to bank 15 and back takes about 1,000 ps against 941 ps.","serious","Central crossbar, every die-crossing path registered.","sign-off timing of the routed top (top-r3): no crossbar grant path misses; the crossbar merge sums (-46.9 ps) and the records counter of the register file (-64.2 ps) do"
    "DR-16","4,400 scan registers fill 1,600 of the planned 2,200 um2 of a partition.","serious","Outline from registers, 40 x 119 um.","trial synthesis and the partition outline in the specification (run port-p4)"
    "DR-17","A bank slice (548 registers) does not fit its 403 um2 channel, and the top's registers alone are 44% of 17,000 cells.","serious","Slices extend into the north region, top planned at 30,000 cells.","trial synthesis counts (runs top-p1 and top-p3)"
-   "DR-18","592 bus wires against 516 free M6 tracks under the SRAM row.","serious","Buses also run over the SRAM row (about 1,090 tracks).","detailed route of the top (top-r2) on M2 to M7, 145 markers left and no overflow at global route; M6 carries the buses over the SRAM row in the routed picture"
+   "DR-18","592 bus wires against 516 free M6 tracks under the SRAM row.","serious","Buses also run over the SRAM row (about 1,090 tracks).","detailed route of the top (top-r3) on M2 to M7: 64 markers after four passes and no overflow at global route; M6 carries the buses over the SRAM row in the routed picture"
    "DR-19","The band between partitions and SRAMs was a 38 um channel.","serious","SRAM row 6 um above the partitions, logic to the north region and east end.","floorplan check (channel widths)"
    "DR-20","Switch, test mux and ICG take 140 to 195 ps before any tree, over the partition budget.","minor","340 ps in the partition, 150 ps top trunk.","sign-off clocks of the routed partition (port-r3): 537 ps of latency and 69 ps of skew, though the flow's own report reads the ``port_clk`` registers 150 ps apart; the partition's pin-to-register latency is 470 ps and the top trunk 300 ps at SS, against 340 and 150 planned; the top's clocks are not yet judged on a routed top"
-   "DR-21","The SRAM Liberty charges 5.7 mW per macro ungated, on top of the 2.5 mW assumed.","minor","``rclk`` and ``wclk`` gated by their enables.","sign-off power and ir of the routed top (top-r2) pass; the partition's ir passes at 0.23% (port-r3)"
+   "DR-21","The SRAM Liberty charges 5.7 mW per macro ungated, on top of the 2.5 mW assumed.","minor","``rclk`` and ``wclk`` gated by their enables.","sign-off power (129.0 mW) and IR (0.98%) of the routed top pass (top-r3); the partition's IR passes at 0.23% (port-r3); summed 1.16% per rail"
 
 .. csv-table:: Findings of the second review
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"

@@ -20,3 +20,4 @@ top-r1,2026-12-25,csa_top,grt (on the partition's tree views),-186.7,-1007.6,33.
 port-r2,2026-12-25,csa_port,final and sign-off (SIGNOFF FAIL),-4.6 (sign-off SS; flow +57.0),not kept,-8.0 at FF (sign-off),0,3 (sign-off DRC; 74 router markers),3596.8,22890
 top-r2,2026-12-25,csa_top,final and partial sign-off (run cut off),-93.5 (sign-off SS; flow +86.5),not kept,-1.1 at FF (flow and sign-off),0,not judged (145 router markers),not kept,65297
 port-r3,2026-12-26,csa_port,final and sign-off (SIGNOFF FAIL),-1.3 (sign-off and flow at SS),-1.3,-4.8 in scan shift at SS (sign-off),0,6 (sign-off DRC; 159 router markers),3537.2,22815
+top-r3,2026-12-26,csa_top,final and sign-off (SIGNOFF FAIL),-64.2 (sign-off and flow at SS),-1963.5 (flow),-0.7 at FF (sign-off),0,4 (sign-off DRC on sampled windows; 64 router markers),59832.6,69138

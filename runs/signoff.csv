@@ -15,3 +15,19 @@ csa_port,setup_slack_ns,-0.001287
 csa_port,synth_cells,20136
 csa_port,timed_endpoints,26015
 csa_port,wire_length_um,148474
+csa_top,bench_cycles,4254
+csa_top,bench_events_per_port_cycle,2
+csa_top,bench_updates_per_core_cycle,8
+csa_top,cell_area_um2,9781.44
+csa_top,core_area_um2,111756
+csa_top,die_area_um2,113292
+csa_top,excepted_endpoints,2704
+csa_top,exceptions,32
+csa_top,hold_slack_ns,-0.531941
+csa_top,max_delays_ns,2.823
+csa_top,period_ns,0.941
+csa_top,power_mw,128.986
+csa_top,setup_slack_ns,-0.485723
+csa_top,synth_cells,51951
+csa_top,timed_endpoints,70068
+csa_top,wire_length_um,703473

@@ -7,15 +7,15 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after routing (run top-r2): the eight partitions along the south edge, the SRAM row above them with the buses on M6, the crossbar and bank logic in the north region](doc/images/csa_top_route.png)
+![csa_top after routing (run top-r3): the eight partitions along the south edge, the SRAM row above them with the buses on M6, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: not signed off.** Both levels reach a GDS and a full sign-off run, and neither passes. The
-partition's latest run is port-r3 (flow of commit `0747436`, partition RTL of the freeze), whose sign-off on
-commit `3f27f6c` leaves two endpoints of slack (-1.3 ps setup, -4.8 ps hold in scan shift), four pins 7 ps over
-the slew limit, and one cluster of router markers, shorts and DRC markers among the coalescing sums' clock
-gates. The top's latest complete sign-off findings are those of run top-r2 (flow of commit `24f6b4b`, top RTL
-before the skid buffer of commit `85b1a86`); its next run, top-r3, is described in `runs/top-r3.rst`. Figures
-below name their run; open items stand in `signoff/pending`.
+partition's run port-r3 (flow of commit `0747436`) leaves two endpoints of slack (-1.3 ps setup, -4.8 ps hold
+in scan shift), four pins 7 ps over the slew limit, and one cluster of router markers, shorts and DRC markers
+among the coalescing sums' clock gates. The top's run top-r3 (flow of commit `771728a`, RTL of commit
+`85b1a86`, eight copies of port-r3) passes 15 checks, among them gate-level simulation, the constraint checks,
+power and IR, and misses setup by 64.2 ps. The README's figures come from those two runs and their sign-off
+runs; open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed once, with a report as its
 reason: T10 became a skid buffer (commit `85b1a86`), since sign-off of top-r2 read -93.5 ps on `fc_ready` into
@@ -27,24 +27,24 @@ from random values (commit `77e002b`), and four mutants of a second draw are now
 
 | Target (statement of work) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 941 ps | csa_port: -1.3 ps setup at SS (one clock-gate enable), +19.4 ps in line-locked mode, -4.8 ps hold in scan shift (one scan input); csa_top: -93.5 ps setup at SS on `fc_ready` into the flit clock gates and up to -60.2 ps on four banks' T7 paths, -1.1 ps hold at FF | port-r3 sign-off, top-r2 sign-off |
+| Core clock | 941 ps | csa_port: -1.3 ps setup at SS (one clock-gate enable), +19.4 ps in line-locked mode, -4.8 ps hold in scan shift (one scan input); csa_top: -64.2 ps setup at SS on 169 endpoints (the records counter, T7 thresholds, crossbar merge sums), -0.7 ps hold at FF, -65.1 ps hold in scan shift | port-r3, top-r3 sign-off |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes, with the skid buffer too | tests/latency |
 | Clock-switch pulses | no pulse under 470.5 ps | shortest 470.5 ps, no lost event | tests/clock_switch |
 | Partition size | about 20,000 cells | 20,136 synthesized, 22,815 placed after the tree and repairs | port-r3 sign-off |
-| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,468 logic cells after synthesis with the skid buffer; 65,297 placed in top-r2 | synthesis, top-r2 |
-| Utilization at start | 60% partition, 52% top | 60.9%, 52.6%; 67.0% and 53.4% after trees and hold repair | port-r3, top-r2 |
-| SLVT share | at most 25% of cells | 5.6% partition, 11.4% top | port-r3, top-r2 |
+| Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,898 logic cells after synthesis, 69,114 placed after the tree and hold repair | top-r3 sign-off |
+| Utilization at start | 60% partition, 52% top | 60.9%, 52.6%; 67.0% and 54.0% after trees and hold repair | port-r3, top-r3 |
+| SLVT share | at most 25% of cells | 5.6% partition, 12.5% top | port-r3, top-r3 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC | sign-off sdc check |
-| Insertion delay | under 600 ps | csa_port: 537 ps in sign-off's clock latency; the flow's extracted report reads the `port_clk` registers at 464 to 614 ps from the pin; csa_top: not judged (top-r2's sign-off was cut off) | port-r3 sign-off, flow report |
-| Skew | 80 ps partition, 100 ps hierarchy | csa_port: 69 ps in sign-off's skew figure, 21 ps at the port registers; 150 ps among the `port_clk` registers in the flow's report; across the hierarchy not measured | port-r3 |
-| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r3, top-r2 |
+| Insertion delay | under 600 ps | csa_port: 537 ps in sign-off's clock latency (the flow's extracted report reads the `port_clk` registers at 464 to 614 ps); csa_top: missed, 778 ps in sign-off's clock latency of the top's own registers, up to 843 ps at an SRAM clock | port-r3, top-r3 sign-off |
+| Skew | 80 ps partition, 100 ps hierarchy | csa_port: 69 ps in sign-off's skew figure, 21 ps at the port registers (150 ps among the `port_clk` registers in the flow's report); csa_top: missed, 398 ps in sign-off's skew figure and 364 ps at the port registers | port-r3, top-r3 sign-off |
+| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r3, top-r3 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check on top-p4 |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.23%; the top passed sign-off's ir check in top-r2, whose figures were lost with the cut-off run | port-r3 sign-off, top-r2 |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.23% (VDD) and 0.18% (VSS), csa_top 0.93% and 0.98%; summed 1.16% per rail (`make ir-sum`) | port-r3, top-r3 sign-off |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | SIGNOFF FAIL at both levels; see below | port-r3, top-r2 sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | SIGNOFF FAIL at both levels; see below | port-r3, top-r3 sign-off |
 
 ## What is closed and what is open
 
@@ -59,34 +59,41 @@ the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input
 In sign-off of port-r3 these checks pass: lock, design, bench, coverage, mutants, gatesim (24 of 24), size,
 structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power, corners, clocks, sdc,
 constrained and exceptions. Antenna and macros have nothing to judge (the kit has no antenna rules, and the
-partition holds no macro). In sign-off of top-r2 these passed: design, bench, coverage, mutants, size,
-equivalence, placement, grid, antenna, parasitics, power, IR and corners; its DRC, routing, clocks,
-constraint, levels and goals checks had not reported when its machine was restarted.
+partition holds no macro). In sign-off of top-r3 these pass: lock, design, bench, coverage, mutants, gatesim
+(24 of 24, on both netlists from random and all-ones starts), size, structure, crossings, equivalence,
+placement, grid, parasitics, power, IR, corners, sdc, constrained, exceptions and goals. The scan shift
+simulation passes on the routed netlists of both levels (2 chains in the partition, 18 at the top), and the IR
+sum passes.
 
 Open, each with its figure in `signoff/pending`:
 
 - The partition's router stalls at one spot among the coalescing sums' clock gates (x = 32 to 40 um, y = 56
-  to 76 um): 159 markers after eight passes, which sign-off sees as 108 routing markers, 11 shorts and 6 DRC
-  markers. The gates need room of their own at placement.
+  to 76 um): 159 markers after eight passes in port-r3, which sign-off sees as 108 routing markers, 11 shorts
+  and 6 DRC markers.
 - Partition timing of port-r3: one clock-gate enable 1.3 ps short at SS, one scan input 4.8 ps short of hold in
   scan shift, and four data pins at 327 ps of slew against 320 ps. The flow's final slack now equals
-  sign-off's, since it reads the parasitics again after the SDC.
-- The top of top-r2: setup misses on `fc_ready` into the flit clock gates (-93.5 ps at SS), which sat early in
-  the tree (the skid buffer of commit `85b1a86` is the fix), and on four banks' T7 level paths (up to -60.2
-  ps); in line-locked mode the TM ports miss by -515 ps (`tm_credit`) and -642 ps of hold (`tm_data`); scan
-  shift had -523 ps of hold on 739 endpoints.
-- The top's `scan_mode` net reached the test muxes with 1.8 ns of slew and `scan_clk` drove 95.5 fF in top-r2;
-  placement now frees those ports while it repairs. The top's layout used the tree views' LEF, whose
-  implant-layer obstructions differed from the routed partition's; the abstracts now keep metal and cut
-  obstructions only.
-- Sign-off's RTL comparison of the top finds 425 RTL registers without a partner in the final netlist of
-  top-r2, since synthesis renames the crossbar's credit array and the flit register.
-- Gate-level runs of the top from random starting values failed in top-r2. The cause was the testbench (its
-  reset pins started low, so no negedge reached the partitions' asynchronous resets); with the fix, sign-off's
-  gatesim passes on the synthesized netlist from seeds 1 to 3 and all ones. The final netlist is not yet run.
+  sign-off's at both levels, since it reads the parasitics again after the SDC.
+- Top timing of top-r3 at SS: the records counter of the register file, which adds `records_sent` across the
+  east end in one cycle through a 32-bit ripple carry from flit registers 208 ps later in the tree (-64.2 ps),
+  the T7 threshold compares into `new_record_valid` (-60.4 ps), and the crossbar's merge sums (-46.9 ps).
+  Scan shift misses hold by up to 65.1 ps between the top's scan inputs and the partitions.
+- The top's clock tree is deep: the partition pins sit 236 to 300 ps from `core_clk` and the top's registers
+  up to 843 ps, so the insertion-delay and skew targets are missed at the top (778 ps latency, 398 ps skew in
+  sign-off), and 8 hclk register pins reach 66 ps of slew at TT.
+- In line-locked mode no top register takes `tm_clk`, since the TM buses go straight to the partitions, so
+  sign-off counts the TM budgets from the ideal edge, and the partitions' own 270 ps and the 300 ps trunk are
+  charged against them (-486 ps on `tm_credit`, -532 ps of hold on `tm_data`). The project's flat timing,
+  where the partitions' registers are the top's own, is the check of those budgets.
 - The top's global-route stage stops with GRT-0228 in the incremental reroute of setup repair (an edge usage
-  of 65535, three times, at two places beside the east partition), so the top is routed on the repairs of its
-  clock-tree stage (`FLOW_GRT_REPAIR=0`). The cause is not yet found.
+  of 65535, three times, at two places beside the east partition), so top-r3 was routed on the repairs of its
+  clock-tree stage (`FLOW_GRT_REPAIR=0`), with 126 pins over the slew limit left. The partition's trial run
+  met the same stop (GRT-0229) when buffer removal was allowed.
+- The partition's LEF in the top's layout is that of its tree views, whose metal obstructions differ from the
+  routed partition's LEF on M1 to M5 (sign-off's macros check); two top wires short into partitions there.
+  The top's router leaves 64 markers, and sign-off finds 5 shorts and 4 DRC markers.
+- Sign-off's RTL comparison of the top finds 1,193 register next states, 32 outputs and 128 SRAM inputs
+  unequal, since synthesis renames the crossbar's arrays and the flit registers; the comparison of the
+  synthesized and final netlists passes.
 - A hold ECO stage on the routed database (`make eco-csa_port`) is written but kept out of the chain: on the
   routed partition its router pass reported 365,411 markers at 30% of its first pass, though it had unrouted
   only 11 nets.
@@ -102,9 +109,9 @@ Open, each with its figure in `signoff/pending`:
   survivors change nothing that the specification fixes: the clock switch leaving its drain one cycle earlier
   once the FIFO is drained, the AHB acknowledge cleared by its own path within the minimum reset instead of by
   the reset, and a partition register access performed two or three times.
-- The top's clock tree is deep: before balancing its registers sit 700 to 1,000 ps from `core_clk` at SS on
-  estimated wires, and the partition pins 300 ps, twice the plan's 150 ps trunk. The insertion-delay target
-  at the top is not met by that structure, and flat timing has not yet measured it on a routed top.
+- The top's clock tree, built by the tree builder below one root at the north edge, reaches its registers
+  700 to 1,000 ps from `core_clk` at SS on estimated wires before any balancing; a shorter top trunk needs a
+  clock pin nearer the partition row and a trunk of its own.
 - The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
 - SRAM timing rests on the kit's typical-only view with a 10% derate, and the top is timed through views of
