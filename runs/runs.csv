@@ -21,3 +21,4 @@ port-r2,2026-12-25,csa_port,final and sign-off (SIGNOFF FAIL),-4.6 (sign-off SS;
 top-r2,2026-12-25,csa_top,final and partial sign-off (run cut off),-93.5 (sign-off SS; flow +86.5),not kept,-1.1 at FF (flow and sign-off),0,not judged (145 router markers),not kept,65297
 port-r3,2026-12-26,csa_port,final and sign-off (SIGNOFF FAIL),-1.3 (sign-off and flow at SS),-1.3,-4.8 in scan shift at SS (sign-off),0,6 (sign-off DRC; 159 router markers),3537.2,22815
 top-r3,2026-12-26,csa_top,final and sign-off (SIGNOFF FAIL),-64.2 (sign-off and flow at SS),-1963.5 (flow),-0.7 at FF (sign-off),0,4 (sign-off DRC on sampled windows; 64 router markers),59832.6,69138
+port-r4,2026-12-26,csa_port,final and sign-off (SIGNOFF FAIL),-15.7 (sign-off SS; flow -17.2),-45.1 (flow),-6.3 in scan shift at SS (sign-off),0,0 (sign-off DRC; 0 router markers),3530.4,22728

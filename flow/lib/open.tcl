@@ -34,6 +34,14 @@ proc read_views {corner} {
   }
 }
 
+# Give the cells that a block names room on both sides, for every legalization of the session
+proc pad_cells {} {
+  global padded_masters padding_sites
+  if {[info exists padded_masters]} {
+    set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+  }
+}
+
 # Read the block's SDC and hold the derates to the specification's 5%
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)

@@ -6,6 +6,7 @@ source $flow_dir/lib/routed.tcl
 source $flow_dir/lib/balance.tcl
 read_views SS
 read_db $out/place.odb
+pad_cells
 read_constraints
 set_wire_parasitics
 set_dont_use $dont_use_cells

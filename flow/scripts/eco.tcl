@@ -7,6 +7,7 @@ source $flow_dir/lib/report.tcl
 source $flow_dir/lib/routed.tcl
 read_views FF
 read_db $out/route.odb
+pad_cells
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

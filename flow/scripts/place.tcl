@@ -5,6 +5,7 @@ source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/report.tcl
 read_views SS
 read_db $out/floorplan.odb
+pad_cells
 
 # Swap in scan flops before timing is read
 scan_swap scan_en
@@ -27,7 +28,8 @@ unset_case_analysis $test_ports
 buffer_ports
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
-repair_design
+# Keep a tenth of the slew and load limits in hand: routed, four pins of port-r3 read 327 ps against 320
+repair_design -slew_margin 10 -cap_margin 10
 read_constraints
 
 # Legalize, repair setup at the slow corner, and legalize the repairs

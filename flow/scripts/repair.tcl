@@ -10,6 +10,7 @@ set check $::env(FLOW_CHECK)
 set parasitics $::env(FLOW_PARASITICS)
 read_views $corner
 read_db $out/$::env(FLOW_FROM).odb
+pad_cells
 set ::clock_tree_built 1
 read_constraints
 # Free the scan enable in scan shift: OpenSTA passes no rising edge through a clock gate whose test enable is

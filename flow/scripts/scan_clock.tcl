@@ -7,6 +7,7 @@ source $flow_dir/lib/routed.tcl
 source $flow_dir/lib/balance.tcl
 read_views SS
 read_db $out/$::env(FLOW_FROM).odb
+pad_cells
 set ::clock_tree_built 1
 read_constraints
 # Free the scan enable in scan shift: OpenSTA passes no rising edge through a clock gate whose test enable is

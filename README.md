@@ -10,12 +10,12 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 ![csa_top after routing (run top-r3): the eight partitions along the south edge, the SRAM row above them with the buses on M6, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: not signed off.** Both levels reach a GDS and a full sign-off run, and neither passes. The
-partition's run port-r3 (flow of commit `0747436`) leaves two endpoints of slack (-1.3 ps setup, -4.8 ps hold
-in scan shift), four pins 7 ps over the slew limit, and one cluster of router markers, shorts and DRC markers
-among the coalescing sums' clock gates. The top's run top-r3 (flow of commit `771728a`, RTL of commit
-`85b1a86`, eight copies of port-r3) passes 15 checks, among them gate-level simulation, the constraint checks,
-power and IR, and misses setup by 64.2 ps. The README's figures come from those two runs and their sign-off
-runs; open items stand in `signoff/pending`.
+partition's latest run, port-r4 (flow of commit `771728a` with the changes committed with its record), routes
+clean and passes routing, DRC, LVS and electrical, and leaves setup 15.7 ps short at SS, hold 6.3 ps short in
+scan shift and four clock pins at 73.7 ps of slew. The top's run top-r3 (flow of commit `771728a`, RTL of
+commit `85b1a86`) was built on eight copies of the previous partition, port-r3; it passes 15 checks, among them
+gate-level simulation, the constraint checks, power and IR, and misses setup by 64.2 ps. The README's figures
+come from those runs and their sign-off runs; open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed once, with a report as its
 reason: T10 became a skid buffer (commit `85b1a86`), since sign-off of top-r2 read -93.5 ps on `fc_ready` into
@@ -27,24 +27,24 @@ from random values (commit `77e002b`), and four mutants of a second draw are now
 
 | Target (statement of work) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 941 ps | csa_port: -1.3 ps setup at SS (one clock-gate enable), +19.4 ps in line-locked mode, -4.8 ps hold in scan shift (one scan input); csa_top: -64.2 ps setup at SS on 169 endpoints (the records counter, T7 thresholds, crossbar merge sums), -0.7 ps hold at FF, -65.1 ps hold in scan shift | port-r3, top-r3 sign-off |
+| Core clock | 941 ps | csa_port: -15.7 ps setup at SS (five endpoints from `upd_ready`), line-locked mode met, -6.3 ps hold in scan shift (port-r3: -1.3 and -4.8 ps); csa_top: -64.2 ps setup at SS on 169 endpoints (the records counter, T7 thresholds, crossbar merge sums), -0.7 ps hold at FF, -65.1 ps hold in scan shift | port-r4, top-r3 sign-off |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes, with the skid buffer too | tests/latency |
 | Clock-switch pulses | no pulse under 470.5 ps | shortest 470.5 ps, no lost event | tests/clock_switch |
-| Partition size | about 20,000 cells | 20,136 synthesized, 22,815 placed after the tree and repairs | port-r3 sign-off |
+| Partition size | about 20,000 cells | 20,136 synthesized, 22,728 placed after the tree and repairs | port-r4 sign-off |
 | Top's own size | 17,000 cells (bound 34,000, synthesized at most 51,000) | 49,898 logic cells after synthesis, 69,114 placed after the tree and hold repair | top-r3 sign-off |
-| Utilization at start | 60% partition, 52% top | 60.9%, 52.6%; 67.0% and 54.0% after trees and hold repair | port-r3, top-r3 |
-| SLVT share | at most 25% of cells | 5.6% partition, 12.5% top | port-r3, top-r3 |
+| Utilization at start | 60% partition, 52% top | 60.9%, 52.6%; 66.9% and 54.0% after trees and hold repair | port-r4, top-r3 |
+| SLVT share | at most 25% of cells | 5.9% partition, 12.5% top | port-r4, top-r3 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC | sign-off sdc check |
-| Insertion delay | under 600 ps | csa_port: 537 ps in sign-off's clock latency (the flow's extracted report reads the `port_clk` registers at 464 to 614 ps); csa_top: missed, 778 ps in sign-off's clock latency of the top's own registers, up to 843 ps at an SRAM clock | port-r3, top-r3 sign-off |
-| Skew | 80 ps partition, 100 ps hierarchy | csa_port: 69 ps in sign-off's skew figure, 21 ps at the port registers (150 ps among the `port_clk` registers in the flow's report); csa_top: missed, 398 ps in sign-off's skew figure and 364 ps at the port registers | port-r3, top-r3 sign-off |
-| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r3, top-r3 |
+| Insertion delay | under 600 ps | csa_port: 531 ps in sign-off's clock latency (the flow's extracted report reads the `port_clk` registers at 463 to 608 ps); csa_top: missed, 778 ps in sign-off's clock latency of the top's own registers, up to 843 ps at an SRAM clock | port-r4, top-r3 sign-off |
+| Skew | 80 ps partition, 100 ps hierarchy | csa_port: 77 ps in sign-off's skew figure, 52 ps at the port registers (145 ps among the `port_clk` registers in the flow's report); csa_top: missed, 398 ps in sign-off's skew figure and 364 ps at the port registers | port-r4, top-r3 sign-off |
+| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r4, top-r3 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check on top-p4 |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.23% (VDD) and 0.18% (VSS), csa_top 0.93% and 0.98%; summed 1.16% per rail (`make ir-sum`) | port-r3, top-r3 sign-off |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.23% (VDD) and 0.18% (VSS) in port-r3, 0.28% in port-r4; csa_top 0.93% and 0.98%; summed 1.16% per rail for the levels of top-r3 (`make ir-sum`) | port-r3, port-r4, top-r3 sign-off |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | SIGNOFF FAIL at both levels; see below | port-r3, top-r3 sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | SIGNOFF FAIL at both levels; see below | port-r4, top-r3 sign-off |
 
 ## What is closed and what is open
 
@@ -56,10 +56,10 @@ scripted, and the project's own checks: the scan shift simulation (`make sim-sca
 hierarchy (`make flat-timing`), the clock report with the per-partition skew report (`make clock-report`) and
 the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input.
 
-In sign-off of port-r3 these checks pass: lock, design, bench, coverage, mutants, gatesim (24 of 24), size,
-structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power, corners, clocks, sdc,
-constrained and exceptions. Antenna and macros have nothing to judge (the kit has no antenna rules, and the
-partition holds no macro). In sign-off of top-r3 these pass: lock, design, bench, coverage, mutants, gatesim
+In sign-off of port-r4 these checks pass: design, bench, coverage, mutants, gatesim (24 of 24), size,
+structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power, corners, sdc, constrained and
+exceptions, and routing, DRC, LVS and electrical, whose rows it made obsolete. Antenna and macros have nothing
+to judge (the kit has no antenna rules, and the partition holds no macro). In sign-off of top-r3 these pass: lock, design, bench, coverage, mutants, gatesim
 (24 of 24, on both netlists from random and all-ones starts), size, structure, crossings, equivalence,
 placement, grid, parasitics, power, IR, corners, sdc, constrained, exceptions and goals. The scan shift
 simulation passes on the routed netlists of both levels (2 chains in the partition, 18 at the top), and the IR
@@ -67,12 +67,11 @@ sum passes.
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition's router stalls at one spot among the coalescing sums' clock gates (x = 32 to 40 um, y = 56
-  to 76 um): 159 markers after eight passes in port-r3, which sign-off sees as 108 routing markers, 11 shorts
-  and 6 DRC markers.
-- Partition timing of port-r3: one clock-gate enable 1.3 ps short at SS, one scan input 4.8 ps short of hold in
-  scan shift, and four data pins at 327 ps of slew against 320 ps. The flow's final slack now equals
-  sign-off's at both levels, since it reads the parasitics again after the SDC.
+- Partition timing of port-r4: five endpoints from `upd_ready` into the eviction queue's count 15.7 ps short
+  at SS, three scan inputs 6.3 ps short of hold in scan shift, and four clock pins of the coalescing sums at
+  73.7 ps of slew at TT. Padding around the clock gates and clock buffers cleared the router cluster of
+  port-r3 (159 markers, 11 shorts, 6 DRC markers) and cost those picoseconds. The flow's final slack now
+  follows sign-off's at both levels, since it reads the parasitics again after the SDC.
 - Top timing of top-r3 at SS: the records counter of the register file, which adds `records_sent` across the
   east end in one cycle through a 32-bit ripple carry from flit registers 208 ps later in the tree (-64.2 ps),
   the T7 threshold compares into `new_record_valid` (-60.4 ps), and the crossbar's merge sums (-46.9 ps).
