@@ -20,7 +20,7 @@ were reviewed the same way from the specification alone (last table).
    "DR-7","A credit pulse held while ``port_clk`` stops is counted four times, and a pulse in the first cycle after reset reaches a TM still in reset.","serious","Owed credits counted, returned 16 cycles after reset, none during a switch.","testbench runs test=switch and test=port_reset (resets a cycle apart), credits counted by the TM model"
    "DR-8","``tm_clk`` stops in line-locked mode, the partition never answers and AHB hangs.","serious","Core reset clears both enables, core-side select, 64-cycle time-out.","testbench run test=stall (stopped ``tm_clk``, ERROR, core reset, resume)"
    "DR-9","A port reset in mid-traffic drops buffered deltas, and the shared occupancy never recovers.","serious","Port reset alone only after drain and flush, offset stated.","testbench run test=port_reset (exact after drain, stated offset in mid-traffic)"
-   "DR-10","Disabling the unselected source's arcs removes live ``core_clk`` arcs in line-locked mode.","serious","Arcs disabled by pin group per mode.","flat timing script (tests/flat_timing), seen to fail on bad inputs; its run on the routed netlists of port-r2 and top-r2 was lost with the machine before it finished (runs/top-r2), so it is open"
+   "DR-10","Disabling the unselected source's arcs removes live ``core_clk`` arcs in line-locked mode.","serious","Arcs disabled by pin group per mode.","flat timing script (tests/flat_timing) on the routed netlists of top-r3 and port-r3, in all three modes at SS and FF: it finds -49.1 ps of hold at FF from the partitions' output registers into the top's capture flops, which the hierarchical sign-off does not see (runs/top-r3)"
    "DR-11","With ``fc_ready`` low, hits of +262,143 wrap an entry's 29-bit sum after 513 beats.","minor","Overflowing add taken as a miss, 32-bit merge.","testbench run test=limits (``fc_ready`` low, maximum deltas)"
    "DR-12","Only ``scan_clk`` was defined in scan shift, so the switch's registers were unconstrained.","minor","``core_clk`` and ``tm_clk`` kept in scan_shift.","sign-off early run, sdc and constrained items in scan_shift; on the routed partition (port-r3) scan shift is timed on every register and misses hold by 4.8 ps at one scan input"
    "DR-13","A 1,000 ps Gray bound lets two 941 ps pointer steps skew into one capture.","minor","941 ps in both directions.","sign-off early run, sdc items"
@@ -30,7 +30,7 @@ were reviewed the same way from the specification alone (last table).
    "DR-17","A bank slice (548 registers) does not fit its 403 um2 channel, and the top's registers alone are 44% of 17,000 cells.","serious","Slices extend into the north region, top planned at 30,000 cells.","trial synthesis counts (runs top-p1 and top-p3)"
    "DR-18","592 bus wires against 516 free M6 tracks under the SRAM row.","serious","Buses also run over the SRAM row (about 1,090 tracks).","detailed route of the top (top-r3) on M2 to M7: 64 markers after four passes and no overflow at global route; M6 carries the buses over the SRAM row in the routed picture"
    "DR-19","The band between partitions and SRAMs was a 38 um channel.","serious","SRAM row 6 um above the partitions, logic to the north region and east end.","floorplan check (channel widths)"
-   "DR-20","Switch, test mux and ICG take 140 to 195 ps before any tree, over the partition budget.","minor","340 ps in the partition, 150 ps top trunk.","sign-off clocks of the routed partition (port-r3): 537 ps of latency and 69 ps of skew, though the flow's own report reads the ``port_clk`` registers 150 ps apart; the partition's pin-to-register latency is 470 ps and the top trunk 300 ps at SS, against 340 and 150 planned; the top's clocks are not yet judged on a routed top"
+   "DR-20","Switch, test mux and ICG take 140 to 195 ps before any tree, over the partition budget.","minor","340 ps in the partition, 150 ps top trunk.","sign-off clocks of the routed partition (port-r4): 531 ps of latency and 77 ps of skew; the clock report on top-r3 reads 875 ps of insertion delay, 141 ps between partition output registers and top capture flops, and 140 ps inside a partition, all over their limits, since the partition's pin-to-register latency is 470 ps and the top trunk 236 to 300 ps at SS against 340 and 150 planned"
    "DR-21","The SRAM Liberty charges 5.7 mW per macro ungated, on top of the 2.5 mW assumed.","minor","``rclk`` and ``wclk`` gated by their enables.","sign-off power (129.0 mW) and IR (0.98%) of the routed top pass (top-r3); the partition's IR passes at 0.23% (port-r3); summed 1.16% per rail"
 
 .. csv-table:: Findings of the second review

@@ -114,6 +114,45 @@ power 129.0 mW. The levels check stays open while the partition does not pass. T
 passes on the routed top with the routed partition (18 chains), and the IR sum of both levels reads 1.16%
 per rail against 3%.
 
+Checks across the hierarchy
+---------------------------
+
+The project's own checks ran on the routed netlists and SPEF of top-r3 and port-r3 (``make flat-timing``,
+``make clock-report``, ``make ir-sum``, ``tests/scan_shift``):
+
+.. table:: Flat timing, both netlists with every partition's SPEF
+
+   ================ ============ ============ ========== ===========================================================
+   Mode, corner     Check        WNS (ps)     Endpoints  Worst path
+   ================ ============ ============ ========== ===========================================================
+   fabric, SS       setup        -64.2        174        ``flit_count_q`` into the records counter, as in sign-off
+   fabric, FF       hold         -49.1        291        a partition's bypass register into the top's capture flop
+   line, SS         setup        -647.8       542        the top's ``upd_ready`` register into a partition's port side
+   line, FF         setup        -356.9       376        the same paths
+   scan shift, SS   setup, hold  met
+   scan shift, FF   hold         -16.8        166        the AHB read data at the ports
+   ================ ============ ============ ========== ===========================================================
+
+Flat timing finds what the hierarchical sign-off cannot: the partitions' output registers reach the top's
+capture flops 49 ps too early at FF, since the top was balanced to the latency of the partition's tree views
+and not of its routed layout. The line-locked misses run from the top's ``upd_ready`` registers into the
+partitions' port side, a crossing that the partition's own SDC bounds from its ``upd_ready`` port; the flat
+session has no such port and times it as a path between ``core_clk`` and ``tm_clk``, so those figures do not
+judge the design. The flat constraints need that bound on the partition pin.
+
+::
+
+   insertion from core_clk: 10905 registers, 766.1 to 874.9 (latest u_port7/u_clk_switch.core_enable_q; limit 600)
+   insertion from tm_clk: 32800 registers, 276.2 to 831.4 (latest u_port0/u_coalesce.g_sum[7].entry_sum_q[3]; limit 600)
+   output to capture skew: 141.3 ps at u_port3 at SS (limit 100; 8 of 16 over)
+   skew across the hierarchy: 195.8 ps at SS (limit 100; 2 of 2 over)
+   skew within a partition: 140.0 ps at u_port6 at SS (limit 80; 8 of 16 over)
+
+The clock report (line-locked mode at SS, the worst) misses every clock target: 875 ps of insertion delay
+against 600 ps, 141 ps between a partition's output registers and the top's capture flops against 100 ps,
+and 140 ps inside a partition against 80 ps. The IR sum reads 1.156% on VDD and 1.160% on VSS against 3%
+(pass), and the scan shift simulation passes through all 18 chains.
+
 Next
 ----
 

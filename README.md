@@ -63,7 +63,11 @@ to judge (the kit has no antenna rules, and the partition holds no macro). In si
 (24 of 24, on both netlists from random and all-ones starts), size, structure, crossings, equivalence,
 placement, grid, parasitics, power, IR, corners, sdc, constrained, exceptions and goals. The scan shift
 simulation passes on the routed netlists of both levels (2 chains in the partition, 18 at the top), and the IR
-sum passes.
+sum passes (1.16% per rail). Flat timing and the clock report ran on the routed netlists of top-r3 and port-r3
+and fail: flat timing finds -49.1 ps of hold at FF from the partitions' output registers into the top's
+capture flops, which the hierarchical sign-off does not see, and the clock report reads 875 ps of insertion
+delay, 141 ps from partition output registers to top capture flops and 140 ps inside a partition (see
+`runs/top-r3.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
