@@ -22,32 +22,40 @@ puts "Wrote $view_dir/${top}_$corner.lib"
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef.full
-  # Keep the obstructions of the metal and cut layers alone: the fillers of the routed block add implant-layer
-  # obstructions that the tree views lack, so the LEF in the top's layout (the tree views') and the routed
-  # block's LEF differed. The top places nothing over the block, and its GDS brings the block's own layers.
+
+  # Obstruct the whole outline on each routing layer of the block, and nothing else
+  # The writer obstructs the box of what each database occupies: the tree views left the 1.08 um margins open
+  # that the routed block's pin wires use, so the top routed two wires into them (top-r3), and its LEF differed
+  # from the routed block's. Fillers of the routed block also added implant-layer obstructions.
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "%.3f %.3f %.3f %.3f" 0.0 0.0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]} {
+      lappend layers [$layer getName]
+    }
+  }
   set in [open $view_dir/$top.lef.full]
   set lef [open $view_dir/$top.lef w]
   set in_obs 0
-  set keep 1
-  set dropped 0
   while {[gets $in line] >= 0} {
     set word [lindex [string trim $line] 0]
     if {$word eq "OBS"} {
       set in_obs 1
+      puts $lef $line
+      foreach layer $layers {
+        puts $lef "    LAYER $layer ;"
+        puts $lef "     RECT  $outline ;"
+      }
     } elseif {$in_obs && $word eq "END"} {
       set in_obs 0
-      set keep 1
-    } elseif {$in_obs && $word eq "LAYER"} {
-      set keep [regexp {^[MV][0-9]$} [lindex [string trim $line] 1]]
-    }
-    if {!$in_obs || $keep || $word eq "OBS"} {
       puts $lef $line
-    } else {
-      incr dropped
+    } elseif {!$in_obs} {
+      puts $lef $line
     }
   }
   close $in
   close $lef
   file delete $view_dir/$top.lef.full
-  puts "Wrote $view_dir/$top.lef, leaving out $dropped lines of obstructions on other layers"
+  puts "Wrote $view_dir/$top.lef, obstructing $layers over $outline"
 }
