@@ -142,10 +142,8 @@ $(TOP_PLACE): | $(TOP_FLOORPLAN)
 $(TOP_CTS): | $(TOP_PLACE)
 	@$(RUN) csa_top cts $@ env $(TOP_EARLY_ENV) flow/scripts/cts.sh
 
-# The top's incremental reroute during repair stopped three times with GRT-0228 (an edge usage of 65535 beside
-# the east partition), so the top is routed on the repairs of its clock-tree stage
 $(TOP_GRT): | $(TOP_CTS)
-	@$(RUN) csa_top grt $@ env $(TOP_EARLY_ENV) FLOW_GRT_REPAIR=0 flow/scripts/grt.sh
+	@$(RUN) csa_top grt $@ env $(TOP_EARLY_ENV) flow/scripts/grt.sh
 
 $(TOP_ROUTE): | $(TOP_GRT)
 	@$(RUN) csa_top route $@ env $(TOP_EARLY_ENV) $(OPENROAD) flow/scripts/drt.tcl

@@ -127,18 +127,20 @@ The project's own checks ran on the routed netlists and SPEF of top-r3 and port-
    ================ ============ ============ ========== ===========================================================
    fabric, SS       setup        -64.2        174        ``flit_count_q`` into the records counter, as in sign-off
    fabric, FF       hold         -49.1        291        a partition's bypass register into the top's capture flop
-   line, SS         setup        -647.8       542        the top's ``upd_ready`` register into a partition's port side
-   line, FF         setup        -356.9       376        the same paths
+   line, SS         setup        -64.2        166        ``flit_count_q`` into the records counter
+   line, FF         setup        +296.5       0
    scan shift, SS   setup, hold  met
    scan shift, FF   hold         -16.8        166        the AHB read data at the ports
    ================ ============ ============ ========== ===========================================================
 
 Flat timing finds what the hierarchical sign-off cannot: the partitions' output registers reach the top's
 capture flops 49 ps too early at FF, since the top was balanced to the latency of the partition's tree views
-and not of its routed layout. The line-locked misses run from the top's ``upd_ready`` registers into the
-partitions' port side, a crossing that the partition's own SDC bounds from its ``upd_ready`` port; the flat
-session has no such port and times it as a path between ``core_clk`` and ``tm_clk``, so those figures do not
-judge the design. The flat constraints need that bound on the partition pin.
+and not of its routed layout. Its first line-locked run read -647.8 ps at SS from the top's ``upd_ready``
+registers into the partitions' port side, a crossing that the partition's own SDC bounds from its
+``upd_ready`` port to ``port_clk``: the flat session had turned neither the ``-from`` on the partition's pin
+into ``-through`` nor ``port_clk`` into the copy's own clock, so the bound matched nothing. With both
+(``tests/flat_timing/flat_constraints.tcl``), line-locked mode reads the records counter's -64.2 ps at SS
+and meets setup at FF; the table gives that second run.
 
 ::
 
@@ -157,8 +159,9 @@ Next
 ----
 
 - Register ``records_sent`` beside the register file, or balance the east end, for the records counter.
-- Give the partition's LEF the same full obstructions on M1 to M5 in both views, and route the top on them.
-- Find the trigger of GRT-0228 (buffer removal in setup repair is the lead: the partition's trial run stopped
-  with GRT-0229 when it was allowed), and repair the top on the global route again.
+- Route the top on the partition's abstracts that now obstruct the whole outline on M1 to M5 in both views.
+- Repair the top on the global route again, without buffer removal. Run on this run's clock-tree database,
+  the stage then completed without GRT-0228 and reached -117.5 ps (TNS -1,390 ps) from -133.5 ps (TNS
+  -5,014 ps); one trial is no proof of the cause.
 - A top trunk of its own toward the partition row, so that the top's registers can sit nearer 600 ps.
 - Time the TM ports of line-locked mode by flat timing, and the hclk tree's slew at TT.

@@ -3,10 +3,6 @@
 
 set -e
 openroad -exit -no_init flow/scripts/grt.tcl
-if [ "${FLOW_GRT_REPAIR:-1}" = 0 ]; then
-  cp "$FLOW_OUT/grt_setup.odb" "$FLOW_OUT/grt.odb"
-  exit 0
-fi
 FLOW_CORNER=FF FLOW_CHECK=hold FLOW_MARGIN=grt_hold_margin_ps FLOW_PARASITICS=global_routing FLOW_FROM=grt_setup FLOW_TO=grt_hold \
   openroad -exit -no_init flow/scripts/repair.tcl
 

@@ -19,18 +19,15 @@ estimate_parasitics -global_routing
 report_stage grt_routed
 
 # Repair slew and setup on the routed estimate, then route the moved nets again
-# A block can leave this out (FLOW_GRT_REPAIR=0): at the top the incremental reroute stopped with GRT-0228.
-if {![info exists ::env(FLOW_GRT_REPAIR)] || $::env(FLOW_GRT_REPAIR)} {
-  global_route -start_incremental
-  # Keep a tenth of the slew and load limits in hand: routed, four pins of port-r3 read 327 ps against 320
-  repair_design -slew_margin 10 -cap_margin 10
-  # Keep the buffers: with buffer removal the incremental reroute stopped with GRT-0228 and GRT-0229 (an edge
-  # usage of 65535) at the top and in the partition
-  repair_timing -setup -setup_margin $grt_setup_margin_ps -skip_buffer_removal -repair_tns 100
-  detailed_placement
-  global_route -end_incremental -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/grt_setup_congestion.rpt
-  check_placement -verbose
-}
+# Keep the buffers: with buffer removal the incremental reroute stopped with GRT-0228 and GRT-0229 (an edge
+# usage of 65535) at the top and in the partition.
+global_route -start_incremental
+# Keep a tenth of the slew and load limits in hand: routed, four pins of port-r3 read 327 ps against 320
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $grt_setup_margin_ps -skip_buffer_removal -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/grt_setup_congestion.rpt
+check_placement -verbose
 
 global_connect
 estimate_parasitics -global_routing

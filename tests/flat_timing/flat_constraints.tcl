@@ -33,13 +33,14 @@ namespace eval flat_constraints {
     return 0
   }
 
-  # Turn -to on a partition's own pins into -through, since those pins are no endpoints once flat
+  # Turn -from and -to on a partition's own pins into -through, since those pins are no startpoints or
+  # endpoints once flat
   proc through_edge {arguments} {
     set result {}
     for {set i 0} {$i < [llength $arguments]} {incr i} {
       set word [lindex $arguments $i]
-      if {$word in {-to -rise_to -fall_to} && [hierarchical [lindex $arguments $i+1]]} {
-        lappend result [string map {to through} $word] [lindex $arguments [incr i]]
+      if {$word in {-from -rise_from -fall_from -to -rise_to -fall_to} && [hierarchical [lindex $arguments $i+1]]} {
+        lappend result [string map {from through to through} $word] [lindex $arguments [incr i]]
       } else {
         lappend result $word
       }
@@ -111,6 +112,15 @@ namespace eval flat_constraints {
     return $found
   }
 
+  # Partition SDC: port_clk is the copy's own
+  proc instead_get_clocks {args} {
+    variable partition
+    set patterns [lmap pattern [lindex $args end] {
+      expr {$pattern eq "port_clk" ? "port_clk[string range $partition end end]" : $pattern}
+    }]
+    return [saved_get_clocks {*}[lrange $args 0 end-1] $patterns]
+  }
+
   proc instead_set_max_delay {args} {
     saved_set_max_delay {*}[through_edge $args]
   }
@@ -129,7 +139,7 @@ proc read_flat_constraints {mode partitions} {
   flat_constraints::with_commands {set_disable_timing} [list source constraints/csa_top/$mode.sdc]
 
   set replaced {source create_clock create_generated_clock at_mean_arrival set_input_delay set_output_delay
-    set_driving_cell set_load get_ports set_max_delay set_false_path set_multicycle_path}
+    set_driving_cell set_load get_ports get_clocks set_max_delay set_false_path set_multicycle_path}
   foreach partition $partitions {
     set flat_constraints::partition $partition
     sta::set_current_instance [sta::find_instance $partition]

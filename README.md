@@ -87,13 +87,16 @@ Open, each with its figure in `signoff/pending`:
   sign-off counts the TM budgets from the ideal edge, and the partitions' own 270 ps and the 300 ps trunk are
   charged against them (-486 ps on `tm_credit`, -532 ps of hold on `tm_data`). The project's flat timing,
   where the partitions' registers are the top's own, is the check of those budgets.
-- The top's global-route stage stops with GRT-0228 in the incremental reroute of setup repair (an edge usage
-  of 65535, three times, at two places beside the east partition), so top-r3 was routed on the repairs of its
-  clock-tree stage (`FLOW_GRT_REPAIR=0`), with 126 pins over the slew limit left. The partition's trial run
-  met the same stop (GRT-0229) when buffer removal was allowed.
-- The partition's LEF in the top's layout is that of its tree views, whose metal obstructions differ from the
-  routed partition's LEF on M1 to M5 (sign-off's macros check); two top wires short into partitions there.
-  The top's router leaves 64 markers, and sign-off finds 5 shorts and 4 DRC markers.
+- The top's global-route stage stopped with GRT-0228 in the incremental reroute of setup repair (an edge
+  usage of 65535, three times), so top-r3 was routed on the repairs of its clock-tree stage alone, with 126
+  pins over the slew limit left. Run again on top-r3's clock-tree database with buffer removal off, the stage
+  completed (-117.5 ps and -1,390 ps TNS after repair, from -133.5 ps and -5,014 ps), as did port-r4's, so
+  the repair is back in the chain without buffer removal; one trial is no proof of the cause.
+- The partition's LEF in the top's layout was that of its tree views, whose obstructions on M1 to M5 left the
+  1.08 um margins open that the routed partition's pin wires use (sign-off's macros check), and two top wires
+  shorted into partitions there. Both abstracts now obstruct the whole outline on M1 to M5 and are identical
+  (commit `7bd2d4f`), not yet through a top run. The top's router leaves 64 markers, and sign-off finds 5
+  shorts and 4 DRC markers.
 - Sign-off's RTL comparison of the top finds 1,193 register next states, 32 outputs and 128 SRAM inputs
   unequal, since synthesis renames the crossbar's arrays and the flit registers; the comparison of the
   synthesized and final netlists passes.
