@@ -104,8 +104,9 @@ bench, coverage, size, placement, structure, equivalence, grid, parasitics, corn
 In line-locked mode no register of the top takes ``tm_clk``: the TM buses go straight to the partitions. The
 port budgets then count from the ideal ``tm_clk`` edge, so the partitions' own 270 ps from their ``tm_clk``
 pin to their registers and the top's 300 ps trunk are charged against the 380 ps budgets, and the TM ports
-miss by about that much. Flat timing, where the partitions' registers are the top's own, is the project's
-check of those budgets.
+miss by about that much. Flat timing, where the partitions' registers are the top's own, lists no TM-port
+path among its worst in that mode; whether its sessions apply the top's TM port delays there has not been
+checked.
 
 The run ended in SIGNOFF FAIL with 15 checks passed, and gatesim, sdc, constrained, exceptions, goals and
 record failing only on rows of ``signoff/pending`` that the run made obsolete (now removed). DRC found 4

@@ -85,8 +85,9 @@ Open, each with its figure in `signoff/pending`:
   sign-off), and 8 hclk register pins reach 66 ps of slew at TT.
 - In line-locked mode no top register takes `tm_clk`, since the TM buses go straight to the partitions, so
   sign-off counts the TM budgets from the ideal edge, and the partitions' own 270 ps and the 300 ps trunk are
-  charged against them (-486 ps on `tm_credit`, -532 ps of hold on `tm_data`). The project's flat timing,
-  where the partitions' registers are the top's own, is the check of those budgets.
+  charged against them (-486 ps on `tm_credit`, -532 ps of hold on `tm_data`). Flat timing, where the
+  partitions' registers are the top's own, reads no TM-port path among its worst in that mode; whether its
+  sessions apply the top's TM port delays there has not been checked.
 - The top's global-route stage stopped with GRT-0228 in the incremental reroute of setup repair (an edge
   usage of 65535, three times), so top-r3 was routed on the repairs of its clock-tree stage alone, with 126
   pins over the slew limit left. Run again on top-r3's clock-tree database with buffer removal off, the stage
