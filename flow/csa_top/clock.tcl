@@ -109,6 +109,184 @@ proc late_sinks {time} {
   return $late
 }
 
+# Return the clock pins of the sequential cells below a clock net, through its buffers
+proc tree_sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend pins {*}[tree_sink_pins [[$inst findITerm Y] getNet]]
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# Return the mean late arrival at a list of pin names, or an empty string if none is timed
+proc mean_arrival {pin_names} {
+  set arrivals {}
+  foreach name $pin_names {
+    set pin [sta::find_pin $name]
+    if {$pin ne ""} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Split or strengthen the tree's leaf nets whose sinks see more than a slew at SS on the placement estimate
+# The builder hung seven of the AHB bridge's held address registers, 90 um apart, on one BUFx12: 144 ps of
+# slew at SS (top-p8), against a limit of 60 ps at TT. A buffer's net is split in two halves along its longer
+# side, each half behind a buffer of its own at its centre; a clock gate's net is driven by a larger gate.
+proc split_slow_leaves {limit_ps} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set split 0
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_master [[$driver getMaster] getName]
+    set is_buffer [string match clkbuf* [$driver getName]]
+    set is_gate [string match ICG* $driver_master]
+    if {!$is_buffer && !$is_gate} {
+      continue
+    }
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} {
+        set sinks {}
+        break
+      }
+      lappend sinks $iterm
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      }
+    }
+    if {$worst <= $limit_ps || [llength $sinks] < 2} {
+      continue
+    }
+    if {$is_gate && $driver_master ne "ICGx4_ASAP7_75t_SL"} {
+      $driver swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+      incr sized
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      incr ::clock_split_count
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clkbuf_split_$::clock_split_count]
+      set buffer_net [odb::dbNet_create $block clknet_split_$::clock_split_count]
+      $buffer_net setSigType CLOCK
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      [$buffer findITerm Y] connect $buffer_net
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr split
+    puts [format "Split %s (%d sinks, %.1f ps at SS)" [$net getName] [llength $sinks] $worst]
+  }
+  puts "Split $split slow leaf nets and sized up $sized clock gates"
+}
+
+# Return how far a partition's T1 flops lie after its registers on the placement estimate (negative: early)
+proc capture_error {flop_pins capture_pin partition_latency} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set target [expr {[get_property [sta::find_pin $capture_pin] arrival_max_rise] + $partition_latency}]
+  return [expr {[mean_arrival $flop_pins] - $target}]
+}
+
+# Return the input pins that a test mux drives
+proc mux_loads {mux} {
+  set loads {}
+  foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $loads
+}
+
+# Remove the delay buffer right behind a test mux, joining its loads to the mux again
+proc remove_chain_head {mux} {
+  set net [[$mux findITerm Y] getNet]
+  set head NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkdelay_* [[$iterm getInst] getName]]} {
+      set head [$iterm getInst]
+    }
+  }
+  if {$head eq "NULL"} {
+    error "no delay buffer behind [$mux getName]"
+  }
+  set head_net [[$head findITerm Y] getNet]
+  foreach iterm [$head_net getITerms] {
+    if {[$iterm getInst] ne $head} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $head_net
+}
+
+# Return the balancing target: the mean core_clk arrival at the partition pins plus the partition's own latency
+proc balance_target {} {
+  set partition_latency [partition_register_latency core_clk]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach inst [instances_matching {^u_port[0-7]$}] {
+    lappend arrivals [get_property [sta::find_pin "[$inst getName]/core_clk"] arrival_max_rise]
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "Partition pins at %.1f to %.1f ps, mean %.1f ps, registers %.1f ps below them" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pin_mean $partition_latency]
+  return [expr {$pin_mean + $partition_latency}]
+}
+
 proc build_clock_tree {} {
   global anchored_registers
   set block [ord::get_db_block]
@@ -214,6 +392,8 @@ proc build_clock_tree {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   read_constraints
+  split_slow_leaves 55.0
+  detailed_placement
 
   # Join the SRAM clock pins to their gates again, and hang every gate one level above its leaves
   # The builder takes each gate for a register, so its registers or SRAM pin came a gate delay after the
@@ -259,21 +439,57 @@ proc build_clock_tree {} {
   puts "Removed [remove_idle_buffers] tree buffers left without loads"
   detailed_placement
 
+  # Lift each gate whose registers still come more than 10 ps after the balancing target by one more level,
+  # in up to two passes, from a driver up to 60 um away
+  # Chains can only delay a branch, so the gated groups that the levels above left late stayed late: in
+  # top-p8, 674 flit packer registers at 437 to 496 ps (mean 473), crossbar queues up to 519 ps and register
+  # file groups up to 540 ps, against a target of 454 ps.
+  set_propagated_clock [all_clocks]
+  set target [balance_target]
+  set lift_limit [ord::microns_to_dbu 60]
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set mean [mean_arrival [tree_sink_pins [[$inst findITerm GCLK] getNet]]]
+      if {$mean eq "" || $mean <= $target + 10.0} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set driver [net_driver [$clock_pin getNet]]
+      if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+        continue
+      }
+      set upper [[$driver findITerm A] getNet]
+      set upper_driver [net_driver $upper]
+      if {$upper_driver eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] gate_x gate_y
+      lassign [$upper_driver getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $lift_limit} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      incr moved
+    }
+    puts "Lift pass $pass: hung $moved late clock gates one level higher"
+    puts "Removed [remove_idle_buffers] tree buffers left without loads"
+    detailed_placement
+  }
+
   # Delay the top's registers and SRAM pins to the partitions' own registers
   # The target is the mean core_clk arrival at the partition pins plus the partition's own latency from its
   # view. The chains round down, so the last round aims half a step above it.
   set_propagated_clock [all_clocks]
   set step_ps 26
   set partition_latency [partition_register_latency core_clk]
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach inst [instances_matching {^u_port[0-7]$}] {
-    lappend arrivals [get_property [sta::find_pin "[$inst getName]/core_clk"] arrival_max_rise]
-  }
-  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$pin_mean + $partition_latency}]
-  puts [format "Partition pins at %.1f to %.1f ps, mean %.1f ps, registers %.1f ps below them" \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pin_mean $partition_latency]
+  set target [balance_target]
   set capture_muxes [instances_matching {^gen_capture\\?\[\d+\\?\]\.u_capture_test_mux\.u_mux$}]
   set skip [expr {[llength $capture_muxes] > 0 ? {gen_capture*} : {}}]
 
@@ -317,36 +533,47 @@ proc build_clock_tree {} {
         lappend flops $inst
       }
     }
+    set flop_pins [lmap inst $flops {string cat [$inst getName] /CLK}]
+    set capture_pin u_port$index/core_clk
+    lassign [$mux getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set total 0
+    # Whole steps of RVT buffers while the flops lie at least a step early, so that they are not overshot:
+    # rounded to the nearest step, four partitions' T1 flops ended 16 to 24 ps from their mean (top-p8)
     foreach pass {1 2 3} {
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set flop_arrivals {}
-      foreach inst $flops {
-        set pin [sta::find_pin "[$inst getName]/CLK"]
-        if {$pin ne ""} {
-          lappend flop_arrivals [get_property $pin arrival_max_rise]
-        }
-      }
-      set capture_target [expr {[get_property [sta::find_pin u_port$index/core_clk] arrival_max_rise] + $partition_latency}]
-      set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / max(1, [llength $flop_arrivals])}]
-      set count [expr {int(round(($capture_target - $mean) / $step_ps))}]
+      set error [capture_error $flop_pins $capture_pin $partition_latency]
+      set count [expr {int(floor(-$error / $step_ps))}]
       if {$count <= 0} {
         break
       }
-      set loads {}
-      foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-      }
-      lassign [$mux getLocation] x y
-      insert_delay_chain $loads $count BUFx2_ASAP7_75t_R [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      insert_delay_chain [mux_loads $mux] $count BUFx2_ASAP7_75t_R $location
       detailed_placement
       incr total $count
     }
-    puts [format "Capture flops of u_port%d: %d at mean %.1f ps against %.1f ps, %d delay buffers" \
-      $index [llength $flop_arrivals] $mean $capture_target $total]
+    # Then one last buffer of the flavour that leaves the smallest error, if any does better than none
+    set error [capture_error $flop_pins $capture_pin $partition_latency]
+    set best_cell ""
+    set best_error $error
+    if {$error < -5.0} {
+      foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+        insert_delay_chain [mux_loads $mux] 1 $cell $location
+        detailed_placement
+        set trial [capture_error $flop_pins $capture_pin $partition_latency]
+        remove_chain_head $mux
+        if {abs($trial) < abs($best_error)} {
+          set best_cell $cell
+          set best_error $trial
+        }
+      }
+      if {$best_cell ne ""} {
+        insert_delay_chain [mux_loads $mux] 1 $best_cell $location
+        detailed_placement
+        incr total
+      }
+    }
+    set error [capture_error $flop_pins $capture_pin $partition_latency]
+    puts [format "Capture flops of u_port%d: %d, %+.1f ps from the partition's registers, %d delay buffers (trim %s)" \
+      $index [llength $flop_pins] $error $total [expr {$best_cell eq "" ? "none" : $best_cell}]]
   }
   detailed_placement
 

@@ -1,6 +1,7 @@
 # csa_top detailed route
 
-# Ten threads, most of the machine once the partition's route has ended; the router stops after four passes,
-# so that a route comes out in the time that a session allows. Markers left then are listed as open.
-set drt_threads 10
-set drt_end_iter 3
+# Twelve threads, most of the machine, since the partition is routed before the top. The router may take up
+# to nine passes: after four it had left 64 markers (top-r3), each a spot that later passes, on only a few
+# windows, usually clear in minutes. It stops as soon as none is left. Markers left then are listed as open.
+set drt_threads 12
+set drt_end_iter 8

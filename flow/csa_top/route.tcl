@@ -8,11 +8,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Keep the clock nets above the leaves, the H-tree with its wide, double-spaced rule among them, on M6 and M7
-# The global router gives a net no layer range of its own, so the upper levels and delay chains of the
-# register trees go there too. Leaf nets take the signal layers, and so do the H-tree's last branches, since
-# the router counts a partition's clock pin as a register's.
-set_routing_layers -signal $min_layer-$max_layer -clock M6-M7
+# Keep the clock nets above the leaves on M5 to M7
+# The global router gives a net no layer range of its own: the range binds every clock net that drives no
+# register, which at the top is the builder's upper levels, the 633 delay buffers' chains and the H-tree's
+# upper levels. Held to M6 and M7, they did not converge (top-p8: overflow rounds repeated for 24 minutes);
+# on M5 to M7 the same database routed with no overflow in a minute, the H-tree's horizontal runs on M6 and
+# its vertical ones on M5. Leaf nets take the signal layers, and so do the H-tree's last branches, since the
+# router counts a partition's clock pin as a register's.
+set_routing_layers -signal $min_layer-$max_layer -clock M5-M7
 
 # Margins of the repair on the global route
 set grt_setup_margin_ps 5
