@@ -346,7 +346,8 @@ Resets
 Each reset is asserted asynchronously and released through two flops in every
 clock that it reaches. Hold each reset for at least 20 ns. Logic leaves reset
 at the third rising edge of its clock after the reset input rises, when the rise
-is clear of an edge. The specification derives the length.
+is clear of an edge. The Mahaleb-CSA specification derives the length
+(Resets).
 
 .. table:: What each reset does at the ports
 
@@ -472,7 +473,8 @@ A partition takes two events per ``port_clk`` cycle when half of them hit its
 buffer, which gives one update per cycle. The top grants up to 8 updates per
 ``core_clk`` cycle, one operation per bank per cycle, when in each cycle the
 partitions' updates go to different banks or merge on one entry. With random
-banks, head-of-line blocking lowers the figure, as the specification derives.
+banks, head-of-line blocking lowers the figure, as the Mahaleb-CSA
+specification derives (Throughput and latency).
 The testbench measures both with ``EVENT_COUNT`` and the ``MEAS`` counters in
 fabric-locked mode.
 

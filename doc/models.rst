@@ -6,9 +6,9 @@ Two Murphi models check the parts of the design whose ordering rules carry the f
 Credit link and coalescing buffer
 ---------------------------------
 
-``model/credit_coalesce.m`` has a TM with 2 beat credits, 2 buffer entries, 3 VOQs (a symmetric type), and entry sums limited to 2 events, so that the third event on one entry takes the overflow path. A beat carries one or two events. The buffer is split as in the RTL: Match owns the tags and the ring pointer and sends hit, allocate and flush messages, and Accumulate owns the sums and applies the messages in order. A message whose entry is not in the state that the message expects (a hit on an entry that the VOQ does not own, an allocation over an entry that the named victim does not own, or a flush of the wrong owner) is an error. Evicted updates pass through a 2-entry eviction queue to the bypass register in fabric-locked mode or to a 1-entry crossing FIFO in line-locked mode, and the top takes them in any cycle.
+``model/credit_coalesce.m`` has a TM with 2 beat credits, 2 buffer entries, 3 VOQs (a symmetric type), and entry sums limited to 2 events, so that the third event on one entry takes the overflow path. A beat carries one or two events. The buffer is split as in the RTL. Match owns the tags and the ring pointer and sends hit, allocate and flush messages, and Accumulate owns the sums and applies the messages in order. A message whose entry is not in the state that the message expects (a hit on an entry that the VOQ does not own, an allocation over an entry that the named victim does not own, or a flush of the wrong owner) is an error. Evicted updates pass through a 2-entry eviction queue to the bypass register in fabric-locked mode or to a 1-entry crossing FIFO in line-locked mode, and the top takes them in any cycle.
 
-The clock switch is modelled as the system rule gives it. Software stops the TM, requests the switch, and restarts the TM only when the switch is done. While the switch is pending, no credit is returned and the flush timer is held. The switch is taken only when the input queue, the Match-to-Accumulate messages, the eviction queue, the FIFO and the bypass register are empty and no credit pulse is on the wire.
+The clock switch is modelled as the Mahaleb-CSA interface gives it (Clock switch). Software stops the TM, requests the switch, and restarts the TM only when the switch is done. While the switch is pending, no credit is returned and the flush timer is held. The switch is taken only when the input queue, the Match-to-Accumulate messages, the eviction queue, the FIFO and the bypass register are empty and no credit pulse is on the wire.
 
 The model checks these properties in every state:
 
@@ -32,7 +32,7 @@ The model leaves out the following:
 * signed deltas and the 29-bit range (the overflow path is reached at a sum of 2),
 * the per-TC totals and the event counter,
 * the flush command (the timer, which picks the oldest valid entry, covers its messages),
-* the clock crossing itself: a FIFO entry is seen by the top at once, and the switch is atomic once its condition holds.
+* the clock crossing itself (a FIFO entry is seen by the top at once, and the switch is atomic once its condition holds).
 
 Bank pipeline
 -------------
@@ -47,7 +47,7 @@ In each cycle, the model does the following, as the RTL does:
 * T6 adds the delta to the result register when the operation one ahead is on the same entry, else to the T5 operand.
 * T7 takes the old level from the written register of a matching operation, pushes a record on a level change, and writes the entry's half by mask at the end of the cycle.
 
-The SRAM returns X for the whole word when a read and a write of that word meet on one edge, as the project's SRAM model does. Using an X occupancy or level is an error.
+The SRAM returns X for the whole word when a read and a write of that word meet on one edge. This is more pessimistic than the project's SRAM model, which returns X only in the bits that the write's mask selects. Using an X occupancy or level is an error.
 
 The model checks that the occupancy written at T7 equals the reference, which applies each merged operation with one saturating add, in grant order. It also checks that a record is pushed exactly when the reference level changes, that the fabric's copy of each level and the SRAM match the reference whenever the pipeline is empty, that the record FIFO never overflows, and that credits, operations in flight, records and returning credits always add up to 4.
 

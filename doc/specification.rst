@@ -23,7 +23,7 @@ Mahaleb-CSA interface, and this document does not repeat them.
    ========= ============ ===================== ===================================================================
 
 The coalescing depth ``COALESCE_DEPTH`` is 35 entries, set in ``csa_pkg`` and
-never overridden at an instance. The plan allowed 32 to 96 and started at 64.
+never overridden at an instance. The allowed range is 32 to 96, starting at 64.
 The trial synthesis gave 27,550 cells at 64 entries and 19,204 at 32, about 254
 cells an entry, so 35 entries bring the partition nearest 20,000 cells (19,805
 in the flow's synthesis). Kit cells are
@@ -213,8 +213,8 @@ other. Read data is valid 218 ps after the ``rclk`` edge.
 Both clock pins run on ``core_clk``. ``rclk`` is gated by the read enable and
 ``wclk`` by the write enable through ``csa_icg``. The gating is there for power.
 The Liberty charges 1.345 pJ on every edge of each clock pin, which is 5.7 mW
-per macro ungated at 1.0625 GHz and 91 mW for the 16, before the 2.5 mW per
-macro that the statement of work assumes. At the full workload each bank reads
+per macro ungated at 1.0625 GHz and 91 mW for the 16, before the assumed 2.5 mW
+per macro. At the full workload each bank reads
 and writes in about half the cycles, which halves that figure, and an idle bank
 draws none of it. The static IR drop check adds the 2.5 mW to the Liberty
 power, so the gating reduces the drop as well.
@@ -273,7 +273,7 @@ stopped. The switch's control registers run on the raw source clocks and are
 kept out of the scan chains.
 
 The top is timed with Liberty views of the partition, written after its tree is
-built, one corner per session, from an SDC with both generated clocks on the
+built, one corner per OpenSTA run, from an SDC with both generated clocks on the
 switch output and no driving cell on the clock ports. In each top mode the arcs
 of the unused source are disabled by pin group, each with a written reason. In
 ``fabric_locked`` every arc from ``tm_clk`` is disabled. In ``line_locked`` the
@@ -467,8 +467,8 @@ Floorplan
 ---------
 
 The outlines follow from the synthesized netlists, with every plain flop counted
-as its scan twin (SDFHx1, 0.3645 um\ :sup:`2`), by the same rules as the plan's
-first cut. The plan's estimates were 40 x 119 um for a partition and 424 x 212 um
+as its scan twin (SDFHx1, 0.3645 um\ :sup:`2`), by the same rules as the first
+cut, whose estimates were 40 x 119 um for a partition and 424 x 212 um
 for the top. The flow derives both again at each floorplan from the cell areas,
 and the figures below are those of runs port-p10 and top-p4.
 
@@ -572,8 +572,8 @@ built to it.
    =============================================== ============================= ======================================
 
 Insertion is then at most 540 ps against 600 ps. Skew is counted as the late
-launch against the early capture, so the derates add about 30 ps on 600 ps:
-between a partition's output registers and its T1 registers the sum is
+launch against the early capture, so the derates add about 30 ps on 600 ps.
+Between a partition's output registers and its T1 registers the sum is
 15 + 10 + 15 + 30 = 70 ps against 100 ps.
 
 In a partition the clock switch (both clock gates, the AND that holds the
@@ -631,8 +631,8 @@ activity replaces this estimate.
 Cell count of the top
 ---------------------
 
-The statement of work puts the top at 17,000 cells of its own, and the plan at
-about 30,000. Synthesis gives 49,468 logic cells (51,503 with buffers and ties)
+The statement of work puts the top at 17,000 cells of its own, and the first
+cut at about 30,000. Synthesis gives 49,468 logic cells (51,503 with buffers and ties)
 and 9,904 registers, within the bound of 51,000 synthesized cells, 1.5 times the
 34,000 that the limits allow. The reason is the registers and what stands in
 front of them.
