@@ -17,6 +17,17 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # router counts a partition's clock pin as a register's.
 set_routing_layers -signal $min_layer-$max_layer -clock M5-M7
 
+# Assign layers by resistance in every global route of the top, incremental ones too
+# Without it the router ran nets of 100 um on M2 and M3, and the global-route estimate read -527.6 ps on
+# 2,249 endpoints; with it the same database read -18.1 ps (TNS -1.1 ns). The shared scripts call
+# global_route with fixed flags, so the top adds the flag here.
+if {[info commands global_route_by_length] eq ""} {
+  rename global_route global_route_by_length
+  proc global_route {args} {
+    global_route_by_length -resistance_aware {*}$args
+  }
+}
+
 # Margins of the repair on the global route
 set grt_setup_margin_ps 5
 set grt_hold_margin_ps 8
