@@ -2,8 +2,8 @@ port-p4: csa_port at a coalescing depth of 35
 =============================================
 
 The package now sets ``COALESCE_DEPTH`` to 35, and this run took the partition through the same flow as
-port-p2. Trial syntheses of the RTL revisions of the same hour, with only the depth changed in a scratch copy
-of the package, gave these counts:
+port-p2. Trial syntheses of the RTL of that time, with only the depth changed in the package, gave these counts
+(the trial copies are not kept, so the counts cannot be rebuilt from the repository):
 
 ==========  ======================  ====================
 depth       cells after synthesis   plain flops

@@ -50,7 +50,7 @@ Clock latency from the ``core_clk`` pin at SS, after the stage (``report_clock_l
   core_clk (core side)  515.7 to 620.1 ps
   port_clk              508.2 to 628.4 ps, of which 93.6 to 108.6 ps ahead of the switch's OR gate
 
-The spread is about 110 ps against the 80 ps target, and the latency is about 620 ps against the plan's 340 ps.
+The spread is about 110 ps against the 80 ps target, and the latency is about 620 ps against the specification's 340 ps.
 The balancer's rounds stop short because the arrival it reads on a register's clock pin is not the latency that
 ``report_clock_latency`` prints for the same pin (500 ps against 430 ps in one case), so some branches stay
 early. Its chains were then built with ``insert_buffer``; the committed balancer builds them in the database
@@ -84,7 +84,7 @@ the count levelled off::
 M3 carries 63% of its tracks and the block is 67% full after the tree and the hold buffers, against 60% at the
 start. The rows are filled with decap and filler cells before the router runs, unlike the stock flow, which
 fills after it; whether that adds to the residual markers has not been tried. The route was still in its
-ninth iteration when the session's runs stopped, so the GDS, the views and the sign-off run are not part of
+ninth iteration when the runs were stopped, so the GDS, the views and the sign-off run are not part of
 this record.
 
 Open

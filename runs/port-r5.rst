@@ -1,7 +1,7 @@
 port-r5: csa_port with a rebuilt clock tree
 ===========================================
 
-This run rebuilds the partition from synthesis with the clock tree that the revised plan asks for, on the
+This run rebuilds the partition from synthesis with the clock tree that the specification's Clock trees section gives, on the
 outline fixed at RTL freeze. Its flow is that of commit ``efd58cd`` with the changes that this record
 introduces, committed with it. Three routes were made before the one that this record signs off; each one
 found a fault that the next fixed, and the trials of the tree ran on copies of the placed database.

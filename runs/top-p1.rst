@@ -3,7 +3,7 @@ top-p1: first placement of csa_top
 
 The first pass of the top on the partition views of port-p4 (LEF abstract and Liberty model written from the
 placed partition). Synthesis gave 64,416 cells, of which 24 are macros (8 partitions and 16 SRAMs) and
-10,496 are flops. That is about twice the plan's 30,000 own cells. The outline came from the same rule as the
+10,496 are flops. That is about twice the first cut's 30,000 own cells. The outline came from the same rule as the
 partition's (cells, SRAMs and partitions at 52%)::
 
   Cells, SRAMs and partitions 59083.9 um2 at 52%: core 476.496 x 238.410 um, die 478.656 x 240.570 um
@@ -50,7 +50,7 @@ and then over 10 um tiles, which brought the partition's mean hop to 3.2 um.
 
 The other two groups need RTL changes: local copies of the thresholds in each bank slice, or a register
 between the level logic and the record FIFO, and a registered ready in the crossbar's skid buffers, as the
-architecture's T2 stage describes.
+specification's Top pipeline section describes (T2).
 
 Not run: clock tree, routing, hold and extraction. The SRAM paths rest on the typical-only view with the
 SDC's 10% derate and are estimates.

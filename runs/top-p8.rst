@@ -1,7 +1,7 @@
 top-p6 to top-p8: csa_top on the new RTL and the rebuilt top clock tree
 ========================================================================
 
-These runs place the top on the RTL of this round and build its new clock tree on the routed partition of
+These runs place the top on the RTL of commit ``3eef5b7`` and build its new clock tree on the routed partition of
 port-r5, on the outline fixed at RTL freeze (core 473.040 x 236.250 um). They stop at global route, since
 the tree does not yet meet its budgets.
 
@@ -81,7 +81,7 @@ buffers at FF and 777 in scan shift.
    =============================================== ================================ ===================
 
 The H-tree misses 200 ps by 7.7 ps on the placement estimate (178 to 183 ps on the global-route estimate of
-the trial in the worktree), the T1 flops of four partitions and 361 top registers on the deep gated trees
+a trial build), the T1 flops of four partitions and 361 top registers on the deep gated trees
 miss their windows, and the clock slew is over its limit on the hclk tree and the builder's deepest nets, so
 the tree is not routed. The next run gives the deep gated groups (register file, crossbar queues, flit
 packer) fewer levels or gates closer to the root, and sizes the T1 chains to the nearest step.
@@ -89,7 +89,7 @@ packer) fewer levels or gates closer to the root, and sizes the T1 chains to the
 The global route of this database stopped at once with GRT-0229 (a vertical edge usage of 65351 against a
 limit of 3,400). Its H-tree nets carried a rule of 0.16 um width on M6 and M7, the first wide width of their
 width table, chosen because double width breaks the deck's rule against even multiples of the minimum width
-(port-r5). With the same database and the rule's width set back to the minimum in the session, the global
+(port-r5). With the same database and the rule's width set back to the minimum in an interactive run, the global
 route passed that point. The H-tree now keeps the minimum width at double spacing; it has not yet been
 through a clock-tree stage with that rule.
 

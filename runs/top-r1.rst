@@ -86,7 +86,7 @@ Open
 ----
 
 - Detailed routing of the top, started on this database, had 23,614 markers after its first iteration and 4,086
-  after its second (about two hours, at a lower priority than the partition's route) when the session's runs stopped. Extraction, GDS and
+  after its second (about two hours, at a lower priority than the partition's route) when the runs were stopped. Extraction, GDS and
   sign-off of the top are not run.
 - Top registers sit about 110 ps after the partitions' clock tree path, and the top's latency (up to
   1,027 ps at SS) is far over the 600 ps limit.

@@ -91,10 +91,10 @@ Open, each with its figure in `signoff/pending`:
   `csr_req` that arrives while an access waits) cannot be reached from the top's ports, since the top never
   has two requests outstanding toward a partition. Survivors 102 (the port side clearing its acknowledge while
   the request is still up) and 16 (the switch leaving its drain one core cycle early when the last update
-  waits in the egress register) were compared port by port against the design in a separate simulation: they
-  change only when a partition answers or a switch ends, which the specification does not fix, so no test
-  written from it can fail them. Survivor 98 is by its description the same fault as 102 and was not
-  simulated separately.
+  waits in the egress register) change, by their descriptions, only the cycle in which a partition answers
+  or a switch ends, which the specification does not fix. The simulation that compared them port by port
+  with the design is not kept in the repository, so both stay listed as misses. Survivor 98 is by its
+  description the same fault as 102.
 - The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2; the
   partition's output leaf buffers were sized on placement estimates and its core-side output registers end up
   to 12 ps after the partition's mean, 2 ps outside their window (port-r5).
