@@ -17,3 +17,25 @@ if {$::env(FLOW_CHECK) eq "setup" && [info commands repair_timing_for_setup] eq 
     puts "ECO: setup repair skipped at the top"
   }
 }
+
+# Legalize only the new and resized cells, holding every other cell where the router left it
+# Legalizing all cells moved u_bank0.u_record_fifo.read_pointer[0], and its scan enable pin then found no
+# access point among the routed wires (DRT-1231), even with only 7 hold buffers added.
+if {[info commands detailed_placement_of_all] eq ""} {
+  rename detailed_placement detailed_placement_of_all
+  proc detailed_placement {args} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::places $name]
+          && [lindex [dict get $::places $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement_of_all {*}$args
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
