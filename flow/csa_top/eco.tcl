@@ -7,14 +7,16 @@ set eco_hold_margin_ps 3
 # Router passes, which stop early once no marker is left
 set eco_drt_end_iter 10
 
-# Leave setup to the tree stage and the global route, and repair only hold on the routed top
-# Sizing at SS gained nothing on the worst path (-17.8 ps before and after, 93 cells resized), and its
-# legalization twice left a scan enable pin without an access point (DRT-1231) three minutes into the ECO's
-# detailed route. The shared ECO script calls repair_timing with fixed arguments, so the top skips it here.
-if {$::env(FLOW_CHECK) eq "setup" && [info commands repair_timing_for_setup] eq ""} {
-  rename repair_timing repair_timing_for_setup
+# Repair neither setup nor hold on the routed top
+# Sizing at SS gained nothing on the worst path (-17.8 ps before and after, 93 cells resized). Every ECO of
+# this database, the hold pass's 7 buffers alone too, stopped its detailed route with DRT-1231: the scan
+# enable pin of u_bank0.u_record_fifo.read_pointer[0] found no access point among the routed wires, with
+# every cell legalized and with only the new ones. The shared ECO script calls repair_timing with fixed
+# arguments, so the top skips it here, and the routed database goes to the final stage as the router left it.
+if {[info commands repair_timing_skipped] eq ""} {
+  rename repair_timing repair_timing_skipped
   proc repair_timing {args} {
-    puts "ECO: setup repair skipped at the top"
+    puts "ECO: $::env(FLOW_CHECK) repair skipped at the top"
   }
 }
 
