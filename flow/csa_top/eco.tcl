@@ -41,3 +41,15 @@ if {[info commands detailed_placement_of_all] eq ""} {
     }
   }
 }
+
+# Give the H-tree's nets names of their own
+# Each H-tree buffer and its output net share one name, which a Verilog netlist can't hold: sign-off's Yosys
+# stopped on the final netlist (htree_core_clk_level1_0 declared as a signal and as a cell).
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "ECO: renamed $renamed nets that shared an instance's name"
