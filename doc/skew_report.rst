@@ -58,71 +58,69 @@ short wire from its pin.
 Results
 -------
 
-The figures below come from the development run on top-r3 with port-r4 (the top was built on the
-views of port-r3, so this pairing serves development only). A figure marked (over) exceeds its
-limit.
+The figures below come from the top-r4 with port-r5. A figure marked (over) exceeds its limit.
 
 .. table:: Worst figures
 
    ======================== ========== ============= ========== ========
    Figure                   Worst (ps) Where         Limit (ps) Over
    ======================== ========== ============= ========== ========
-   Worst pair               211.3      u_port3 at SS 100        12 of 16
-   Output offset            105.6      u_port1 at SS 10         16 of 16
-   T1 offset                104.8      u_port3 at SS 15         16 of 16
-   Partition skew           251.5      u_port7 at SS 80         16 of 16
-   ``core_clk`` pin latency 267.3      SS            200        1 of 2
-   ``core_clk`` pin spread  38.8       SS            15         2 of 2
-   ``tm_clk`` pin latency   272.7      SS            200        1 of 2
-   ``tm_clk`` pin spread    51.7       SS            15         2 of 2
-   ``scan_clk`` pin latency 527.0      SS            200        2 of 2
-   ``scan_clk`` pin spread  126.6      SS            15         2 of 2
+   Worst pair               85.6       u_port0 at SS 100        0 of 16
+   Output offset            19.4       u_port4 at FF 10         16 of 16
+   T1 offset                35.9       u_port0 at FF 15         10 of 16
+   Partition skew           103.7      u_port5 at SS 80         8 of 16
+   ``core_clk`` pin latency 185.5      SS            200        0 of 2
+   ``core_clk`` pin spread  0.8        FF            15         0 of 2
+   ``tm_clk`` pin latency   188.2      SS            200        0 of 2
+   ``tm_clk`` pin spread    3.9        SS            15         0 of 2
+   ``scan_clk`` pin latency 217.3      SS            200        1 of 2
+   ``scan_clk`` pin spread  2.7        SS            15         0 of 2
    ======================== ========== ============= ========== ========
 
 .. table:: Fabric-locked mode at SS (ps)
 
-   ========= ===== ============= ============ =========== =========== ============ ============ ==============
-   Partition Mean  Output offset T1 offset    Mean offset Launch late Capture late Worst pair   Partition skew
-   ========= ===== ============= ============ =========== =========== ============ ============ ==============
-   u_port0   699.8 105.6 (over)  52.8 (over)  8.4         171.6       162.0        171.6 (over) 250.8 (over)
-   u_port1   687.5 105.6 (over)  66.9 (over)  -15.6       147.8       175.6        175.6 (over) 249.5 (over)
-   u_port2   662.3 105.6 (over)  82.0 (over)  -28.5       132.9       188.6        188.6 (over) 246.4 (over)
-   u_port3   650.1 105.6 (over)  104.8 (over) -40.1       126.1       211.3        211.3 (over) 245.2 (over)
-   u_port4   660.2 105.6 (over)  102.4 (over) -44.1       123.7       210.1        210.1 (over) 246.4 (over)
-   u_port5   667.0 105.6 (over)  85.7 (over)  -23.7       145.2       193.6        193.6 (over) 247.2 (over)
-   u_port6   690.8 105.6 (over)  64.6 (over)  -5.8        158.4       174.4        174.4 (over) 250.3 (over)
-   u_port7   702.8 105.6 (over)  46.1 (over)  11.9        181.5       155.9        181.5 (over) 251.5 (over)
-   ========= ===== ============= ============ =========== =========== ============ ============ ==============
+   ========= ===== ============= =========== =========== =========== ============ ========== ==============
+   Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
+   ========= ===== ============= =========== =========== =========== ============ ========== ==============
+   u_port0   394.6 12.7 (over)   15.0 (over) 17.2        85.6        50.7         85.6       103.5 (over)
+   u_port1   394.7 12.8 (over)   9.5         -2.7        68.8        70.7         70.7       103.5 (over)
+   u_port2   394.0 12.8 (over)   11.6        11.5        80.4        55.9         80.4       103.5 (over)
+   u_port3   394.0 12.8 (over)   32.6 (over) -9.6        60.6        78.6         78.6       103.5 (over)
+   u_port4   394.8 12.7 (over)   13.1        -8.4        62.5        77.6         77.6       103.6 (over)
+   u_port5   395.1 12.8 (over)   13.0        -5.9        64.9        73.8         73.8       103.7 (over)
+   u_port6   394.7 12.8 (over)   11.0        -0.3        69.2        68.3         69.2       103.6 (over)
+   u_port7   394.7 12.8 (over)   8.9         1.7         72.3        67.5         72.3       103.6 (over)
+   ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 .. table:: Fabric-locked mode at FF (ps)
 
-   ========= ===== ============= =========== =========== =========== ============ ============ ==============
-   Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair   Partition skew
-   ========= ===== ============= =========== =========== =========== ============ ============ ==============
-   u_port0   416.6 38.4 (over)   21.6 (over) -3.6        78.9        84.4         84.4         115.1 (over)
-   u_port1   405.9 38.4 (over)   30.0 (over) -14.5       66.9        93.2         93.2         113.8 (over)
-   u_port2   384.5 38.4 (over)   47.5 (over) -28.1       52.6        109.5        109.5 (over) 111.3 (over)
-   u_port3   373.6 38.4 (over)   63.5 (over) -41.0       42.1        125.1        125.1 (over) 110.1 (over)
-   u_port4   382.6 38.4 (over)   57.8 (over) -36.9       44.4        120.3        120.3 (over) 111.4 (over)
-   u_port5   388.6 38.4 (over)   52.0 (over) -29.5       53.7        114.9        114.9 (over) 111.9 (over)
-   u_port6   408.9 38.4 (over)   33.6 (over) -8.0        74.8        98.1         98.1         114.5 (over)
-   u_port7   419.5 38.4 (over)   15.6 (over) 2.6         88.8        80.2         88.8         115.6 (over)
-   ========= ===== ============= =========== =========== =========== ============ ============ ==============
+   ========= ===== ============= =========== =========== =========== ============ ========== ==============
+   Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
+   ========= ===== ============= =========== =========== =========== ============ ========== ==============
+   u_port0   270.2 19.4 (over)   35.9 (over) 25.8        73.7        23.4         73.7       78.4
+   u_port1   270.3 19.4 (over)   27.6 (over) 15.0        64.4        34.3         64.4       78.5
+   u_port2   269.6 19.4 (over)   29.9 (over) 19.9        68.3        29.3         68.3       78.4
+   u_port3   269.7 19.4 (over)   20.0 (over) 8.5         57.3        41.6         57.3       78.4
+   u_port4   270.4 19.4 (over)   19.3 (over) 8.9         58.3        41.3         58.3       78.6
+   u_port5   270.6 19.4 (over)   20.0 (over) 9.1         59.1        40.6         59.1       78.6
+   u_port6   270.3 19.4 (over)   26.6 (over) 16.7        65.3        33.0         65.3       78.5
+   u_port7   270.2 19.4 (over)   27.9 (over) 17.1        66.4        33.1         66.4       78.5
+   ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 Each partition has 84 output registers, 88 launch registers, 43 capture flops and 129 T1 flops.
 
 .. table:: Top clock pin to the partition clock pins (ps)
 
-   ============ ====== ================ =============== ============
+   ============ ====== ================ =============== ======
    Clock        Corner Shortest latency Longest latency Spread
-   ============ ====== ================ =============== ============
-   ``core_clk`` SS     226.0            267.3 (over)    38.8 (over)
-   ``core_clk`` FF     133.2            173.0           37.5 (over)
-   ``tm_clk``   SS     217.8            272.7 (over)    51.7 (over)
-   ``tm_clk``   FF     127.4            172.8           42.7 (over)
-   ``scan_clk`` SS     393.3            527.0 (over)    126.6 (over)
-   ``scan_clk`` FF     217.9            315.9 (over)    93.0 (over)
-   ============ ====== ================ =============== ============
+   ============ ====== ================ =============== ======
+   ``core_clk`` SS     184.6            185.5           0.8
+   ``core_clk`` FF     130.2            131.1           0.8
+   ``tm_clk``   SS     184.2            188.2           3.9
+   ``tm_clk``   FF     130.5            133.6           3.0
+   ``scan_clk`` SS     214.4            217.3 (over)    2.7
+   ``scan_clk`` FF     146.7            148.9           2.1
+   ============ ====== ================ =============== ======
 
 Regenerating this page
 ----------------------
@@ -133,6 +131,6 @@ is written again on every run that names it. You regenerate it from the reposito
 ::
 
    make flat-timing
-   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'development run on top-r3 with port-r4 (the top was built on the views of port-r3, so this pairing serves development only)'
+   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'top-r4 with port-r5'
 
 The script exits nonzero when any figure is over its limit, and writes the page all the same.
