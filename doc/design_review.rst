@@ -75,7 +75,7 @@ statement of work alone (CR-1 to CR-8).
 
    "CR-1","Below each T1 test mux and the top's own test muxes the tree builder builds one or two levels, so T1 lands about 155 ps before the partition's output registers and the top's registers 150 to 200 ps early, as in the first pass.","serious","The top's tree cells are SLVT so that its registers lie before the routed partition's mean, and chains delay each early branch and each T1 tree to it. The partition's mean comes with its routed views.","clock-tree stage of top-p8, with top registers at 414 to 540 ps against a mean of 453.6 ps and 361 of 8,772 outside 30 ps. The T1 flops of 5 of 8 partitions lie within 15 ps (open)."
    "CR-2","A minimum clock gate (``ICGx1`` RVT) drives an SRAM clock pin (25 fF) in 203 ps with 399 ps of slew, and a clone of 24 registers in 152 ps, against 43 ps for 3 registers.","serious","Clones are ``ICGx3`` SLVT, clusters at most 24 registers within 20 um. The top's SRAM gates are ``ICGx4`` SLVT, its other gates ``ICGx2`` SLVT.","routed port-r5, with a spread of 46 ps and a clock slew of 59.5 ps at TT in sign-off. At the tree stage of top-p8 the SRAM clock pins lie within 23.4 ps of the partitions' mean."
-   "CR-3","Three clocks run side by side on the top's H-tree for about 310 um, and coupling from an asynchronous neighbour can move a stage by 10 to 30 ps, which OpenSTA does not see.","minor","The H-tree is routed at double spacing on M6 and M7. Its width stays at the minimum, since double width breaks the deck's width rules and the first wide width stopped the global router (top-p8).","coupling share of the H-tree nets in the routed SPEF (not yet measured, the top is not yet routed)"
+   "CR-3","Three clocks run side by side on the top's H-tree for about 310 um, and coupling from an asynchronous neighbour can move a stage by 10 to 30 ps, which OpenSTA does not see.","minor","The H-tree is routed at double spacing on M6 and M7. Its width stays at the minimum, since double width breaks the deck's width rules and the first wide width stopped the global router (top-p8).","coupling share of the H-tree nets in the routed SPEF (not yet measured on the routed top of top-r4)"
    "CR-4","The four fixed cells from the clock pin to the ``port_clk`` root take about 100 ps at SS, and the ``tm_clk`` side adds an AND gate.","minor","Figures given for each source from the routed run, and the 340 ps total is kept.","tree stage of port-r5, with the root 83 ps after the pin and 103 ps from the source with the port's driving cell. Routed, the ``tm_clk`` source reaches the registers 14 ps later than ``core_clk``."
    "CR-5","Views of the partition written after its tree hide the 49 ps of FF hold from its output registers into T1 that flat timing found.","minor","The top times and balances on the routed partition's views, each corner written by an OpenSTA run of its own, and flat timing judges the boundary.","flat timing at FF of ``upd_*`` into T1 in both functional modes"
    "CR-6","A core reset that lands during a ``tm_clk`` high phase cuts a ``port_clk`` pulse short, against the rule that no pulse is shorter than half a ``core_clk`` period.","minor","The rule is stated for switches, and the reset case and why it is harmless are stated in the specification.","specification (argued from the reset order, not simulated)"

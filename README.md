@@ -10,10 +10,12 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 ![csa_top after routing (run top-r3): the eight partitions along the south edge, the SRAM row above them with the buses on M6, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: not signed off.** The partition `csa_port` is signed off: run port-r5 (flow and RTL of commit
-`c4d739b`) ends in SIGNOFF PASS in all three modes. The top `csa_top` is not: its last full sign-off run,
-top-r3, was built on an earlier partition and RTL and fails, and its rebuilt clock tree (an H-tree to the
-partition pins, run top-p8 at the clock-tree stage and global route) has not yet been routed. The figures
-below come from port-r5, top-p8 and top-r3, each named in its row; open items stand in `signoff/pending`.
+`c4d739b`) ends in SIGNOFF PASS in all three modes. The top `csa_top` is routed and through sign-off as run
+top-r4 (eight copies of port-r5, flow of commit `ceea16e`), but not signed off: setup misses by 17.8 ps at SS,
+hold by 0.5 ps at FF and by 30.7 ps in scan shift at FF, and four pins on constant test nets are over the slew
+limit, since every ECO of the routed top stopped in its detailed route. The line-locked TM ports at the top
+stand as a `tool:` row, since sign-off counts them from the ideal `tm_clk` edge. The figures below name their
+runs; open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed three times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
@@ -24,25 +26,25 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 
 ## Targets and results
 
-| Target (statement of work) | Limit | Result | Run |
+| Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 941 ps, every mode | met: setup +5.0 ps at SS, hold +6.2 ps (scan shift at FF) | port-r5 sign-off |
-| Core clock, top | 941 ps, every mode | missed in top-r3: -64.2 ps setup at SS, -65.1 ps hold in scan shift; top-p8 at the clock-tree stage: -17.8 ps setup at SS (18 endpoints) on the placement estimate | top-r3 sign-off, top-p8 |
+| Core clock, top | 941 ps, every mode | missed: -17.8 ps setup at SS (27 endpoints), -0.5 ps hold at FF (2), -30.7 ps hold in scan shift at FF (77); flat timing -63.3 ps setup at SS into two partitions' CSR hold registers | top-r4 sign-off, flat timing of top-r4 with port-r5 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | none under 470.5 ps, no lost event | shortest high and low phase 470.5 ps at all eight `port_clk`, 288 events in and out of each partition, every bank byte equal | tests/clock_switch on RTL `3eef5b7` |
 | Partition size | about 20,000 cells | 20,136 synthesized, 21,477 placed after the tree, repairs and ECO | port-r5 sign-off |
-| Top's own size | 50,000 logic cells (the limits' planned size) | 51,467 cells after synthesis | top-p8 synthesis |
+| Top's own size | 50,000 logic cells (the specification's planned size) | 51,467 cells after synthesis | top-p8 synthesis |
 | Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r5 sign-off, top-p8 floorplan |
 | SLVT share | at most 25% of cells | 7.6% partition | port-r5 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
-| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +30.9 ps) | sign-off sdc check, flat timing (development run, top-r3 with port-r4) |
+| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +44.7 ps at FF, worst setup +224.1 ps at SS) | sign-off sdc check, flat timing of top-r4 with port-r5 |
 | Partition clock tree | 340 ps pin to register, 50 ps spread | 220 to 266 ps at SS, 46 ps spread; sign-off clock latency 240 ps, clock slew 59.5 ps at TT | port-r5 |
-| Top clock pin to partition pins | 200 ps, within 15 ps | 206.5 to 207.7 ps, within 1.2 ps, on the placement estimate (7.7 ps over) | top-p8 |
-| Insertion delay | under 600 ps | csa_port alone: 266 ps to the latest register (port-r5); csa_top: latest register 540 ps on the placement estimate (top-p8) | top-p8 |
-| Skew, hierarchy | 100 ps between output registers and T1 | not yet measured on a top with the rebuilt trees (top-r3: 211 ps, late launch against early capture) | clock report on top-r3 with port-r4 |
-| Layers | M1 to M5 partition, M1 to M7 top | routed so | port-r5, top-r3 |
+| Top clock pin to partition pins | 200 ps, within 15 ps | routed: `core_clk` 185.5 ps within 0.8 ps, `tm_clk` 188.2 ps within 3.9 ps; `scan_clk` 217.3 ps within 2.7 ps (over, with the scan balance's delay buffers) | clock report of top-r4 with port-r5 |
+| Insertion delay | under 600 ps | 520.4 ps from `core_clk` and 463.2 ps from `tm_clk` to the latest register at SS, both levels flat | clock report of top-r4 with port-r5 |
+| Skew, hierarchy | 100 ps between output registers and T1 | at most 85.6 ps at SS (late launch against early capture); T1 flops up to 32.6 ps from their partition's mean against 15 ps, output registers 12.8 ps against 10 ps | clock report of top-r4 with port-r5 |
+| Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 | port-r5, top-r4 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.98% in top-r3 | port-r5, top-r3 sign-off |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
@@ -58,31 +60,44 @@ to GDS at both levels with every stage scripted, an ECO stage on the routed data
 hand-off views (`make handoff`, read back by `tests/handoff_check`), and the project's own checks: scan shift
 simulation (`make sim-scan`), flat timing across the hierarchy with the TM ports timed from the mean register
 arrival (`make flat-timing`), the clock report with the per-partition skew report (`make clock-report`,
-`doc/skew_report.rst`) and the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input.
+the Skew report) and the IR sum (`make ir-sum`). Each of these checks is listed in its run record with the bad
+input that made it fail.
 
 The partition is signed off: sign-off of port-r5 passes all 27 checks that apply (design, bench, coverage,
 mutants, gatesim, size, structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power,
 corners, sdc, constrained, exceptions, slack, clocks, electrical, routing, DRC, LVS, goals and lock; frozen,
-macros, antenna, rebuilt, levels and faults have nothing to judge at this level). Its clock tree meets the
-plan: registers 220 to 266 ps behind the clock pin at SS with 46 ps of spread, against 340 and 50 ps.
+macros, antenna, rebuilt, levels and faults have nothing to judge at this level). Its clock tree meets its
+budget: registers 220 to 266 ps behind the clock pin at SS with 46 ps of spread, against 340 and 50 ps.
 
 ![csa_port after routing and its ECO (run port-r5): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
 
+The top is routed (top-r4): the router left no marker, and sign-off's routing, LVS, macros, clocks,
+gatesim, RTL comparison, equivalence, crossings, IR and power checks pass on it (see the run record top-r4
+for the whole list).
+
+![csa_top after routing (run top-r4)](doc/images/csa_top_route.png)
+
 Open, each with its figure in `signoff/pending`:
 
-- The top has not been through sign-off on the signed-off partition. Its rebuilt clock tree ran to the
-  clock-tree stage and global route as run top-p8: the H-tree reaches the eight partition pins of each clock within 1.2 ps at about 207 ps (200 planned), the top's registers lie at 414 to 540 ps against the partitions' mean of 453.6 ps with 361 of 8,772 outside the 30 ps window, the T1 flops of four partitions miss 15 ps, 189 clock pins read over 60 ps of slew on the estimate, and its global route stopped with GRT-0229 on the H-tree's wide rule on M6 and M7; with the rule back to the minimum width at double spacing the global route ran but did not converge (overflow, stopped after 24 minutes), with all clock nets held to M6 and M7. It used 633 delay buffers and 2,188 hold buffers against top-r3's 1,709 and 5,139. The next run shortens the deep gated trees of the register file, the crossbar queues and the flit packer (see `runs/top-p8.rst`).
-- The top's last sign-off (top-r3, on port-r3 and the RTL before the records-counter change) failed on setup
-  (-64.2 ps), hold in scan shift (-65.1 ps), electrical (126 slew pins), clocks, macros, routing, DRC and LVS
-  (5 shorts), and the RTL comparison. The causes found since are fixed in the flow and RTL but not yet
-  through a top sign-off: the records counter (RTL), the T7 register's placement (anchored), the test-mux
-  select (a net of its own), the abstracts (whole outline obstructed), the RTL comparison (synthesis keeps the
-  crossbar's array names; sign-off's rtl check passes on the synthesized top), and the clock tree (H-tree).
-- Line-locked TM budgets at the top: sign-off counts them from the ideal `tm_clk` edge, since no top register
-  takes `tm_clk`; flat timing from the partitions' mean register arrival meets them in both functional modes.
-  This stays listed under `csa_top:slack` until a top sign-off shows them as its only line-locked items.
-- The per-partition skew report on a top with the rebuilt trees, the hand-off of the signed-off levels and the
-  release are still to come; `make signoff` from a clean checkout has not been run this round.
+- Top setup at SS: -17.8 ps on 27 endpoints, from the crossbar queues' registers, which hang two levels below
+  their head gate and arrive at 465 ps, into the crossbar's credit registers at 341 ps. The lifting of late
+  gates moved 16 gates, and the deep gated trees of the flit packer, the crossbar queues and the register file
+  keep 345 of 9,764 top sinks more than 30 ps after the partitions' mean. Flat timing adds -63.3 ps into two
+  partitions' CSR hold registers from the register file's `csr_wdata` broadcast (a BUFx3 on 65.7 fF).
+- Top hold: -0.5 ps at FF (2 endpoints), and in scan shift -30.7 ps at FF (77 endpoints) and -11.0 ps on three
+  `ahb_rdata` outputs. The global-route stage found them met on its estimate, and the ECO that would repair
+  them on the routed database stops three minutes into its detailed route with DRT-1231 (a scan enable pin
+  without an access point), whichever repair it makes, so the top's ECO repairs nothing for now.
+- Electrical: four pins on nets that the functional SDC holds constant (a scan enable, the core test mux's
+  select buffer, a scan input buffer, a flit slot input) are over 320 ps of slew.
+- Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
+  since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
+  register arrival meets every TM port in both functional modes.
+- Clock budgets of the hierarchy (Skew report): T1 flops up to 32.6 ps from their partition's mean (15 ps),
+  output registers 12.8 ps (10 ps), skew inside a partition 103.7 ps late against early (80 ps), and
+  `scan_clk` at the partition pins 217.3 ps (200 ps).
+- The release is not cut: it rests on a `make signoff` from a clean checkout that passes, which has not been
+  run on this flow.
 
 ## Known weaknesses
 
