@@ -135,7 +135,15 @@ Routing (no marker), LVS, macros and clocks found nothing. Their only failure wa
 that this run made obsolete, now removed, as is the rtl row: the RTL comparison of the routed top passes (one
 of 34,421 compare points rests on 20,000 random cycles). Design, bench, coverage, size, placement, structure,
 crossings, grid, equivalence, parasitics, corners, power, IR, gatesim (24 runs on both netlists), sdc,
-constrained and exceptions pass. @DRC_AND_REST@
+constrained and exceptions pass, and so do DRC (no marker on the 231 windows that the deck sampled), levels
+and goals. IR reads 0.77% on VDD and 0.80% on VSS against 2.0%, and power 109.9 mW on the workload run. The
+run took 62 minutes on six jobs and ended in SIGNOFF FAIL, with slack and electrical open and every other
+failure an obsolete row.
+
+With the rows removed and the line-locked TM items keyed one by one, ``signoff run signoff/csa_top.toml
+--only slack,electrical`` was run to check the new rows (result below).
+
+The IR sum of both levels (``make ir-sum``) reads 1.08% on VDD and 1.10% on VSS against 3%.
 
 
 Checks across the hierarchy

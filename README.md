@@ -46,9 +46,9 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Skew, hierarchy | 100 ps between output registers and T1 | at most 85.6 ps at SS (late launch against early capture); T1 flops up to 32.6 ps from their partition's mean against 15 ps, output registers 12.8 ps against 10 ps | clock report of top-r4 with port-r5 |
 | Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 | port-r5, top-r4 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.98% in top-r3 | port-r5, top-r3 sign-off |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.77% and 0.80%; both levels 1.08% and 1.10% | port-r5 and top-r4 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top not yet run on this partition | port-r5 sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top SIGNOFF FAIL with slack and electrical open (every other failure an obsolete pending row, since removed) | port-r5 and top-r4 sign-off |
 
 ## What is closed and what is open
 
