@@ -141,7 +141,9 @@ run took 62 minutes on six jobs and ended in SIGNOFF FAIL, with slack and electr
 failure an obsolete row.
 
 With the rows removed and the line-locked TM items keyed one by one, ``signoff run signoff/csa_top.toml
---only slack,electrical`` was run to check the new rows (result below).
+--only slack,electrical`` then found each failing item under a row of its own: the nine slack items (three of
+them ``tool:`` rows for the line-locked TM ports) and the nine slew items of electrical, SIGNOFF PARTIAL with
+both checks open.
 
 The IR sum of both levels (``make ir-sum``) reads 1.08% on VDD and 1.10% on VSS against 3%.
 
