@@ -145,7 +145,10 @@ With the rows removed and the line-locked TM items keyed one by one, ``signoff r
 them ``tool:`` rows for the line-locked TM ports) and the nine slew items of electrical, SIGNOFF PARTIAL with
 both checks open.
 
-The IR sum of both levels (``make ir-sum``) reads 1.08% on VDD and 1.10% on VSS against 3%.
+The IR sum of both levels (``make ir-sum``) reads 1.08% on VDD and 1.10% on VSS against 3%. The scan shift
+simulation (``make sim-scan``) passed on the partition's routed netlist (2 chains, no mismatch), and on the
+routed top with it (18 chains, 43,737 scan flops) it was stopped by its 40-minute limit at 8,000 of 10,008
+shift cycles, while sign-off shared the machine, so the top's chains are not checked on this layout.
 
 
 Checks across the hierarchy
@@ -205,3 +208,4 @@ Open
 * The CSR write bus from the register file to the partitions (flat timing -63.3 ps).
 * The clock budgets of the hierarchy that the clock report lists as over.
 * The line-locked TM ports at the top, as ``tool:`` rows with flat timing standing in.
+* The scan shift simulation of the routed top, which did not finish.
