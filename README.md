@@ -96,6 +96,8 @@ Open, each with its figure in `signoff/pending`:
 - Clock budgets of the hierarchy (Skew report): T1 flops up to 32.6 ps from their partition's mean (15 ps),
   output registers 12.8 ps (10 ps), skew inside a partition 103.7 ps late against early (80 ps), and
   `scan_clk` at the partition pins 217.3 ps (200 ps).
+- The scan shift simulation of the routed top (18 chains) was stopped by its time limit at 8,000 of 10,008
+  shift cycles in top-r4; the partition's chains pass.
 - The release is not cut: it rests on a `make signoff` from a clean checkout that passes, which has not been
   run on this flow.
 
