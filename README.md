@@ -7,7 +7,7 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after routing (run top-r3): the eight partitions along the south edge, the SRAM row above them with the buses on M6, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
+![csa_top after routing (run top-r4): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: not signed off.** The partition `csa_port` is signed off: run port-r5 (flow and RTL of commit
 `c4d739b`) ends in SIGNOFF PASS in all three modes. The top `csa_top` is routed and through sign-off as run
@@ -60,8 +60,7 @@ to GDS at both levels with every stage scripted, an ECO stage on the routed data
 hand-off views (`make handoff`, read back by `tests/handoff_check`), and the project's own checks: scan shift
 simulation (`make sim-scan`), flat timing across the hierarchy with the TM ports timed from the mean register
 arrival (`make flat-timing`), the clock report with the per-partition skew report (`make clock-report`,
-the Skew report) and the IR sum (`make ir-sum`). Each of these checks is listed in its run record with the bad
-input that made it fail.
+the Skew report) and the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input.
 
 The partition is signed off: sign-off of port-r5 passes all 27 checks that apply (design, bench, coverage,
 mutants, gatesim, size, structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power,
@@ -74,8 +73,6 @@ budget: registers 220 to 266 ps behind the clock pin at SS with 46 ps of spread,
 The top is routed (top-r4): the router left no marker, and sign-off's routing, LVS, macros, clocks,
 gatesim, RTL comparison, equivalence, crossings, IR and power checks pass on it (see the run record top-r4
 for the whole list).
-
-![csa_top after routing (run top-r4)](doc/images/csa_top_route.png)
 
 Open, each with its figure in `signoff/pending`:
 
