@@ -29,25 +29,112 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Return the number of buffer levels between a clock gate and its registers
-proc levels_below {inst} {
-  set levels 0
-  set net [[$inst findITerm GCLK] getNet]
-  while {$net ne "NULL"} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-        break
-      }
-    }
-    if {$next eq "NULL"} {
-      break
-    }
-    incr levels
-    set net $next
+# Sizes and cells of the register clusters below each clock gate or leaf buffer, as in the partition
+set cluster_registers 24
+set cluster_span_um 20.0
+set clock_gate_master ICGx3_ASAP7_75t_SL
+set clock_leaf_master BUFx6f_ASAP7_75t_SL
+
+# Split a list of {iterm x y} into clusters of at most a given size and span, by halving along the longer side
+proc split_cluster {members max_count max_span} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $max_count && max($width, $height) <= $max_span} {
+    return [list $members]
   }
-  return $levels
+  set axis [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+    [split_cluster [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# Return the register clock pins on a net, with their places in um
+proc register_clock_pins {net} {
+  set members {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend members [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  return $members
+}
+
+# Move a cluster's clock pins onto a new net driven by a new cell at their middle
+proc hang_cluster {members cell_master name input_nets output_pin} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell_master] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  dict for {pin input_net} $input_nets {
+    [$cell findITerm $pin] connect $input_net
+  }
+  [$cell findITerm $output_pin] connect $net
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    lassign $member iterm member_x member_y
+    $iterm disconnect
+    $iterm connect $net
+    set x [expr {$x + $member_x}]
+    set y [expr {$y + $member_y}]
+  }
+  set count [llength $members]
+  $cell setLocation [ord::microns_to_dbu [expr {$x / $count}]] [ord::microns_to_dbu [expr {$y / $count}]]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Give every clock gate of a root net one clone for each cluster of its registers, and hang the root's own
+# registers in clusters on leaf buffers, so that every register sits one cell below the builder's leaves
+# Gates with no register (the SRAM gates, whose pins are detached during the build) are left as they are.
+proc cluster_clock_sinks {root_net kept_gates} {
+  global clock_gate_master clock_leaf_master cluster_registers cluster_span_um
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $clock_gate_master]
+  set tag [string map {\\ {} [ {} ] {} . _} [[net_driver $root_net] getName]]
+  set clones 0
+  set gates 0
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $kept_gates $inst] >= 0} {
+      continue
+    }
+    set registers [register_clock_pins [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    $inst swapMaster $gate_master
+    incr gates
+    set clusters [split_cluster $registers $cluster_registers $cluster_span_um]
+    set inputs [dict create CLK $root_net ENA [[$inst findITerm ENA] getNet] SE [[$inst findITerm SE] getNet]]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      hang_cluster $cluster $clock_gate_master "[$inst getName]_clone$index" $inputs GCLK
+      incr clones
+    }
+    # Move the original gate to the middle of the cluster that it keeps
+    set kept [lindex $clusters 0]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 1}]] / [llength $kept]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / [llength $kept]}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
+  set leaves 0
+  set free [register_clock_pins $root_net]
+  if {[llength $free] > 0} {
+    foreach cluster [split_cluster $free $cluster_registers $cluster_span_um] {
+      incr leaves
+      hang_cluster $cluster $clock_leaf_master "clkleaf_${tag}_$leaves" [dict create A $root_net] Y
+    }
+  }
+  puts "Clustered the sinks of $tag: $gates gates with $clones clones, [llength $free] registers on $leaves leaf buffers"
 }
 
 # Remove tree buffers left without loads, up their branch
@@ -142,18 +229,17 @@ proc mean_arrival {pin_names} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Split or strengthen the tree's leaf nets whose sinks see more than a slew at SS on the placement estimate
+# Split the tree's leaf nets whose registers see more than a slew at SS on the placement estimate
 # The builder hung seven of the AHB bridge's held address registers, 90 um apart, on one BUFx12: 144 ps of
-# slew at SS (top-p8), against a limit of 60 ps at TT. A buffer's net is split in two halves along its longer
-# side, each half behind a buffer of its own at its centre; a clock gate's net is driven by a larger gate.
+# slew at SS (top-p8). The net's sinks are halved along its longer side, and the second half gets a clone of
+# the driver beside it, fed from the same net, so that no level is added: a split buffer below the crossbar
+# queue's head gate made one of the worst setup paths of top-r4.
 proc split_slow_leaves {limit_ps} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set split 0
-  set sized 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -162,10 +248,9 @@ proc split_slow_leaves {limit_ps} {
     if {$driver eq "NULL"} {
       continue
     }
-    set driver_master [[$driver getMaster] getName]
-    set is_buffer [string match clkbuf* [$driver getName]]
-    set is_gate [string match ICG* $driver_master]
-    if {!$is_buffer && !$is_gate} {
+    set driver_name [$driver getName]
+    if {![string match clkbuf* $driver_name] && ![string match clkleaf* $driver_name]
+        && ![string match ICG* [[$driver getMaster] getName]]} {
       continue
     }
     set sinks {}
@@ -175,11 +260,12 @@ proc split_slow_leaves {limit_ps} {
         continue
       }
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isSequential]} {
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
         set sinks {}
         break
       }
-      lappend sinks $iterm
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {$pin ne ""} {
         set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
@@ -188,47 +274,24 @@ proc split_slow_leaves {limit_ps} {
     if {$worst <= $limit_ps || [llength $sinks] < 2} {
       continue
     }
-    if {$is_gate && $driver_master ne "ICGx4_ASAP7_75t_SL"} {
-      $driver swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
-      incr sized
-      continue
-    }
-    set points {}
-    foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend points [list $x $y $iterm]
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-      set sum_x 0
-      set sum_y 0
-      foreach point $group {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
+    set halves [split_cluster $sinks [expr {([llength $sinks] + 1) / 2}] 1e9]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
       }
-      incr ::clock_split_count
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clkbuf_split_$::clock_split_count]
-      set buffer_net [odb::dbNet_create $block clknet_split_$::clock_split_count]
-      $buffer_net setSigType CLOCK
-      foreach point $group {
-        set iterm [lindex $point 2]
-        $iterm disconnect
-        $iterm connect $buffer_net
-      }
-      [$buffer findITerm Y] connect $buffer_net
-      [$buffer findITerm A] connect $net
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
     }
+    set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+    incr ::clock_split_count
+    hang_cluster [lindex $halves 1] [[$driver getMaster] getName] "${driver_name}_split$::clock_split_count" $inputs $output
+    set kept [lindex $halves 0]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 1}]] / [llength $kept]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / [llength $kept]}]
+    $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     incr split
     puts [format "Split %s (%d sinks, %.1f ps at SS)" [$net getName] [llength $sinks] $worst]
   }
-  puts "Split $split slow leaf nets and sized up $sized clock gates"
+  puts "Split $split slow leaf nets"
 }
 
 # Return how far a partition's T1 flops lie after its registers on the placement estimate (negative: early)
@@ -326,23 +389,22 @@ proc build_clock_tree {} {
   }
   detailed_placement
 
-  # Size the clock gates, and let a gate of up to 16 registers drive them without a tree
-  # Such a gate then stands where a leaf buffer would. Driven straight, gates of 28 to 44 registers read up
-  # to 167 ps of slew and 78 ps of spread at SS, so they keep a tree. Each SRAM gate drives its 25 fF pin.
-  set tree_gates {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set master ICGx2_ASAP7_75t_SL
-    if {[lsearch -exact $sram_gates $inst] >= 0} {
-      set master ICGx4_ASAP7_75t_SL
-    } elseif {[[[$inst findITerm GCLK] getNet] getITermCount] > 17} {
-      lappend tree_gates $inst
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
+  # Size the SRAM gates, which drive their 25 fF pin straight
+  foreach inst $sram_gates {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   }
-  puts "Sized the clock gates, [llength $tree_gates] of them with a tree"
+
+  # Clone the clock gates at their register clusters, and hang the ungated registers on leaf buffers
+  # With one gate for each enable, the builder put trees below 52 gates: the crossbar queues' head registers,
+  # 136 um apart, sat two levels below their gate at 546 ps and the register file's write data at 554 ps,
+  # against a target of 454 ps (top-r4). Every register now sits one cell below the builder's leaves.
+  set roots {}
+  foreach mux [instances_matching {test_mux\.u_mux$}] {
+    set root_net [[$mux findITerm Y] getNet]
+    cluster_clock_sinks $root_net $sram_gates
+    lappend roots $root_net
+  }
+  detailed_placement
 
   # Make the test muxes SLVT, as the gates and tree buffers are
   # With LVT buffers and an RVT core test mux (80 ps) the top's registers sat at 486 ps on average before any
@@ -351,15 +413,8 @@ proc build_clock_tree {} {
     $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
   }
 
-  # Build the top's trees below its test muxes and clock gates only, so that the H-tree is kept
-  # The builder balances no gated branch against the free ones here, which the delay chains below do.
-  set tree_nets {}
-  foreach mux [instances_matching {test_mux\.u_mux$}] {
-    lappend tree_nets [[[$mux findITerm Y] getNet] getName]
-  }
-  foreach inst $tree_gates {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+  # Build the top's trees below its test muxes only, so that the H-tree is kept
+  set tree_nets [lmap net $roots {$net getName}]
   puts "Building trees on [llength $tree_nets] nets"
 
   # Hold the hclk and capture test muxes where they are, since the builder moves a clock gater to the middle
@@ -389,54 +444,16 @@ proc build_clock_tree {} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name test_select_buffer -net_name test_select
   detailed_placement
   estimate_parasitics -placement
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
   repair_design -slew_margin 10 -cap_margin 10
   read_constraints
   split_slow_leaves 55.0
   detailed_placement
 
-  # Join the SRAM clock pins to their gates again, and hang every gate one level above its leaves
-  # The builder takes each gate for a register, so its registers or SRAM pin came a gate delay after the
-  # registers beside it, and a gate with a tree of its own that many levels more.
+  # Join the SRAM clock pins to their gates again, one cell below the builder's leaves as the registers are
   foreach {iterm net} $sram_clocks {
     $iterm connect $net
   }
-
-  # Keep a gate below a driver more than 40 um away: one flit gate hung 146 um from its new driver
-  set lift_limit [ord::microns_to_dbu 40]
-  set lifted {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set levels [expr {[levels_below $inst] + 1}]
-    lassign [$inst getLocation] gate_x gate_y
-    for {set level 0} {$level < $levels} {incr level} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
-        break
-      }
-      set upper [[$driver findITerm A] getNet]
-      set upper_driver [net_driver $upper]
-      if {$upper_driver eq "NULL"} {
-        break
-      }
-      lassign [$upper_driver getLocation] x y
-      if {abs($x - $gate_x) + abs($y - $gate_y) > $lift_limit} {
-        break
-      }
-      set net $upper
-    }
-    if {$net ne [$clock_pin getNet]} {
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    dict incr lifted $level
-  }
-  puts "Hung the clock gates up their trees, gates by levels: $lifted"
-  puts "Removed [remove_idle_buffers] tree buffers left without loads"
   detailed_placement
 
   # Lift each gate whose registers still come more than 10 ps after the balancing target by one more level,
@@ -577,6 +594,30 @@ proc build_clock_tree {} {
   }
   detailed_placement
 
+  # Buffer the CSR request bus at each partition's pins
+  # The register file's write data reaches all eight partitions on one net, which a BUFx3 drove with 65.7 fF
+  # and 258 ps of slew at the partitions' pins, so flat timing missed setup into their CSR hold registers by
+  # 63.3 ps (top-r4), a miss that the partitions' views do not show. A buffer beside each pin gives every
+  # partition's own wire a sharp edge, and the repairs size the shared net.
+  set buffered 0
+  foreach inst [instances_matching {^u_port[0-7]$}] {
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![regexp {^csr_(write|addr|wdata)} $pin_name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set suffix [string map {[ _ ] {}} "[$inst getName]_$pin_name"]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [sta::find_pin "[$inst getName]/$pin_name"]] \
+        -location [list $x $y] -buffer_name csrbuf_$suffix -net_name csrbuf_net_$suffix
+      incr buffered
+    }
+  }
+  detailed_placement
+  puts "Buffered $buffered CSR request pins at the partitions"
+
   # Keep the repairs off the tree buffers and delay buffers
   # Setup repair resized tree buffers and removed delay buffers, which left 2,256 sinks outside the window.
   # The clock gates stay free, since repair buffers their enables and stops on a gate that it may not touch.
@@ -584,7 +625,7 @@ proc build_clock_tree {} {
   global_connect
   set kept 0
   foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match clkdelay_* [$inst getName]]} {
+    if {[string match clkbuf* [$inst getName]] || [string match clkdelay_* [$inst getName]] || [string match clkleaf_* [$inst getName]]} {
       $inst setDoNotTouch 1
       incr kept
     }

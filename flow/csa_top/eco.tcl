@@ -42,6 +42,40 @@ if {[info commands detailed_placement_of_all] eq ""} {
   }
 }
 
+# Route again around pins that lose their access points
+# A detailed route that starts on the routed top recomputes pin access among the wires already laid, and
+# stopped with DRT-1231 on cells that no repair had touched (top-r4). Each such cell's nets are unrouted,
+# and the router runs again, up to eight times.
+if {[info commands detailed_route_once] eq ""} {
+  rename detailed_route detailed_route_once
+  proc detailed_route {args} {
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+      set ::drt_output ""
+      set command [list detailed_route_once {*}$args]
+      if {![catch {tee -variable ::drt_output $command} message]} {
+        return
+      }
+      if {![regexp {Pin (\S+) does not have access point} $::drt_output -> pin_name]} {
+        error $message
+      }
+      set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin_name, an instance not found in the database"
+      }
+      set unrouted 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr unrouted
+        }
+      }
+      puts "ECO: attempt $attempt stopped on $pin_name without access point, $unrouted of its nets unrouted"
+    }
+    error "ECO: detailed route stopped on pins without access points in eight attempts"
+  }
+}
+
 # Give the H-tree's nets names of their own
 # Each H-tree buffer and its output net share one name, which a Verilog netlist can't hold: sign-off's Yosys
 # stopped on the final netlist (htree_core_clk_level1_0 declared as a signal and as a cell).

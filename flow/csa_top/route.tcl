@@ -28,7 +28,23 @@ if {[info commands global_route_by_length] eq ""} {
   }
 }
 
+# Repair the test ports' nets as well, with their case analysis lifted for the repair, and repeat wires
+# longer than 120 um
+# OpenSTA gives a net under case analysis no slew, so the repairs passed four pins that sign-off, which
+# checks every net, found over 320 ps on the routed top (top-r4). The worst, a record-valid register's scan
+# enable at 520 ps, hung on 163 um of routed wire behind a BUFx16f that the estimate had found fast enough.
+if {[info commands repair_design_functional] eq ""} {
+  rename repair_design repair_design_functional
+  proc repair_design {args} {
+    unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+    repair_design_functional -max_wire_length 120 {*}$args
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Margins of the repair on the global route
-set grt_setup_margin_ps 5
-set grt_hold_margin_ps 8
-set grt_scan_hold_margin_ps 8
+# Setup at SS came out 10 ps worse routed than on the global route's estimate, and FF hold 8.5 ps (top-r4).
+set grt_setup_margin_ps 15
+set grt_hold_margin_ps 15
+set grt_scan_hold_margin_ps 15

@@ -31,10 +31,41 @@ proc partition_register_latency {pin_name} {
   return [expr {$view_register_latency($pin_name) * 1.05}]
 }
 
-# Delay scan_clk to the partitions, or to the top's test muxes, so that both levels shift on one edge
+# Return the clock pins of the registers below a clock net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isSequential]} {
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[registers_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Delay scan_clk to each test mux and partition pin, so that every branch shifts on one edge
 # scan_clk reaches each partition's pin straight from its port, while the top's registers take it behind
-# their test muxes with the tree that delays them to the partitions' latency. In top-r2 scan shift then
-# missed hold by up to 523 ps on 739 endpoints between the levels.
+# their test muxes, the core side with the tree that delays it to the partitions' latency and the hclk side
+# about 210 ps sooner. In top-r2 scan shift missed hold by up to 523 ps on 739 endpoints between the levels,
+# and in top-r4, with both muxes delayed alike, the AHB bridge's paths into the register file took strings of
+# eight hold buffers and still missed by 30.7 ps at FF.
 proc balance_scan_clock {} {
   set block [ord::get_db_block]
 
@@ -43,20 +74,14 @@ proc balance_scan_clock {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
-  # Find the top's registers that shift on scan_clk
-  set register_pins {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    if {$pin eq "" || "scan_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
-      continue
-    }
-    lappend register_pins $pin
+  # Find the mean arrival of the registers behind each of the top's test muxes
+  set muxes {u_core_test_mux.u_mux u_hclk_test_mux.u_mux}
+  set means {}
+  foreach mux $muxes {
+    set pins [registers_below [[[$block findInst $mux] findITerm Y] getNet]]
+    dict set means $mux [mean_arrival $pins]
+    puts [format "Scan shift: %d registers behind %s at %.1f ps" [llength $pins] $mux [dict get $means $mux]]
   }
-  set top_mean [mean_arrival $register_pins]
 
   # Add each partition's own scan_clk latency, from its view, to the arrival at its pin
   set partition_latency [partition_register_latency scan_clk]
@@ -67,34 +92,33 @@ proc balance_scan_clock {} {
     }
   }
   set partition_mean [expr {[mean_arrival $partition_pins] + $partition_latency}]
-  puts [format "Scan shift: %d top registers at %.1f ps, %d partitions' registers at %.1f ps (%.1f ps inside)" \
-    [llength $register_pins] $top_mean [llength $partition_pins] $partition_mean $partition_latency]
+  puts [format "Scan shift: %d partitions' registers at %.1f ps (%.1f ps inside)" \
+    [llength $partition_pins] $partition_mean $partition_latency]
 
-  # Delay the earlier side in steps of one BUFx2
+  # Delay every earlier branch to the latest in steps of one BUFx2, rounding down
+  set target [tcl::mathfunc::max $partition_mean {*}[dict values $means]]
   set step_ps 26
   set inserted 0
-  if {$partition_mean < $top_mean} {
-    foreach pin $partition_pins {
-      set count [expr {int(floor(($top_mean - [get_property $pin arrival_max_rise] - $partition_latency) / $step_ps))}]
-      if {$count > 0} {
-        set name [get_full_name $pin]
-        set box [[[$block findInst [file dirname $name]] findITerm scan_clk] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        insert_delay_chain [list $name] $count BUFx2_ASAP7_75t_R [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr inserted $count
-      }
-    }
-  } else {
-    set count [expr {int(floor(($partition_mean - $top_mean) / $step_ps))}]
+  foreach pin $partition_pins {
+    set count [expr {int(floor(($target - [get_property $pin arrival_max_rise] - $partition_latency) / $step_ps))}]
     if {$count > 0} {
-      foreach mux {u_core_test_mux.u_mux u_hclk_test_mux.u_mux} {
-        lassign [[$block findInst $mux] getLocation] x y
-        insert_delay_chain [list $mux/A1] $count BUFx2_ASAP7_75t_R [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr inserted $count
-      }
+      set name [get_full_name $pin]
+      set box [[[$block findInst [file dirname $name]] findITerm scan_clk] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      insert_delay_chain [list $name] $count BUFx2_ASAP7_75t_R [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr inserted $count
+    }
+  }
+  foreach mux $muxes {
+    set count [expr {int(floor(($target - [dict get $means $mux]) / $step_ps))}]
+    if {$count > 0} {
+      lassign [[$block findInst $mux] getLocation] x y
+      insert_delay_chain [list $mux/A1] $count BUFx2_ASAP7_75t_R [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr inserted $count
+      puts "Scan shift: $count delay buffers ahead of $mux"
     }
   }
   sta::network_changed_non_sdc
-  puts "Scan shift: inserted $inserted delay buffers"
+  puts [format "Scan shift: inserted %d delay buffers towards %.1f ps" $inserted $target]
 }
