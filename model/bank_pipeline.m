@@ -7,7 +7,7 @@ const
   THRESHOLD: 2;
   RECORD_SLOTS: 4;
 
-  -- Set false to drop the written register at T5; the read that meets the
+  -- Set false to drop the written register at T5. The read that meets the
   -- write of the operation three ahead then takes the SRAM data.
   THREE_AHEAD_MATCH: true;
 
@@ -226,7 +226,7 @@ var
   taken: boolean;
   choice: 0..ENTRIES;
 begin
-  -- T7: level, record and write at the end of the cycle
+  -- T7 level, record and write at the end of the cycle
   push_record := false;
   undefine next_written;
   next_written.valid := false;
@@ -253,7 +253,7 @@ begin
     next_written.sibling := sibling;
   endif;
 
-  -- T6: the loop, a two-way select and the saturating add
+  -- T6 loop of two-way select and saturating add
   undefine next_result;
   next_result.valid := false;
   if operand.valid then
@@ -277,7 +277,7 @@ begin
     endif;
   endif;
 
-  -- T5: forward from the operations two and three ahead
+  -- T5 forward from the operations two and three ahead
   undefine next_operand;
   next_operand.valid := false;
   if read.valid then
@@ -328,7 +328,7 @@ begin
     endif;
   endif;
 
-  -- SRAM write by mask: only the entry's own half changes
+  -- Write the entry's half of the SRAM word by mask
   if result.valid then
     write_word := word_of(result.entry);
     memory[write_word][half_of(result.entry)] := next_written.value;
@@ -344,10 +344,10 @@ begin
     fabric_level[result.entry] := new_level;
   endif;
 
-  -- T4: crossbar register into the bank's issue register
+  -- T4 crossbar register into the bank's issue register
   next_issue := crossbar;
 
-  -- T3: arbitration while the bank holds a credit, merge of one entry
+  -- T3 arbitrate while the bank holds a credit, merge one entry
   any_request := exists r: requester_t do requests[r].valid endexists;
   taken := any_request & credit > 0;
   clear_op(next_crossbar);
@@ -373,7 +373,7 @@ begin
     next_crossbar.entry := requests[winner].entry;
     next_crossbar.delta := merged;
 
-    -- reference: one saturating add per merged operation, in grant order
+    -- Update the reference once per merged operation, in grant order
     alias ref: reference[requests[winner].entry] do
       ref.occupancy := saturate(ref.occupancy + merged);
       ref.change := level_of(ref.occupancy) != ref.level;
@@ -382,11 +382,11 @@ begin
     endalias;
   endif;
 
-  -- credits: one per free record slot
+  -- Count one credit per free record slot
   credit := credit - (taken ? 1 : 0) + credit_return;
   credit_return := ((result.valid & !push_record) ? 1 : 0) + (pop ? 1 : 0);
 
-  -- requesters hold a request until granted, then may offer the next
+  -- Hold each request until granted, then offer the next
   for r: requester_t do
     if r = 0 then
       choice := new0;

@@ -10,8 +10,8 @@ const
   FIFO_DEPTH: 1;
   PENDING_MAX: 24;
 
-  -- beats per burst; the TM starts a new burst once the link and the queues
-  -- are empty, while the buffer keeps its entries
+  -- Beats per burst. The TM starts a new burst once the link and the queues
+  -- are empty, while the buffer keeps its entries.
   BURST: 2;
 
   -- Set false to write the tag when Accumulate applies the allocation (the
@@ -391,7 +391,7 @@ begin
   tm_credits := tm_credits + 1;
 end;
 
--- Match: combine, compare, allocate
+-- Combine, compare and allocate at Match
 rule "match"
   input_count > 0 & message_count + messages_needed() <= MESSAGE_DEPTH
 ==>
@@ -593,7 +593,7 @@ begin
   endswitch;
 end;
 
--- egress: bypass register or crossing FIFO
+-- Egress through the bypass register or crossing FIFO
 rule "egress register loads"
   mode = FABRIC & evict_count > 0 & !egress_valid
 ==>

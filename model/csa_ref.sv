@@ -286,7 +286,7 @@ package csa_ref;
     return voq_of(device, tc);
   endfunction
 
-  // Check one observed record in slot bank; returns an empty string when it is fine
+  // Check one observed record in slot bank, returning an empty string when it is fine
   function automatic string record(int bank, int voq, int value);
     record_count++;
 

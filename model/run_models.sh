@@ -1,10 +1,5 @@
 #!/bin/sh
 # Murphi model runs
-#
-# Usage: model/run_models.sh [MODEL [CONSTANT=VALUE ...]]
-# With no argument both models run as written and must pass. With a model and
-# constants, that model runs with the constants changed, which reproduces a
-# counterexample (the run then fails with the trace in its log).
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,7 +8,7 @@ threads=4
 limit=300
 mkdir -p "$build"
 
-# find rumur, install it from Debian when missing
+# Install rumur when missing
 if ! command -v rumur >/dev/null 2>&1; then
   echo "model: rumur not found, installing the Debian package"
   apt-get install -y rumur >/dev/null 2>&1 || true
@@ -33,7 +28,7 @@ run_model() {
     return 1
   fi
 
-  # change the named constants in a copy
+  # Change the named constants in a copy
   cp "$source" "$copy"
   for setting in "$@"; do
     constant=${setting%%=*}
@@ -46,7 +41,7 @@ run_model() {
     echo "model: $name with $constant = $value"
   done
 
-  # generate and compile the verifier
+  # Generate and compile the verifier
   echo "model: generating $name"
   if ! rumur --quiet --threads $threads --output "$build/$name.c" "$copy"; then
     echo "MODEL FAIL: rumur could not read $name"
@@ -57,7 +52,7 @@ run_model() {
     return 1
   fi
 
-  # check, with a time limit
+  # Check with a time limit
   echo "model: checking $name (limit ${limit} s)"
   start=$(date +%s)
   timeout $limit "$build/$name" > "$build/$name.log" 2>&1
@@ -77,11 +72,14 @@ run_model() {
   return 0
 }
 
+# Run one model with changed constants (MODEL CONSTANT=VALUE ...) to
+# reproduce a counterexample, which then fails with the trace in its log
 if [ $# -gt 0 ]; then
   run_model "$@"
   exit $?
 fi
 
+# Run both models as written
 failed=0
 for name in credit_coalesce bank_pipeline; do
   run_model $name || failed=1

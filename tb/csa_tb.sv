@@ -71,7 +71,7 @@ module csa_tb;
     hresetn_pin = hresetn;
   end
 
-  // Design
+  // Design under test
   logic [63:0] tm_data [PORTS];
   logic tm_credit [PORTS];
   logic [255:0] fc_data;
@@ -167,7 +167,6 @@ module csa_tb;
     .ahb_resp(ahb_resp)
   );
 
-  // ---------------------------------------------------------------------------
   // AHB transfers
 
   // Serve every access from one process, so that the transfer code is built once
@@ -178,7 +177,6 @@ module csa_tb;
     ->bus_finished;
   end
 
-  // ---------------------------------------------------------------------------
   // Run selection
 
   csa_env env;

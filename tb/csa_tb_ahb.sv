@@ -30,7 +30,7 @@ module csa_tb_ahb (
     ahb_wdata = '0;
   end
 
-  // One single transfer; status 0 OKAY, 1 ERROR, 2 cut short by hresetn
+  // Run one single transfer (status 0 OKAY, 1 ERROR, 2 cut short by hresetn)
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size,
                         output logic [31:0] rdata, output int status, input logic [1:0] trans = 2'b10);
     int waits;
@@ -94,7 +94,7 @@ module csa_tb_ahb (
     end
   endtask
 
-  // An IDLE or BUSY transfer with the slave selected: OKAY with no wait state
+  // Expect OKAY with no wait state for IDLE or BUSY
   task automatic idle_transfer(input logic [1:0] trans, input logic [11:0] addr);
     @(negedge hclk);
     while (!ahb_readyout) @(negedge hclk);

@@ -25,7 +25,6 @@ package csa_tb_env;
     int seed;
     real core_period;
 
-    // ---------------------------------------------------------------------------
     // Register access
 
     task bus(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -73,7 +72,6 @@ package csa_tb_env;
       repeat (cycles) @(core_tick);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Start, drain and check
 
     task wait_init(input string label);
@@ -320,10 +318,9 @@ package csa_tb_env;
       note($sformatf("partition %0d: EVENT_COUNT %0d and TC totals checked", port, ports[port].event_count));
     endtask
 
-    // ---------------------------------------------------------------------------
     // Clock switch
 
-    // The TM moves to the new clock once the write has answered: no credit is
+    // Move the TM to the new clock once the write has answered. No credit is
     // returned while the switch is pending, and a pulse sent just before the
     // request has ended by then.
     task switch_clock(input int port, input bit to_line, input bit wait_done = 1);
@@ -348,7 +345,6 @@ package csa_tb_env;
       note($sformatf("partition %0d now runs on %s", port, to_line ? "tm_clk" : "core_clk"));
     endtask
 
-    // ---------------------------------------------------------------------------
     // Traffic
 
     function int port_voq(int port, int index);
@@ -438,7 +434,6 @@ package csa_tb_env;
 
   // Mahaleb-CSA testbench runs
 
-    // ---------------------------------------------------------------------------
     // Shared steps
 
     bit side_done;
@@ -558,7 +553,7 @@ package csa_tb_env;
       #0.2;
     endtask
 
-    // Accesses from the first hclk edge after core_rst_n rises: ERROR until the third edge
+    // Expect ERROR until the third hclk edge after core_rst_n rises
     task after_core_release(input string label);
       logic [31:0] data;
       int status;
@@ -569,7 +564,7 @@ package csa_tb_env;
       expect_equal($sformatf("%s: ID", label), data, ID_VALUE);
     endtask
 
-    // Accesses from the first hclk edge after hresetn rises: not taken before the third edge
+    // Expect no access taken before the third hclk edge after hresetn rises
     task after_hresetn_release(input string label);
       logic [31:0] data;
       logic [31:0] old_value;
@@ -582,7 +577,7 @@ package csa_tb_env;
       expect_equal($sformatf("%s: write at the first edge was not taken", label), data, old_value);
     endtask
 
-    // A port-side access right after a port reset: ERROR or the reset value, then served once PORT_IN_RESET is 0
+    // Access a partition right after its port reset
     task after_port_release(input string label, input int port);
       logic [31:0] data;
       int status;
@@ -613,7 +608,6 @@ package csa_tb_env;
       expect_equal($sformatf("%s: STATUS.PORT_STALE", label), data[15:8], 0);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Measurement windows
 
     // Cycles in which the register file can decode the start and the stop
@@ -704,7 +698,6 @@ package csa_tb_env;
       note($sformatf("%s: MEAS_UPDATES %0d", label, updates));
     endtask
 
-    // ---------------------------------------------------------------------------
     // Sustained workload
 
     task test_workload();
@@ -777,7 +770,6 @@ package csa_tb_env;
       $display("FIGURE cycles %0d", core_cycle);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Line-locked traffic through the crossing FIFOs
 
     task test_line_locked();
@@ -804,7 +796,6 @@ package csa_tb_env;
       probe_some(4);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Incast, bank conflicts and fabric backpressure
 
     task test_incast();
@@ -844,7 +835,7 @@ package csa_tb_env;
       drain("incast merged");
       probe_check(target);
 
-      // Bank conflicts: every partition on its own entries of one bank, both halves of shared words
+      // Send every partition to its own entries of one bank, both halves of shared words
       conflict_bank = $urandom_range(BANKS - 1);
       note($sformatf("incast: all partitions on bank %0d", conflict_bank));
       begin
@@ -937,7 +928,6 @@ package csa_tb_env;
       drain("bank fairness");
     endtask
 
-    // ---------------------------------------------------------------------------
     // Saturation, threshold edges and maximum deltas under backpressure
 
     task step_event(input int port, input int voq, input int delta);
@@ -1207,7 +1197,6 @@ package csa_tb_env;
       overflow_full_queue();
     endtask
 
-    // ---------------------------------------------------------------------------
     // Register interface
 
     task ahb_expect(input string label, input bit write, input logic [11:0] addr, input logic [2:0] size,
@@ -1463,8 +1452,7 @@ package csa_tb_env;
       probe_some(3);
     endtask
 
-    // ---------------------------------------------------------------------------
-    // Review hazards of the coalescing buffer and the bank pipeline
+    // Coalescing buffer and bank pipeline hazards
 
     task test_hazards();
       int victim [PORTS];
@@ -1575,7 +1563,8 @@ package csa_tb_env;
       drain("triples");
       for (int j = 0; j < 4; j++) probe_check(entry[j]);
 
-      // Same cycle from two partitions: merged, so either outcome of the records is allowed
+      // Update one entry from two partitions in one cycle. The updates are merged, so either
+      // outcome of the records is allowed.
       entry[0] = $urandom_range(VOQS - 1) & ~12'h100;
       tm_queue[0].push_back(one_event(entry[0], 990));
       drain("preload merge");
@@ -1644,7 +1633,7 @@ package csa_tb_env;
         for (int s = 0; s < COALESCE_DEPTH; s++) tm_queue[p].push_back({event_word(second[p][s], int'(SUM_TARGET) - part[p][s]), 32'h0});
       end
 
-      // Evict the second entries through event 0; the flush sweeps the third
+      // Evict the second entries through event 0, and let the flush sweep the third
       for (int p = 0; p < PORTS; p++) begin
         for (int s = 0; s < COALESCE_DEPTH; s++) tm_queue[p].push_back(one_event(third[p][s], int'(SUM_TARGET)));
       end
@@ -1708,7 +1697,6 @@ package csa_tb_env;
       end
     endtask
 
-    // ---------------------------------------------------------------------------
     // Clock switches
 
     task switch_sweep(input bit to_line, input int offset_base);
@@ -1778,8 +1766,8 @@ package csa_tb_env;
       test_busy_writes();
     endtask
 
-    // Run the flush timer of partition 0 through a switch each way; the
-    // switch holds the timer while it is pending
+    // Run the flush timer of partition 0 through a switch each way. The
+    // switch holds the timer while it is pending.
     task switch_with_timer();
       int held [3];
       note("switch: partition 0 switched both ways with FLUSH_PERIOD 4");
@@ -1801,7 +1789,6 @@ package csa_tb_env;
       for (int k = 0; k < 3; k++) probe_check(held[k]);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Core reset
 
     task test_core_reset();
@@ -1817,7 +1804,7 @@ package csa_tb_env;
       random_traffic(600, -300, 2000);
       wait_core(350);
 
-      // Reset the core alone in mid-traffic; the TMs go with it
+      // Reset the core alone in mid-traffic, and the TMs with it
       note("core_reset: core_rst_n alone in mid-traffic for 20 ns");
       core_rst_n = 1'b0;
       ->pins_changed;
@@ -1877,7 +1864,6 @@ package csa_tb_env;
       drain("after sweep");
     endtask
 
-    // ---------------------------------------------------------------------------
     // Port resets
 
     task test_port_reset();
@@ -1889,7 +1875,7 @@ package csa_tb_env;
       fc_mode = FC_ALWAYS;
       set_thresholds(3000, 6000, 9000, 12000, 15000, 18000, 21000);
 
-      // Port reset of each partition alone after a drain and a flush: the state stays exact
+      // Reset each partition alone after a drain and a flush, which keeps the state exact
       random_traffic(150, -300, 2000);
       drain("before drained port reset");
       for (int p = 0; p < PORTS; p++) begin
@@ -1921,7 +1907,8 @@ package csa_tb_env;
       drain("after drained port reset");
       probe_some(3);
 
-      // Port reset in mid-traffic: others exact, the partition's entries lose at most what it held
+      // Reset one partition in mid-traffic. The others stay exact, and its entries
+      // lose at most what it held.
       note("port_reset: port_rst_n[5] alone in mid-traffic");
       make_pool(5, 60, pool);
       foreach (pool[k]) event_log[pool[k]].delete();
@@ -2041,7 +2028,6 @@ package csa_tb_env;
       probe_some(3);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Resets together, at minimum length, from random states
 
     task test_reset_mix();
@@ -2131,7 +2117,6 @@ package csa_tb_env;
       end
     endtask
 
-    // ---------------------------------------------------------------------------
     // Stopped tm_clk and late register-port answers
 
     task test_stall();
@@ -2268,9 +2253,7 @@ package csa_tb_env;
       end
     endtask
 
-    // ---------------------------------------------------------------------------
-    // Writes while a switch or a probe is pending, which the interface
-    // description says are ignored
+    // Ignored writes while a switch or a probe is pending
 
     task test_busy_writes();
       logic [31:0] data;
@@ -2324,7 +2307,6 @@ package csa_tb_env;
       wait_credits("busy_writes");
     endtask
 
-    // ---------------------------------------------------------------------------
     // Random mix
 
     task test_random();

@@ -170,7 +170,7 @@ package csa_tb_pkg;
     if (port == trace_port) note($sformatf("MODEL flush p%0d", port));
   endfunction
 
-  // Drop what a port reset discards; the entries it touched can only be bounded
+  // Drop what a port reset discards, and bound the entries it touched
   function automatic void port_reset_model(int port, bit drained);
     ports[port].clear();
     tm_queue[port].delete();
@@ -188,7 +188,7 @@ package csa_tb_pkg;
     for (int p = 0; p < PORTS; p++) for (int v = 0; v < VOQS; v++) touched[p][v] = 0;
   endfunction
 
-  // Next beat of the sustained workload: one miss that evicts and one hit
+  // Build a workload beat of one evicting miss and one hit
   function automatic logic [63:0] workload_beat(int port);
     int phase;
     int index;

@@ -1,13 +1,5 @@
 #!/bin/sh
-# Own simulations of csa_top
-#
-# Usage: tests/run_sims.sh [TEST [PLUSARG ...]]
-# With no argument every test runs. Plusargs go to the one named test. These
-# bad inputs must each end in FAIL: clock_switch +fault=interlock (one switch
-# with both gates open), clock_switch +fault=glitch (a 200 ps pulse at one
-# port_clk monitor), clock_switch +fault=lost_event (one beat dropped at the TM
-# but counted), latency +late_flit=20 (fc_ready low for 20 cycles), and
-# four_state +fault=x (one upd_valid forced unknown).
+# Icarus simulations of csa_top
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -33,7 +25,7 @@ run_test() {
     return 1
   fi
 
-  # compile with the kit's cell models, read in place
+  # Compile with the kit's cell models read in place
   echo "sim: compiling $name"
   if ! iverilog -g2012 -o "$out/$name.vvp" -s ${name}_tb -I tests/common \
       $rtl tb/models/fakeregfile_128x64.v \
@@ -46,7 +38,7 @@ run_test() {
     return 1
   fi
 
-  # run, printing progress, and look for the verdict
+  # Run and look for the verdict
   echo "sim: running $name $*"
   start=$(date +%s)
   timeout 1200 vvp -n "$out/$name.vvp" "$@" 2>&1 | grep --line-buffered -v 'VCD info' | tee "$out/$name.log"
@@ -59,11 +51,18 @@ run_test() {
   return 1
 }
 
+# Run one test with its plusargs. Each of these bad inputs must end in FAIL:
+#   clock_switch +fault=interlock (one switch with both gates open)
+#   clock_switch +fault=glitch (a 200 ps pulse at one port_clk monitor)
+#   clock_switch +fault=lost_event (one beat dropped at the TM but counted)
+#   latency +late_flit=20 (fc_ready low for 20 cycles)
+#   four_state +fault=x (one upd_valid forced unknown)
 if [ $# -gt 0 ]; then
   run_test "$@"
   exit $?
 fi
 
+# Run every test
 failed=0
 for name in clock_switch latency four_state; do
   run_test $name || failed=1

@@ -37,10 +37,10 @@ module fakeregfile_128x64 (
   end
 
   // A read and a write of one word on one edge give unknown read data in the
-  // bits that the write's mask selects; the other bits read the stored data.
+  // bits that the write's mask selects, and the other bits read the stored data.
   // Both clocks come from one source, so a port whose high phase is still
   // running took its edge together with the other port. Phase flags change
-  // at once so that the other port sees them within the same time step;
+  // at once so that the other port sees them within the same time step, and
   // everything that reaches rdata_out changes after the edge.
   always @(posedge rclk or negedge rclk) begin
     if (!rclk) begin

@@ -1,6 +1,6 @@
 # H-tree wire by layer
 
-# Usage: openroad -exit -no_init tests/clock_report/htree_layers.tcl (HTREE_ODB names the routed database)
+# Read the routed database that HTREE_ODB names (run under openroad -exit -no_init)
 read_db $::env(HTREE_ODB)
 set block [ord::get_db_block]
 set rule_name [expr {[info exists ::env(HTREE_RULE)] ? $::env(HTREE_RULE) : "htree_spaced"}]

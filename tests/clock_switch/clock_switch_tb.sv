@@ -17,7 +17,8 @@ module clock_switch_tb;
 
   string fault = "";
 
-  // Pulse monitors at each clock switch output; glitch reaches a monitor only, never the design
+  // Pulse monitors at each clock switch output
+  // The glitch input reaches a monitor only, never the design.
   logic [PORTS-1:0] glitch = '0;
   wire [PORTS-1:0] switch_clk = glitch | {dut.u_port7.u_clk_switch.clk_out, dut.u_port6.u_clk_switch.clk_out,
                                           dut.u_port5.u_clk_switch.clk_out, dut.u_port4.u_clk_switch.clk_out,
@@ -63,8 +64,9 @@ module clock_switch_tb;
     #0.01;
   endtask
 
-  // Updates at each partition's boundary; they are registered on core_clk
-  // edges, so the mid-cycle value is the one that the next edge transfers
+  // Updates at each partition's boundary
+  // They are registered on core_clk edges, so the mid-cycle value is the one
+  // that the next edge transfers.
   wire [PORTS-1:0] upd_valid = {dut.u_port7.upd_valid, dut.u_port6.upd_valid, dut.u_port5.upd_valid, dut.u_port4.upd_valid,
                                 dut.u_port3.upd_valid, dut.u_port2.upd_valid, dut.u_port1.upd_valid, dut.u_port0.upd_valid};
   wire [PORTS-1:0] upd_ready = {dut.u_port7.upd_ready, dut.u_port6.upd_ready, dut.u_port5.upd_ready, dut.u_port4.upd_ready,
@@ -192,7 +194,7 @@ module clock_switch_tb;
     phase = 1;
     check_source(1'b1);
 
-    // Break the interlock of one switch for a while: both sources reach the OR
+    // Break the interlock of one switch for a while, so both sources reach the OR
     if (fault == "interlock") begin
       $display("%s: fault injected: partition 2 core gate forced open", TEST);
       force dut.u_port2.u_clk_switch.core_enable_q = 1'b1;

@@ -10,7 +10,7 @@
     $display("%s: error: %s", TEST, message);
   endtask
 
-  // Clocks: core_clk 941 ps, tm_clk 1000 ps, hclk 4 ns
+  // Clocks (core_clk 941 ps, tm_clk 1000 ps, hclk 4 ns)
   logic core_clk = 1'b0;
   logic tm_clk = 1'b0;
   logic hclk = 1'b0;
@@ -161,7 +161,7 @@
     if (total > 0) fail($sformatf("%s: %0d beats never sent", label, total));
   endtask
 
-  // AHB-Lite single transfer; resp 0 OKAY, 1 ERROR
+  // Run one AHB-Lite single transfer (resp 0 OKAY, 1 ERROR)
   task automatic ahb(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                      output logic [31:0] rdata, output bit resp);
     int waits;

@@ -48,7 +48,7 @@ namespace eval flat_constraints {
     return $result
   }
 
-  # Top SDC: skip arcs disabled on the partition views, since each copy's own SDC takes their place
+  # Skip the top's disabled arcs on partition views, since each copy's own SDC takes their place
   proc instead_set_disable_timing {args} {
     if {[hierarchical [lindex $args end]]} {
       skip set_disable_timing_on_partition_view
@@ -57,7 +57,7 @@ namespace eval flat_constraints {
     saved_set_disable_timing {*}$args
   }
 
-  # Partition SDC: keep the top's clocks, drivers, loads and port budgets
+  # Keep the top's clocks, drivers, loads and port budgets over the partition's
   proc instead_source {args} {
     if {[file tail [lindex $args end]] eq "sdc.tcl"} {
       return
@@ -87,7 +87,7 @@ namespace eval flat_constraints {
     skip set_output_delay
   }
 
-  # Top SDC: leave out the TM port delays. The session sets them from the mean arrival at each partition's
+  # Leave out the top's TM port delays. The session sets them from the mean arrival at each partition's
   # TM registers, which the top's reference pin no longer stands for once the port clocks are defined.
   proc top_port_delay {command arguments} {
     set names {}
@@ -120,7 +120,7 @@ namespace eval flat_constraints {
     return [list -clock $clock]
   }
 
-  # Partition SDC: name each copy's port_clk apart (port_clk0 to port_clk7)
+  # Name each copy's port_clk apart (port_clk0 to port_clk7)
   proc instead_create_generated_clock {args} {
     variable partition
     set name [lsearch -exact $args -name]
@@ -130,7 +130,7 @@ namespace eval flat_constraints {
     saved_create_generated_clock {*}$args
   }
 
-  # Partition SDC: a port that the top lacks is the copy's own pin
+  # Map a partition port that the top lacks to the copy's own pin
   proc instead_get_ports {args} {
     variable partition
     set found [saved_get_ports -quiet {*}$args]
@@ -143,7 +143,7 @@ namespace eval flat_constraints {
     return $found
   }
 
-  # Partition SDC: port_clk is the copy's own
+  # Map port_clk to the copy's own clock
   proc instead_get_clocks {args} {
     variable partition
     set patterns [lmap pattern [lindex $args end] {

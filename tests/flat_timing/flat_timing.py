@@ -114,7 +114,7 @@ def judge_tm_ports(label, rows, failures):
 
 
 def print_tm_ports(tm_results):
-    """Print the TM port table and one result line for each mode, corner, group and check; return the budgets."""
+    """Print the TM port table and a result line per mode, corner, group and check, and return the budgets."""
     budgets = {result["budget"] for result in tm_results.values() if result["budget"] is not None}
     if not tm_results:
         return budgets

@@ -221,7 +221,7 @@ if {$block_name eq "csa_port"} {
   judge pins/fc/east [expr {$fc_west ne "" && $fc_west > $tm_east}] "flow-control pins start at x = $fc_west um, east of the last TM pin at $tm_east um"
 }
 
-# Macros: orientation and keep-outs
+# Macro orientation and keep-outs
 set turned {}
 set intruders {}
 set keep_outs {}

@@ -96,7 +96,7 @@ def check_files(folder):
 
 
 def run_tool(name, command, script, suffix, work):
-    """Run one session; its script prints CHECK lines and ends with SESSION DONE."""
+    """Run one session, whose script prints CHECK lines and ends with SESSION DONE."""
     script_path = work / f"{name}.{suffix}"
     log_path = work / f"{name}.log"
     script_path.write_text(script)
@@ -124,7 +124,8 @@ def run_tool(name, command, script, suffix, work):
     return failures
 
 
-# Tcl shared by the sessions: an error in a step becomes a CHECK FAIL line, and the session goes on
+# Shared Tcl of the sessions
+# An error in a step becomes a CHECK FAIL line, and the session goes on.
 TCL_HELPERS = r"""
 proc step {text script} {
   if {[catch {uplevel #0 $script} result]} {
