@@ -43,13 +43,16 @@ if {[info commands detailed_placement_of_all] eq ""} {
 }
 
 # Route again around pins that lose their access points
-# A detailed route that starts on the routed top recomputes pin access among the wires already laid, and
-# stopped with DRT-1231 on cells that no repair had touched (top-r4). Each such cell's nets are unrouted,
-# and the router runs again, up to eight times.
+# A detailed route that starts on the routed top computes pin access only for the pins of the nets that it
+# routes, then rips up neighbouring nets to clear its markers, and stopped with DRT-1231 on their pins
+# (top-r4: the scan enables of u_bank0.u_record_fifo.read_pointer[0], then of a crossbar arbiter register,
+# with no repair near either). Each such cell's nets are unrouted and the router runs again; after three
+# attempts every signal wire is unrouted and the whole top is routed again on its guides.
 if {[info commands detailed_route_once] eq ""} {
   rename detailed_route detailed_route_once
   proc detailed_route {args} {
-    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
       set ::drt_output ""
       set command [list detailed_route_once {*}$args]
       if {![catch {tee -variable ::drt_output $command} message]} {
@@ -58,21 +61,25 @@ if {[info commands detailed_route_once] eq ""} {
       if {![regexp {Pin (\S+) does not have access point} $::drt_output -> pin_name]} {
         error $message
       }
-      set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 on $pin_name, an instance not found in the database"
+      if {$attempt < 3} {
+        set inst [$block findInst [file dirname $pin_name]]
+        if {$inst eq "NULL"} {
+          error "DRT-1231 on $pin_name, an instance not found in the database"
+        }
+        set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+      } else {
+        set nets [$block getNets]
       }
       set unrouted 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      foreach net $nets {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr unrouted
         }
       }
-      puts "ECO: attempt $attempt stopped on $pin_name without access point, $unrouted of its nets unrouted"
+      puts "ECO: attempt $attempt stopped on $pin_name without access point, $unrouted nets unrouted"
     }
-    error "ECO: detailed route stopped on pins without access points in eight attempts"
+    error "ECO: detailed route stopped on pins without access points in four attempts"
   }
 }
 
