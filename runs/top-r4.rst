@@ -147,8 +147,9 @@ both checks open.
 
 The IR sum of both levels (``make ir-sum``) reads 1.08% on VDD and 1.10% on VSS against 3%. The scan shift
 simulation (``make sim-scan``) passed on the partition's routed netlist (2 chains, no mismatch), and on the
-routed top with it (18 chains, 43,737 scan flops) it was stopped by its 40-minute limit at 8,000 of 10,008
-shift cycles, while sign-off shared the machine, so the top's chains are not checked on this layout.
+routed top with it (18 chains, 43,737 scan flops) it was first stopped by a 40-minute limit at 8,000 of
+10,008 shift cycles, while sign-off shared the machine. Run again without the limit, it passed on
+all 18 chains in 61 minutes (``scan_shift PASS``, no mismatch).
 
 
 Checks across the hierarchy
@@ -208,4 +209,3 @@ Open
 * The CSR write bus from the register file to the partitions (flat timing -63.3 ps).
 * The clock budgets of the hierarchy that the clock report lists as over.
 * The line-locked TM ports at the top, as ``tool:`` rows with flat timing standing in.
-* The scan shift simulation of the routed top, which did not finish.
