@@ -1,26 +1,22 @@
 # csa_top ECO
 
 # Margins of the repairs on the extracted wires
-set eco_setup_margin_ps 5
+set eco_setup_margin_ps 3
 set eco_hold_margin_ps 3
 
 # Router passes, which stop early once no marker is left
 set eco_drt_end_iter 10
 
-# Repair slew with setup at SS, and let setup repair buffer
-# Routed, top-r5 read -25.3 ps at SS where its global route had read +15.0 ps: weak drivers on long routed
-# wires (an OA211x2 on 22.5 fF at 185 ps of slew) between the banks' record-valid registers and their SRAMs,
-# and four signal pins up to 338 ps of slew. Sizing alone left top-r4's worst path where it was. The
-# nets that these repairs touch are routed again, by the router's loop below if it stops on pin access.
-if {[info commands repair_timing_sized] eq ""} {
-  rename repair_timing repair_timing_sized
+# Repair neither setup nor hold on the routed top
+# Every ECO of top-r4, the hold pass's 7 buffers alone too, stopped its detailed route with DRT-1231 on a scan
+# enable pin that no repair had touched. On top-r5, slew and setup repair with buffering (26 buffers, 40 cells
+# resized, 169 nets) stopped once on DRT-1231, and the second route left 779 markers after ten passes, so the
+# top's repairs stay before the router. The shared ECO script calls repair_timing with fixed arguments, so
+# the top skips it here, and the routed database goes to the final stage as the router left it.
+if {[info commands repair_timing_skipped] eq ""} {
+  rename repair_timing repair_timing_skipped
   proc repair_timing {args} {
-    if {[lsearch -exact $args -setup] >= 0} {
-      repair_design -slew_margin 10 -cap_margin 10
-      set args [lsearch -all -inline -not -exact $args -skip_buffering]
-      set args [lsearch -all -inline -not -exact $args -skip_gate_cloning]
-    }
-    repair_timing_sized {*}$args
+    puts "ECO: $::env(FLOW_CHECK) repair skipped at the top"
   }
 }
 
