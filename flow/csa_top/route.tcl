@@ -33,11 +33,25 @@ if {[info commands global_route_by_length] eq ""} {
 # OpenSTA gives a net under case analysis no slew, so the repairs passed four pins that sign-off, which
 # checks every net, found over 320 ps on the routed top (top-r4). The worst, a record-valid register's scan
 # enable at 520 ps, hung on 163 um of routed wire behind a BUFx16f that the estimate had found fast enough.
+# Keep a quarter of the slew and load limits in hand, whatever the calling script asks
+# Routed and extracted, four pins of top-r5 read 331 to 338 ps against 320, on nets that the estimate, repaired
+# with a tenth in hand, had found within 288 ps: the routed slew came at least 17% above the estimate.
+set ::repair_design_margin_pct 25
 if {[info commands repair_design_functional] eq ""} {
   rename repair_design repair_design_functional
   proc repair_design {args} {
+    set kept {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set arg [lindex $args $index]
+      if {$arg in {-slew_margin -cap_margin}} {
+        incr index
+      } else {
+        lappend kept $arg
+      }
+    }
     unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
-    repair_design_functional -max_wire_length 120 {*}$args
+    repair_design_functional -max_wire_length 120 -slew_margin $::repair_design_margin_pct \
+      -cap_margin $::repair_design_margin_pct {*}$kept
     read_constraints
     set_propagated_clock [all_clocks]
   }
@@ -45,6 +59,9 @@ if {[info commands repair_design_functional] eq ""} {
 
 # Margins of the repair on the global route
 # Setup at SS came out 10 ps worse routed than on the global route's estimate, and FF hold 8.5 ps (top-r4).
-set grt_setup_margin_ps 15
+# In top-r5 the stage ended at +15.0 ps on its estimate and the extracted top read -25.3 ps, 40 ps apart, on
+# the banks' paths into their SRAMs' write data; the same database, routed again globally, read -3.8 ps. The
+# setup margin covers that gap with 10 ps to spare.
+set grt_setup_margin_ps 50
 set grt_hold_margin_ps 15
 set grt_scan_hold_margin_ps 15

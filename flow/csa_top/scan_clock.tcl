@@ -60,6 +60,14 @@ proc registers_below {net} {
   return $pins
 }
 
+# Delay the hclk side's scan leg beyond the estimate's balance
+# Routed and extracted, the hclk side's registers came 45 to 55 ps before the core side's in scan shift at SS
+# (top-r5: 343 to 359 ps against about 400 ps), where the placement estimate had balanced them within 11 ps,
+# and the AHB bridge's paths into the register file missed hold by 19.2 ps at FF. The extracted arrivals of the
+# hclk side also fell 40 to 60 ps further below the global route's estimate than the core side's did, so the
+# repairs on either estimate did not see the miss. The allowance is two more buffer steps on that leg.
+set ::hclk_scan_leg_allowance_ps 45.0
+
 # Delay scan_clk to each test mux and partition pin, so that every branch shifts on one edge
 # scan_clk reaches each partition's pin straight from its port, while the top's registers take it behind
 # their test muxes, the core side with the tree that delays it to the partitions' latency and the hclk side
@@ -111,7 +119,8 @@ proc balance_scan_clock {} {
     }
   }
   foreach mux $muxes {
-    set count [expr {int(floor(($target - [dict get $means $mux]) / $step_ps))}]
+    set allowance [expr {$mux eq "u_hclk_test_mux.u_mux" ? $::hclk_scan_leg_allowance_ps : 0.0}]
+    set count [expr {int(floor(($target + $allowance - [dict get $means $mux]) / $step_ps))}]
     if {$count > 0} {
       lassign [[$block findInst $mux] getLocation] x y
       insert_delay_chain [list $mux/A1] $count BUFx2_ASAP7_75t_R [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
