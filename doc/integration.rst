@@ -8,10 +8,28 @@ copy contains eight copies of the hardened partition ``csa_port``
 at the ports is given in the Mahaleb-CSA interface, and the design and its
 budgets in the Mahaleb-CSA specification.
 
-Neither level passes sign-off yet. Every measured figure in these notes is
-interim and names the run that it comes from. Runs top-r3 and port-r3 were built
-together (top-r3 holds eight copies of port-r3). Run port-r4 is a later
-partition, built on its own, and no top has been built on it yet.
+The partition is signed off as run port-r5, which passes sign-off in all three
+modes. The top is routed as run top-r5, which holds eight copies of port-r5, but
+it is not signed off. Every measured figure in these notes is therefore interim
+and names its run, which is top-r5 or port-r5 wherever those runs measured it.
+The top's figures will move when these items are closed:
+
+.. table:: Open items of the top's sign-off (top-r5)
+
+   ============================ =================================================================
+   Item                         Figure
+   ============================ =================================================================
+   Setup at SS                  -25.3 ps on 112 endpoints in both functional modes, from the
+                                banks' ``new_record_valid`` registers into their SRAMs' write data
+   Hold in scan shift at FF     -19.2 ps on 95 endpoints, from the AHB bridge's held write data
+                                into the register file
+   Slew at SS                   four signal pins at up to 337.8 ps against 320 ps
+   Line-locked TM ports         counted by sign-off from the ideal ``tm_clk`` edge, which the
+                                Clocks and balancing section explains
+   ============================ =================================================================
+
+In the top's sign-off, hold in fabric-locked mode passes with +4.6 ps at FF, and
+in line-locked mode only the TM ports miss.
 
 Hand-off views
 --------------
@@ -21,7 +39,8 @@ databases of the final stages of both levels. It takes the final stages as the
 build holds them and never reroutes a block. ``stamps.txt`` in the folder names
 the two final stages and says when their stamps come from older flow files, and
 ``files.txt`` lists every file with its SHA-256. The target took about six minutes
-on three cores for top-r3 and port-r3.
+on three cores for top-r3 and port-r3. It has not been run on top-r5 and port-r5
+yet, so you must run it again before you take views of those runs.
 
 .. table:: Views in ``build/handoff``
 
@@ -35,12 +54,12 @@ on three cores for top-r3 and port-r3.
                                                   the level (``flow/scripts/abstract.tcl``)
    Liberty     ``csa_port_SS.lib``, ``_TT``,      ``write_timing_model``, one OpenROAD session for each corner, on
                ``_FF``, and the same for          that corner's SPEF, from ``flow/csa_port/views.sdc`` or
-               ``csa_top``                        ``flow/csa_top/views.sdc``; the top's on the partition views
-                                                  written just before
+               ``csa_top``                        ``flow/csa_top/views.sdc``. The top's rest on the partition
+                                                  views made just before
    Netlist     ``csa_port.v``, ``csa_top.v``      Copied from the final stage. ``csa_top.v`` instantiates
                                                   ``csa_port`` and the SRAMs as cells, and both keep the
                                                   taps, fillers and decaps, which have no Liberty
-   SPEF        ``csa_port_SS.spef``, ``_TT``,     SS copied from the final stage; TT and FF extracted again from
+   SPEF        ``csa_port_SS.spef``, ``_TT``,     SS copied from the final stage, TT and FF extracted again from
                ``_FF``, and the same for          the final database, each in a session of its own
                ``csa_top``                        (``flow/scripts/handoff.tcl``)
    SDC         ``constraints/csa_port/*.sdc``,    Copies of ``constraints/``, three modes for each level, and
@@ -77,8 +96,9 @@ timing or layout.
 Outline and pins
 ----------------
 
-Both outlines are fixed. The block has no halo of its own, and its core starts
-1.08 um inside the die edge.
+Both outlines are fixed, and the final layouts of top-r5 and port-r5 match the
+table. The block has no halo of its own, and its core starts 1.08 um inside the
+die edge.
 
 .. table:: Outlines
 
@@ -92,7 +112,7 @@ Both outlines are fixed. The block has no halo of its own, and its core starts
 Signal pins are 0.018 x 0.144 um on M3 on the north and south edges, and
 0.144 x 0.024 um on M4 on the west edge. Buses run from bit 0 upward, west to
 east along the north and south edges and south to north along the west edge.
-Positions are pin centres, from the LEF of top-r3.
+Positions are pin centres, from the final layout of top-r5.
 
 .. table:: Pins of ``csa_top``
 
@@ -115,7 +135,8 @@ Positions are pin centres, from the LEF of top-r3.
 
 The partitions stand in a row from the west at y = 5.94 um, ``u_port0`` at
 x = 6.012 um and each next one 50.5 um further east, each above its own TM pins.
-Inside the top, a partition's pins face the top's logic as follows.
+Inside the top, a partition's pins face the top's logic as follows (final
+layout of port-r5).
 
 .. table:: Pins of ``csa_port``
 
@@ -134,6 +155,7 @@ Inside the top, a partition's pins face the top's logic as follows.
 Supplies and keep-outs
 ----------------------
 
+The supply pins below are those of the final layouts of top-r5 and port-r5.
 The top's supply pins are 44 ``VDD`` and 44 ``VSS`` straps on M7, 0.544 um
 wide, running north to south from y 1.071 to 237.339 um at a pitch of 10.8 um
 (``VDD`` from x 3.480 to 468.424 um, each ``VSS`` 0.672 um west of its
@@ -142,14 +164,16 @@ wide, running north to south from y 1.071 to 237.339 um at a pitch of 10.8 um
 from M6.
 
 The top's LEF obstructs M1 to M7 over the whole outline, so your routing
-crosses the block on M8 and M9 only. The partition's LEF obstructs M1 to M5
-over its outline, and the top crosses the partitions on M6 and M7.
+crosses the block on M8 and M9 only. The routed top-r5 has no wire above M7.
+The partition's LEF obstructs M1 to M5 over its outline, and the top crosses
+the partitions on M6 and M7.
 
 The GDS holds no layout for the SRAMs. The kit's ``fakeregfile_128x64`` has an
 empty cell, so the 16 instances are empty, and you must place the real memory's
-layout there. In the GDS of top-r3, the kit cells used in both levels have every
-shape twice (the top's stream-out merges them from the kit and again from the
-partition's GDS). The copies coincide exactly.
+layout there. The top's stream-out merges the kit cells from the kit and again
+from the partition's GDS, so the kit cells used in both levels hold every shape
+twice. In the hand-off GDS of top-r3 the copies coincide exactly. The GDS of
+top-r5 has not been checked for this.
 
 Clocks and balancing
 --------------------
@@ -168,49 +192,76 @@ Clocks and balancing
 
 For your clock tree, treat each clock pin of ``csa_top`` as a sink whose
 insertion delay is the mean arrival at the registers behind it. That mean is
-also the edge that the block's port budgets count from. The figures are
-sign-off's own measure on the routed top-r3 with extracted parasitics, over the
-top's own registers, since a partition's registers lie inside its view.
+also the edge that the block's port budgets count from. A register's arrival is
+taken midway between its early and late arrival, with the 5% derates, on the
+routed layout with extracted parasitics. The figures of ``core_clk``, ``hclk``
+and ``scan_clk`` are sign-off's own measure over the top's own registers, since
+a partition's registers lie inside its view.
 
-.. table:: Mean register arrival behind each ``csa_top`` clock pin (ps, top-r3 sign-off, interim)
+.. table:: Mean register arrival behind each ``csa_top`` clock pin (ps, interim)
 
-   ============ ==================================== ====== ====== ======
-   Clock        Modes                                SS     TT     FF
-   ============ ==================================== ====== ====== ======
-   ``core_clk`` ``fabric_locked``, ``line_locked``   740.6  544.2  433.1
-   ``hclk``     ``fabric_locked``, ``line_locked``   210.1  151.2  118.2
-   ``scan_clk`` ``scan_shift``                       778.1  582.3  467.8
-   ``tm_clk``   ``line_locked``                      none   none   none
-   ============ ==================================== ====== ====== ======
+   ============ ==================================== ====== ============ ====== ==================================
+   Clock        Modes                                SS     TT           FF     Run
+   ============ ==================================== ====== ============ ====== ==================================
+   ``core_clk`` ``fabric_locked``, ``line_locked``   400.4  308.5        257.7  top-r5 sign-off
+   ``hclk``     ``fabric_locked``, ``line_locked``   177.6  132.5        108.6  top-r5 sign-off
+   ``scan_clk`` ``scan_shift``                       411.1  316.8        264.8  top-r5 sign-off
+   ``tm_clk``   ``line_locked``                      407.0  not measured 279.1  flat timing of top-r5 with port-r5
+   ============ ==================================== ====== ============ ====== ==================================
 
-``tm_clk`` reaches only the partitions, so no register of the top measures it.
-The top's tree brings it to the eight partition pins at 193.6 to 260.8 ps at SS
-and 113.1 to 170.5 ps at FF (final stage of top-r3), and inside a partition the
-mean ``port_clk`` arrival in line-locked mode is 463.6, 334.1 and 261.0 ps from
-its pin at SS, TT and FF (port-r3 sign-off). The mean ``tm_clk`` arrival at the
-partitions' TM registers is therefore about 660 to 725 ps at SS, a sum of those
-two figures rather than a measurement. The architecture counts the line-locked
-TM budgets from that mean, and the top's sign-off counts them from the ideal
-``tm_clk`` edge, so they miss there by about the latency (top-r3: -486 ps of
-setup on ``tm<i>_credit`` and -532 ps of hold on ``tm<i>_data`` at SS).
+``tm_clk`` reaches registers only inside the partitions, so sign-off finds no
+register of the top to measure it by. Its row is measured by flat timing of
+both routed netlists, each with its own parasitics, as the mean over the 32,784
+``port_clk`` registers of the eight partitions in line-locked mode. Flat timing
+runs at SS and FF only, so TT is not measured.
 
-.. table:: Other clock figures (SS unless stated, interim)
+The TM budgets count from the mean of each partition's own TM registers, the 64
+that capture ``tm<i>_data`` and the 2 that drive ``tm<i>_credit``. In
+line-locked mode that mean lies at 397.4 to 399.8 ps at SS and 275.7 to
+277.5 ps at FF, depending on the partition. In fabric-locked mode, on
+``core_clk``, it lies at 383.5 to 386.3 ps at SS and 266.6 to 269.3 ps at FF.
+The partitions' registers as a whole lie at a mean of 391.8 to 394.7 ps at SS
+and 268.3 to 270.9 ps at FF in fabric-locked mode (the Skew report), close to
+the top's own. All of these come from flat timing of top-r5 with port-r5.
 
-   ========================================================== ======================= ===================================
-   Figure                                                     Value                   Run
-   ========================================================== ======================= ===================================
-   ``core_clk`` pin to the earliest partition pin             235.9 ps, 151.9 at FF   top-r3 final stage
-   ``core_clk`` pin to the latest sink (an SRAM ``rclk``)     843.2 ps                top-r3 final stage
-   ``hclk`` pin to the AHB registers                          191.2 to 244.8 ps       top-r3 final stage
-   Insertion from ``core_clk``, 10,905 registers, flat        766.1 to 874.9 ps       top-r3 with port-r3, line-locked
-   Insertion from ``tm_clk``, 32,800 registers, flat          276.2 to 831.4 ps       top-r3 with port-r3, line-locked
-   Partition output registers to the top's capture flops      141.3 ps of skew        top-r3 with port-r3
-   Partition pin to its registers, sign-off's clock latency   537 ps, and 531 ps      port-r3, and port-r4 sign-off
-   ========================================================== ======================= ===================================
+The top's sign-off cannot see the partitions' TM registers, so it counts the
+line-locked TM budgets from the ideal ``tm_clk`` edge, and they miss there by
+about the latency. Flat timing counts them from the mean and meets them. The
+Port budgets section gives both figures.
 
-The statement of work limits insertion to 600 ps from the ``core_clk`` or
-``tm_clk`` pin in both functional modes, and cross-hierarchy skew to 100 ps.
-Both are missed in top-r3.
+.. table:: Other clock figures (SS unless stated, with the 5% derates, interim)
+
+   ======================================================= ============================ ====================================
+   Figure                                                  Value                        Run
+   ======================================================= ============================ ====================================
+   ``core_clk`` pin to the eight partition clock pins      182.5 to 185.3 ps,           clock report of top-r5 with port-r5
+                                                           129.0 to 131.6 ps at FF
+   ``tm_clk`` pin to the eight partition clock pins        183.1 to 185.5 ps,           clock report of top-r5 with port-r5
+                                                           129.8 to 131.7 ps at FF
+   ``scan_clk`` pin to the eight partition clock pins      209.1 to 214.0 ps,           clock report of top-r5 with port-r5
+                                                           142.3 to 145.5 ps at FF
+   ``core_clk`` pin to the 16 SRAM ``rclk`` pins           404.1 to 443.0 ps,           clock report of top-r5 with port-r5
+                                                           262.0 to 283.9 ps at FF
+   ``hclk`` pin to its 141 registers                       177.7 to 197.8 ps            flat timing of top-r5 with port-r5
+   Insertion from ``core_clk``, flat, every register       201.8 to 465.9 ps in both    clock report of top-r5 with port-r5
+                                                           functional modes
+   Insertion from ``tm_clk``, flat, 32,800 registers       199.7 to 460.2 ps            clock report of top-r5 with port-r5,
+                                                                                        line-locked
+   Partition output registers to the top's capture flops   at most 96.9 ps of skew      clock report of top-r5 with port-r5
+   Skew over every ``core_clk`` register of the hierarchy  126.3 ps                     clock report of top-r5 with port-r5
+   Partition clock pin to its registers                    220 to 266 ps, and 240 ps    port-r5 run record, and port-r5
+                                                           as sign-off's clock latency  sign-off
+   ======================================================= ============================ ====================================
+
+The latency and insertion figures are late arrivals, the pin figures at the
+first cell behind each partition clock pin. The specification limits insertion
+to 600 ps from the ``core_clk`` or ``tm_clk`` pin in both functional modes, and
+skew across the hierarchy to 100 ps. top-r5 meets the insertion limit, and the
+skew limit between each partition's output registers and its capture flops.
+Over every ``core_clk`` register of the hierarchy its skew is 126.3 ps, so that
+limit is still missed. The Skew report lists the clock-tree budgets that are
+still over, among them 103.8 ps of skew inside a partition against 80 ps and
+214.0 ps from the ``scan_clk`` pin to the partition pins against 200 ps.
 
 Port budgets
 ------------
@@ -245,6 +296,28 @@ The partition's own SDC gives the TM pins 420 ps against ``port_clk``, and the
 ``upd_*`` and ``csr_*`` pins 470 ps against ``port_clk`` or ``core_clk``. Those
 budgets lie inside the top and need nothing from you.
 
+The TM ports are judged by flat timing, which counts their budgets from the mean
+arrival at each partition's TM registers. The top's sign-off counts the
+line-locked ones from the ideal ``tm_clk`` edge and lists them as a limit of the
+tool. No hold repair is made against that figure, because the delay that it
+asks for on every ``tm<i>_data`` input would break fabric-locked setup on the
+same pins (the Mahaleb-CSA design review, DR-23).
+
+.. table:: Worst port slack of top-r5 (interim)
+
+   ================================== ============================ ============ ============ ==================================
+   Ports, mode                        Counted from                 Setup at SS  Hold at FF   Run
+   ================================== ============================ ============ ============ ==================================
+   TM ports, ``fabric_locked``        mean TM register arrival     +166.1 ps    +32.8 ps     flat timing of top-r5 with port-r5
+   TM ports, ``line_locked``          mean TM register arrival     +224.2 ps    +32.2 ps     flat timing of top-r5 with port-r5
+   TM ports, ``line_locked``          ideal ``tm_clk`` edge        -172.2 ps    -230.9 ps    top-r5 sign-off
+   every output, ``fabric_locked``    mean register arrival        +180.2 ps    +55.7 ps     top-r5 sign-off
+   ================================== ============================ ============ ============ ==================================
+
+In sign-off the ideal-edge setup miss lies on the eight ``tm<i>_credit``
+outputs, and the hold miss on all 512 ``tm<i>_data`` inputs, which reads
+-294.8 ps at SS and -253.6 ps at TT.
+
 Clock switch and resets
 -----------------------
 
@@ -272,7 +345,7 @@ Every reset is active low, asynchronous, and held for at least 20 ns.
    ================= ====================================================================================
    ``core_rst_n``    Clears the top and every partition. Reset every TM with it. After the release the
                      banks initialize, about 520 ``core_clk`` cycles with ``fc_ready`` held 1, and send
-                     4,096 level-0 records; ``INIT_DONE`` then reads 1 and ``upd_ready`` rises.
+                     4,096 level-0 records. ``INIT_DONE`` then reads 1 and ``upd_ready`` rises.
    ``port_rst_n[i]`` Clears partition i's port side. Reset TM i with it. Give it alone only after TM i
                      has stopped and a flush has ended with ``BUFFER_EMPTY`` = 1, or the occupancies lose
                      that partition's held deltas. Credits return 16 cycles after the release.
@@ -285,11 +358,12 @@ Scan
 The block has 18 chains, all shifted by ``scan_clk`` at 10 ns with
 ``scan_mode`` and ``scan_en`` high. Each partition has two, and the top has two
 of its own. The clock switches' control registers and the reset synchronizers
-(12 in each partition, 24 at the top) are outside the chains. The lengths are
-those of the routed netlists of top-r3 and port-r3, through which the scan shift
-simulation passes. That simulation holds ``core_clk``, ``tm_clk`` and ``hclk``
-low and every reset asserted, which keeps the registers outside the chains
-cleared, and shift has been simulated only in that state.
+(12 in each partition, 24 at the top) are outside the chains. The lengths and
+polarities are those that the scan shift simulation traced in the routed
+netlists of top-r5 and port-r5, and it passed on all 18 chains. That simulation
+holds ``core_clk``, ``tm_clk`` and ``hclk`` low and every reset asserted, which
+keeps the registers outside the chains cleared, and shift has been simulated
+only in that state.
 
 .. table:: Scan chains
 
@@ -299,18 +373,18 @@ cleared, and shift has been simulated only in that state.
    ================================ ============================= ======== ==========
    2i, i = 0 to 7                   partition i, ``port_clk``     4,096    true
    2i + 1, i = 0 to 7               partition i, core side        135      inverted
-   16                               top, ``core_clk``             9,741    inverted
+   16                               top, ``core_clk``             9,752    true
    17                               top, ``hclk``                 137      inverted
    ================================ ============================= ======== ==========
 
-Chain 16 sets the shift time: 9,741 cycles, 97.4 us per load at 100 MHz. The
+Chain 16 sets the shift time, 9,752 cycles or 97.5 us per load at 100 MHz. The
 chains are not balanced.
 
 Power and IR drop
 -----------------
 
-The static IR-drop limit of 3% per rail is shared between the levels, since
-their drops add: 1.0% inside a partition and 2.0% at the top. Both levels were
+The static IR-drop limit of 3% per rail is shared as 1.0% inside a partition
+and 2.0% at the top, since the drops of the two levels add. Both levels were
 analysed with ideal supplies at their pins, so the drop of your grid down to
 the M7 straps comes on top.
 
@@ -319,16 +393,15 @@ the M7 straps comes on top.
    ================== ======== ======================== ===================================
    Level              Budget   Drop, VDD and VSS        Run
    ================== ======== ======================== ===================================
-   ``csa_port``       1.0%     0.23% and 0.18%          port-r3 sign-off
-   ``csa_port``       1.0%     0.28%                    port-r4 sign-off
-   ``csa_top``        2.0%     0.93% and 0.98%          top-r3 sign-off
-   both levels        3.0%     1.16% and 1.16%          top-r3 with port-r3 (``make ir-sum``)
+   ``csa_port``       1.0%     0.31% and 0.31%          port-r5 sign-off
+   ``csa_top``        2.0%     0.77% and 0.84%          top-r5 sign-off
+   both levels        3.0%     1.08% and 1.15%          top-r5 with port-r5 (``make ir-sum``)
    ================== ======== ======================== ===================================
 
-One ``csa_top`` draws 129.0 mW on the workload run (TT, fabric-locked, top-r3
-sign-off), 1.14 W/mm\ :sup:`2` over its die. This includes 5.27 mW for each
-partition (port-r3) and 2.5 mW for each SRAM on top of what its Liberty gives.
-The eight copies draw about 1.03 W.
+One ``csa_top`` draws 106.9 mW on the workload run (TT, fabric-locked, top-r5
+sign-off), 0.94 W/mm\ :sup:`2` over its die. This includes 4.39 mW for each
+partition (port-r5 sign-off) and 2.5 mW for each SRAM on top of what its
+Liberty gives. The eight copies draw about 0.86 W.
 
 Estimates
 ---------
@@ -337,15 +410,23 @@ These figures rest on views that are known to be approximate:
 
 * Every path through an SRAM. The kit has a typical Liberty only, derated by
   10% at every corner. The same typical view is in the top's SS, TT and FF
-  Liberty views.
+  Liberty views. The setup miss of top-r5 ends on SRAM write-data pins, so it
+  rests on that view too.
 * SRAM power and IR drop, which take the specification's 2.5 mW per SRAM on top
   of the Liberty's power.
+* Power as a whole, whose activity comes from a simulation without cell delays,
+  so glitch power is left out.
 * The Liberty views, which are timing models of the boundary arcs with the
-  clock latency folded in. The top is signed off on the partition's views, and
-  flat timing of top-r3 with port-r3 found -49.1 ps of hold at FF from the
-  partitions' output registers into the top's capture flops, which those views
-  hide. Check hold at the ``csa_top`` boundary with margin.
+  clock latency folded in. The top's sign-off times the partitions by these
+  views. Flat timing of top-r5 with port-r5 reads both routed netlists with
+  their parasitics. It finds the same setup miss (-25.3 ps at SS) and +4.6 ps
+  of hold at FF in both functional modes, and its worst paths across a
+  partition edge meet with +79.5 ps of setup at SS and +22.1 ps of hold at FF.
+  In scan shift at FF the two differ. Sign-off reads -19.2 ps on the AHB
+  bridge's paths into the register file, and flat timing reads +1.0 ps on them
+  and -12.1 ps on one other endpoint (the bridge's request level into its
+  synchronizer). Check hold at the ``csa_top`` boundary with margin.
 * The SPEF of TT and FF, which equal SS's, since the kit has one set of
-  extraction rules.
-* The line-locked TM budgets at the top, counted from the ideal ``tm_clk`` edge
-  by sign-off.
+  extraction rules (125.5 pF of wire capacitance at every corner in top-r5).
+* The line-locked TM budgets at the top, which sign-off counts from the ideal
+  ``tm_clk`` edge, and flat timing from the measured mean.

@@ -1,12 +1,12 @@
 # csa_port clock tree
 
-# Margins of the repairs after the tree
+# Repair margins after the tree
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
 
 # Cells of the clock path
-# Every cell from the clock pins to the registers is SLVT: with LVT the latest register sat 372 ps after the
-# clock pin, against 340 ps.
+# Every cell from the clock pins to the registers is SLVT, because with LVT the latest register sat 372 ps
+# after the clock pin, against 340 ps.
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set clock_leaf_master BUFx6f_ASAP7_75t_SL
 set clock_root_master BUFx16f_ASAP7_75t_SL
@@ -20,16 +20,17 @@ set switch_masters {
   u_core_test_mux.u_mux AO22x2_ASAP7_75t_SL
 }
 
-# Sizes of the register clusters below each clock gate or leaf buffer
+# Register cluster size and span
 set cluster_registers 24
 set cluster_span_um 20.0
 
-# Output registers, on leaf buffers of their own: the bypass registers drive upd_* in fabric-locked mode and
-# the egress registers of the core side in line-locked mode
+# Output registers on leaf buffers of their own
+# The bypass registers drive upd_* in fabric-locked mode, and the core side's egress registers in line-locked
+# mode.
 set output_registers {u_egress.bypass_* u_egress.core_*}
 set output_leaf_masters {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 
-# Split a list of {iterm x y} into clusters of at most a given size and span, by halving along the longer side
+# Halve clusters until they fit
 proc split_cluster {members max_count max_span} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
@@ -45,7 +46,7 @@ proc split_cluster {members max_count max_span} {
     [split_cluster [lrange $sorted $half end] $max_count $max_span]]
 }
 
-# Tell whether a name matches one of a list of patterns
+# Match a name against patterns
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -55,7 +56,7 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# Return the register clock pins on a net, with their places in um
+# Find register clock pins
 proc register_clock_pins {net} {
   set members {}
   foreach iterm [$net getITerms] {
@@ -70,7 +71,7 @@ proc register_clock_pins {net} {
   return $members
 }
 
-# Move a cluster's clock pins onto a new net driven by a new cell at their middle
+# Give a cluster its own driver
 proc hang_cluster {members cell_master name input_nets output_pin} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell_master] $name]
@@ -95,8 +96,7 @@ proc hang_cluster {members cell_master name input_nets output_pin} {
   return $cell
 }
 
-# Give every clock gate of a root net one clone for each cluster of its registers, and hang the root's own
-# registers in clusters on leaf buffers, so that every register sits one cell below the distribution
+# Cluster a root net's sinks
 proc cluster_clock_sinks {root_net} {
   global clock_gate_master clock_leaf_master cluster_registers cluster_span_um
   set block [ord::get_db_block]
@@ -118,7 +118,7 @@ proc cluster_clock_sinks {root_net} {
       hang_cluster $cluster $clock_gate_master "[$inst getName]_clone$index" $inputs GCLK
       incr clones
     }
-    # Move the original gate to the middle of the cluster that it keeps
+    # Move the gate to its cluster
     set kept [lindex $clusters 0]
     set x [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 1}]] / [llength $kept]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / [llength $kept]}]
@@ -155,7 +155,7 @@ proc build_clock_tree {} {
   global switch_masters clock_root_master clock_buffers
   set block [ord::get_db_block]
 
-  # Make the switch and both test muxes low-Vt cells of x2 or more
+  # Upsize the switch and test muxes
   dict for {name master} $switch_masters {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
@@ -172,7 +172,7 @@ proc build_clock_tree {} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkpin_$port -net_name clkpin_net_$port
   }
 
-  # Drive scan_clk to both test muxes from an SLVT buffer as well
+  # Make the scan_clk buffer SLVT
   foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
@@ -192,7 +192,7 @@ proc build_clock_tree {} {
     [$block findInst $name] setPlacementStatus FIRM
   }
 
-  # Clone the clock gates at their register clusters, and hang the ungated registers on leaf buffers
+  # Cluster the register sinks
   # With one gate for each enable, a sum's 29 registers spread over 75 um and the coalescing stage's 579 took
   # three levels of buffers below their gate, 110 ps later than the rest (port-r4).
   set roots {}
@@ -203,11 +203,11 @@ proc build_clock_tree {} {
   }
   detailed_placement
 
-  # Estimate clock wires on M5, since the platform's clock figure assumes about 51 ohm/um
+  # Estimate clock wires on M5
   set_wire_rc -clock -layer M5
 
-  # Build the distribution from each test mux to its clusters, and nothing above or below it
-  # The builder buffered core_clk ahead of the switch by two levels when it took every clock net.
+  # Build the distribution below each test mux only
+  # Given every clock net, the builder buffered core_clk ahead of the switch by two levels.
   clock_tree_synthesis -root_buf $clock_root_master \
     -buf_list $clock_buffers \
     -clk_nets [lmap net $roots {$net getName}] \
@@ -259,10 +259,10 @@ proc build_clock_tree {} {
     $trunk setPlacementStatus FIRM
   }
 
-  # Route the distribution wide and double spaced on M5, from each test mux down to the builder's leaf buffers
-  # The width is 0.12 um, the first wide width of M5's width table: double width broke the deck's rule against
-  # even multiples of the minimum width on M4 and M5 jogs, and double width on M4 left six router markers where
-  # the rule that M4 shapes stay rectangles met its vias (port-r5's first route).
+  # Route the distribution wide and double spaced on M5
+  # The width is 0.12 um, the first wide width of M5's width table, because double width broke the deck's rule
+  # against even multiples of the minimum width on M4 and M5 jogs. Double width on M4 left six router markers
+  # where the rule that M4 shapes stay rectangles met its vias (port-r5's first route).
   create_ndr -name clock_wide -spacing {M5 0.048} -width {M5 0.12}
   set ndr_nets 0
   foreach net [$block getNets] {
@@ -279,10 +279,10 @@ proc build_clock_tree {} {
   }
   puts "Wide M5 on $ndr_nets distribution nets"
 
-  # Delay the core side to the mean register arrival of port_clk
-  # The port_clk registers are left as built: the balancer's 26 ps steps cannot narrow their 45 ps, and
-  # chasing the latest register moved the whole tree 60 ps later in five rounds. The chain stays short of
-  # the mean, and the output leaves make up the rest. The switch's own registers stay on the raw clocks.
+  # Delay the core side to the port_clk mean
+  # The port_clk registers are left as built, because the balancer's 26 ps steps cannot narrow their 45 ps,
+  # and chasing the latest register moved the whole tree 60 ps later in five rounds. The chain stays short of
+  # the mean, the output leaves make up the rest, and the switch's own registers stay on the raw clocks.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set port_mean [mean_clock_arrival port_clk]
@@ -290,7 +290,7 @@ proc build_clock_tree {} {
   balance_clock_tree {core_clk} {} {} BUFx2_ASAP7_75t_R 26 {u_clk_switch.*} $port_mean
   detailed_placement
 
-  # Size each output leaf so that its registers' mean lands nearest the port_clk mean
+  # Size output leaves to the mean
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   foreach inst [$block getInsts] {
@@ -319,7 +319,7 @@ proc build_clock_tree {} {
   sta::network_changed_non_sdc
   detailed_placement
 
-  # Fix every cell of the tree in place, so that the repairs' legalization moves none of them
+  # Fix the tree cells in place
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] || [string match clk* [$inst getName]]} {
@@ -328,7 +328,7 @@ proc build_clock_tree {} {
   }
 }
 
-# Return the mean clock arrival at the registers of one clock
+# Average a clock's register arrivals
 proc mean_clock_arrival {clock_name} {
   sta::worst_slack_cmd max
   set times {}

@@ -1,7 +1,6 @@
 # csa_port floorplan
 
-# Fix the core at the size of the frozen netlist
-# It came from the scan netlist's cell area at 60% utilization and an aspect ratio of 2.975.
+# Fix the core at the frozen size
 lassign $core_size_um core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin_um}]
 set die_height [expr {$core_height + 2 * $core_margin_um}]
@@ -14,12 +13,12 @@ initialize_floorplan -site asap7sc7p5t \
     [expr {$core_margin_um + $core_width}] [expr {$core_margin_um + $core_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# Place TM pins on the south edge in bit order
+# Place TM pins south in bit order
 set x_low [expr {$core_margin_um + 1.0}]
 set x_high [expr {$die_width - $core_margin_um - 1.0}]
 spread_pins [bus_pins tm_data tm_credit] south $x_low $x_high
 
-# Place clocks at the middle of the north edge, update and scan west of them, register port east
+# Place the north edge pins
 set middle [expr {$die_width / 2}]
 spread_pins {core_clk tm_clk scan_clk} north [expr {$middle - 0.6}] [expr {$middle + 0.6}]
 set west_pins [bus_pins upd_valid upd_voq upd_delta upd_ready port_rst_n core_rst_n scan_mode scan_en scan_in scan_out]
@@ -31,7 +30,7 @@ check_pins
 
 insert_taps
 
-# Build the grid: followpins on M1 and M2, M5 straps as the supply pins
+# Build the power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

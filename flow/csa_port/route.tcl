@@ -1,8 +1,8 @@
 # csa_port routing
 
-# Keep M2, which holds the rails and most pin access, half free, and push its horizontal load up to M4:
-# at a flat 0.25 the first global route used M2 51%, M3 63%, M4 22% and M5 32%, and the router's first
-# pass left 4,100 of its 11,300 markers on M2 (run port-r1).
+# Adjust layer capacities
+# M2 holds the rails and most pin access, so it is kept half free and its horizontal load pushed up to M4.
+# At a flat 0.25 the router's first pass left 4,100 of its 11,300 markers on M2 (port-r1).
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.15

@@ -1,6 +1,6 @@
 # csa_port scan clock
 
-# Return the cell at the root of a clock pin's branch of buffers and clock gates
+# Find a clock pin's branch root
 proc branch_root {iterm} {
   global branch_roots
   set node [net_driver [$iterm getNet]]
@@ -25,14 +25,13 @@ proc branch_root {iterm} {
 
 # Delay scan_clk into the port test mux, so that the port side shifts on the core side's edge
 # In shift the port test mux takes scan_clk straight, while the core side still runs through the delay chain
-# that matches the clock switch. In port-r2 that left the port side about 200 ps early: scan shift missed hold
-# from scan_in and on port-to-core paths, and the hold buffers that the flow then put on the inputs cost
-# setup in fabric-locked mode.
+# that matches the clock switch. In port-r2 that left the port side about 200 ps early, and the hold buffers
+# that the flow then put on the inputs cost setup in fabric-locked mode.
 proc balance_scan_clock {} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
 
-  # Sort the registers that shift on scan_clk by the test mux at the root of their branch
+  # Sort scan registers by test mux
   set port_pins {}
   set core_pins {}
   foreach inst [$block getInsts] {
@@ -62,7 +61,7 @@ proc balance_scan_clock {} {
   puts [format "Scan shift: %d port-side registers at %.1f ps, %d core-side registers at %.1f ps" \
     [llength $port_pins] $port_mean [llength $core_pins] $core_mean]
 
-  # Delay the earlier side's scan input in steps of one BUFx2
+  # Delay the earlier side
   set step_ps 26
   set mux [expr {$port_mean < $core_mean ? "u_port_test_mux.u_mux" : "u_core_test_mux.u_mux"}]
   set count [expr {int(floor(abs($core_mean - $port_mean) / $step_ps))}]
@@ -74,8 +73,7 @@ proc balance_scan_clock {} {
   puts "Scan shift: inserted $count delay buffers ahead of $mux"
 }
 
-# Return the mean arrival of a list of pins
-# Pins that the clock does not reach with a rising edge are left out.
+# Average the arrival of pins
 proc mean_arrival {pins} {
   set times {}
   foreach pin $pins {

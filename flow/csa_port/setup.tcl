@@ -11,7 +11,6 @@ set abc_script delay
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Floorplan
-# Outline fixed at RTL freeze, sized for 60% utilization at start
 set utilization 0.60
 set core_size_um {42.336 125.820}
 set core_margin_um 1.08

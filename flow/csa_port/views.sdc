@@ -1,4 +1,4 @@
-# Port partition, timing views
+# Port partition timing views
 
 # Source clocks
 # Define the three port clocks alone and leave port_clk out, because write_timing_model drops every register

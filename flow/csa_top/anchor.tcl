@@ -2,10 +2,10 @@
 
 # Registers kept beside the logic that drives them
 # The placer drew each bank's new_record_valid towards the flit packer that its record_valid feeds, so the T7
-# threshold compares reached it through 100 um of wire and 310 ps of slew (-25.5 ps at placement, run top-p7).
+# threshold compares reached it through 100 um of wire and 310 ps of slew (-25.5 ps at placement, top-p7).
 set anchored_registers {u_bank*.new_record_valid*}
 
-# Move each named register to the middle of the cells that drive its data input, and legalize
+# Move registers to their drivers
 proc anchor_registers {patterns} {
   set block [ord::get_db_block]
   set moved 0

@@ -1,17 +1,18 @@
 # csa_top clock tree
 
-# Margins of the repairs after the tree
+# Repair margins after the tree
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
 
-# Estimate clock wires on M5 in every session that reads this file, so that the repairs see the trees as they
-# were balanced: the platform's clock figure assumes about 51 ohm/um, M5 has 19, and M6 and M7 less still
+# Estimate clock wires on M5 in every session that reads this file
+# The repairs then see the trees as they were balanced. The platform's clock figure assumes about 51 ohm/um,
+# where M5 has 19, and M6 and M7 less still.
 set_wire_rc -clock -layer M5
 
 source $flow_dir/csa_top/htree.tcl
 source $flow_dir/csa_top/anchor.tcl
 
-# Return the instances whose names match a regular expression, sorted by name
+# Find instances by regular expression
 # The database keeps the brackets of generate blocks escaped (gen_capture\[0\]).
 proc instances_matching {pattern} {
   set found {}
@@ -23,19 +24,19 @@ proc instances_matching {pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Move a movable cell to a point, to be legalized afterwards
+# Move a cell for legalization
 proc place_near {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
-# Sizes and cells of the register clusters below each clock gate or leaf buffer, as in the partition
+# Register clusters as in the partition
 set cluster_registers 24
 set cluster_span_um 20.0
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set clock_leaf_master BUFx6f_ASAP7_75t_SL
 
-# Split a list of {iterm x y} into clusters of at most a given size and span, by halving along the longer side
+# Halve clusters until they fit
 proc split_cluster {members max_count max_span} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
@@ -51,7 +52,7 @@ proc split_cluster {members max_count max_span} {
     [split_cluster [lrange $sorted $half end] $max_count $max_span]]
 }
 
-# Return the register clock pins on a net, with their places in um
+# Find register clock pins
 proc register_clock_pins {net} {
   set members {}
   foreach iterm [$net getITerms] {
@@ -66,7 +67,7 @@ proc register_clock_pins {net} {
   return $members
 }
 
-# Move a cluster's clock pins onto a new net driven by a new cell at their middle
+# Give a cluster its own driver
 proc hang_cluster {members cell_master name input_nets output_pin} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell_master] $name]
@@ -91,8 +92,7 @@ proc hang_cluster {members cell_master name input_nets output_pin} {
   return $cell
 }
 
-# Give every clock gate of a root net one clone for each cluster of its registers, and hang the root's own
-# registers in clusters on leaf buffers, so that every register sits one cell below the builder's leaves
+# Cluster a root net's sinks
 # Gates with no register (the SRAM gates, whose pins are detached during the build) are left as they are.
 proc cluster_clock_sinks {root_net kept_gates} {
   global clock_gate_master clock_leaf_master cluster_registers cluster_span_um
@@ -120,7 +120,7 @@ proc cluster_clock_sinks {root_net kept_gates} {
       hang_cluster $cluster $clock_gate_master "[$inst getName]_clone$index" $inputs GCLK
       incr clones
     }
-    # Move the original gate to the middle of the cluster that it keeps
+    # Move the gate to its cluster
     set kept [lindex $clusters 0]
     set x [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 1}]] / [llength $kept]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / [llength $kept]}]
@@ -137,7 +137,7 @@ proc cluster_clock_sinks {root_net kept_gates} {
   puts "Clustered the sinks of $tag: $gates gates with $clones clones, [llength $free] registers on $leaves leaf buffers"
 }
 
-# Remove tree buffers left without loads, up their branch
+# Remove idle tree buffers
 proc remove_idle_buffers {} {
   set removed 0
   set again 1
@@ -161,9 +161,10 @@ proc remove_idle_buffers {} {
   return $removed
 }
 
-# Return the partition's mean register latency behind one of its clock pins, as the top's late arrivals count it
-# Its routed views come with the mean (flow/scripts/view_latency.tcl); the middle of the views' own clock tree
-# paths counts the clock switch's registers on the raw clock and put the target 117 ps early with port-r5.
+# Return the partition's register latency
+# The mean comes with the routed views (flow/scripts/view_latency.tcl) and counts as the top's late arrivals
+# do. The middle of the views' own clock tree paths counts the clock switch's registers on the raw clock, and
+# put the target 117 ps early with port-r5.
 proc partition_register_latency {pin_name} {
   set file $::env(FLOW_PORT_ABSTRACT)/csa_port_latency.tcl
   if {![file exists $file]} {
@@ -173,7 +174,7 @@ proc partition_register_latency {pin_name} {
   return [expr {$view_register_latency($pin_name) * 1.05}]
 }
 
-# Return, as match patterns, the registers and SRAMs whose clock arrives after a time
+# List late sinks as patterns
 proc late_sinks {time} {
   sta::worst_slack_cmd max
   set late {}
@@ -196,7 +197,7 @@ proc late_sinks {time} {
   return $late
 }
 
-# Return the clock pins of the sequential cells below a clock net, through its buffers
+# Find sinks below a clock net
 proc tree_sink_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -214,7 +215,7 @@ proc tree_sink_pins {net} {
   return $pins
 }
 
-# Return the mean late arrival at a list of pin names, or an empty string if none is timed
+# Average the late arrival of pins
 proc mean_arrival {pin_names} {
   set arrivals {}
   foreach name $pin_names {
@@ -229,11 +230,11 @@ proc mean_arrival {pin_names} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Split the tree's leaf nets whose registers see more than a slew at SS on the placement estimate
-# The builder hung seven of the AHB bridge's held address registers, 90 um apart, on one BUFx12: 144 ps of
-# slew at SS (top-p8). The net's sinks are halved along its longer side, and the second half gets a clone of
-# the driver beside it, fed from the same net, so that no level is added: a split buffer below the crossbar
-# queue's head gate made one of the worst setup paths of top-r4.
+# Split leaf nets slower than a slew limit at SS
+# The builder hung seven of the AHB bridge's held address registers, 90 um apart, on one BUFx12 with 144 ps of
+# slew at SS (top-p8). The second half of the sinks gets a clone of the driver, fed from the same net, so that
+# no level is added, since a split buffer below the crossbar queue's head gate made one of the worst setup
+# paths of top-r4.
 proc split_slow_leaves {limit_ps} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -294,7 +295,7 @@ proc split_slow_leaves {limit_ps} {
   puts "Split $split slow leaf nets"
 }
 
-# Return how far a partition's T1 flops lie after its registers on the placement estimate (negative: early)
+# Measure T1 flop lateness, negative when early
 proc capture_error {flop_pins capture_pin partition_latency} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -302,7 +303,7 @@ proc capture_error {flop_pins capture_pin partition_latency} {
   return [expr {[mean_arrival $flop_pins] - $target}]
 }
 
-# Return the input pins that a test mux drives
+# List a test mux's loads
 proc mux_loads {mux} {
   set loads {}
   foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
@@ -313,7 +314,7 @@ proc mux_loads {mux} {
   return $loads
 }
 
-# Remove the delay buffer right behind a test mux, joining its loads to the mux again
+# Remove a test mux's chain head
 proc remove_chain_head {mux} {
   set net [[$mux findITerm Y] getNet]
   set head NULL
@@ -336,7 +337,7 @@ proc remove_chain_head {mux} {
   odb::dbNet_destroy $head_net
 }
 
-# Return the balancing target: the mean core_clk arrival at the partition pins plus the partition's own latency
+# Return the balancing target
 proc balance_target {} {
   set partition_latency [partition_register_latency core_clk]
   estimate_parasitics -placement
@@ -354,7 +355,7 @@ proc build_clock_tree {} {
   global anchored_registers
   set block [ord::get_db_block]
 
-  # Move the registers that the block anchors beside their input logic, ahead of the tree
+  # Anchor registers beside their input logic
   anchor_registers $anchored_registers
   detailed_placement
 
@@ -376,10 +377,10 @@ proc build_clock_tree {} {
     }
   }
 
-  # Build the H-tree from the clock pins to the partitions
+  # Build the H-tree
   build_htrees
 
-  # Move each capture test mux over its partition's clock pins
+  # Place the capture test muxes
   foreach mux [instances_matching {^gen_capture\\?\[\d+\\?\]\.u_capture_test_mux\.u_mux$}] {
     regexp {^gen_capture\\?\[(\d+)} [$mux getName] -> index
     set pin_box [[[$block findInst u_port$index] findITerm core_clk] getBBox]
@@ -394,10 +395,9 @@ proc build_clock_tree {} {
     $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   }
 
-  # Clone the clock gates at their register clusters, and hang the ungated registers on leaf buffers
-  # With one gate for each enable, the builder put trees below 52 gates: the crossbar queues' head registers,
-  # 136 um apart, sat two levels below their gate at 546 ps and the register file's write data at 554 ps,
-  # against a target of 454 ps (top-r4). Every register now sits one cell below the builder's leaves.
+  # Cluster the register sinks
+  # With one gate for each enable, the builder put trees below 52 gates, and the crossbar queues' head
+  # registers sat two levels below their gate at 546 ps, against a target of 454 ps (top-r4).
   set roots {}
   foreach mux [instances_matching {test_mux\.u_mux$}] {
     set root_net [[$mux findITerm Y] getNet]
@@ -413,13 +413,14 @@ proc build_clock_tree {} {
     $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
   }
 
-  # Build the top's trees below its test muxes only, so that the H-tree is kept
+  # Build trees below the test muxes only
   set tree_nets [lmap net $roots {$net getName}]
   puts "Building trees on [llength $tree_nets] nets"
 
-  # Hold the hclk and capture test muxes where they are, since the builder moves a clock gater to the middle
-  # of its loads: it took the hclk test mux 70 um from its pin. The core test mux may go, since held under
-  # its taps it drove 110 um to the tree's root and put the top's registers 70 ps later.
+  # Hold the hclk and capture test muxes in place
+  # The builder moves a clock gater to the middle of its loads, and took the hclk test mux 70 um from its pin.
+  # The core test mux may move, since held under its taps it drove 110 um to the tree's root and put the top's
+  # registers 70 ps later.
   set muxes {}
   foreach mux [instances_matching {test_mux\.u_mux$}] {
     if {[$mux getName] ne "u_core_test_mux.u_mux"} {
@@ -434,10 +435,10 @@ proc build_clock_tree {} {
     $mux setPlacementStatus PLACED
   }
 
-  # Bring the core test mux's select inverter to where the builder moved the mux, give the select a buffer
-  # and net of its own there, and repair the test ports' nets to it with the ports freed from their case
-  # analysis, as placement does
-  # Left on the select net of placement, the mux's select inverter read 593 ps of slew in top-r3.
+  # Give the core test mux's select a buffer of its own
+  # The select inverter follows the mux to where the builder moved it, and the test ports' nets are repaired
+  # with their case analysis lifted, as in placement. Left on the select net of placement, the inverter read
+  # 593 ps of slew in top-r3.
   lassign [[$block findInst u_core_test_mux.u_mux] getLocation] x y
   place_near [$block findInst u_core_test_mux.u_sel_inv] $x $y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins {u_core_test_mux.u_mux/A2 u_core_test_mux.u_sel_inv/A} \
@@ -447,20 +448,20 @@ proc build_clock_tree {} {
   unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
   repair_design -slew_margin 10 -cap_margin 10
   read_constraints
+
+  # Split slow leaf nets
   split_slow_leaves 55.0
   detailed_placement
 
-  # Join the SRAM clock pins to their gates again, one cell below the builder's leaves as the registers are
+  # Join the SRAM clock pins again
   foreach {iterm net} $sram_clocks {
     $iterm connect $net
   }
   detailed_placement
 
-  # Lift each gate whose registers still come more than 10 ps after the balancing target by one more level,
-  # in up to two passes, from a driver up to 60 um away
-  # Chains can only delay a branch, so the gated groups that the levels above left late stayed late: in
-  # top-p8, 674 flit packer registers at 437 to 496 ps (mean 473), crossbar queues up to 519 ps and register
-  # file groups up to 540 ps, against a target of 454 ps.
+  # Lift late clock gates one level
+  # Chains can only delay a branch, so the gated groups that the levels above left late stayed late. In top-p8
+  # flit packer registers reached 496 ps and register file groups 540 ps, against a target of 454 ps.
   set_propagated_clock [all_clocks]
   set target [balance_target]
   set lift_limit [ord::microns_to_dbu 60]
@@ -500,9 +501,7 @@ proc build_clock_tree {} {
     detailed_placement
   }
 
-  # Delay the top's registers and SRAM pins to the partitions' own registers
-  # The target is the mean core_clk arrival at the partition pins plus the partition's own latency from its
-  # view. The chains round down, so the last round aims half a step above it.
+  # Balance the top to the partitions
   set_propagated_clock [all_clocks]
   set step_ps 26
   set partition_latency [partition_register_latency core_clk]
@@ -510,11 +509,10 @@ proc build_clock_tree {} {
   set capture_muxes [instances_matching {^gen_capture\\?\[\d+\\?\]\.u_capture_test_mux\.u_mux$}]
   set skip [expr {[llength $capture_muxes] > 0 ? {gen_capture*} : {}}]
 
-  # Balance in two rounds to one target, the second for the branches that the first left a step early
-  # A chain takes its loads off a tree net, which then runs faster, so one round left some siblings up to
-  # 100 ps early. Each round leaves out the sinks that already lie after the target, since the balancer would
-  # otherwise raise its target to them and delay every branch: the deep gated tree of one group reached
-  # 657 ps before balancing, against a target of 454 ps (top-p8's first attempt).
+  # Balance in two rounds, half a step above the target
+  # The chains round down, and a chain takes its loads off a tree net, which then runs faster, so one round
+  # left some siblings up to 100 ps early. Sinks already after the target are left out, or the balancer would
+  # raise its target to them (one gated group at 657 ps against 454 ps, top-p8's first attempt).
   set aim [expr {$target + $step_ps / 2.0}]
   foreach round {1 2} {
     estimate_parasitics -placement
@@ -525,7 +523,7 @@ proc build_clock_tree {} {
     detailed_placement
   }
 
-  # Balance the capture flops' trees among themselves, leaving out every other sink by its top name
+  # Balance the capture flops among themselves
   if {[llength $capture_muxes] > 0} {
     set others {}
     foreach inst [$block getInsts] {
@@ -539,7 +537,7 @@ proc build_clock_tree {} {
     detailed_placement
   }
 
-  # Delay each partition's capture flops to that partition's own registers, after their test mux
+  # Delay each partition's capture flops to its registers
   # A chain's delay per buffer depends on its length and on where legalization puts its buffers, so each
   # chain is legalized, measured and lengthened in up to three passes.
   foreach mux $capture_muxes {
@@ -555,8 +553,8 @@ proc build_clock_tree {} {
     lassign [$mux getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set total 0
-    # Whole steps of RVT buffers while the flops lie at least a step early, so that they are not overshot:
-    # rounded to the nearest step, four partitions' T1 flops ended 16 to 24 ps from their mean (top-p8)
+    # Add whole RVT steps while the flops lie at least a step early
+    # Rounded to the nearest step instead, four partitions' T1 flops ended 16 to 24 ps from their mean (top-p8).
     foreach pass {1 2 3} {
       set error [capture_error $flop_pins $capture_pin $partition_latency]
       set count [expr {int(floor(-$error / $step_ps))}]
@@ -567,7 +565,7 @@ proc build_clock_tree {} {
       detailed_placement
       incr total $count
     }
-    # Then one last buffer of the flavour that leaves the smallest error, if any does better than none
+    # Trim with one best buffer
     set error [capture_error $flop_pins $capture_pin $partition_latency]
     set best_cell ""
     set best_error $error
@@ -595,10 +593,9 @@ proc build_clock_tree {} {
   detailed_placement
 
   # Buffer the CSR request bus at each partition's pins
-  # The register file's write data reaches all eight partitions on one net, which a BUFx3 drove with 65.7 fF
-  # and 258 ps of slew at the partitions' pins, so flat timing missed setup into their CSR hold registers by
-  # 63.3 ps (top-r4), a miss that the partitions' views do not show. A buffer beside each pin gives every
-  # partition's own wire a sharp edge, and the repairs size the shared net.
+  # The register file's write data reaches all eight partitions on one net, which a BUFx3 drove with 258 ps of
+  # slew at their pins, and flat timing missed setup into their CSR hold registers by 63.3 ps (top-r4), a miss
+  # that the partitions' views do not show.
   set buffered 0
   foreach inst [instances_matching {^u_port[0-7]$}] {
     foreach iterm [$inst getITerms] {
@@ -621,7 +618,7 @@ proc build_clock_tree {} {
   # Keep the repairs off the tree buffers and delay buffers
   # Setup repair resized tree buffers and removed delay buffers, which left 2,256 sinks outside the window.
   # The clock gates stay free, since repair buffers their enables and stops on a gate that it may not touch.
-  # Join their supplies first, since global_connect skips a cell that may not be touched
+  # Supplies are joined first, since global_connect skips a cell that may not be touched.
   global_connect
   set kept 0
   foreach inst [$block getInsts] {

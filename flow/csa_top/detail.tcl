@@ -1,7 +1,8 @@
 # csa_top detailed route
 
-# Twelve threads, most of the machine, since the partition is routed before the top. The router may take up
-# to nine passes: after four it had left 64 markers (top-r3), each a spot that later passes, on only a few
-# windows, usually clear in minutes. It stops as soon as none is left. Markers left then are listed as open.
+# Threads and router passes
+# Twelve threads take most of the machine, since the partition is routed before the top. Up to nine passes
+# are allowed, because the 64 markers left after four (top-r3) lay on a few windows that later passes usually
+# clear in minutes. The router stops once none is left, and markers left then are listed as open.
 set drt_threads 12
 set drt_end_iter 8

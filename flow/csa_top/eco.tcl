@@ -1,18 +1,16 @@
 # csa_top ECO
 
-# Margins of the repairs on the extracted wires
+# Repair margins on extracted wires
 set eco_setup_margin_ps 3
 set eco_hold_margin_ps 3
 
-# Router passes, which stop early once no marker is left
+# Router pass limit
 set eco_drt_end_iter 10
 
 # Repair neither setup nor hold on the routed top
-# Every ECO of top-r4, the hold pass's 7 buffers alone too, stopped its detailed route with DRT-1231 on a scan
-# enable pin that no repair had touched. On top-r5, slew and setup repair with buffering (26 buffers, 40 cells
-# resized, 169 nets) stopped once on DRT-1231, and the second route left 779 markers after ten passes, so the
-# top's repairs stay before the router. The shared ECO script calls repair_timing with fixed arguments, so
-# the top skips it here, and the routed database goes to the final stage as the router left it.
+# Every ECO of top-r4, even the hold pass's 7 buffers alone, stopped its detailed route with DRT-1231 on a
+# scan enable pin that no repair had touched, and in top-r5 the second route left 779 markers after ten
+# passes. The top's repairs stay before the router, and the shared ECO script's repair_timing is skipped here.
 if {[info commands repair_timing_skipped] eq ""} {
   rename repair_timing repair_timing_skipped
   proc repair_timing {args} {
@@ -20,9 +18,9 @@ if {[info commands repair_timing_skipped] eq ""} {
   }
 }
 
-# Legalize only the new and resized cells, holding every other cell where the router left it
-# Legalizing all cells moved u_bank0.u_record_fifo.read_pointer[0], and its scan enable pin then found no
-# access point among the routed wires (DRT-1231), even with only 7 hold buffers added.
+# Legalize only the new and resized cells
+# Legalizing all cells moved a read pointer register of u_bank0.u_record_fifo, and its scan enable pin then
+# found no access point among the routed wires (DRT-1231), even with only 7 hold buffers added.
 if {[info commands detailed_placement_of_all] eq ""} {
   rename detailed_placement detailed_placement_of_all
   proc detailed_placement {args} {
@@ -43,11 +41,10 @@ if {[info commands detailed_placement_of_all] eq ""} {
 }
 
 # Route again around pins that lose their access points
-# A detailed route that starts on the routed top computes pin access only for the pins of the nets that it
-# routes, then rips up neighbouring nets to clear its markers, and stopped with DRT-1231 on their pins
-# (top-r4: the scan enables of u_bank0.u_record_fifo.read_pointer[0], then of a crossbar arbiter register,
-# with no repair near either). Each such cell's nets are unrouted and the router runs again; after three
-# attempts every signal wire is unrouted and the whole top is routed again on its guides.
+# A detailed route on the routed top computes pin access only for the nets that it routes, then rips up
+# neighbouring nets to clear its markers, and stopped with DRT-1231 on their pins in top-r4. Each such cell's
+# nets are unrouted and the router runs again, and after three attempts the whole top is routed again on its
+# guides.
 if {[info commands detailed_route_once] eq ""} {
   rename detailed_route detailed_route_once
   proc detailed_route {args} {
@@ -84,8 +81,8 @@ if {[info commands detailed_route_once] eq ""} {
 }
 
 # Give the H-tree's nets names of their own
-# Each H-tree buffer and its output net share one name, which a Verilog netlist can't hold: sign-off's Yosys
-# stopped on the final netlist (htree_core_clk_level1_0 declared as a signal and as a cell).
+# Each H-tree buffer and its output net share one name, which a Verilog netlist cannot hold, and sign-off's
+# Yosys stopped on the final netlist (htree_core_clk_level1_0 declared as a signal and as a cell).
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Return the instances of a master, in the order of the number in their names
+# List a master's instances by number
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -26,13 +26,13 @@ proc height_um {inst} {
   return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
 }
 
+# Find the partitions and SRAMs
 set partitions [instances_of csa_port]
 set srams [instances_of fakeregfile_128x64]
 set partition_width [width_um [lindex $partitions 0]]
 set partition_height [height_um [lindex $partitions 0]]
 
-# Fix the 2:1 core at the size of the frozen netlist
-# It came from cells, SRAMs and partitions together at 52% utilization.
+# Fix the core at the frozen size
 lassign $core_size_um core_width core_height
 set cell_area [scan_cell_area]
 set die_width [expr {$core_width + 2 * $core_margin_um}]
@@ -47,16 +47,16 @@ initialize_floorplan -site asap7sc7p5t \
     [expr {$core_margin_um + $core_width}] [expr {$core_margin_um + $core_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# Place the partitions in a row from the west, above their TM pins
+# Place the partition row
 set x $partition_channel_um
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] [snap $partition_y_um 0.27]] -orientation R0
   set x [expr {$x + $partition_width + $partition_channel_um}]
 }
 
-# Place the SRAM row above the partitions, each with its channel on the west at the pins
-# Round each SRAM down to the site grid from the placed east edge of the one before, because rounding to the
-# nearest site let a channel grow past the 12 um limit.
+# Place the SRAM row above the partitions, each channel west of its SRAM
+# Each SRAM is rounded down to the site grid from the placed east edge of the one before, because rounding to
+# the nearest site let a channel grow past the 12 um limit.
 set sram_y [expr {$partition_y_um + $partition_height + $partition_channel_um}]
 set east_edge 0.0
 foreach inst $srams {
@@ -67,7 +67,7 @@ foreach inst $srams {
 set sram_top [expr {$sram_y + [height_um [lindex $srams 0]]}]
 puts [format "SRAM row from y %.2f to %.2f um, %.1f um of north region" $sram_y $sram_top [expr {$die_height - $sram_top}]]
 
-# Place each TM bus straight under the matching pin of its partition
+# Place TM pins under their partitions
 set port 0
 foreach inst $partitions {
   foreach name [bus_pins tm${port}_data tm${port}_credit] {
@@ -78,26 +78,26 @@ foreach inst $partitions {
   incr port
 }
 
-# Place flow control at the south of the east end, AHB at its north
+# Place flow control and AHB east
 set east_start [expr {$row_width + 2.0}]
 set east_end [expr {$die_width - $core_margin_um - 1.0}]
 spread_pins [bus_pins fc_data fc_valid fc_ready] south $east_start $east_end
 spread_pins [bus_pins hclk hresetn ahb_sel ahb_write ahb_ready ahb_addr ahb_trans ahb_size ahb_wdata ahb_rdata ahb_readyout ahb_resp] \
   north $east_start $east_end
 
-# Place clocks and resets at the middle of the north edge
+# Place clocks and resets north
 set middle [expr {$die_width / 2}]
 spread_pins [bus_pins core_clk tm_clk scan_clk] north [expr {$middle - 0.6}] [expr {$middle + 0.6}]
 spread_pins [bus_pins core_rst_n port_rst_n] north [expr {$middle + 1.0}] [expr {$middle + 5.0}]
 
-# Place scan on the west edge
+# Place scan pins west
 spread_pins [bus_pins scan_mode scan_en scan_in scan_out] west [expr {$sram_top + 1.0}] [expr {$die_height - $core_margin_um - 1.0}]
 
 check_pins
 
 insert_taps
 
-# Build the grid: followpins on M1 and M2, M5 over rows and SRAMs, M6, and M7 as the supply pins
+# Build the power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -114,7 +114,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts, since pdngen's default array breaks the V6 spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Join the partitions' M5 supply pins from M6, and the SRAMs' M4 pins from M5
+# Join the macro supply pins
 define_pdn_grid -name partitions -macro -cells csa_port -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M5 M6}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,6 +1,6 @@
 # csa_top clock H-tree
 
-# Cells of each level, from the clock pin down to the partition pins
+# Buffer cells by level
 set htree_cells {
   pin BUFx24_ASAP7_75t_SL
   repeater BUFx24_ASAP7_75t_SL
@@ -10,9 +10,7 @@ set htree_cells {
   tap BUFx12f_ASAP7_75t_SL
 }
 
-# Rows of the buffers: the tree runs in the channel between the partition row and the SRAM row, one row per
-# clock, the pin buffers sit in the top rows under the clock pins, and the trunk repeaters in the first rows
-# above the SRAM row
+# Clocks and row spacing
 set htree_clocks {core_clk tm_clk scan_clk}
 set htree_row_gap 2
 
@@ -28,7 +26,7 @@ proc htree_row {y low high} {
   return NULL
 }
 
-# Return the x intervals of fixed cells and macros that cover one row
+# Find a row's blocked intervals
 proc htree_row_blockages {row} {
   set box [$row getBBox]
   set intervals {}
@@ -45,7 +43,7 @@ proc htree_row_blockages {row} {
   return $intervals
 }
 
-# Place a new buffer on the free sites of a row nearest to a centre x, fixed, and return it
+# Place a buffer on free sites
 proc htree_buffer {name master_name row center_x} {
   global htree_blockages
   set block [ord::get_db_block]
@@ -85,7 +83,7 @@ proc htree_buffer {name master_name row center_x} {
   error "no free site for $name near x [ord::dbu_to_microns $center_x] in the row at y [ord::dbu_to_microns $row_y]"
 }
 
-# Return a new clock net of the tree with the double width and spacing rule
+# Create a double spaced tree net
 proc htree_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -93,14 +91,13 @@ proc htree_net {name} {
   return $net
 }
 
-# Return the x centre of a pin
+# Find a pin's x centre
 proc htree_pin_x {iterm} {
   set box [$iterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Return the loads of a net through any buffers that port buffering and repair put behind it, disconnected,
-# and remove those buffers and their nets
+# Take a net's loads, removing buffers
 proc htree_net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -123,15 +120,13 @@ proc htree_net_loads {net} {
   return $loads
 }
 
-# Build the balanced tree of one clock from its pin to the eight partition pins
-# Each level's buffer sits at the middle of the two it drives, so the wires of one level have one length.
-# Loads of the pin other than partitions and capture test muxes go on a tap buffer under the pin buffer.
+# Build one clock's H-tree
 proc build_htree {clock_index clock_name partitions} {
   global htree_cells htree_row_gap
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  # Sort the pin's loads into partitions, capture test muxes and others
+  # Sort the pin's loads
   set port_net [[$block findBTerm $clock_name] getNet]
   set loads [htree_net_loads $port_net]
   set partition_pins {}
@@ -153,7 +148,7 @@ proc build_htree {clock_index clock_name partitions} {
   set port_box [[lindex [$port_net getBTerms] 0] getBBox]
   set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 
-  # Find the rows: the first row above the partitions that runs the row's width, and the top row of the core
+  # Find the buffer rows
   set first_x [htree_pin_x [dict get $partition_pins 0]]
   set last_x [htree_pin_x [dict get $partition_pins 7]]
   set tree_y [[[lindex $partitions 0] getBBox] yMax]
@@ -183,7 +178,7 @@ proc build_htree {clock_index clock_name partitions} {
   }
   set pin_y [lindex [$pin_row getOrigin] 1]
 
-  # Take the partition pins as the leaves, and place each level at the middle of the one below
+  # Place each level at midpoints
   set level_x {}
   for {set index 0} {$index < 8} {incr index} {
     lappend level_x [htree_pin_x [dict get $partition_pins $index]]
@@ -198,7 +193,7 @@ proc build_htree {clock_index clock_name partitions} {
     lappend levels $level $level_x
   }
 
-  # Create the pin buffer, the tap buffer and the levels, top down
+  # Create the buffers, top down
   set pin_buffer [htree_buffer htree_${clock_name}_pin [dict get $htree_cells pin] $pin_row $pin_x]
   [$pin_buffer findITerm A] connect $port_net
   set pin_net [htree_net htree_${clock_name}_pin]
@@ -239,7 +234,7 @@ proc build_htree {clock_index clock_name partitions} {
     set driving_nets $next_nets
   }
 
-  # Join each partition pin, and each capture test mux input, to its branch of the last level
+  # Connect the leaves
   set leaf_nets {}
   for {set index 0} {$index < 8} {incr index} {
     set leaf_net [lindex $driving_nets [expr {$index / 2}]]
@@ -253,7 +248,7 @@ proc build_htree {clock_index clock_name partitions} {
     }
   }
 
-  # Report the wire of each level
+  # Report the level wire lengths
   foreach {level upper} {level1 root level2 level1 leaf level2} {
     set lower_x [dict get $levels $level]
     set upper_x [dict get $levels $upper]
@@ -268,9 +263,9 @@ proc build_htree {clock_index clock_name partitions} {
 }
 
 # Build the trees of the three clocks, double spaced on M6 and M7
-# The width stays at the minimum: double width breaks the deck's rule against even multiples of the minimum
-# width (port-r5), and the first wide width of the table, 0.16 um, stopped the global route with GRT-0229 (an
-# edge usage of 65351, top-p8).
+# The width stays at the minimum, because double width breaks the deck's rule against even multiples of the
+# minimum width (port-r5), and the first wide width of the table, 0.16 um, stopped the global route with
+# GRT-0229 (an edge usage of 65351, top-p8).
 proc build_htrees {} {
   global htree_clocks htree_blockages
   set htree_blockages {}

@@ -1,7 +1,6 @@
 # csa_top scan clock
 
-# Return the mean arrival of a list of pins
-# Pins that the clock does not reach with a rising edge are left out.
+# Average the arrival of pins
 proc mean_arrival {pins} {
   set times {}
   foreach pin $pins {
@@ -19,9 +18,10 @@ proc mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Return the partition's mean register latency behind one of its clock pins, as the top's late arrivals count it
-# Its routed views come with the mean (flow/scripts/view_latency.tcl); the middle of the views' own clock tree
-# paths counts the clock switch's registers on the raw clock and put the target 117 ps early with port-r5.
+# Return the partition's register latency
+# The mean comes with the routed views (flow/scripts/view_latency.tcl) and counts as the top's late arrivals
+# do. The middle of the views' own clock tree paths counts the clock switch's registers on the raw clock, and
+# put the target 117 ps early with port-r5.
 proc partition_register_latency {pin_name} {
   set file $::env(FLOW_PORT_ABSTRACT)/csa_port_latency.tcl
   if {![file exists $file]} {
@@ -31,7 +31,7 @@ proc partition_register_latency {pin_name} {
   return [expr {$view_register_latency($pin_name) * 1.05}]
 }
 
-# Return the clock pins of the registers below a clock net, through buffers, inverters and clock gates
+# Find registers below a clock net
 proc registers_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -62,18 +62,14 @@ proc registers_below {net} {
 
 # Delay the hclk side's scan leg beyond the estimate's balance
 # Routed and extracted, the hclk side's registers came 45 to 55 ps before the core side's in scan shift at SS
-# (top-r5: 343 to 359 ps against about 400 ps), where the placement estimate had balanced them within 11 ps,
-# and the AHB bridge's paths into the register file missed hold by 19.2 ps at FF. The extracted arrivals of the
-# hclk side also fell 40 to 60 ps further below the global route's estimate than the core side's did, so the
-# repairs on either estimate did not see the miss. The allowance is two more buffer steps on that leg.
+# (top-r5), where the placement estimate had balanced them within 11 ps, and the AHB bridge's paths into the
+# register file missed hold by 19.2 ps at FF. The allowance is two more buffer steps on that leg.
 set ::hclk_scan_leg_allowance_ps 45.0
 
 # Delay scan_clk to each test mux and partition pin, so that every branch shifts on one edge
 # scan_clk reaches each partition's pin straight from its port, while the top's registers take it behind
-# their test muxes, the core side with the tree that delays it to the partitions' latency and the hclk side
-# about 210 ps sooner. In top-r2 scan shift missed hold by up to 523 ps on 739 endpoints between the levels,
-# and in top-r4, with both muxes delayed alike, the AHB bridge's paths into the register file took strings of
-# eight hold buffers and still missed by 30.7 ps at FF.
+# their test muxes, the core side delayed to the partitions' latency and the hclk side about 210 ps sooner.
+# In top-r2 scan shift missed hold by up to 523 ps between the levels.
 proc balance_scan_clock {} {
   set block [ord::get_db_block]
 
@@ -82,7 +78,7 @@ proc balance_scan_clock {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
-  # Find the mean arrival of the registers behind each of the top's test muxes
+  # Average the registers behind each mux
   set muxes {u_core_test_mux.u_mux u_hclk_test_mux.u_mux}
   set means {}
   foreach mux $muxes {
@@ -91,7 +87,7 @@ proc balance_scan_clock {} {
     puts [format "Scan shift: %d registers behind %s at %.1f ps" [llength $pins] $mux [dict get $means $mux]]
   }
 
-  # Add each partition's own scan_clk latency, from its view, to the arrival at its pin
+  # Add the partitions' own latency
   set partition_latency [partition_register_latency scan_clk]
   set partition_pins {}
   foreach inst [$block getInsts] {
@@ -103,7 +99,7 @@ proc balance_scan_clock {} {
   puts [format "Scan shift: %d partitions' registers at %.1f ps (%.1f ps inside)" \
     [llength $partition_pins] $partition_mean $partition_latency]
 
-  # Delay every earlier branch to the latest in steps of one BUFx2, rounding down
+  # Delay earlier branches to the latest
   set target [tcl::mathfunc::max $partition_mean {*}[dict values $means]]
   set step_ps 26
   set inserted 0

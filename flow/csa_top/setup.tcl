@@ -11,7 +11,6 @@ set abc_script delay
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Floorplan
-# Outline fixed at RTL freeze, sized for 52% utilization at start, on a 2:1 die
 set utilization 0.52
 set core_size_um {473.040 236.250}
 set core_margin_um 1.08

@@ -1,6 +1,4 @@
-# Top level, timing views
-
-# The switch ASIC places the top eight times, so the top gets views of its own, written as the partition's are.
+# Top level timing views
 
 # Source clocks
 create_clock -name core_clk -period 941 [get_ports core_clk]

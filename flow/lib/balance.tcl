@@ -2,7 +2,7 @@
 
 set clock_delay_count 0
 
-# Return the instance that drives a net, or NULL
+# Find a net's driver
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -12,7 +12,7 @@ proc net_driver {net} {
   return NULL
 }
 
-# Return the clock input of a tree cell that may take a delay chain: a buffer's A or a clock gate's CLK
+# Find a tree cell's clock input
 proc tree_input {inst} {
   set master [[$inst getMaster] getName]
   if {[string match BUF* $master]} {
@@ -24,7 +24,7 @@ proc tree_input {inst} {
   return NULL
 }
 
-# Insert a chain of delay buffers ahead of a list of load pins, the first buffer driving them all
+# Insert a delay chain ahead of loads
 # The chain is built in the database directly, since insert_buffer took minutes for each thousand buffers.
 proc insert_delay_chain {load_pins count buffer_cell location} {
   set block [ord::get_db_block]
@@ -40,7 +40,7 @@ proc insert_delay_chain {load_pins count buffer_cell location} {
     if {[llength $iterms] > 1} {
       set cell BUFx8_ASAP7_75t_L
     }
-    # Skip the names of chains that an earlier session built
+    # Skip names of earlier chains
     incr ::clock_delay_count
     while {[$block findInst clkdelay_$::clock_delay_count] ne "NULL" || [$block findNet clkdelay_net_$::clock_delay_count] ne "NULL"} {
       incr ::clock_delay_count
@@ -60,9 +60,9 @@ proc insert_delay_chain {load_pins count buffer_cell location} {
   }
 }
 
-# Tell whether every load of a tree cell is a balanced tree cell or sink, so that a chain ahead of it delays
-# nothing else, down to the sinks: the root of core_clk also feeds the clock switch, and a chain there delayed
-# port_clk in a loop.
+# Tell whether a tree cell drives only balanced tree cells and sinks, down to the sinks
+# A chain ahead of any other cell delays more than its branch. The root of core_clk also feeds the clock
+# switch, and a chain there delayed port_clk in a loop.
 proc drives_only_balanced {inst parent direct} {
   set name [$inst getName]
   set sinks {}
@@ -86,11 +86,10 @@ proc drives_only_balanced {inst parent direct} {
   return 1
 }
 
-# Delay each branch of the clock trees so that every sink of the given clocks reaches the latest one
-# Sinks are the clock pins of registers and the named pins of macros. A generated clock's arrivals count
-# from its source pin, so the arrival at that pin is added for each clock listed in source_pins.
-# Each branch gets its chain at the highest tree cell below which all sinks are early, and sinks that share
-# a net with a later branch get a chain of their own once they lack two buffers, so chains stay few.
+# Delay every branch of the given clocks to the latest sink
+# A generated clock's arrivals count from its source pin, so the arrival at that pin is added for each clock
+# in source_pins. Each branch gets its chain at the highest tree cell below which all sinks are early, and
+# sinks that share a net with a later branch get a chain of their own once they lack two buffers.
 proc balance_clock_tree {clock_names source_pins macro_pins buffer_cell step_ps skip_patterns {target 0.0}} {
   set block [ord::get_db_block]
   set parent {}
@@ -107,7 +106,7 @@ proc balance_clock_tree {clock_names source_pins macro_pins buffer_cell step_ps 
     dict set offsets $clock_name [get_property [sta::find_pin $pin_name] arrival_max_rise]
   }
 
-  # Find each sink's clock arrival and walk up its branch of buffers and clock gates
+  # Find each sink's arrival and branch
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set sink_terms {}
@@ -169,7 +168,7 @@ proc balance_clock_tree {clock_names source_pins macro_pins buffer_cell step_ps 
   set target [expr {max($target, [tcl::mathfunc::max {*}[dict values $arrival]])}]
   puts [format "Balancing %d sinks of %s to %.1f ps" $sink_count $clock_names $target]
 
-  # Give each tree cell, from the roots down, the delay that its latest sink still lacks
+  # Add chains from the roots down
   set children {}
   set roots {}
   dict for {name up} $parent {
@@ -217,7 +216,7 @@ proc balance_clock_tree {clock_names source_pins macro_pins buffer_cell step_ps 
   return $inserted
 }
 
-# Return the middle of the rising clock tree paths of a hardened block's clock pin, from its Liberty view
+# Middle of a view's clock latency
 proc view_clock_latency {liberty pin_name} {
   set channel [open $liberty]
   set text [read $channel]

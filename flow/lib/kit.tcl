@@ -2,7 +2,7 @@
 
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 
-# Return the Liberty files of one corner (SS, TT or FF) for a list of Vt tags (R, L, SL)
+# Find a corner's Liberty files
 proc kit_liberty {corner vt_tags} {
   global kit_dir
   set files {}
@@ -18,7 +18,7 @@ proc kit_liberty {corner vt_tags} {
   return $files
 }
 
-# Return the technology LEF followed by the cell LEFs of the Vt tags
+# List the technology and cell LEFs
 proc kit_lef {vt_tags} {
   global kit_dir
   set files [list $kit_dir/lef/asap7_tech_1x_201209.lef]

@@ -7,7 +7,7 @@ source $flow_dir/$block/setup.tcl
 set out $::env(FLOW_OUT)
 set_thread_count 4
 
-# Return the LEF and the Liberty of a macro at one corner
+# Find a macro's views
 proc macro_views {name corner} {
   if {$name eq "csa_port"} {
     set abstract [file normalize $::env(FLOW_PORT_ABSTRACT)]
@@ -16,10 +16,10 @@ proc macro_views {name corner} {
   return [list [kit_macro_lef $name] [kit_macro_liberty $name]]
 }
 
-# Read the technology, cells and macros at one corner
+# Read all views at one corner
 proc read_views {corner} {
   global vt_tags macros
-  # Silence the kit's timing groups on output pins, which are known and harmless
+  # Silence the kit's harmless warnings
   suppress_message STA 1212
   foreach lef [kit_lef $vt_tags] {
     read_lef $lef
@@ -34,7 +34,7 @@ proc read_views {corner} {
   }
 }
 
-# Give the cells that a block names room on both sides, for every legalization of the session
+# Pad the block's named cells
 proc pad_cells {} {
   global padded_masters padding_sites
   if {[info exists padded_masters]} {
@@ -49,7 +49,7 @@ proc read_constraints {} {
   set_timing_derate -late 1.05
 }
 
-# Set the kit's wire RC and the block's routing layers
+# Set wire RC and routing layers
 proc set_wire_parasitics {} {
   global kit_dir min_layer max_layer
   source $kit_dir/setRC.tcl
@@ -58,7 +58,7 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
-# Sum the placed area of every instance, with each plain flop counted as its scan twin
+# Sum the area with scan flops
 proc scan_cell_area {} {
   set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
   set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
@@ -75,7 +75,7 @@ proc scan_cell_area {} {
   return [expr {double($area) / $dbu / $dbu}]
 }
 
-# Round a length in um to a multiple of a pitch
+# Snap a length to a pitch
 proc snap {length pitch} {
   return [expr {round($length / $pitch) * $pitch}]
 }

@@ -1,6 +1,6 @@
 # Pin placement
 
-# Place one pin on a track of an edge, M3 on the south and north edges and M4 on the west and east
+# Place one pin on an edge track
 # The location is the pin's centre, so it is set half a pin length inside the die.
 proc place_edge_pin {name edge position} {
   set die [[ord::get_db_block] getDieArea]
@@ -25,7 +25,7 @@ proc place_edge_pin {name edge position} {
   }
 }
 
-# Spread pins evenly between two positions along an edge, in the order given
+# Spread pins evenly along an edge
 proc spread_pins {names edge start end} {
   set pitch [expr {($end - $start) / max([llength $names], 1)}]
   set position [expr {$start + $pitch / 2}]
@@ -35,7 +35,7 @@ proc spread_pins {names edge start end} {
   }
 }
 
-# Return the port names of buses, each lowest bit first
+# List bus ports, lowest bit first
 proc bus_pins {args} {
   set names {}
   foreach bus $args {
@@ -55,7 +55,7 @@ proc bus_pins {args} {
   return $names
 }
 
-# Stop when a port has no pin
+# Fail on unplaced ports
 proc check_pins {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[llength [$bterm getBPins]] == 0} {

@@ -1,6 +1,6 @@
 # Stage reports
 
-# Print WNS and TNS of each clock and of the set_max_delay paths, then utilization, cell count and the SLVT share
+# Report timing, area and SLVT
 proc report_stage {name} {
   global out slvt_limit_pct
   set file $out/reports/$name.txt
@@ -44,6 +44,7 @@ proc report_stage {name} {
   }
   puts $channel [format "design wns %.1f tns %.1f" $design_worst $design_total]
 
+  # Count cells, area and SLVT
   set cells 0
   set slvt 0
   set area 0
@@ -67,7 +68,7 @@ proc report_stage {name} {
   close $channel
   puts [exec cat $file]
 
-  # List failing endpoints by group, worst first
+  # List failing groups, worst first
   set channel [open $out/reports/${name}_groups.txt w]
   puts $channel [format "%-10s %9s %9s  %s" group "worst ps" endpoints "start -> end"]
   foreach {group worst} [lsort -stride 2 -index 1 -real $group_worst] {
@@ -80,7 +81,7 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${name}_electrical.txt
 }
 
-# Return a path end's name with bus indices as N and the cell suffix and D or CLK pin dropped, so that a bus forms one group
+# Group path ends by bus
 proc path_end_name {pin} {
   set name [get_full_name $pin]
   regsub {\$_[A-Z0-9_]*} $name {} name

@@ -1,6 +1,6 @@
 # Steps of the clock tree and routed stages
 
-# Print each clock's insertion delay and skew, and the worst slack
+# Report latency, skew and slack
 proc report_clock_tree {name} {
   global out
   set file $out/reports/${name}_skew.txt
@@ -12,9 +12,9 @@ proc report_clock_tree {name} {
   puts [exec cat $file]
 }
 
-# Stream the final DEF out through KLayout, with the cells' layouts and the hardened blocks' GDS merged in
-# The technology file names its LEFs relative to the DEF's folder, so it is written there: from elsewhere the
-# GDS loses its vias with only a warning.
+# Stream the final DEF out through KLayout, with the cell and block layouts merged in
+# The technology file names its LEFs relative to the DEF's folder, so it is written there. From anywhere else
+# the GDS loses its vias with only a warning.
 proc write_gds {} {
   global kit_dir vt_tags macros out top
   set lefs [kit_lef $vt_tags]
@@ -38,7 +38,7 @@ proc write_gds {} {
   puts "Wrote $out/final.gds"
 }
 
-# Draw a DEF of the block with KLayout
+# Draw a DEF with KLayout
 proc draw_layout {def_file png} {
   global kit_dir vt_tags macros flow_dir
   set lefs [kit_lef $vt_tags]

@@ -1,6 +1,6 @@
 # Scan flop swap and stitching
 
-# Replace every plain flop by SDFHx1 of the same Vt, with SE on the scan enable port and SI left open
+# Swap plain flops for scan flops
 proc scan_swap {scan_enable_port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -30,7 +30,7 @@ proc scan_swap {scan_enable_port} {
   return $count
 }
 
-# Return the scan flops of one clock in a serpentine order over square tiles of the core
+# Order scan flops in a serpentine
 proc scan_order {clock_name tile_um} {
   set tile [expr {int($tile_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set flops {}
@@ -53,7 +53,7 @@ proc scan_order {clock_name tile_um} {
   return [lmap entry $flops {lindex $entry 3}]
 }
 
-# Stop when a scan flop has no clock, several clocks, or a clock that no chain takes
+# Check each scan flop's clock
 proc check_scan_clocks {chains} {
   set chain_clocks [lsort -unique [lmap chain $chains {lindex $chain 2}]]
   set stray {}
@@ -71,7 +71,7 @@ proc check_scan_clocks {chains} {
   }
 }
 
-# Stitch the placed scan flops into chains, each chain {scan_in scan_out clock} taking flops of its own clock alone
+# Stitch chains of one clock each
 # A chain that crossed clocks would put a setup path between clocks on the join, timed in the functional modes
 # with scan_en held low, so every clock gets its own chains and chains of one clock share its flops evenly.
 # A chain must not end on a synchronizer's first stage, so such a flop is moved one place up its chain.
@@ -107,7 +107,7 @@ proc scan_stitch {chains tile_um} {
   }
 }
 
-# Remove tie cells and buffers left driving a net with no load, back along the chain of such drivers
+# Remove drivers left without loads
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0

@@ -1,14 +1,16 @@
-# Partition views
+# Block views
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+
+# Load the block
 set corner $::env(FLOW_CORNER)
 set view_dir $::env(FLOW_VIEW_DIR)
 file mkdir $view_dir
 read_views $corner
 read_db $::env(FLOW_VIEW_ODB)
 
-# Read the views SDC without the flow's derates, because the top derates every arc of the views itself
-# A routed block is timed on its extracted parasitics, a placed one on estimates, and both on their built trees.
+# Read the views constraints without the flow's derates
+# The top derates every arc of the views itself.
 set ::clock_tree_built [expr {[info exists ::env(FLOW_VIEW_TREE)] || [info exists ::env(FLOW_VIEW_SPEF)]}]
 read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(FLOW_VIEW_SPEF)]} {
@@ -17,16 +19,19 @@ if {[info exists ::env(FLOW_VIEW_SPEF)]} {
   set_wire_parasitics
   estimate_parasitics -placement
 }
+
+# Write the Liberty view
 write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
 puts "Wrote $view_dir/${top}_$corner.lib"
 
 if {$corner eq "SS"} {
+  # Write the abstract
   write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef.full
 
-  # Obstruct the whole outline on each routing layer of the block, and nothing else
-  # The writer obstructs the box of what each database occupies: the tree views left the 1.08 um margins open
-  # that the routed block's pin wires use, so the top routed two wires into them (top-r3), and its LEF differed
-  # from the routed block's. Fillers of the routed block also added implant-layer obstructions.
+  # Obstruct the whole outline on each routing layer, and nothing else
+  # The writer obstructs only the box that each database occupies. The tree views thus left open the 1.08 um
+  # margins that the routed block's pin wires use, and the top routed two wires into them (top-r3). Fillers of
+  # the routed block also added implant-layer obstructions.
   set die [[ord::get_db_block] getDieArea]
   set outline [format "%.3f %.3f %.3f %.3f" 0.0 0.0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
   set layers {}

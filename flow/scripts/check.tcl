@@ -1,11 +1,13 @@
 # Placement checks for CI
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+
+# Load the placed design
 read_views SS
 read_db $out/place.odb
 set failures {}
 
-# Read the constraints, and fail on any name that matches nothing
+# Fail on constraints that match nothing
 utl::teeStringBegin
 read_constraints
 set sdc_log [utl::teeStringEnd]
@@ -42,12 +44,12 @@ foreach item [lrange $loose 0 20] {
   lappend failures "check_setup: $item"
 }
 
-# Return whether two boxes share any area
+# Test two boxes for overlap
 proc boxes_overlap {a b} {
   return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
 
-# Check each macro lies inside the core on the manufacturing grid, in an allowed orientation, clear of the others
+# Check the macro placement
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -79,7 +81,7 @@ foreach inst $macro_insts {
   }
 }
 
-# Check every supply pin is on a supply net and each net's grid is joined
+# Check the supply connections
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -100,6 +102,7 @@ foreach net {VDD VSS} {
   }
 }
 
+# Report the findings
 puts "ci-place: [llength $macro_insts] macros, [llength [$block getInsts]] instances checked"
 foreach failure [lrange $failures 0 39] {
   puts "ci-place: FAIL $failure"

@@ -4,6 +4,8 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/routed.tcl
 source $flow_dir/lib/balance.tcl
+
+# Load the placed design
 read_views SS
 read_db $out/place.odb
 pad_cells
@@ -25,11 +27,12 @@ read_constraints
 estimate_parasitics -placement
 report_stage cts_tree
 
-# Repair setup at SS, with a margin for routing
+# Repair setup at SS
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
 detailed_placement
 check_placement -verbose
 
+# Save the stage
 global_connect
 estimate_parasitics -placement
 report_stage cts_setup

@@ -1,6 +1,8 @@
 # Detailed route, then fill
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+
+# Load the global route
 read_views SS
 read_db $out/grt.odb
 source $flow_dir/$block/detail.tcl
@@ -11,8 +13,8 @@ set_routing_layers -signal $min_layer-$max_layer
 detailed_route -output_drc $out/reports/drt_violations.rpt -droute_end_iter $drt_end_iter \
   -save_guide_updates -verbose 1
 
-# Fill the rows after routing, as the kit's stock flow does. Each Vt needs fillers of its own implant,
-# so the list holds every flavour in use.
+# Fill the rows after routing
+# Each Vt needs fillers of its own implant, so the list holds every flavour in use.
 set fillers {}
 foreach vt $vt_tags {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -1,11 +1,10 @@
 # ECO on the routed database
-# Each repair runs at one corner, setup at SS and then hold at FF, on wires extracted from the routed database,
-# and only the nets of new, resized or moved cells are routed again. No extraction runs in this session, since
-# it would drop the router's patches from the database that the stage writes.
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/routed.tcl
+
+# Load the routed design at one corner
 set corner $::env(FLOW_CORNER)
 set check $::env(FLOW_CHECK)
 read_views $corner
@@ -24,14 +23,14 @@ source $flow_dir/$block/eco.tcl
 read_spef $out/$::env(FLOW_FROM).spef
 report_stage $::env(FLOW_TO)_before
 
-# Note where every cell stands and what it is
+# Record each cell's place and master
 set block_db [ord::get_db_block]
 set places [dict create]
 foreach inst [$block_db getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair and legalize the new and resized cells
+# Repair and legalize
 remove_fillers
 global_route -start_incremental
 if {$check eq "hold"} {
@@ -45,8 +44,8 @@ detailed_placement
 check_placement -verbose
 
 # Unroute the nets of new, moved and resized cells
-# Every resized cell counts, even a swap of threshold voltage with the same pins: in port-r5 the four nets of
-# an OR3x1 swapped from RVT to SLVT lost their detailed wires in this session and were left open.
+# Every resized cell counts, even a swap of threshold voltage with the same pins, because in port-r5 the four
+# nets of an OR3x1 swapped from RVT to SLVT lost their detailed wires in this session and were left open.
 set touched [dict create]
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
@@ -68,7 +67,7 @@ dict for {name net} $touched {
   }
 }
 
-# Route them, then fill again
+# Route them again
 global_route -end_incremental -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $out/reports/$::env(FLOW_TO)_congestion.rpt
 if {[dict size $touched] > 0} {
@@ -76,6 +75,8 @@ if {[dict size $touched] > 0} {
   set_routing_layers -signal $min_layer-$max_layer
   detailed_route -output_drc $out/reports/$::env(FLOW_TO)_drt_violations.rpt -droute_end_iter $eco_drt_end_iter -verbose 1
 }
+
+# Fill again
 set fillers {}
 foreach vt $vt_tags {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -1,8 +1,10 @@
-# Final database, netlist, parasitics and layout
+# Final outputs
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/routed.tcl
+
+# Load the repaired design
 read_views SS
 read_db $out/eco.odb
 
@@ -11,7 +13,7 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-# Extract and time the routed block at SS
+# Extract and time at SS
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/final.spef
 set ::clock_tree_built 1
@@ -23,10 +25,10 @@ read_spef $out/final.spef
 report_stage final
 report_clock_tree final
 
-# Stream out, with the cells' and macros' layouts merged in
+# Stream out the GDS
 write_gds
 
-# Draw the routed layout, and its wires on M2 and above
+# Draw the layout and its wires
 draw_layout $out/final.def $out/final.png
 set lefs [kit_lef $vt_tags]
 foreach macro $macros {
@@ -38,5 +40,6 @@ exec klayout -zz -r $flow_dir/scripts/wires.py -rd kit=$kit_dir -rd lefs=$lefs -
   -rd png=$out/final_wires.png -rd layers=20,30,40,50,60,70 \
   -rd width=[expr {int([$die dx] * $scale)}] -rd height=[expr {int([$die dy] * $scale)}] >@ stdout 2>@ stderr
 
-# Count antenna violations; the kit's LEF gives no antenna rules, so repair has nothing to act on
+# Count antenna violations
+# The kit's LEF gives no antenna rules, so repair has nothing to act on.
 check_antennas -report_file $out/reports/antennas.rpt

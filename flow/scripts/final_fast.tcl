@@ -1,8 +1,10 @@
-# Hold of the routed block at FF
+# Final hold at FF
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/routed.tcl
+
+# Load the final design at FF
 read_views FF
 read_db $out/final.odb
 read_spef $out/final.spef
@@ -12,6 +14,8 @@ set_propagated_clock [all_clocks]
 
 # Read the parasitics again, since the port loads of the SDC leave the extracted nets timed wrongly until then
 read_spef $out/final.spef
+
+# Report hold
 report_clock_tree final_ff
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/reports/final_ff_hold_paths.txt
 report_tns -min -digits 1

@@ -8,7 +8,7 @@ top=build/flow/csa_top
 logs=$handoff/logs
 start=$(date +%s)
 
-# Run one tool session with its log, and fail on a nonzero exit or any error line
+# Run one logged session
 session() {
   local name=$1
   shift
@@ -22,9 +22,8 @@ session() {
   echo "handoff: $name done in $(( $(date +%s) - begin )) s"
 }
 
-# Name the final stages that the views come from
-# The stamps are taken as found, so that a hand-off never reroutes a block. A stamp other than the one that
-# the current flow files would write means that the database comes from older flow files.
+# List the final stages used
+# The stamps are taken as found, so that a hand-off never reroutes a block.
 rm -rf "$handoff"
 mkdir -p "$logs" "$handoff/constraints"
 {
@@ -45,7 +44,7 @@ mkdir -p "$logs" "$handoff/constraints"
 } > "$handoff/stamps.txt"
 cat "$handoff/stamps.txt"
 
-# Copy the layout, the netlists and the SS parasitics of the final stages
+# Copy the layout, netlists and SS parasitics
 # The top's final stage streams the partition's GDS into its own, so the top's file holds both levels.
 cp $top/final.gds $handoff/csa_top.gds
 cp $port/final.v $handoff/csa_port.v
@@ -53,7 +52,7 @@ cp $top/final.v $handoff/csa_top.v
 cp $port/final.spef $handoff/csa_port_SS.spef
 cp $top/final.spef $handoff/csa_top_SS.spef
 
-# Extract the partition at TT and FF, and write its views, a session a corner
+# Extract and write the partition views
 for corner in TT FF; do
   session csa_port_extract_$corner env FLOW_BLOCK=csa_port FLOW_OUT=$port FLOW_CORNER=$corner \
     FLOW_VIEW_ODB=$port/final.odb FLOW_HANDOFF_SPEF=$handoff/csa_port_$corner.spef \
@@ -65,7 +64,7 @@ for corner in SS TT FF; do
     FLOW_VIEW_DIR=$handoff openroad -exit -no_init flow/scripts/abstract.tcl
 done
 
-# Do the same for the top, on the partition views just written
+# Repeat for the top
 for corner in TT FF; do
   session csa_top_extract_$corner env FLOW_BLOCK=csa_top FLOW_OUT=$top FLOW_CORNER=$corner \
     FLOW_PORT_ABSTRACT=$handoff FLOW_VIEW_ODB=$top/final.odb FLOW_HANDOFF_SPEF=$handoff/csa_top_$corner.spef \
@@ -77,7 +76,7 @@ for corner in SS TT FF; do
     FLOW_VIEW_SPEF=$handoff/csa_top_$corner.spef FLOW_VIEW_DIR=$handoff openroad -exit -no_init flow/scripts/abstract.tcl
 done
 
-# Copy the constraints of every mode with the files that they source
+# Copy the constraints of every mode
 for level in csa_port csa_top; do
   mkdir -p $handoff/constraints/$level
   for mode in fabric_locked line_locked scan_shift; do

@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 import pya
 

@@ -3,6 +3,8 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/report.tcl
+
+# Load the floorplan
 read_views SS
 read_db $out/floorplan.odb
 pad_cells
@@ -15,24 +17,25 @@ set_dont_use $dont_use_cells
 
 # Place globally, driven by timing
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the scan chains
 scan_stitch $scan_chains $scan_tile_um
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and repair design rules
 # buffer_ports and repair_design leave nets under case analysis alone, so the test ports that the mode holds
-# constant are freed while they run: the scan inputs, the scan enable with its thousands of loads, the scan
-# mode select of the test muxes (1.8 ns of slew at the top when left alone) and, at the top, the scan clock
-# (95.5 fF on its port when left alone). The constraints are read again afterwards.
+# constant are freed while they run, and the constraints are read again afterwards. Left alone, the scan mode
+# select of the test muxes reached 1.8 ns of slew at the top, and the top's scan clock 95.5 fF on its port.
 estimate_parasitics -placement
 set test_ports [get_ports {scan_in* scan_en scan_mode scan_clk}]
 unset_case_analysis $test_ports
 buffer_ports
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
-# Keep a tenth of the slew and load limits in hand: routed, four pins of port-r3 read 327 ps against 320
+# Keep a tenth of the slew and load limits in hand, since four routed pins of port-r3 read 327 ps against 320
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints
 
-# Legalize, repair setup at the slow corner, and legalize the repairs
+# Legalize and repair setup at SS
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
@@ -40,6 +43,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Save the stage
 global_connect
 estimate_parasitics -placement
 report_stage place

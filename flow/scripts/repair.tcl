@@ -1,10 +1,11 @@
 # Timing repair at one corner
-# OpenSTA mixes the corners of one session, taking early delays from the fast views and late ones from the
-# slow, so each repair runs in a session with a single corner.
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/routed.tcl
+
+# Read one corner only
+# OpenSTA mixes the corners of one session, taking early delays from the fast views and late ones from the slow.
 set corner $::env(FLOW_CORNER)
 set check $::env(FLOW_CHECK)
 set parasitics $::env(FLOW_PARASITICS)
@@ -13,8 +14,10 @@ read_db $out/$::env(FLOW_FROM).odb
 pad_cells
 set ::clock_tree_built 1
 read_constraints
-# Free the scan enable in scan shift: OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, which left most registers of the partition untimed in shift
+
+# Free the scan enable in scan shift
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which left most registers
+# of the partition untimed in shift.
 if {[string match *scan_shift* $::env(FLOW_SDC)]} {
   unset_case_analysis [get_ports scan_en]
 }
@@ -41,6 +44,7 @@ if {$parasitics eq "global_routing"} {
 }
 check_placement -verbose
 
+# Save the stage
 global_connect
 estimate_parasitics -$parasitics
 report_stage $::env(FLOW_TO)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Run one flow stage with its log, time and stamp
+# Run one flow stage
 
 block=$1
 stage=$2

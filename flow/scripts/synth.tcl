@@ -24,8 +24,9 @@ read_slang {*}$slang_args {*}$::env(FLOW_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# Map the register arrays, which read_slang gives as memories, to flops one element at a time. The memory
-# pass of synth would first merge their words into wider ones, and the flops would lose the RTL's names.
+# Map the register arrays to flops
+# read_slang gives them as memories. They are mapped one element at a time, because the memory pass of synth
+# would first merge their words into wider ones and the flops would lose the RTL's names.
 memory_collect
 memory_map
 

@@ -1,26 +1,33 @@
-# Mean register latency of the routed partition behind each clock pin
-
-# The views' clock tree paths give only the earliest and latest register, and the earliest is a register of
-# the clock switch on the raw clock (13 ps behind core_clk in port-r5), so their middle says little about
-# where the registers sit. The top balances to this mean instead. Each mode's SDC selects the source, one mode
-# a session, and the clock ports are driven ideally and not derated, as in the views.
+# Partition register latency
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+
+# Load the routed partition
 read_views SS
 read_db $::env(FLOW_VIEW_ODB)
 set view_dir $::env(FLOW_VIEW_DIR)
 set ::clock_tree_built 1
+
+# Read one mode's constraints
 set mode $::env(FLOW_VIEW_MODE)
 set pin [dict get {fabric_locked core_clk line_locked tm_clk scan_shift scan_clk} $mode]
 set clocks [dict get {fabric_locked {port_clk core_clk} line_locked {port_clk} scan_shift {scan_clk}} $mode]
 read_sdc [string map [list fabric_locked $mode] $::env(FLOW_SDC)]
 read_spef $::env(FLOW_VIEW_SPEF)
+
+# Drive the clock ports ideally and without derates, as in the views
 set_input_transition 0 [get_ports {core_clk tm_clk scan_clk}]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+
+# Free the scan enable in scan shift
 if {$mode eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
 }
+
+# Average the register arrivals behind the pin
+# The views' clock tree paths give only the earliest and latest register, and the earliest is a clock switch
+# register on the raw clock (13 ps behind core_clk in port-r5). The top balances to this mean instead.
 sta::worst_slack_cmd max
 set times {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -43,6 +50,8 @@ if {[llength $times] == 0} {
 }
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 puts [format "%s: %d registers behind %s at %.1f ps on average at SS" $mode [llength $times] $pin $mean]
+
+# Write the mean for the top
 set file $view_dir/${top}_latency.tcl
 if {$mode eq "fabric_locked"} {
   set channel [open $file w]

@@ -14,7 +14,7 @@ view.load_layout(def_file, options, True)
 view.load_layer_props(f"{kit}/KLayout/asap7.lyp")
 view.max_hier()
 
-# Show only the routing layers, each in a solid colour of its own, so that the wires stand out from the cells
+# Show only the routing layers
 colours = [0x3060ff, 0xff3030, 0x30d030, 0xffd020, 0xd040d0, 0x30d0d0]
 shown = [int(number) for number in layers.split(",")]
 layer = view.begin_layers()
