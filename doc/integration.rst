@@ -9,27 +9,24 @@ at the ports is given in the Mahaleb-CSA interface, and the design and its
 budgets in the Mahaleb-CSA specification.
 
 The partition is signed off as run port-r5, which passes sign-off in all three
-modes. The top is routed as run top-r5, which holds eight copies of port-r5, but
+modes. The top is routed as run top-r6, which holds eight copies of port-r5, but
 it is not signed off. Every measured figure in these notes is therefore interim
-and names its run, which is top-r5 or port-r5 wherever those runs measured it.
+and names its run, which is top-r6 or port-r5 wherever those runs measured it.
 The top's figures will move when these items are closed:
 
-.. table:: Open items of the top's sign-off (top-r5)
+.. table:: Open items of the top's sign-off (top-r6)
 
    ============================ =================================================================
    Item                         Figure
    ============================ =================================================================
-   Setup at SS                  -25.3 ps on 112 endpoints in both functional modes, from the
-                                banks' ``new_record_valid`` registers into their SRAMs' write data
-   Hold in scan shift at FF     -19.2 ps on 95 endpoints, from the AHB bridge's held write data
-                                into the register file
-   Slew at SS                   four signal pins at up to 337.8 ps against 320 ps
+   Hold in scan shift at FF     -0.8 ps on one endpoint, a T1 flop into a crossbar queue's body
+                                register
    Line-locked TM ports         counted by sign-off from the ideal ``tm_clk`` edge, which the
                                 Clocks and balancing section explains
    ============================ =================================================================
 
-In the top's sign-off, hold in fabric-locked mode passes with +4.6 ps at FF, and
-in line-locked mode only the TM ports miss.
+In the top's sign-off of top-r6, setup at SS, hold in both functional modes and
+the electrical limits pass, and in line-locked mode only the TM ports miss.
 
 Hand-off views
 --------------
@@ -38,9 +35,8 @@ Hand-off views
 databases of the final stages of both levels. It takes the final stages as the
 build holds them and never reroutes a block. ``stamps.txt`` in the folder names
 the two final stages and says when their stamps come from older flow files, and
-``files.txt`` lists every file with its SHA-256. The target took about six minutes
-on three cores for top-r3 and port-r3. It has not been run on top-r5 and port-r5
-yet, so you must run it again before you take views of those runs.
+``files.txt`` lists every file with its SHA-256. For top-r6 and port-r5 the
+target wrote 25 files in about eight minutes.
 
 .. table:: Views in ``build/handoff``
 
@@ -203,10 +199,10 @@ a partition's registers lie inside its view.
    ============ ==================================== ====== ============ ====== ==================================
    Clock        Modes                                SS     TT           FF     Run
    ============ ==================================== ====== ============ ====== ==================================
-   ``core_clk`` ``fabric_locked``, ``line_locked``   400.4  308.5        257.7  top-r5 sign-off
-   ``hclk``     ``fabric_locked``, ``line_locked``   177.6  132.5        108.6  top-r5 sign-off
-   ``scan_clk`` ``scan_shift``                       411.1  316.8        264.8  top-r5 sign-off
-   ``tm_clk``   ``line_locked``                      407.0  not measured 279.1  flat timing of top-r5 with port-r5
+   ``core_clk`` ``fabric_locked``, ``line_locked``   397.7  306.1        255.5  top-r6 sign-off
+   ``hclk``     ``fabric_locked``, ``line_locked``   177.9  132.8        108.8  top-r6 sign-off
+   ``scan_clk`` ``scan_shift``                       409.2  315.0        263.1  top-r6 sign-off
+   ``tm_clk``   ``line_locked``                      405.8  not measured 278.3  flat timing of top-r6 with port-r5
    ============ ==================================== ====== ============ ====== ==================================
 
 ``tm_clk`` reaches registers only inside the partitions, so sign-off finds no
@@ -217,12 +213,12 @@ runs at SS and FF only, so TT is not measured.
 
 The TM budgets count from the mean of each partition's own TM registers, the 64
 that capture ``tm<i>_data`` and the 2 that drive ``tm<i>_credit``. In
-line-locked mode that mean lies at 397.4 to 399.8 ps at SS and 275.7 to
-277.5 ps at FF, depending on the partition. In fabric-locked mode, on
-``core_clk``, it lies at 383.5 to 386.3 ps at SS and 266.6 to 269.3 ps at FF.
-The partitions' registers as a whole lie at a mean of 391.8 to 394.7 ps at SS
-and 268.3 to 270.9 ps at FF in fabric-locked mode (the Skew report), close to
-the top's own. All of these come from flat timing of top-r5 with port-r5.
+line-locked mode that mean lies at 396.0 to 398.7 ps at SS and 274.8 to
+276.9 ps at FF, depending on the partition. In fabric-locked mode, on
+``core_clk``, it lies at 384.0 to 386.8 ps at SS and 266.9 to 269.4 ps at FF.
+The partitions' registers as a whole lie at a mean of 392.3 to 395.1 ps at SS
+and 268.6 to 271.1 ps at FF in fabric-locked mode (the Skew report), close to
+the top's own. All of these come from flat timing of top-r6 with port-r5.
 
 The top's sign-off cannot see the partitions' TM registers, so it counts the
 line-locked TM budgets from the ideal ``tm_clk`` edge, and they miss there by
@@ -234,21 +230,21 @@ Port budgets section gives both figures.
    ======================================================= ============================ ====================================
    Figure                                                  Value                        Run
    ======================================================= ============================ ====================================
-   ``core_clk`` pin to the eight partition clock pins      182.5 to 185.3 ps,           clock report of top-r5 with port-r5
-                                                           129.0 to 131.6 ps at FF
-   ``tm_clk`` pin to the eight partition clock pins        183.1 to 185.5 ps,           clock report of top-r5 with port-r5
-                                                           129.8 to 131.7 ps at FF
-   ``scan_clk`` pin to the eight partition clock pins      209.1 to 214.0 ps,           clock report of top-r5 with port-r5
-                                                           142.3 to 145.5 ps at FF
-   ``core_clk`` pin to the 16 SRAM ``rclk`` pins           404.1 to 443.0 ps,           clock report of top-r5 with port-r5
-                                                           262.0 to 283.9 ps at FF
-   ``hclk`` pin to its 141 registers                       177.7 to 197.8 ps            flat timing of top-r5 with port-r5
-   Insertion from ``core_clk``, flat, every register       201.8 to 465.9 ps in both    clock report of top-r5 with port-r5
+   ``core_clk`` pin to the eight partition clock pins      182.9 to 185.7 ps,           clock report of top-r6 with port-r5
+                                                           129.2 to 131.8 ps at FF
+   ``tm_clk`` pin to the eight partition clock pins        181.8 to 184.4 ps,           clock report of top-r6 with port-r5
+                                                           129.0 to 131.1 ps at FF
+   ``scan_clk`` pin to the eight partition clock pins      209.4 to 214.3 ps,           clock report of top-r6 with port-r5
+                                                           142.5 to 145.9 ps at FF
+   ``core_clk`` pin to the 16 SRAM ``rclk`` pins           405.2 to 438.3 ps,           clock report of top-r6 with port-r5
+                                                           261.8 to 277.5 ps at FF
+   ``hclk`` pin to its 141 registers                       176.9 to 203.6 ps            flat timing of top-r6 with port-r5
+   Insertion from ``core_clk``, flat, every register       202.2 to 462.6 ps in both    clock report of top-r6 with port-r5
                                                            functional modes
-   Insertion from ``tm_clk``, flat, 32,800 registers       199.7 to 460.2 ps            clock report of top-r5 with port-r5,
+   Insertion from ``tm_clk``, flat, 32,800 registers       198.2 to 459.1 ps            clock report of top-r6 with port-r5,
                                                                                         line-locked
-   Partition output registers to the top's capture flops   at most 96.9 ps of skew      clock report of top-r5 with port-r5
-   Skew over every ``core_clk`` register of the hierarchy  126.3 ps                     clock report of top-r5 with port-r5
+   Partition output registers to the top's capture flops   at most 95.9 ps of skew      clock report of top-r6 with port-r5
+   Skew over every ``core_clk`` register of the hierarchy  122.6 ps                     clock report of top-r6 with port-r5
    Partition clock pin to its registers                    220 to 266 ps, and 240 ps    port-r5 run record, and port-r5
                                                            as sign-off's clock latency  sign-off
    ======================================================= ============================ ====================================
@@ -256,12 +252,12 @@ Port budgets section gives both figures.
 The latency and insertion figures are late arrivals, the pin figures at the
 first cell behind each partition clock pin. The specification limits insertion
 to 600 ps from the ``core_clk`` or ``tm_clk`` pin in both functional modes, and
-skew across the hierarchy to 100 ps. top-r5 meets the insertion limit, and the
+skew across the hierarchy to 100 ps. top-r6 meets the insertion limit, and the
 skew limit between each partition's output registers and its capture flops.
-Over every ``core_clk`` register of the hierarchy its skew is 126.3 ps, so that
+Over every ``core_clk`` register of the hierarchy its skew is 122.6 ps, so that
 limit is still missed. The Skew report lists the clock-tree budgets that are
-still over, among them 103.8 ps of skew inside a partition against 80 ps and
-214.0 ps from the ``scan_clk`` pin to the partition pins against 200 ps.
+still over, among them 103.9 ps of skew inside a partition against 80 ps and
+214.3 ps from the ``scan_clk`` pin to the partition pins against 200 ps.
 
 Port budgets
 ------------
@@ -303,20 +299,20 @@ tool. No hold repair is made against that figure, because the delay that it
 asks for on every ``tm<i>_data`` input would break fabric-locked setup on the
 same pins (the Mahaleb-CSA design review, DR-23).
 
-.. table:: Worst port slack of top-r5 (interim)
+.. table:: Worst port slack of top-r6 (interim)
 
    ================================== ============================ ============ ============ ==================================
    Ports, mode                        Counted from                 Setup at SS  Hold at FF   Run
    ================================== ============================ ============ ============ ==================================
-   TM ports, ``fabric_locked``        mean TM register arrival     +166.1 ps    +32.8 ps     flat timing of top-r5 with port-r5
-   TM ports, ``line_locked``          mean TM register arrival     +224.2 ps    +32.2 ps     flat timing of top-r5 with port-r5
-   TM ports, ``line_locked``          ideal ``tm_clk`` edge        -172.2 ps    -230.9 ps    top-r5 sign-off
-   every output, ``fabric_locked``    mean register arrival        +180.2 ps    +55.7 ps     top-r5 sign-off
+   TM ports, ``fabric_locked``        mean TM register arrival     +166.0 ps    +33.0 ps     flat timing of top-r6 with port-r5
+   TM ports, ``line_locked``          mean TM register arrival     +224.3 ps    +32.7 ps     flat timing of top-r6 with port-r5
+   TM ports, ``line_locked``          ideal ``tm_clk`` edge        -171.1 ps    -228.9 ps    top-r6 sign-off
+   every output, ``fabric_locked``    mean register arrival        +176.6 ps    +57.3 ps     top-r6 sign-off
    ================================== ============================ ============ ============ ==================================
 
 In sign-off the ideal-edge setup miss lies on the eight ``tm<i>_credit``
 outputs, and the hold miss on all 512 ``tm<i>_data`` inputs, which reads
--294.8 ps at SS and -253.6 ps at TT.
+-280.1 ps at SS and -246.9 ps at TT.
 
 Clock switch and resets
 -----------------------
@@ -360,7 +356,7 @@ The block has 18 chains, all shifted by ``scan_clk`` at 10 ns with
 of its own. The clock switches' control registers and the reset synchronizers
 (12 in each partition, 24 at the top) are outside the chains. The lengths and
 polarities are those that the scan shift simulation traced in the routed
-netlists of top-r5 and port-r5, and it passed on all 18 chains. That simulation
+netlists of top-r6 and port-r5, and it passed on all 18 chains. That simulation
 holds ``core_clk``, ``tm_clk`` and ``hclk`` low and every reset asserted, which
 keeps the registers outside the chains cleared, and shift has been simulated
 only in that state.
@@ -394,11 +390,11 @@ the M7 straps comes on top.
    Level              Budget   Drop, VDD and VSS        Run
    ================== ======== ======================== ===================================
    ``csa_port``       1.0%     0.31% and 0.31%          port-r5 sign-off
-   ``csa_top``        2.0%     0.77% and 0.84%          top-r5 sign-off
-   both levels        3.0%     1.08% and 1.15%          top-r5 with port-r5 (``make ir-sum``)
+   ``csa_top``        2.0%     0.77% and 0.82%          top-r6 sign-off
+   both levels        3.0%     1.08% and 1.13%          top-r6 with port-r5 (``make ir-sum``)
    ================== ======== ======================== ===================================
 
-One ``csa_top`` draws 106.9 mW on the workload run (TT, fabric-locked, top-r5
+One ``csa_top`` draws 106.9 mW on the workload run (TT, fabric-locked, top-r6
 sign-off), 0.94 W/mm\ :sup:`2` over its die. This includes 4.39 mW for each
 partition (port-r5 sign-off) and 2.5 mW for each SRAM on top of what its
 Liberty gives. The eight copies draw about 0.86 W.
@@ -410,23 +406,21 @@ These figures rest on views that are known to be approximate:
 
 * Every path through an SRAM. The kit has a typical Liberty only, derated by
   10% at every corner. The same typical view is in the top's SS, TT and FF
-  Liberty views. The setup miss of top-r5 ends on SRAM write-data pins, so it
-  rests on that view too.
+  Liberty views. The worst setup path of top-r6 (+2.5 ps at SS) ends on SRAM
+  write-data pins, so it rests on that view too.
 * SRAM power and IR drop, which take the specification's 2.5 mW per SRAM on top
   of the Liberty's power.
 * Power as a whole, whose activity comes from a simulation without cell delays,
   so glitch power is left out.
 * The Liberty views, which are timing models of the boundary arcs with the
   clock latency folded in. The top's sign-off times the partitions by these
-  views. Flat timing of top-r5 with port-r5 reads both routed netlists with
-  their parasitics. It finds the same setup miss (-25.3 ps at SS) and +4.6 ps
-  of hold at FF in both functional modes, and its worst paths across a
-  partition edge meet with +79.5 ps of setup at SS and +22.1 ps of hold at FF.
-  In scan shift at FF the two differ. Sign-off reads -19.2 ps on the AHB
-  bridge's paths into the register file, and flat timing reads +1.0 ps on them
-  and -12.1 ps on one other endpoint (the bridge's request level into its
-  synchronizer). Check hold at the ``csa_top`` boundary with margin.
+  views. Flat timing of top-r6 with port-r5 reads both routed netlists with
+  their parasitics. It meets every mode, with +2.5 ps of setup at SS, +6.6 ps
+  of hold at FF and +1.8 ps of hold in scan shift at FF, and its worst paths
+  across a partition edge meet with +104.8 ps of setup at SS and +24.5 ps of
+  hold at FF. Sign-off reads -0.8 ps of scan-shift hold at FF on one endpoint
+  inside the top. Check hold at the ``csa_top`` boundary with margin.
 * The SPEF of TT and FF, which equal SS's, since the kit has one set of
-  extraction rules (125.5 pF of wire capacitance at every corner in top-r5).
+  extraction rules (one set of wire capacitances at every corner).
 * The line-locked TM budgets at the top, which sign-off counts from the ideal
   ``tm_clk`` edge, and flat timing from the measured mean.

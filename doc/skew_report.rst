@@ -58,22 +58,22 @@ short wire from its pin.
 Results
 -------
 
-The figures below come from the run top-r5 with port-r5. A figure marked (over) exceeds its limit.
+The figures below come from the run top-r6 with port-r5. A figure marked (over) exceeds its limit.
 
 .. table:: Worst figures
 
    ======================== ========== ============= ========== ========
    Figure                   Worst (ps) Where         Limit (ps) Over
    ======================== ========== ============= ========== ========
-   Worst pair               96.9       u_port2 at SS 100        0 of 16
-   Output offset            19.4       u_port4 at FF 10         16 of 16
-   T1 offset                35.0       u_port1 at FF 15         15 of 16
-   Partition skew           103.8      u_port2 at SS 80         8 of 16
-   ``core_clk`` pin latency 185.3      SS            200        0 of 2
+   Worst pair               95.9       u_port2 at SS 100        0 of 16
+   Output offset            19.4       u_port7 at FF 10         16 of 16
+   T1 offset                34.9       u_port1 at FF 15         14 of 16
+   Partition skew           103.9      u_port5 at SS 80         8 of 16
+   ``core_clk`` pin latency 185.7      SS            200        0 of 2
    ``core_clk`` pin spread  2.5        SS            15         0 of 2
-   ``tm_clk`` pin latency   185.5      SS            200        0 of 2
-   ``tm_clk`` pin spread    2.3        SS            15         0 of 2
-   ``scan_clk`` pin latency 214.0      SS            200        1 of 2
+   ``tm_clk`` pin latency   184.4      SS            200        0 of 2
+   ``tm_clk`` pin spread    2.4        SS            15         0 of 2
+   ``scan_clk`` pin latency 214.3      SS            200        1 of 2
    ``scan_clk`` pin spread  4.6        SS            15         0 of 2
    ======================== ========== ============= ========== ========
 
@@ -82,14 +82,14 @@ The figures below come from the run top-r5 with port-r5. A figure marked (over) 
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
    Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
-   u_port0   393.3 12.8 (over)   18.1 (over) 14.9        87.6        56.4         87.6       103.6 (over)
-   u_port1   393.3 12.8 (over)   15.5 (over) 17.0        86.8        51.7         86.8       103.6 (over)
-   u_port2   394.7 12.7 (over)   30.7 (over) -11.1       70.3        96.9         96.9       103.8 (over)
-   u_port3   394.6 12.8 (over)   18.2 (over) -5.6        65.9        76.2         76.2       103.8 (over)
-   u_port4   394.4 12.7 (over)   20.8 (over) -7.2        64.4        76.8         76.8       103.5 (over)
-   u_port5   393.6 12.8 (over)   20.8 (over) -15.1       56.8        85.5         85.5       103.4 (over)
-   u_port6   391.9 12.8 (over)   26.4 (over) -2.6        70.3        91.4         91.4       103.3 (over)
-   u_port7   391.8 12.7 (over)   11.1        5.3         78.1        63.8         78.1       103.3 (over)
+   u_port0   393.9 12.7 (over)   16.8 (over) 13.5        86.3        57.8         86.3       103.7 (over)
+   u_port1   393.8 12.8 (over)   14.9        16.4        86.6        52.4         86.6       103.6 (over)
+   u_port2   394.9 12.7 (over)   29.9 (over) -11.0       70.3        95.9         95.9       103.8 (over)
+   u_port3   394.8 12.8 (over)   19.6 (over) -6.4        65.6        77.8         77.8       103.8 (over)
+   u_port4   395.1 12.7 (over)   21.8 (over) -9.5        62.4        79.2         79.2       103.9 (over)
+   u_port5   395.1 12.8 (over)   15.0        -9.5        62.8        79.9         79.9       103.9 (over)
+   u_port6   392.3 12.8 (over)   27.3 (over) -3.7        69.5        92.5         92.5       103.3 (over)
+   u_port7   392.3 12.7 (over)   17.2 (over) 0.7         74.7        68.8         74.7       103.3 (over)
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 .. table:: Fabric-locked mode at FF (ps)
@@ -97,14 +97,14 @@ The figures below come from the run top-r5 with port-r5. A figure marked (over) 
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
    Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
-   u_port0   270.1 19.4 (over)   33.3 (over) 19.9        71.1        32.6         71.1       78.6
-   u_port1   270.1 19.4 (over)   35.0 (over) 24.5        73.5        25.8         73.5       78.6
-   u_port2   270.9 19.4 (over)   23.0 (over) 7.6         62.1        51.6         62.1       78.8
-   u_port3   270.9 19.4 (over)   20.8 (over) 10.6        60.3        40.6         60.3       78.8
-   u_port4   270.3 19.4 (over)   23.0 (over) 12.7        62.5        37.6         62.5       78.6
-   u_port5   269.5 19.4 (over)   18.7 (over) 8.0         58.0        43.0         58.0       78.4
-   u_port6   268.4 19.4 (over)   26.5 (over) 14.7        65.0        45.3         65.0       78.4
-   u_port7   268.3 19.4 (over)   30.6 (over) 17.8        68.4        32.4         68.4       78.4
+   u_port0   270.4 19.4 (over)   32.1 (over) 18.7        70.0        33.9         70.0       78.6
+   u_port1   270.3 19.4 (over)   34.9 (over) 24.5        73.3        25.5         73.3       78.6
+   u_port2   271.0 19.4 (over)   22.8 (over) 7.4         62.0        50.9         62.0       78.8
+   u_port3   270.9 19.4 (over)   21.0 (over) 10.3        60.5        41.5         60.5       78.8
+   u_port4   271.1 19.4 (over)   22.4 (over) 12.2        62.2        39.2         62.2       78.9
+   u_port5   271.1 19.4 (over)   20.9 (over) 10.1        60.7        41.1         60.7       78.9
+   u_port6   268.6 19.4 (over)   26.1 (over) 14.2        64.7        45.9         64.7       78.4
+   u_port7   268.6 19.4 (over)   28.4 (over) 15.7        66.3        34.6         66.3       78.4
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 Each partition has 84 output registers, 88 launch registers, 43 capture flops and 129 T1 flops.
@@ -114,12 +114,12 @@ Each partition has 84 output registers, 88 launch registers, 43 capture flops an
    ============ ====== ================ =============== ======
    Clock        Corner Shortest latency Longest latency Spread
    ============ ====== ================ =============== ======
-   ``core_clk`` SS     182.5            185.3           2.5
-   ``core_clk`` FF     129.0            131.6           2.5
-   ``tm_clk``   SS     183.1            185.5           2.3
-   ``tm_clk``   FF     129.8            131.7           1.8
-   ``scan_clk`` SS     209.1            214.0 (over)    4.6
-   ``scan_clk`` FF     142.3            145.5           2.9
+   ``core_clk`` SS     182.9            185.7           2.5
+   ``core_clk`` FF     129.2            131.8           2.3
+   ``tm_clk``   SS     181.8            184.4           2.4
+   ``tm_clk``   FF     129.0            131.1           2.0
+   ``scan_clk`` SS     209.4            214.3 (over)    4.6
+   ``scan_clk`` FF     142.5            145.9           3.2
    ============ ====== ================ =============== ======
 
 Regenerating this page
@@ -131,6 +131,6 @@ is written again on every run that names it. You regenerate it from the reposito
 ::
 
    make flat-timing
-   python3 tests/clock_report/clock_report.py --page /work/main/doc/skew_report.rst --run 'run top-r5 with port-r5'
+   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'run top-r6 with port-r5'
 
 The script exits nonzero when any figure is over its limit, and writes the page all the same.

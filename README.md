@@ -7,16 +7,16 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after routing (run top-r5): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
+![csa_top after routing (run top-r6): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: not signed off.** The partition `csa_port` is signed off: run port-r5 (flow and RTL of commit
 `c4d739b`) ends in SIGNOFF PASS in all three modes. The top `csa_top` is routed and through sign-off as run
-top-r5 (eight copies of port-r5, flow of commit `a6cb9ea`, whose ECO stage differs from the current one only
-in a comment), but not signed off: setup misses by 25.3 ps at SS and hold by 19.2 ps in scan shift at FF, and
-four signal pins are up to 17.8 ps over the slew limit. Hold in both functional modes, the scan outputs and
-the test nets now pass. The line-locked TM ports at the top stand as `tool:` rows, since sign-off counts them
-from the ideal `tm_clk` edge (retried with signoff 1.6d, unchanged). The figures below name their runs; open
-items stand in `signoff/pending`.
+top-r6 (eight copies of port-r5, flow of commit `458f6fa`; the later commits change only comments in the flow
+scripts, which gives the stages new hashes). Sign-off ends in SIGNOFF OPEN: 28 checks pass, and only slack stays open. Setup at SS (+2.5 ps), hold in both functional modes
+and the electrical limits now pass. Five slack items stay open: hold in scan shift at FF, missed by 0.8 ps on
+one endpoint, and the line-locked TM ports, which stand as `tool:` rows since sign-off counts them from the
+ideal `tm_clk` edge (retried with signoff 1.6d, unchanged). The figures below name their runs; open items
+stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed three times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
@@ -30,7 +30,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 941 ps, every mode | met: setup +5.0 ps at SS, hold +6.2 ps (scan shift at FF) | port-r5 sign-off |
-| Core clock, top | 941 ps, every mode | missed: -25.3 ps setup at SS (112 endpoints), -19.2 ps hold in scan shift at FF (95); hold met in both functional modes; flat timing the same setup miss, hold +4.6 ps at FF and -12.1 ps in scan shift at FF (1 endpoint) | top-r5 sign-off, flat timing of top-r5 with port-r5 |
+| Core clock, top | 941 ps, every mode | setup +2.5 ps at SS and hold +7.4 ps at FF in both functional modes; scan shift hold -0.8 ps at FF (1 endpoint); flat timing meets every mode (setup +2.5 ps at SS, hold +6.6 ps at FF, scan shift hold +1.8 ps at FF) | top-r6 sign-off, flat timing of top-r6 with port-r5 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
@@ -40,16 +40,16 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r5 sign-off, top-p8 floorplan |
 | SLVT share | at most 25% of cells | 7.6% partition | port-r5 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
-| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +32.2 ps at FF, worst setup +166.1 ps at SS) | sign-off sdc check, flat timing of top-r5 with port-r5 |
+| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +32.7 ps at FF, worst setup +166.0 ps at SS) | sign-off sdc check, flat timing of top-r6 with port-r5 |
 | Partition clock tree | 340 ps pin to register, 50 ps spread | 220 to 266 ps at SS, 46 ps spread; sign-off clock latency 240 ps, clock slew 59.5 ps at TT | port-r5 |
-| Top clock pin to partition pins | 200 ps, within 15 ps | routed: `core_clk` 185.3 ps within 2.5 ps, `tm_clk` 185.5 ps within 2.3 ps; `scan_clk` 214.0 ps within 4.6 ps (over, with the scan balance's delay buffers) | clock report of top-r5 with port-r5 |
-| Insertion delay | under 600 ps | 465.9 ps from `core_clk` and 460.2 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r5 with port-r5 |
-| Skew, hierarchy | 100 ps between output registers and T1 | at most 96.9 ps at SS (late launch against early capture); T1 flops up to 35.0 ps from their partition's mean against 15 ps, output registers 19.4 ps against 10 ps | clock report of top-r5 with port-r5 |
-| Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r5, top-r4, top-r5 |
+| Top clock pin to partition pins | 200 ps, within 15 ps | routed: `core_clk` 185.7 ps within 2.5 ps, `tm_clk` 184.4 ps within 2.4 ps; `scan_clk` 214.3 ps within 4.6 ps (over, with the scan balance's delay buffers) | clock report of top-r6 with port-r5 |
+| Insertion delay | under 600 ps | 462.6 ps from `core_clk` and 459.1 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r6 with port-r5 |
+| Skew, hierarchy | 100 ps between output registers and T1 | at most 95.9 ps at SS (late launch against early capture); T1 flops up to 34.9 ps from their partition's mean against 15 ps, output registers 19.4 ps against 10 ps | clock report of top-r6 with port-r5 |
+| Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r5, top-r4, top-r6 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.77% and 0.84%; both levels 1.08% and 1.15% | port-r5 and top-r5 sign-off, `make ir-sum` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.77% and 0.82%; both levels 1.08% and 1.13% | port-r5 and top-r6 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top SIGNOFF FAIL with slack and electrical open, two obsolete pending rows (since removed) and the record check against top-r4's figures | port-r5 and top-r5 sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, 28 checks passed, slack open on five rows (scan-shift hold -0.8 ps at FF and four `tool:` rows) | port-r5 and top-r6 sign-off |
 
 ## What is closed and what is open
 
@@ -71,34 +71,28 @@ budget: registers 220 to 266 ps behind the clock pin at SS with 46 ps of spread,
 
 ![csa_port after routing and its ECO (run port-r5): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
 
-The top is routed (top-r5): the router left no marker, and sign-off's routing, DRC, LVS, macros, clocks,
-gatesim, RTL comparison, equivalence, crossings, IR and power checks pass on it, as does hold in both
-functional modes (see the run record top-r5 for the whole list). The scan shift simulation passes on all 18
-chains of the routed top.
+The top is routed (top-r6): the router left no marker, and sign-off passes every check on it but slack
+(see the run record top-r6 for the whole list), including setup at SS, hold in both functional modes and the
+electrical limits, which top-r5 missed. Flat timing of both routed netlists meets every mode, and the scan
+shift simulation passes on all 18 chains of the routed top. The hand-off views of top-r6 and port-r5 were
+written by `make handoff` and read back by `tests/handoff_check` without a failure.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top setup at SS: -25.3 ps on 112 endpoints, from the banks' `new_record_valid` registers, which the flow
-  places beside their input logic, through weak drivers on long routed wires into their SRAMs' write data.
-  The global route read +15.0 ps on the same database. An ECO that repaired it on the routed top reached
-  +5.4 ps on its estimate, but its detailed route stopped once on a pin without an access point (DRT-1231)
-  and then left 779 markers, so the top's ECO still repairs nothing.
-- Top hold in scan shift at FF: -19.2 ps on 95 endpoints, from the AHB bridge's held write data (hclk side)
-  into the register file's `csr_wdata` (core side). The scan clock's balance delays the hclk side's scan leg
-  in whole buffer steps only.
-- Electrical: four signal pins up to 337.8 ps of slew at SS, against 320 ps.
-- Flat timing: the setup miss above and -12.1 ps of hold in scan shift at FF on one endpoint (the AHB bridge's
-  request level into its synchronizer). The CSR write bus into the partitions (-63.3 ps in top-r4) now meets,
-  with a buffer at each partition pin.
+- Top hold in scan shift at FF: -0.8 ps on one endpoint, a T1 flop of partition 2 into a crossbar queue's
+  body register (top-r5: -19.2 ps on 95 endpoints). An ECO session that repairs scan-shift hold on the
+  extracted wires found the same endpoint and mended it with 5 buffers, but its detailed route takes about
+  15 minutes a pass over the whole top and was stopped for time, so it is not in the flow yet.
 - Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
   since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
-  register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4 and
-  top-r5, the count is unchanged.
-- Clock budgets of the hierarchy (Skew report, top-r5 with port-r5): T1 flops up to 30.7 ps at SS and 35.0 ps
+  register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5
+  and top-r6, the count is unchanged.
+- Clock budgets of the hierarchy (Skew report, top-r6 with port-r5): T1 flops up to 29.9 ps at SS and 34.9 ps
   at FF from their partition's mean (15 ps), output registers 12.8 and 19.4 ps (10 ps), skew inside a
-  partition 103.8 ps (80 ps), skew across the hierarchy 126.3 ps (100 ps; top-r4 197.5 ps), and `scan_clk` at
-  the partition pins 214.0 ps (200 ps). The T1 flops were within 8.3 ps of their targets on the placement
-  estimate and moved once routed; the partition's own figures need a rerun of the partition.
+  partition 103.9 ps (80 ps), skew across the hierarchy 122.6 ps (100 ps), and `scan_clk` at the partition
+  pins 214.3 ps (200 ps). The T1 flops were within 8.3 ps of their targets on the placement estimate and
+  moved once routed, since the estimates read their clock wires slower than extraction does (run top-r6).
+  The partition's own figures need a rerun of the partition.
 - The release is not cut: it rests on a `make signoff` from a clean checkout that passes, which has not been
   run on this flow.
 
@@ -119,9 +113,11 @@ Open, each with its figure in `signoff/pending`:
 - The hand-off GDS of the top holds the kit cells' shapes twice in most cells that the partition uses, since
   the stream-out merges the kit's layouts and the partition's GDS, which contains them too.
 - An ECO that inserts buffers has routed only a handful of nets in the partition (port-r5: four nets, then
-  two). At the top, the router of every ECO so far has stopped on pins of untouched cells without an access
-  point (DRT-1231), and a retry with those cells' nets unrouted left 779 markers (top-r5), so the top's timing
-  must close before the router.
+  two). At the top, the router of the ECOs of top-r4 and top-r5 stopped on pins of untouched cells without an
+  access point (DRT-1231), and a retry with those cells' nets unrouted left 779 markers (top-r5). The scan
+  hold ECO of top-r6 (5 buffers, 10 nets) met no DRT-1231 and left 53 markers after its first pass, but each
+  pass covers the whole top. The top's timing is therefore closed before the router, with margins that
+  cover the gap between the global route's estimate and extraction (40 ps of setup in top-r5).
 - The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
 - SRAM timing rests on the kit's typical-only view with a 10% derate, and the top is timed through Liberty
