@@ -156,7 +156,8 @@ functional ones, was tried on this run's routed database. Its timing agreed with
 same endpoint), and it inserted 5 hold buffers, which left 10 nets to route. The router met no DRT-1231 this
 time, but its first pass over the whole top took 15 minutes and ended with 53 markers. The first trial was
 stopped in its second pass to leave the machine to sign-off. A second trial in a folder of its own, beside
-sign-off, repeated the first pass exactly (53 markers) and was still routing when this record was written.
+sign-off, repeated the first pass exactly (53 markers), and its second pass left 50 after another 15 minutes,
+so it was stopped as not converging.
 The flow's ECO stage still repairs nothing at the top, and the trial's changes are not committed.
 
 Open

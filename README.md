@@ -81,8 +81,9 @@ Open, each with its figure in `signoff/pending`:
 
 - Top hold in scan shift at FF: -0.8 ps on one endpoint, a T1 flop of partition 2 into a crossbar queue's
   body register (top-r5: -19.2 ps on 95 endpoints). An ECO session that repairs scan-shift hold on the
-  extracted wires found the same endpoint and mended it with 5 buffers, but its detailed route takes about
-  15 minutes a pass over the whole top and was stopped for time, so it is not in the flow yet.
+  extracted wires found the same endpoint and mended it with 5 buffers, but its detailed route, about
+  15 minutes a pass over the whole top, went from 53 to 50 markers in two passes and was stopped as not
+  converging, so it is not in the flow.
 - Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
   since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
   register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5
@@ -115,8 +116,8 @@ Open, each with its figure in `signoff/pending`:
 - An ECO that inserts buffers has routed only a handful of nets in the partition (port-r5: four nets, then
   two). At the top, the router of the ECOs of top-r4 and top-r5 stopped on pins of untouched cells without an
   access point (DRT-1231), and a retry with those cells' nets unrouted left 779 markers (top-r5). The scan
-  hold ECO of top-r6 (5 buffers, 10 nets) met no DRT-1231 and left 53 markers after its first pass, but each
-  pass covers the whole top. The top's timing is therefore closed before the router, with margins that
+  hold ECO of top-r6 (5 buffers, 10 nets) met no DRT-1231, but left 53 and then 50 markers in passes of
+  15 minutes over the whole top. The top's timing is therefore closed before the router, with margins that
   cover the gap between the global route's estimate and extraction (40 ps of setup in top-r5).
 - The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
