@@ -119,6 +119,12 @@ Open, each with its figure in `signoff/pending`:
   hold ECO of top-r6 (5 buffers, 10 nets) met no DRT-1231, but left 53 and then 50 markers in passes of
   15 minutes over the whole top. The top's timing is therefore closed before the router, with margins that
   cover the gap between the global route's estimate and extraction (40 ps of setup in top-r5).
+- Setup of the top closes by 2.5 ps at SS after routing (top-r6). The global route's repair works on an
+  estimate that read 40 ps optimistic on top-r5, and its 50 ps margin covers that gap with little to spare.
+- The clock report counts the 5% derates along the whole clock path from the top's pin, so its skew inside a
+  partition (103.9 ps) also holds about 18 ps of derate on the path up to the partition's clock pin, which
+  every register of the partition shares and which an STA's pessimism removal would take out. The figure is
+  reported as measured, against the specification's 80 ps.
 - The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
 - SRAM timing rests on the kit's typical-only view with a 10% derate, and the top is timed through Liberty
