@@ -52,7 +52,7 @@ TOP_PLACE := $(TOP)/place.$(call hash,$(TOP_SDC) $(PLACE_LIB),$(TOP_FLOORPLAN)).
 TOP_CTS := $(TOP)/cts.$(call hash,$(TOP_SDC) flow/scripts/cts.tcl flow/scripts/cts.sh flow/scripts/scan_clock.tcl flow/csa_top/scan_clock.tcl flow/csa_top/clock.tcl flow/csa_top/htree.tcl flow/csa_top/anchor.tcl flow/csa_top/route.tcl $(CTS_LIB),$(TOP_PLACE) $(PORT_VIEWS)).stamp
 TOP_GRT := $(TOP)/grt.$(call hash,$(TOP_SDC) flow/scripts/grt.tcl flow/scripts/grt.sh flow/csa_top/clock.tcl flow/csa_top/htree.tcl flow/csa_top/anchor.tcl flow/csa_top/route.tcl $(CTS_LIB),$(TOP_CTS)).stamp
 TOP_ROUTE := $(TOP)/route.$(call hash,flow/scripts/drt.tcl flow/csa_top/detail.tcl $(OPEN_LIB),$(TOP_GRT)).stamp
-TOP_ECO := $(TOP)/eco.$(call hash,$(TOP_SDC) flow/scripts/eco.tcl flow/scripts/eco.sh flow/scripts/eco_extract.tcl flow/csa_top/eco.tcl flow/csa_top/route.tcl flow/csa_top/detail.tcl $(CTS_LIB),$(TOP_ROUTE) $(PORT_VIEWS)).stamp
+TOP_ECO := $(TOP)/eco.$(call hash,$(TOP_SDC) $(TOP_SDC:fabric_locked.sdc=line_locked.sdc) $(TOP_SDC:fabric_locked.sdc=scan_shift.sdc) flow/scripts/eco.tcl flow/csa_top/eco.sh flow/scripts/vt_hold.tcl flow/scripts/eco_extract.tcl flow/csa_top/eco.tcl flow/csa_top/route.tcl flow/csa_top/detail.tcl $(CTS_LIB),$(TOP_ROUTE) $(PORT_VIEWS)).stamp
 TOP_FINAL := $(TOP)/final.$(call hash,$(TOP_SDC) flow/scripts/final.tcl flow/scripts/final_fast.tcl flow/scripts/final.sh flow/scripts/wires.py $(CTS_LIB),$(TOP_ECO) $(PORT_VIEWS)).stamp
 TOP_ENV := FLOW_BLOCK=csa_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_FILES="$(TOP_FILES)" \
   FLOW_PORT_ABSTRACT=$(PORT)/views FLOW_PORT_GDS=$(PORT)/final.gds
@@ -149,7 +149,7 @@ $(TOP_ROUTE): | $(TOP_GRT)
 	@$(RUN) csa_top route $@ env $(TOP_ENV) $(OPENROAD) flow/scripts/drt.tcl
 
 $(TOP_ECO): | $(TOP_ROUTE) $(PORT_VIEWS)
-	@$(RUN) csa_top eco $@ env $(TOP_ENV) flow/scripts/eco.sh
+	@$(RUN) csa_top eco $@ env $(TOP_ENV) flow/csa_top/eco.sh
 
 $(TOP_FINAL): | $(TOP_ECO) $(PORT_VIEWS)
 	@$(RUN) csa_top final $@ env $(TOP_ENV) flow/scripts/final.sh
@@ -175,18 +175,27 @@ ci: ci-place abstract-csa_port synth-csa_top
 # that the level before has just written. The project's own checks run afterwards, and any failure fails the
 # target at the end.
 CHECK_TOP := env CHECK_BLOCK=csa_top CHECK_ODB=$(TOP)/place.odb CHECK_START_ODB=$(TOP)/floorplan.odb
+# Steps that need no result of each other run side by side: the top's synthesis and placement beside the
+# partition's routing, the partition's sign-off beside the top's clock tree and routing, and the scan shift
+# simulations beside the top's sign-off.
 signoff:
-	$(MAKE) views-csa_port
-	$(SIGNOFF) signoff/csa_port.toml
-	$(MAKE) final-csa_top
-	$(SIGNOFF) signoff/csa_top.toml
+	$(MAKE) tree-views-csa_port
+	$(MAKE) -j2 views-csa_port place-csa_top
+	$(MAKE) -j2 signoff-csa_port final-csa_top
 	@status=0; \
+	$(MAKE) --no-print-directory sim-scan > $(BUILD)/sim_scan.log 2>&1 & scan=$$!; \
+	$(SIGNOFF) signoff/csa_top.toml || status=1; \
 	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
 	$(CHECK_TOP) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory hierarchy-checks || status=1; \
-	$(MAKE) --no-print-directory sim-scan || status=1; \
 	$(MAKE) --no-print-directory sims || status=1; \
+	wait $$scan || status=1; \
+	cat $(BUILD)/sim_scan.log; \
 	exit $$status
+
+.PHONY: signoff-csa_port
+signoff-csa_port:
+	$(SIGNOFF) signoff/csa_port.toml
 
 # Reduce the placement pictures for the documents (ImageMagick)
 images: place-csa_port place-csa_top

@@ -1,0 +1,265 @@
+# Hold repair by threshold-voltage swaps on the routed database
+
+# A hold buffer needs new wires, and on the routed top a detailed route after even five of them did not
+# converge. A swap to a slower threshold voltage keeps every pin shape, so the routed wires stand and only
+# the GDS changes. The stage runs in steps, one mode and corner a session, as sign-off times them:
+#   extract the routed wires, with the platform's via resistances
+#   find    hold endpoints under the margin in the mode of FLOW_SDC at FLOW_CORNER, and the cells of their paths
+#   setup   each such cell's setup slack in the mode of FLOW_SDC at FLOW_CORNER (once a functional mode)
+#   swap    slow the cells with the most setup slack, path by path, until each endpoint meets the margin
+#   check   time setup in the mode of FLOW_SDC again and fail if the worst slack fell
+
+source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
+
+# Hold margin in the session, and the setup slack that a cell must keep to be slowed
+set vt_hold_margin_ps 2.0
+set vt_setup_floor_ps 25.0
+set vt_max_swaps 200
+if {[file exists $flow_dir/$block/vt_hold.tcl]} {
+  source $flow_dir/$block/vt_hold.tcl
+}
+
+set step $::env(FLOW_VT_STEP)
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+set work $out/reports/vt_hold
+file mkdir $work
+
+# Read the views with the clock gates' arcs unconditional
+# The kit's ICG arcs hold only when ENA or SE is high, and OpenSTA then passes no clock edge where the mode
+# ties SE to 1, which left every gated register of the scan-shift mode untimed in this session.
+proc read_views_with_free_gates {corner} {
+  global vt_tags macros work
+  suppress_message STA 1212
+  foreach lef [kit_lef $vt_tags] {
+    read_lef $lef
+  }
+  foreach lib [kit_liberty $corner $vt_tags] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set copy $work/[file rootname [file tail [string map {.gz {}} $lib]]].lib
+      set text [expr {[string match *.gz $lib] ? [exec zcat $lib] : [exec cat $lib]}]
+      set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+      set channel [open $copy w]
+      puts $channel $text
+      close $channel
+      puts "VT hold: [file tail $lib] read with $count clock gate conditions removed"
+      set lib $copy
+    }
+    read_liberty $lib
+  }
+  foreach macro $macros {
+    lassign [macro_views $macro $corner] lef lib
+    read_lef $lef
+    read_liberty $lib
+  }
+}
+
+# Extract in a session of its own, with the platform's via resistances
+# The technology LEF gives the cut layers no resistance, so the flow's other extractions leave vias out; the
+# platform's wire settings give them in kilohms.
+if {$step eq "extract"} {
+  read_views SS
+  read_db $out/$::env(FLOW_FROM).odb
+  set channel [open $kit_dir/setRC.tcl]
+  set cuts 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      incr cuts
+    }
+  }
+  close $channel
+  if {$cuts == 0} {
+    error "VT hold: no via resistance found in $kit_dir/setRC.tcl"
+  }
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/$::env(FLOW_SPEF).spef
+  puts "VT hold: extracted with the resistance of $cuts via layers into $out/$::env(FLOW_SPEF).spef"
+  exit
+}
+
+# Load the routed design in one mode at one corner, with the parasitics extracted from it
+read_views_with_free_gates $corner
+read_db $out/$::env(FLOW_FROM).odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $out/$::env(FLOW_SPEF).spef
+
+# Give the next slower threshold voltage of a cell, or none
+proc slower_master {name} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *_ASAP7_75t$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# List the cells of a path's data part that a swap could slow
+proc path_cells {path_end} {
+  set cells {}
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  foreach pin [[$path_end path] pins] {
+    set inst_name [file dirname [get_full_name $pin]]
+    if {$inst_name eq "." || $inst_name in $cells} {
+      continue
+    }
+    if {[string match $inst_name/* $start] || [string match $inst_name/* $end]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[slower_master [[$inst getMaster] getName]] eq ""} {
+      continue
+    }
+    lappend cells $inst_name
+  }
+  return $cells
+}
+
+# Find the hold paths under the margin, several a endpoint
+proc hold_paths {margin} {
+  return [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 4 \
+    -slack_max $margin]
+}
+
+# Give a cell's worst setup slack over its outputs
+proc cell_setup_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst_name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+switch $step {
+  find {
+    set paths [hold_paths $vt_hold_margin_ps]
+    set cells {}
+    set endpoints {}
+    foreach path_end $paths {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      dict set endpoints $endpoint 1
+      foreach cell [path_cells $path_end] {
+        dict set cells $cell 1
+      }
+    }
+    set channel [open $work/cells_$mode.txt w]
+    puts $channel [join [dict keys $cells] \n]
+    close $channel
+    puts [format "VT hold: %s %s, %d hold paths to %d endpoints under %.1f ps, worst %.2f ps, %d cells on them" \
+      $mode $corner [llength $paths] [dict size $endpoints] $vt_hold_margin_ps [worst_slack -min] [dict size $cells]]
+  }
+  setup {
+    set cells [split [string trim [exec cat $work/cells_$::env(FLOW_VT_HOLD_MODE).txt]] \n]
+    set channel [open $work/setup_$mode.txt w]
+    puts $channel [format "worst %.3f" [worst_slack -max]]
+    foreach cell $cells {
+      puts $channel [format "%s %.3f" $cell [cell_setup_slack $cell]]
+    }
+    close $channel
+    puts [format "VT hold: %s %s, worst setup %.2f ps, slack of %d cells written" $mode $corner [worst_slack -max] \
+      [llength $cells]]
+  }
+  swap {
+    # Take each cell's smallest setup slack over the functional modes
+    set budget [dict create]
+    foreach setup_mode $::env(FLOW_VT_SETUP_MODES) {
+      set channel [open $work/setup_$setup_mode.txt]
+      gets $channel
+      while {[gets $channel line] >= 0} {
+        lassign $line cell slack
+        if {![dict exists $budget $cell] || $slack < [dict get $budget $cell]} {
+          dict set budget $cell $slack
+        }
+      }
+      close $channel
+    }
+    set before [worst_slack -min]
+    set swaps {}
+    set unrepaired {}
+    set paths [hold_paths $vt_hold_margin_ps]
+    set endpoints {}
+    foreach path_end $paths {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {$endpoint ni $endpoints} {
+        lappend endpoints $endpoint
+      }
+    }
+    foreach endpoint $endpoints {
+      while {1} {
+        set worst [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+        if {$worst eq "" || [get_property $worst slack] >= $vt_hold_margin_ps} {
+          break
+        }
+        # Slow the cell of the worst path that keeps the most setup slack
+        set best ""
+        set best_slack $vt_setup_floor_ps
+        foreach cell [path_cells $worst] {
+          if {[dict exists $budget $cell] && [dict get $budget $cell] >= $best_slack} {
+            set best $cell
+            set best_slack [dict get $budget $cell]
+          }
+        }
+        if {$best eq "" || [llength $swaps] >= $vt_max_swaps} {
+          lappend unrepaired [format "%s %.2f" $endpoint [get_property $worst slack]]
+          break
+        }
+        set inst [[ord::get_db_block] findInst $best]
+        set from [[$inst getMaster] getName]
+        set to [slower_master $from]
+        replace_cell $best $to
+        # Charge the swap to the cell's setup slack, so that a second swap of it needs twice the floor
+        dict set budget $best [expr {$best_slack - $vt_setup_floor_ps}]
+        lappend swaps [list $best $from $to $endpoint]
+        puts [format "VT hold: %s %s -> %s for %s, slack %.2f ps before" $best $from $to $endpoint \
+          [get_property $worst slack]]
+      }
+    }
+
+    # Check that the swapped cells kept their routed wires
+    foreach swap $swaps {
+      set inst [[ord::get_db_block] findInst [lindex $swap 0]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+          error "VT hold: net [$net getName] of [lindex $swap 0] lost its wires"
+        }
+      }
+    }
+    set channel [open $work/swaps.txt w]
+    puts $channel "# cell from to endpoint"
+    foreach swap $swaps {
+      puts $channel [join $swap " "]
+    }
+    close $channel
+    puts [format "VT hold: %s %s, %d swaps, worst hold %.2f ps before and %.2f ps after, %d endpoints left under the margin" \
+      $mode $corner [llength $swaps] $before [worst_slack -min] [llength $unrepaired]]
+    foreach line $unrepaired {
+      puts "VT hold: left under the margin: $line"
+    }
+    write_stage $::env(FLOW_TO)
+  }
+  check {
+    set channel [open $work/setup_$mode.txt]
+    set before [lindex [gets $channel] 1]
+    close $channel
+    set after [worst_slack -max]
+    puts [format "VT hold: %s %s, worst setup %.2f ps before the swaps and %.2f ps after" $mode $corner $before $after]
+    if {$after < $before - 0.05} {
+      error [format "VT hold: the swaps took worst setup in %s from %.2f to %.2f ps" $mode $before $after]
+    }
+  }
+  default {
+    error "VT hold: unknown step $step"
+  }
+}
