@@ -11,12 +11,11 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 **Status: not signed off.** The partition `csa_port` is signed off: run port-r5 (flow and RTL of commit
 `c4d739b`) ends in SIGNOFF PASS in all three modes. The top `csa_top` is routed and through sign-off as run
-top-r6 (eight copies of port-r5, flow of commit `458f6fa`; the later commits change only comments in the flow
-scripts, which gives the stages new hashes). Sign-off ends in SIGNOFF OPEN: 28 checks pass, and only slack stays open. Setup at SS (+2.5 ps), hold in both functional modes
-and the electrical limits now pass. Five slack items stay open: hold in scan shift at FF, missed by 0.8 ps on
-one endpoint, and the line-locked TM ports, which stand as `tool:` rows since sign-off counts them from the
-ideal `tm_clk` edge (retried with signoff 1.6d, unchanged). The figures below name their runs; open items
-stand in `signoff/pending`.
+top-r6-eco: the routed top of top-r6 (eight copies of port-r5, flow of commit `458f6fa`) through the ECO stage
+of commit `8fba99c`, which mended the last hold miss in scan shift by a threshold-voltage swap. Its sign-off
+passes 29 checks, and slack stays open only on the line-locked TM ports, which stand as `tool:` rows since
+sign-off counts them from the ideal `tm_clk` edge (retried with signoff 1.6d, unchanged) while flat timing meets
+them. The figures below name their runs; open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed three times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
@@ -30,7 +29,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 941 ps, every mode | met: setup +5.0 ps at SS, hold +6.2 ps (scan shift at FF) | port-r5 sign-off |
-| Core clock, top | 941 ps, every mode | setup +2.5 ps at SS and hold +7.4 ps at FF in both functional modes; scan shift hold -0.8 ps at FF (1 endpoint); flat timing meets every mode (setup +2.5 ps at SS, hold +6.6 ps at FF, scan shift hold +1.8 ps at FF) | top-r6 sign-off, flat timing of top-r6 with port-r5 |
+| Core clock, top | 941 ps, every mode | setup +2.5 ps at SS, hold +7.4 ps at FF in both functional modes, scan shift hold +1.5 ps at FF; flat timing of top-r6 meets every mode (setup +2.5 ps at SS, hold +6.6 ps at FF, scan shift hold +1.8 ps at FF) | top-r6-eco sign-off, flat timing of top-r6 with port-r5 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
@@ -49,7 +48,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.77% and 0.82%; both levels 1.08% and 1.13% | port-r5 and top-r6 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, 28 checks passed, slack open on five rows (scan-shift hold -0.8 ps at FF and four `tool:` rows) | port-r5 and top-r6 sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top 29 checks passed, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge) | port-r5 and top-r6-eco sign-off |
 
 ## What is closed and what is open
 
@@ -73,17 +72,15 @@ budget: registers 220 to 266 ps behind the clock pin at SS with 46 ps of spread,
 
 The top is routed (top-r6): the router left no marker, and sign-off passes every check on it but slack
 (see the run record top-r6 for the whole list), including setup at SS, hold in both functional modes and the
-electrical limits, which top-r5 missed. Flat timing of both routed netlists meets every mode, and the scan
-shift simulation passes on all 18 chains of the routed top. The hand-off views of top-r6 and port-r5 were
-written by `make handoff` and read back by `tests/handoff_check` without a failure.
+electrical limits, which top-r5 missed. Its last hold miss in scan shift (-0.8 ps on one endpoint) was mended
+by the ECO stage's threshold-voltage swap of one inverter, which keeps the routed wires (run top-r6-eco);
+sign-off of the result reads +1.5 ps there and passes DRC, LVS, routing, equivalence and the RTL comparison
+again. Flat timing of both routed netlists meets every mode, and the scan shift simulation passes on all
+18 chains of the routed top (top-r6, before the swap). The hand-off views of top-r6 and port-r5 were written by
+`make handoff` and read back by `tests/handoff_check` without a failure.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top hold in scan shift at FF: -0.8 ps on one endpoint, a T1 flop of partition 2 into a crossbar queue's
-  body register (top-r5: -19.2 ps on 95 endpoints). An ECO session that repairs scan-shift hold on the
-  extracted wires found the same endpoint and mended it with 5 buffers, but its detailed route, about
-  15 minutes a pass over the whole top, went from 53 to 50 markers in two passes and was stopped as not
-  converging, so it is not in the flow.
 - Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
   since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
   register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5
@@ -113,6 +110,9 @@ Open, each with its figure in `signoff/pending`:
   to 12 ps after the partition's mean, 2 ps outside their window (port-r5).
 - The hand-off GDS of the top holds the kit cells' shapes twice in most cells that the partition uses, since
   the stream-out merges the kit's layouts and the partition's GDS, which contains them too.
+- The ECO stage mends hold at the top only by threshold-voltage swaps (run top-r6-eco: one swap), which
+  need no new wires. A miss on a path whose cells are all RVT, or larger than a swap or two can give, has no
+  repair on the routed top.
 - An ECO that inserts buffers has routed only a handful of nets in the partition (port-r5: four nets, then
   two). At the top, the router of the ECOs of top-r4 and top-r5 stopped on pins of untouched cells without an
   access point (DRT-1231), and a retry with those cells' nets unrouted left 779 markers (top-r5). The scan
