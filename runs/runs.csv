@@ -30,3 +30,4 @@ top-r4,2026-12-26,csa_top,final and sign-off (SIGNOFF FAIL: slack and electrical
 top-r5,2026-12-27,csa_top,final and sign-off (SIGNOFF FAIL: slack and electrical open),-25.3 (sign-off SS),-1096 (sign-off),met in both functional modes; -19.2 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59443.9,63259
 top-r6,2026-12-27,csa_top,final and sign-off (SIGNOFF OPEN: slack open on scan-shift hold and four tool: rows),+2.5 (sign-off SS),0 (sign-off),+7.4 at FF in both functional modes; -0.8 in scan shift at FF on 1 endpoint (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59423.0,63490
 top-r6-eco,2026-12-27,csa_top,ECO stage with threshold-voltage hold repair and sign-off (slack open only on four tool: rows once the stale scan-shift row is removed),+2.5 (sign-off SS),0 (sign-off),+7.4 at FF in both functional modes; +1.5 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59423.0,63490
+release-1.0,2026-12-27,both,make signoff from a clean checkout (csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN: slack open only on four tool: rows; clock report FAIL),+2.5 (sign-off SS),0 (sign-off),+7.4 at FF in both functional modes; +1.5 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59423.0,63490
