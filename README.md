@@ -159,6 +159,7 @@ repository. `make model` also needs Debian's `rumur`, which `model/run_models.sh
 | `make signoff` | Builds both levels to GDS, runs sign-off on the partition and then the top, and then the project's own checks |
 | `make sim-scan`, `make hierarchy-checks` | The scan shift simulation; flat timing, the clock report and the IR sum across the hierarchy |
 | `make handoff` | Writes the hand-off views of both levels into `build/handoff` from their final databases; `python3 tests/handoff_check/handoff_check.py` reads each one back |
+| `tests/vt_hold/bad_inputs.sh DIR` | Runs the ECO stage's threshold-voltage steps on two spoiled copies of a routed top in DIR and expects both to stop |
 | `make images` | Remakes the pictures in `doc/images/` from the placement stages' own pictures (needs ImageMagick) |
 
 `build/` holds every result; it may be a link to a cache folder. Records of the runs are in `runs/`, with the
