@@ -90,4 +90,6 @@ Not run or not judged
 * The lock check had nothing to compare in the release checkout (``N/A lock``), since no locked copy lies
   beside it; it passes in the working repository (``signoff lock``: LOCK PASS).
 * ``make model`` (the Murphi models) is not part of ``make signoff``.
-* The hand-off views were not written again from this run; those of top-r6 and port-r5 stand.
+* ``make signoff`` writes no hand-off views. They were written afterwards in the same checkout by
+  ``make handoff`` (25 files, 292 s) from the final databases of this run and read back by
+  ``tests/handoff_check`` (14 sessions, no failure, 89 s).
