@@ -85,14 +85,16 @@ Open, each with its figure in `signoff/pending`:
 
 - Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
   since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
-  register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5
-  and top-r6, the count is unchanged.
-- Clock budgets of the hierarchy (Skew report, top-r6 with port-r5): T1 flops up to 29.9 ps at SS and 34.9 ps
+  register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5,
+  top-r6 and release 1.0, the count is unchanged.
+- Clock budgets of the hierarchy (Skew report, top-r6 with port-r5, the same figures in release 1.0): T1 flops up to 29.9 ps at SS and 34.9 ps
   at FF from their partition's mean (15 ps), output registers 12.8 and 19.4 ps (10 ps), skew inside a
   partition 103.9 ps (80 ps), skew across the hierarchy 122.6 ps (100 ps), and `scan_clk` at the partition
   pins 214.3 ps (200 ps). The T1 flops were within 8.3 ps of their targets on the placement estimate and
   moved once routed, since the estimates read their clock wires slower than extraction does (run top-r6).
-  The partition's own figures need a rerun of the partition.
+  The partition's own figures need a rerun of the partition. Its late and early clock arrivals differ by
+  about 18% (the 5% derates and Liberty's range of pin capacitance), about 40 ps of the 80 ps at SS, so the
+  spread of its registers has to stay well under the plan's 50 ps.
 - `make signoff` of release 1.0 ends with a nonzero exit, since the clock report fails on the budgets above;
   every other step of it passes (run record release-1.0).
 
