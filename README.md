@@ -93,7 +93,7 @@ Open, each with its figure in `signoff/pending`:
   pins 214.3 ps (200 ps). The T1 flops were within 8.3 ps of their targets on the placement estimate and
   moved once routed, since the estimates read their clock wires slower than extraction does (run top-r6).
   The partition's own figures need a rerun of the partition. Its late and early clock arrivals differ by
-  about 18% (the 5% derates and Liberty's range of pin capacitance), about 40 ps of the 80 ps at SS, so the
+  about 18% (the 5% derates and Liberty's range of pin capacitance; port-r5 at SS), about 40 ps of the 80 ps, so the
   spread of its registers has to stay well under the plan's 50 ps.
 - `make signoff` of release 1.0 ends with a nonzero exit, since the clock report fails on the budgets above;
   every other step of it passes (run record release-1.0).
