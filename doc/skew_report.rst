@@ -58,7 +58,8 @@ short wire from its pin.
 Results
 -------
 
-The figures below come from the run top-r6 with port-r5. A figure marked (over) exceeds its limit.
+The figures below come from the release-1.0 run (top-r6-eco on port-r5). A figure marked (over)
+exceeds its limit.
 
 .. table:: Worst figures
 
@@ -131,6 +132,6 @@ is written again on every run that names it. You regenerate it from the reposito
 ::
 
    make flat-timing
-   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'run top-r6 with port-r5'
+   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'release-1.0 run (top-r6-eco on port-r5)'
 
 The script exits nonzero when any figure is over its limit, and writes the page all the same.
