@@ -28,7 +28,19 @@ set cluster_span_um 20.0
 # The bypass registers drive upd_* in fabric-locked mode, and the core side's egress registers in line-locked
 # mode.
 set output_registers {u_egress.bypass_* u_egress.core_*}
-set output_leaf_masters {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+
+# Core side delay chain
+set core_delay_master BUFx2_ASAP7_75t_SL
+set core_delay_step_ps 16
+
+# Leaf sizes, all SLVT
+# Gate clones of 2 to 24 registers left their registers 21 to 50 ps after the distribution (port-r5), so each
+# leaf is sized to bring its registers to the mean. Mixed threshold voltages would drift apart between SS and FF.
+set leaf_gate_masters {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set leaf_buffer_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set leaf_driver_masters {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set leaf_sizing_rounds 2
+set leaf_delay_threshold_ps 7
 
 # Halve clusters until they fit
 proc split_cluster {members max_count max_span} {
@@ -246,12 +258,35 @@ proc build_clock_tree {} {
     set load_x [expr {$load_x / [llength $loads]}]
     set load_y [expr {$load_y / [llength $loads]}]
     set length [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+    if {$name eq "u_port_test_mux.u_mux"} {
+      set port_root [list [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y]]
+    }
     if {$length > 80} {
       incr ::clock_delay_count
       insert_buffer -buffer_cell $clock_root_master -load_pins $loads \
         -location [list [ord::dbu_to_microns [expr {($x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($y + $load_y) / 2}]]] \
         -buffer_name clktrunk_$::clock_delay_count -net_name clktrunk_net_$::clock_delay_count
       puts [format "Repeated the trunk of %s halfway along %.1f um" $name $length]
+    }
+  }
+
+  # Turn the core side's trunk at the port_clk root
+  # Wire delay stays the same from SS to FF while cell delay does not. With all of its delay in cells, the core
+  # side met the port_clk mean at SS and sat 11 ps early at FF, so its trunk runs out to the port_clk root and
+  # back, about as much wire as the port_clk trunk and root nets.
+  set core_trunk [lindex $trunks end]
+  set loads {}
+  foreach iterm [[[$core_trunk findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  incr ::clock_delay_count
+  insert_buffer -buffer_cell $clock_root_master -load_pins $loads -location $port_root \
+    -buffer_name clktrunk_$::clock_delay_count -net_name clktrunk_net_$::clock_delay_count
+  foreach iterm [[[$core_trunk findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend trunks [$iterm getInst]
     }
   }
   detailed_placement
@@ -280,41 +315,23 @@ proc build_clock_tree {} {
   puts "Wide M5 on $ndr_nets distribution nets"
 
   # Delay the core side to the port_clk mean
-  # The port_clk registers are left as built, because the balancer's 26 ps steps cannot narrow their 45 ps,
-  # and chasing the latest register moved the whole tree 60 ps later in five rounds. The chain stays short of
-  # the mean, the output leaves make up the rest, and the switch's own registers stay on the raw clocks.
+  # The port_clk registers are left as built, because the balancer's steps cannot narrow their spread, and
+  # chasing the latest register moved the whole tree 60 ps later in five rounds. The chain stays short of the
+  # mean, the leaf sizing below makes up the rest, and the switch's own registers stay on the raw clocks.
+  # The chain is SLVT like the port_clk path that it matches: port-r5's RVT chain met the mean at SS and left
+  # the core side's output registers 19 ps early at FF.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set port_mean [mean_clock_arrival port_clk]
   puts [format "port_clk registers at %.1f ps on average" $port_mean]
-  balance_clock_tree {core_clk} {} {} BUFx2_ASAP7_75t_R 26 {u_clk_switch.*} $port_mean
+  balance_clock_tree {core_clk} {} {} $::core_delay_master $::core_delay_step_ps {u_clk_switch.*} $port_mean
   detailed_placement
 
-  # Size output leaves to the mean
+  # Size the leaf drivers, then every leaf, to the register mean
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  foreach inst [$block getInsts] {
-    if {![string match clkout_* [$inst getName]]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    set best ""
-    foreach master $::output_leaf_masters {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      sta::worst_slack_cmd max
-      set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
-      set error [expr {abs($mean - $port_mean)}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $master $error $mean]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    puts [format "Output leaf %s: %s, registers at %.1f ps" [$inst getName] [lindex $best 0] [lindex $best 2]]
+  for {set round 1} {$round <= $::leaf_sizing_rounds} {incr round} {
+    size_leaf_drivers $round
+    size_leaves_to_mean $round
   }
   sta::network_changed_non_sdc
   detailed_placement
@@ -326,6 +343,166 @@ proc build_clock_tree {} {
       $inst setPlacementStatus FIRM
     }
   }
+}
+
+# Resize a tree cell and estimate its two nets again
+# A swap drops the estimated wires of the cell's nets, and without them every size but the first looked 3 to
+# 6 ps early, so port-r5 sized its output leaves on arrivals without wire.
+proc resize_clock_cell {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
+
+# Find the leaves and their register clock pins
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && ![string match u_clk_switch.* $name]} {
+      set masters $::leaf_gate_masters
+      set output GCLK
+    } elseif {[string match clkleaf_* $name] || [string match clkout_* $name]} {
+      set masters $::leaf_buffer_masters
+      set output Y
+    } else {
+      continue
+    }
+    set pins {}
+    foreach member [register_clock_pins [[$inst findITerm $output] getNet]] {
+      set iterm [lindex $member 0]
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $pins] > 0} {
+      lappend leaves [list $inst $masters $pins]
+    }
+  }
+  return $leaves
+}
+
+# Average arrival at pins
+proc mean_pin_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+}
+
+# Find the size that brings a leaf's registers nearest a target, and how far off they are
+proc best_leaf_size {inst masters pins target} {
+  set best ""
+  foreach master $masters {
+    resize_clock_cell $inst $master
+    set error [expr {[mean_pin_arrival $pins] - $target}]
+    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+      set best [list $master $error]
+    }
+  }
+  resize_clock_cell $inst [lindex $best 0]
+  return $best
+}
+
+# Give each leaf the size that brings its registers nearest the mean of all registers
+proc size_leaves_to_mean {round} {
+  sta::worst_slack_cmd max
+  set leaves [clock_leaves]
+  set sum 0.0
+  set count 0
+  foreach leaf $leaves {
+    foreach pin [lindex $leaf 2] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set target [expr {$sum / $count}]
+  set swaps 0
+  set worst 0.0
+  set early {}
+  foreach leaf $leaves {
+    lassign $leaf inst masters pins
+    set start [[$inst getMaster] getName]
+    lassign [best_leaf_size $inst $masters $pins $target] master error
+    if {$error < -$::leaf_delay_threshold_ps} {
+      lappend early $leaf
+    }
+    if {$master ne $start} {
+      incr swaps
+    }
+    set worst [expr {max($worst, abs($error))}]
+  }
+
+  # Delay the leaves that stay early at every size, and size them again
+  # Gate clones of two or three registers stayed 12 to 14 ps early at their slowest size.
+  foreach leaf $early {
+    set inst [lindex $leaf 0]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$inst getLocation] x y
+    insert_delay_chain [list "[$inst getName]/$input"] 1 $::core_delay_master \
+      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {[llength $early] > 0} {
+    sta::network_changed_non_sdc
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach leaf $leaves {
+      lassign $leaf inst masters pins
+      if {[lsearch -exact $early $leaf] >= 0} {
+        lassign [best_leaf_size $inst $masters $pins $target] master error
+      } else {
+        set error [expr {[mean_pin_arrival $pins] - $target}]
+      }
+      set worst [expr {max($worst, abs($error))}]
+    }
+  }
+  puts [format "Leaf sizing round %d: %d leaves to %.1f ps, %d resized, %d delayed, worst leaf %.1f ps off" \
+    $round [llength $leaves] $target $swaps [llength $early] $worst]
+}
+
+# Give each buffer that drives leaves the size that brings its output nearest the mean of all of them
+# The builder's cluster buffers reached their gates 13 ps apart (port-r5), more than a gate's sizes can take up.
+proc size_leaf_drivers {round} {
+  sta::worst_slack_cmd max
+  set drivers {}
+  foreach leaf [clock_leaves] {
+    set inst [lindex $leaf 0]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set driver [net_driver [[$inst findITerm $input] getNet]]
+    if {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+      dict lappend drivers [$driver getName] [llength [lindex $leaf 2]]
+    }
+  }
+  set sum 0.0
+  set count 0
+  dict for {name weights} $drivers {
+    set weight [tcl::mathop::+ {*}$weights]
+    set sum [expr {$sum + $weight * [get_property [sta::find_pin $name/Y] arrival_max_rise]}]
+    incr count $weight
+  }
+  set target [expr {$sum / $count}]
+  set swaps 0
+  set worst 0.0
+  dict for {name weights} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set pin [sta::find_pin $name/Y]
+    set start [[$inst getMaster] getName]
+    set best ""
+    foreach master $::leaf_driver_masters {
+      resize_clock_cell $inst $master
+      set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $master $error]
+      }
+    }
+    resize_clock_cell $inst [lindex $best 0]
+    if {[lindex $best 0] ne $start} {
+      incr swaps
+    }
+    set worst [expr {max($worst, [lindex $best 1])}]
+  }
+  puts [format "Leaf driver sizing round %d: %d drivers to %.1f ps, %d resized, worst %.1f ps off" \
+    $round [dict size $drivers] $target $swaps $worst]
 }
 
 # Average a clock's register arrivals
