@@ -572,7 +572,12 @@ built to it.
    =============================================== ============================= ======================================
 
 Insertion is then at most 540 ps against 600 ps. Skew is counted as the late
-launch against the early capture, so the derates add about 30 ps on 600 ps.
+launch against the early capture, with the derates, less the pessimism on the
+clock path that the two registers share (the late less the early arrival at
+their last common pin), which the timer also takes out of every path's slack.
+Two registers of one partition share the path up to its clock pin buffer, and
+that credit is about 27 ps at SS (release-1.0). The derates on the rest still
+add about 30 ps on 600 ps.
 Between a partition's output registers and its T1 registers the sum is
 15 + 10 + 15 + 30 = 70 ps against 100 ps.
 

@@ -95,3 +95,104 @@ proc write_partition_pin_arrivals {out partitions} {
   }
   close $stream
 }
+
+# Return the pins of the latest rising path of a clock to a pin, from the pin back to the clock's start
+proc clock_path_pins {pin clock_name} {
+  set vertex [lindex [$pin vertices] 0]
+  set pins {}
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop\)} [$path tag] -> clock] || $clock ne $clock_name} {
+      continue
+    }
+    if {$latest eq "" || [$path arrival] > $latest} {
+      set latest [$path arrival]
+      set pins [$path pins]
+    }
+  }
+  $paths finish
+  return $pins
+}
+
+# Return the master clock's pins up to a generated clock's source pin, from its cell's inputs
+proc master_path_pins {source master_name} {
+  set pins {}
+  set latest ""
+  foreach input [get_pins -quiet -of_objects [get_cells -of_objects $source] -filter "direction == input"] {
+    set found [clock_path_pins $input $master_name]
+    if {[llength $found]} {
+      set arrival [get_property $input arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+        set pins $found
+      }
+    }
+  }
+  return $pins
+}
+
+# Write the clock tree behind every register: each pin's parent on its clock path and its arrivals
+# Skew is judged less the pessimism on the clock path that two registers share, so the report needs the
+# last common pin of each pair. A generated clock's paths are joined to its master's path at its source pin.
+proc write_clock_tree {out master_name} {
+  worst_slack -max
+  worst_slack -min
+  puts "flat_timing: tracing the clock tree"
+  set parents {}
+  set clocks {}
+  set missing 0
+  foreach pin [all_registers -clock_pins] {
+    foreach clock [dict keys [rise_arrivals $pin]] {
+      set pins [clock_path_pins $pin $clock]
+      if {![llength $pins]} {
+        incr missing
+        continue
+      }
+      set node_clock $clock
+      while {1} {
+        set names [lmap item $pins {get_full_name $item}]
+        set joined 0
+        for {set index 0} {$index < [llength $names]} {incr index} {
+          set name [lindex $names $index]
+          if {[dict exists $parents $name]} {
+            set joined 1
+            break
+          }
+          set parent [expr {$index + 1 < [llength $names] ? [lindex $names [expr {$index + 1}]] : ""}]
+          dict set parents $name $parent
+          dict set clocks $name [list $node_clock [lindex $pins $index]]
+        }
+        set start [lindex $pins end]
+        if {$joined || ![[sta::find_clock $node_clock] is_generated]} {
+          break
+        }
+        set pins [master_path_pins $start $master_name]
+        if {![llength $pins]} {
+          error "no $master_name path reaches [get_full_name $start], the source of $node_clock"
+        }
+        dict set parents [get_full_name $start] [get_full_name [lindex $pins 0]]
+        set node_clock $master_name
+      }
+    }
+  }
+  if {$missing} {
+    error "$missing register clock pins have no propagated clock path"
+  }
+  set stream [open $out/clock_tree.tsv w]
+  puts $stream "pin\tparent\tclock\tearly_ps\tlate_ps"
+  set count 0
+  dict for {name parent} $parents {
+    lassign [dict get $clocks $name] clock pin
+    set arrivals [rise_arrivals $pin]
+    if {![dict exists $arrivals $clock min] || ![dict exists $arrivals $clock max]} {
+      error "the clock tree pin $name has no rising arrival of $clock"
+    }
+    puts $stream [format "%s\t%s\t%s\t%.2f\t%.2f" $name $parent $clock \
+      [dict get $arrivals $clock min] [dict get $arrivals $clock max]]
+    incr count
+  }
+  close $stream
+  puts "flat_timing: $count clock tree pins written"
+}

@@ -56,6 +56,8 @@ class Session:
         self.registers = {}
         self.macros = {}
         self.doubled = set()
+        self.register_pins = {}
+        self.tree = None
         self.edges = {partition: {"output": [], "capture": []} for partition in PARTITIONS}
         self.pins = []
         if (folder / "clock_pins.tsv").exists():
@@ -71,6 +73,8 @@ class Session:
                         self.doubled.add(register)
                     if register not in target or entry[2] > target[register][2]:
                         target[register] = entry
+                        self.register_pins[register] = row["pin"]
+            self.tree = ClockTree(folder / "clock_tree.tsv")
             with open(folder / "partition_edges.tsv") as stream:
                 for row in csv.DictReader(stream, delimiter="\t"):
                     self.edges[row["partition"]][row["side"]].append(row["register"])
@@ -96,8 +100,79 @@ class Session:
         return found
 
 
-def skew(late_group, early_group):
-    """The latest late arrival of one group against the earliest early arrival of the other, and the pair."""
+class ClockTree:
+    """Each clock tree pin's parent and arrivals, from the register clock pins back to the clock ports."""
+
+    def __init__(self, path):
+        self.parent = {}
+        self.arrival = {}
+        with open(path) as stream:
+            for row in csv.DictReader(stream, delimiter="\t"):
+                self.parent[row["pin"]] = row["parent"]
+                self.arrival[row["pin"]] = (float(row["early_ps"]), float(row["late_ps"]))
+        for pin, parent in self.parent.items():
+            if parent and parent not in self.parent:
+                raise ValueError(f"{path}: the parent {parent} of {pin} is not in the tree")
+
+    def ancestors(self, pin):
+        while pin:
+            yield pin
+            pin = self.parent[pin]
+
+    def credit(self, pin):
+        """The pessimism that two paths through this pin share: its late arrival less its early arrival."""
+        early, late = self.arrival[pin]
+        return late - early
+
+
+def skew(late_group, early_group, tree, pins):
+    """Late arrival of one group against early arrival of the other, less the pessimism on their shared path.
+
+    Returns the worst value, the pair, the common pin and its credit. The groups map register names to
+    (clock, early, late); pins maps register names to their clock pins in the tree. A register is never paired
+    with itself.
+    """
+    # Carry each subtree's latest late and earliest early register up to every pin above it
+    latest, earliest = {}, {}
+    for name, entry in late_group:
+        child = None
+        for pin in tree.ancestors(pins[name]):
+            if pin in latest and latest[pin][0] >= entry[2]:
+                break
+            latest[pin] = (entry[2], name, child)
+            child = pin
+    for name, entry in early_group:
+        child = None
+        for pin in tree.ancestors(pins[name]):
+            if pin in earliest and earliest[pin][0] <= entry[1]:
+                break
+            earliest[pin] = (entry[1], name, child)
+            child = pin
+
+    # At each pin, pair the best late and early registers that reach it through different children
+    children = {}
+    for pin in set(latest) | set(earliest):
+        parent = tree.parent[pin]
+        if parent:
+            children.setdefault(parent, []).append(pin)
+    best = None
+    for pin, below in children.items():
+        lates = sorted((latest[child][0], child) for child in below if child in latest)[-2:]
+        earlies = sorted((earliest[child][0], child) for child in below if child in earliest)[:2]
+        pairs = [(late, early) for late in lates for early in earlies if late[1] != early[1]]
+        if not pairs:
+            continue
+        late, early = max(pairs, key=lambda pair: pair[0][0] - pair[1][0])
+        value = late[0] - early[0] - tree.credit(pin)
+        if best is None or value > best[0]:
+            best = (value, latest[late[1]][1], earliest[early[1]][1], pin, tree.credit(pin))
+    if best is None:
+        raise ValueError("no pair of registers to compare")
+    return best
+
+
+def raw_skew(late_group, early_group):
+    """The latest late arrival of one group against the earliest early arrival of the other, with no credit."""
     late = max(late_group, key=lambda item: item[1][2])
     early = min(early_group, key=lambda item: item[1][1])
     return late[1][2] - early[1][1], late[0], early[0]
@@ -134,7 +209,7 @@ def main():
             label = f"{mode} at {corner}"
             needed = ["summary.txt", "partition_pins.tsv"]
             if mode != "scan_shift":
-                needed += ["clock_pins.tsv", "partition_edges.tsv"]
+                needed += ["clock_pins.tsv", "partition_edges.tsv", "clock_tree.tsv"]
             missing = [name for name in needed if not (folder / name).exists()]
             if missing:
                 failures.append(f"{label}: no {', '.join(missing)} in {folder}; run the flat timing first")
@@ -184,9 +259,11 @@ def main():
             # Skew of every core_clk register outside the switches
             core = {name: entry for name, entry in functional.items()
                     if session.source(entry[0]) == "core_clk" and not SWITCH.match(name)}
-            value, late_name, early_name = skew(core.items(), core.items())
+            tree, pins = session.tree, session.register_pins
+            value, late_name, early_name, common, credit = skew(core.items(), core.items(), tree, pins)
             say(f"hierarchy: {len(core)} core_clk registers, skew {value:.1f} ({late_name} late against "
-                f"{early_name} early; limit {options.hierarchy_skew_ps:g})")
+                f"{early_name} early, less {credit:.1f} shared at {common}; limit {options.hierarchy_skew_ps:g}; "
+                f"{raw_skew(core.items(), core.items())[0]:.1f} with no credit)")
             judge("skew across the hierarchy", value, options.hierarchy_skew_ps, corner)
             top = [entry for name, entry in core.items() if not name.startswith("u_port")]
             say(f"top registers: {len(top)}, mean {mean([middle(entry) for entry in top]):.1f}")
@@ -219,10 +296,11 @@ def main():
                 stage_offset = abs(middle(stage[farthest_stage]) - center)
                 mean_offset = mean([middle(entry) for entry in launch.values()]) - \
                     mean([middle(entry) for entry in capture.values()])
-                forward = skew(launch.items(), capture.items())
-                backward = skew(capture.items(), launch.items())
+                forward = skew(launch.items(), capture.items(), tree, pins)
+                backward = skew(capture.items(), launch.items(), tree, pins)
                 pair = max(forward, backward)
-                spread = skew(inside.items(), inside.items())
+                spread = skew(inside.items(), inside.items(), tree, pins)
+                spread_raw = raw_skew(inside.items(), inside.items())[0]
                 where = f"{partition} at {corner}"
                 over = {
                     "output": judge("output registers from the partition mean", output_offset,
@@ -234,8 +312,10 @@ def main():
                 say(f"{partition:<10} {center:>7.1f} {len(egress):>7} {output_offset:>7.1f} {len(stage):>4} "
                     f"{stage_offset:>7.1f} {len(launch):>6} {len(capture):>7} {mean_offset:>8.1f} "
                     f"{pair[0]:>7.1f} {spread[0]:>7.1f}")
-                say(f"{'':<10} worst pair: {pair[1]} late against {pair[2]} early "
-                    f"(output late {forward[0]:.1f}, capture late {backward[0]:.1f})")
+                say(f"{'':<10} worst pair: {pair[1]} late against {pair[2]} early, less {pair[4]:.1f} shared at "
+                    f"{pair[3]} (output late {forward[0]:.1f}, capture late {backward[0]:.1f})")
+                say(f"{'':<10} skew within: {spread[1]} late against {spread[2]} early, less {spread[4]:.1f} "
+                    f"shared at {spread[3]} ({spread_raw:.1f} with no credit)")
                 say(f"{'':<10} farthest from the mean: {farthest_output} "
                     f"{middle(egress[farthest_output]) - center:+.1f}, {farthest_stage} "
                     f"{middle(stage[farthest_stage]) - center:+.1f}")
@@ -357,20 +437,22 @@ def skew_page(options, tables, pin_table):
         ]),
         paragraph("The launch registers also contain the switch control and the reset and status synchronizers",
                   "that gate ``upd_valid``. Skew is taken as the late arrival of one register against the early",
-                  "arrival of the other, so the derates count. The worst pair is the larger of two cases: a launch",
-                  "register late against a capture flop early (setup side), and a capture flop late against a",
-                  "launch register early (hold side)."),
+                  "arrival of the other, so the derates count, less the pessimism on the clock path that the two",
+                  "share (the late less the early arrival at their last common pin), which the timer also removes",
+                  "from every path's slack. The worst pair is the larger of two cases: a launch register late",
+                  "against a capture flop early (setup side), and a capture flop late against a launch register",
+                  "early (hold side)."),
         rst_table("Figures and limits", ["Figure", "Definition", "Limit (ps)"], [
             ["Worst pair", "the larger of launch late and capture late", f"{options.hierarchy_skew_ps:g}"],
-            ["Launch late", "latest launch register late against earliest capture flop early",
+            ["Launch late", "launch register late against capture flop early, less their shared pessimism",
              f"{options.hierarchy_skew_ps:g}"],
-            ["Capture late", "latest capture flop late against earliest launch register early",
+            ["Capture late", "capture flop late against launch register early, less their shared pessimism",
              f"{options.hierarchy_skew_ps:g}"],
             ["Mean offset", "mean of the launch registers less mean of the capture flops", "none"],
             ["Output offset", "largest distance of an output register from the partition's mean",
              f"{options.output_offset_ps:g}"],
             ["T1 offset", "largest distance of a T1 flop from the partition's mean", f"{options.capture_offset_ps:g}"],
-            ["Partition skew", "the partition's registers, latest late against earliest early",
+            ["Partition skew", "the partition's registers, one late against another early, less their shared pessimism",
              f"{options.partition_skew_ps:g}"],
             ["Pin latency", "late arrival at the first cell behind each partition clock pin",
              f"{options.pin_latency_ps:g}"],

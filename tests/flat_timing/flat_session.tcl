@@ -265,6 +265,7 @@ if {[catch {
   # Measure clock arrivals for the clock report
   if {$mode in {fabric_locked line_locked}} {
     write_clock_arrivals $out $partition_names
+    write_clock_tree $out [dict get {fabric_locked core_clk line_locked tm_clk} $mode]
     record clocks written
   }
   write_partition_pin_arrivals $out $partition_names

@@ -46,7 +46,8 @@ def arguments():
 def run_session(options, mode, corner):
     folder = Path(options.out) / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
-    for stale in ("summary.txt", "clock_pins.tsv", "partition_edges.tsv", "partition_pins.tsv", "tm_registers.tsv"):
+    for stale in ("summary.txt", "clock_pins.tsv", "partition_edges.tsv", "partition_pins.tsv", "tm_registers.tsv",
+                  "clock_tree.tsv"):
         (folder / stale).unlink(missing_ok=True)
     environment = dict(os.environ, FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                        FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=str(folder.resolve()),
