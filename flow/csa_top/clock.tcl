@@ -523,7 +523,12 @@ proc build_clock_tree {} {
     detailed_placement
   }
 
-  # Balance the capture flops among themselves
+  # Balance the capture flops among themselves in SLVT steps
+  # The partitions' trees are SLVT, and RVT delay grows more from FF to SS. With RVT chains the T1 flops sat
+  # 13 ps after their partition's mean at SS and 19 ps before it at FF (top-r6 on port-r5), so the T1 chains
+  # are SLVT and their shorter steps also balance more finely.
+  set capture_step_ps 16
+  set capture_delay_master BUFx2_ASAP7_75t_SL
   if {[llength $capture_muxes] > 0} {
     set others {}
     foreach inst [$block getInsts] {
@@ -533,7 +538,7 @@ proc build_clock_tree {} {
     }
     set skip_others [lmap prefix [dict keys $others] {string cat [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $prefix] *}]
     estimate_parasitics -placement
-    balance_clock_tree {core_clk} {} {} BUFx2_ASAP7_75t_R $step_ps $skip_others 0.0
+    balance_clock_tree {core_clk} {} {} $capture_delay_master $capture_step_ps $skip_others 0.0
     detailed_placement
   }
 
@@ -553,15 +558,15 @@ proc build_clock_tree {} {
     lassign [$mux getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set total 0
-    # Add whole RVT steps while the flops lie at least a step early
+    # Add whole steps while the flops lie at least a step early
     # Rounded to the nearest step instead, four partitions' T1 flops ended 16 to 24 ps from their mean (top-p8).
     foreach pass {1 2 3} {
       set error [capture_error $flop_pins $capture_pin $partition_latency]
-      set count [expr {int(floor(-$error / $step_ps))}]
+      set count [expr {int(floor(-$error / $capture_step_ps))}]
       if {$count <= 0} {
         break
       }
-      insert_delay_chain [mux_loads $mux] $count BUFx2_ASAP7_75t_R $location
+      insert_delay_chain [mux_loads $mux] $count $capture_delay_master $location
       detailed_placement
       incr total $count
     }
@@ -570,7 +575,7 @@ proc build_clock_tree {} {
     set best_cell ""
     set best_error $error
     if {$error < -5.0} {
-      foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+      foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} {
         insert_delay_chain [mux_loads $mux] 1 $cell $location
         detailed_placement
         set trial [capture_error $flop_pins $capture_pin $partition_latency]

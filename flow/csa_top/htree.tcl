@@ -207,15 +207,20 @@ proc build_htree {clock_index clock_name partitions} {
     [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y - $repeater_y}]] \
     [ord::dbu_to_microns [expr {abs([lindex [dict get $levels root] 0] - $pin_x) + $repeater_y - $tree_y}]]]
 
-  if {[llength $other_pins] > 0} {
-    set tap [htree_buffer htree_${clock_name}_tap [dict get $htree_cells tap] $tap_row $pin_x]
+  # Give each of the top's test muxes a tap of its own
+  # With one tap for both, scan_clk drove the core and hclk test muxes, 150 um apart on either side of the pin,
+  # on one net, the core side's registers shifted 34 ps after the partitions' registers at SS, and every
+  # partition pin took a delay buffer, which put scan_clk 214 ps behind its port (top-r6).
+  set tap_index 0
+  foreach load $other_pins {
+    set name htree_${clock_name}_tap[expr {$tap_index == 0 ? "" : "_$tap_index"}]
+    set tap [htree_buffer $name [dict get $htree_cells tap] $tap_row $pin_x]
     [$tap findITerm A] connect $pin_net
-    set tap_net [htree_net htree_${clock_name}_tap]
+    set tap_net [htree_net $name]
     [$tap findITerm Y] connect $tap_net
-    foreach load $other_pins {
-      $load connect $tap_net
-    }
-    puts "H-tree $clock_name: tap for [join [lmap load $other_pins {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}] {, }]"
+    $load connect $tap_net
+    puts "H-tree $clock_name: tap $name for [[$load getInst] getName]/[[$load getMTerm] getName]"
+    incr tap_index
   }
 
   set driving_nets [list $trunk_net]
