@@ -593,21 +593,30 @@ only the distribution from each trunk to these gates and leaf buffers, two
 levels below a root at the middle of the block, and its nets from the test
 mux down to its leaf buffers are routed twice as wide and twice as far apart
 on M4 and M5. The core side (crossing FIFO read side, egress and register
-block) has a tree of its own, delayed by a chain at its trunk to the mean of
-``port_clk``, and each output leaf buffer is sized so that its registers land
-nearest that mean.
+block) has a tree of its own. Its trunk runs out to the ``port_clk`` root and
+back, so that it carries about as much wire as the ``port_clk`` trunk, and an
+SLVT chain at its trunk delays it to the mean of ``port_clk``. Wire delay stays
+the same from SS to FF while cell delay does not, and an RVT chain with its
+delay all in cells met the mean at SS and left the core side 19 ps early at FF
+(port-r5). After the chain every buffer that drives leaves, and then every leaf
+(clock gate clone or leaf buffer, all SLVT), is sized so that its registers
+land nearest the mean of all registers, in two rounds. A leaf that stays more
+than 7 ps early at its slowest size gets one more SLVT buffer ahead of it.
 
-.. table:: Partition tree at SS, clock tree stage of run port-r5 (wires estimated on M5)
+.. table:: Partition tree at SS, run port-r6 (midway between early and late arrival, derated)
 
-   ================================ ==========
-   Point                            Arrival
-   ================================ ==========
-   ``port_clk`` root (trunk buffer) 103 ps
-   distribution leaf buffers        about 230 ps
-   registers, mean                  250 ps
-   registers, latest                269 ps
-   registers, spread                39 ps
-   ================================ ==========
+   ========================================= ===================== ==============
+   Figure                                    clock tree stage      routed
+   ========================================= ===================== ==============
+   registers, mean                           234.6 ps              227.1 ps
+   registers, earliest to latest             227.1 to 242.9 ps     217.2 to 237.7 ps
+   output registers from the mean            -1.5 to +2.3 ps       -5.5 to +2.6 ps
+   latest late against earliest early        56.0 ps               61.6 ps
+   ========================================= ===================== ==============
+
+The clock tree stage estimates wires on M5, and the routed figures come from
+the extracted block. At FF the routed registers sit at 137.9 to 159.3 ps and
+the output registers within -7.3 to +5.5 ps of the mean.
 
 At the top a scripted H-tree of three levels and fixed buffers on M6 and M7
 carries ``core_clk``, ``tm_clk`` and ``scan_clk`` from their pins to the eight
