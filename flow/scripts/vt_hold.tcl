@@ -8,6 +8,10 @@
 #   setup   each such cell's setup slack in the mode of FLOW_SDC at FLOW_CORNER (once a functional mode)
 #   swap    slow the cells with the most setup slack, path by path, until each endpoint meets the margin
 #   check   time setup in the mode of FLOW_SDC again and fail if the worst slack fell
+# Setup misses left after routing are mended the other way, by swaps to a faster threshold voltage:
+#   late    setup endpoints under the margin in the mode of FLOW_SDC at SS, and the cells of their paths
+#   hold    each such cell's hold slack in the mode of FLOW_SDC at FLOW_CORNER
+#   speed   speed up the cells with the most hold slack, path by path, until each endpoint meets the margin
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 
@@ -15,8 +19,14 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/open.tcl
 set vt_hold_margin_ps 2.0
 set vt_setup_floor_ps 25.0
 set vt_max_swaps 200
+set vt_setup_margin_ps 2.0
+set vt_hold_floor_ps 10.0
 if {[file exists $flow_dir/$block/vt_hold.tcl]} {
   source $flow_dir/$block/vt_hold.tcl
+}
+# A test of the setup steps on a block that meets timing raises the setup margin
+if {[info exists ::env(FLOW_VT_SETUP_MARGIN_PS)]} {
+  set vt_setup_margin_ps $::env(FLOW_VT_SETUP_MARGIN_PS)
 }
 
 set step $::env(FLOW_VT_STEP)
@@ -25,34 +35,7 @@ set mode [file rootname [file tail $::env(FLOW_SDC)]]
 set work $out/reports/vt_hold
 file mkdir $work
 
-# Read the views with the clock gates' arcs unconditional
-# The kit's ICG arcs hold only when ENA or SE is high, and OpenSTA then passes no clock edge where the mode
-# ties SE to 1, which left every gated register of the scan-shift mode untimed in this session.
-proc read_views_with_free_gates {corner} {
-  global vt_tags macros work
-  suppress_message STA 1212
-  foreach lef [kit_lef $vt_tags] {
-    read_lef $lef
-  }
-  foreach lib [kit_liberty $corner $vt_tags] {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-      set copy $work/[file rootname [file tail [string map {.gz {}} $lib]]].lib
-      set text [expr {[string match *.gz $lib] ? [exec zcat $lib] : [exec cat $lib]}]
-      set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-      set channel [open $copy w]
-      puts $channel $text
-      close $channel
-      puts "VT hold: [file tail $lib] read with $count clock gate conditions removed"
-      set lib $copy
-    }
-    read_liberty $lib
-  }
-  foreach macro $macros {
-    lassign [macro_views $macro $corner] lef lib
-    read_lef $lef
-    read_liberty $lib
-  }
-}
+source $flow_dir/lib/free_gates.tcl
 
 # Extract in a session of its own, with the platform's via resistances
 # The technology LEF gives the cut layers no resistance, so the flow's other extractions leave vias out; the
@@ -79,10 +62,12 @@ if {$step eq "extract"} {
 }
 
 # Load the routed design in one mode at one corner, with the parasitics extracted from it
-read_views_with_free_gates $corner
+read_views_with_free_gates $corner $work
 read_db $out/$::env(FLOW_FROM).odb
 set ::clock_tree_built 1
 read_constraints
+# Take the corner again, since the partition's line-locked SDC loops over the timer's corners in a variable named corner
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 set_propagated_clock [all_clocks]
 read_spef $out/$::env(FLOW_SPEF).spef
 
@@ -96,8 +81,18 @@ proc slower_master {name} {
   return ""
 }
 
-# List the cells of a path's data part that a swap could slow
-proc path_cells {path_end} {
+# Give the next faster threshold voltage of a cell, or none
+proc faster_master {name} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *_ASAP7_75t$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# List the cells of a path's data part that a swap could slow, or speed up
+proc path_cells {path_end {direction slower}} {
   set cells {}
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
@@ -113,7 +108,7 @@ proc path_cells {path_end} {
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
       continue
     }
-    if {[slower_master [[$inst getMaster] getName]] eq ""} {
+    if {[${direction}_master [[$inst getMaster] getName]] eq ""} {
       continue
     }
     lappend cells $inst_name
@@ -141,7 +136,158 @@ proc cell_setup_slack {inst_name} {
   return $worst
 }
 
+# Give a cell's worst hold slack over its outputs
+proc cell_hold_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst_name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Find the setup paths under the margin, several an endpoint
+proc setup_paths {margin} {
+  return [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 4 \
+    -slack_max $margin]
+}
+
 switch $step {
+  late {
+    set paths [setup_paths $vt_setup_margin_ps]
+    set cells {}
+    foreach path_end $paths {
+      foreach cell [path_cells $path_end faster] {
+        dict set cells $cell 1
+      }
+    }
+    set channel [open $work/late_cells_$mode.txt w]
+    puts $channel [join [dict keys $cells] \n]
+    close $channel
+    puts [format "VT setup: %s %s, %d setup paths under %.1f ps, worst %.2f ps, %d cells on them" \
+      $mode $corner [llength $paths] $vt_setup_margin_ps [worst_slack -max] [dict size $cells]]
+  }
+  hold {
+    # The cells of every functional mode's late paths
+    set cells {}
+    set files [glob -nocomplain $work/late_cells_*.txt]
+    if {[llength $files] == 0} {
+      error "VT setup: no late_cells file in $work"
+    }
+    foreach file $files {
+      foreach cell [split [string trim [exec cat $file]] \n] {
+        if {$cell ne "" && $cell ni $cells} {
+          lappend cells $cell
+        }
+      }
+    }
+    set channel [open $work/hold_${mode}_$corner.txt w]
+    foreach cell $cells {
+      puts $channel [format "%s %.3f" $cell [cell_hold_slack $cell]]
+    }
+    close $channel
+    puts [format "VT setup: %s %s, worst hold %.2f ps, slack of %d cells written" $mode $corner [worst_slack -min] \
+      [llength $cells]]
+  }
+  speed {
+    # Take each cell's smallest hold slack over the modes and corners
+    set budget [dict create]
+    foreach file [glob -nocomplain $work/hold_*.txt] {
+      set channel [open $file]
+      while {[gets $channel line] >= 0} {
+        lassign $line cell slack
+        if {![dict exists $budget $cell] || $slack < [dict get $budget $cell]} {
+          dict set budget $cell $slack
+        }
+      }
+      close $channel
+    }
+    if {[dict size $budget] == 0 && [llength [setup_paths $vt_setup_margin_ps]] > 0} {
+      error "VT setup: setup paths under the margin and no hold slack measured in $work"
+    }
+    # Charge the swaps that an earlier mode's session made
+    foreach file [glob -nocomplain $work/speed_swaps_*.txt] {
+      if {$file eq "$work/speed_swaps_$mode.txt"} {
+        continue
+      }
+      set channel [open $file]
+      while {[gets $channel line] >= 0} {
+        set cell [lindex $line 0]
+        if {[string match #* $cell] || ![dict exists $budget $cell]} {
+          continue
+        }
+        dict set budget $cell [expr {[dict get $budget $cell] - $vt_hold_floor_ps}]
+      }
+      close $channel
+    }
+    set before [worst_slack -max]
+    set swaps {}
+    set unrepaired {}
+    set endpoints {}
+    foreach path_end [setup_paths $vt_setup_margin_ps] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {$endpoint ni $endpoints} {
+        lappend endpoints $endpoint
+      }
+    }
+    foreach endpoint $endpoints {
+      while {1} {
+        set worst [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+        if {$worst eq "" || [get_property $worst slack] >= $vt_setup_margin_ps} {
+          break
+        }
+        # Speed up the cell of the worst path that keeps the most hold slack
+        set best ""
+        set best_slack $vt_hold_floor_ps
+        foreach cell [path_cells $worst faster] {
+          if {[dict exists $budget $cell] && [dict get $budget $cell] >= $best_slack} {
+            set best $cell
+            set best_slack [dict get $budget $cell]
+          }
+        }
+        if {$best eq "" || [llength $swaps] >= $vt_max_swaps} {
+          lappend unrepaired [format "%s %.2f" $endpoint [get_property $worst slack]]
+          break
+        }
+        set inst [[ord::get_db_block] findInst $best]
+        set from [[$inst getMaster] getName]
+        set to [faster_master $from]
+        replace_cell $best $to
+        # Charge the swap to the cell's hold slack, so that a second swap of it needs twice the floor
+        dict set budget $best [expr {$best_slack - $vt_hold_floor_ps}]
+        lappend swaps [list $best $from $to $endpoint]
+        puts [format "VT setup: %s %s -> %s for %s, slack %.2f ps before" $best $from $to $endpoint \
+          [get_property $worst slack]]
+      }
+    }
+
+    # Check that the swapped cells kept their routed wires
+    foreach swap $swaps {
+      set inst [[ord::get_db_block] findInst [lindex $swap 0]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+          error "VT setup: net [$net getName] of [lindex $swap 0] lost its wires"
+        }
+      }
+    }
+    set channel [open $work/speed_swaps_$mode.txt w]
+    puts $channel "# cell from to endpoint"
+    foreach swap $swaps {
+      puts $channel [join $swap " "]
+    }
+    close $channel
+    puts [format "VT setup: %s %s, %d swaps, worst setup %.2f ps before and %.2f ps after, %d endpoints left under the margin" \
+      $mode $corner [llength $swaps] $before [worst_slack -max] [llength $unrepaired]]
+    foreach line $unrepaired {
+      puts "VT setup: left under the margin: $line"
+    }
+    write_stage $::env(FLOW_TO)
+  }
   find {
     set paths [hold_paths $vt_hold_margin_ps]
     set cells {}
