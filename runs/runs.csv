@@ -23,6 +23,7 @@ port-r3,2026-12-26,csa_port,final and sign-off (SIGNOFF FAIL),-1.3 (sign-off and
 top-r3,2026-12-26,csa_top,final and sign-off (SIGNOFF FAIL),-64.2 (sign-off and flow at SS),-1963.5 (flow),-0.7 at FF (sign-off),0,4 (sign-off DRC on sampled windows; 64 router markers),59832.6,69138
 port-r4,2026-12-26,csa_port,final and sign-off (SIGNOFF FAIL),-15.7 (sign-off SS; flow -17.2),-45.1 (flow),-6.3 in scan shift at SS (sign-off),0,0 (sign-off DRC; 0 router markers),3530.4,22728
 port-r5,2026-12-26,csa_port,final and sign-off (SIGNOFF PASS),+5.0 (sign-off SS; flow +5.0 after the ECO),0.0,+6.2 in scan shift at FF (sign-off),0,0 (sign-off DRC; 0 router markers),3399.0,21477
+port-r6,2026-12-27,csa_port,final and sign-off (SIGNOFF PASS),+8.8 (sign-off SS; flow +8.8 after the ECO),0.0,+8.9 (sign-off),0,0 (sign-off DRC; 0 router markers),3383.3,21324
 top-p6,2026-12-26,csa_top,place,-19.9,-32.2,not run,not run,not run,58764.4,58570
 top-p7,2026-12-26,csa_top,place,-25.5,-25.5,not run,not run,not run,58757.2,58348
 top-p8,2026-12-26,csa_top,cts (global route stopped: GRT-0229 then overflow not removed),-17.8 (flow at SS),-123.0 (flow),positive after repair (flow),overflow (not converged),not run,59226.1,62602
