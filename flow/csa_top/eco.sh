@@ -5,14 +5,14 @@ set -e
 scan_sdc=${FLOW_SDC/fabric_locked/scan_shift}
 line_sdc=${FLOW_SDC/fabric_locked/line_locked}
 
-# Run measuring sessions three at a time, each with a log of its own, and fail if any fails
+# Run measuring sessions up to six at a time, each with a log of its own, and fail if any fails
 sessions=()
 session() {
   local name=$1 script=$2
   mkdir -p $FLOW_OUT/logs/eco
   openroad -exit -no_init $script > $FLOW_OUT/logs/eco/$name.log 2>&1 &
   sessions+=("$!:$name")
-  if [ ${#sessions[@]} -ge 3 ]; then
+  if [ ${#sessions[@]} -ge 6 ]; then
     wait_sessions
   fi
 }
@@ -47,8 +47,9 @@ FLOW_VT_STEP=find FLOW_SDC=$scan_sdc FLOW_CORNER=FF FLOW_FROM=eco_hold \
   openroad -exit -no_init flow/scripts/vt_hold.tcl
 for sdc in $FLOW_SDC $line_sdc; do
   FLOW_VT_STEP=setup FLOW_VT_HOLD_MODE=scan_shift FLOW_SDC=$sdc FLOW_CORNER=SS FLOW_FROM=eco_hold \
-    openroad -exit -no_init flow/scripts/vt_hold.tcl
+    session setup_$(basename $sdc .sdc) flow/scripts/vt_hold.tcl
 done
+wait_sessions
 FLOW_VT_STEP=swap FLOW_VT_SETUP_MODES="fabric_locked line_locked" FLOW_SDC=$scan_sdc FLOW_CORNER=FF \
   FLOW_FROM=eco_hold FLOW_TO=eco_vt openroad -exit -no_init flow/scripts/vt_hold.tcl
 
@@ -101,5 +102,6 @@ FLOW_VT_STEP=speed FLOW_SDC=$line_sdc FLOW_CORNER=SS FLOW_FROM=eco_speed FLOW_TO
 
 # Time setup again in both functional modes
 for sdc in $FLOW_SDC $line_sdc; do
-  FLOW_VT_STEP=check FLOW_SDC=$sdc FLOW_CORNER=SS FLOW_FROM=eco openroad -exit -no_init flow/scripts/vt_hold.tcl
+  FLOW_VT_STEP=check FLOW_SDC=$sdc FLOW_CORNER=SS FLOW_FROM=eco session check_$(basename $sdc .sdc) flow/scripts/vt_hold.tcl
 done
+wait_sessions
