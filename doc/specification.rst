@@ -625,7 +625,25 @@ tree below the top's test muxes. Each partition's T1 registers take a tap of
 that partition's ``core_clk`` branch through their own test mux
 (``gen_capture[i].u_capture_test_mux``), and each SRAM's clock gate hangs one
 level above the leaves of the register tree. The top is balanced to the
-routed partition's Liberty views.
+routed partition's Liberty views. Each of the other loads of a pin's trunk
+(the core and ``hclk`` test muxes' scan legs) takes a tap of its own, so that
+no test mux waits on the other's wire. The T1 capture chains are built of SLVT
+buffers in steps of about 16 ps, since the partitions' trees are SLVT and RVT
+delay grows more from FF to SS.
+
+After routing, the ECO stage trims the tree without new wires, by swaps of
+threshold voltage that keep every pin shape:
+
+- each partition's T1 chain takes the threshold voltages that bring its T1
+  registers nearest the partition's mean at both SS and FF (from the partition
+  views' means midway between the derated early and late arrival), while the
+  paths at those registers keep 10 ps of setup and 4 ps of hold in every mode;
+- a delay buffer above any top register that lies later than the partitions'
+  earliest register plus the hierarchy budget, less 5 ps, is sped up, with the
+  same margins;
+- setup paths still under 2 ps at SS take a faster threshold voltage on the
+  cell with the most hold slack over all modes at SS and FF, at least 10 ps
+  for each swap.
 
 Power
 ~~~~~
