@@ -5,14 +5,14 @@ set -e
 scan_sdc=${FLOW_SDC/fabric_locked/scan_shift}
 line_sdc=${FLOW_SDC/fabric_locked/line_locked}
 
-# Run measuring sessions up to six at a time, each with a log of its own, and fail if any fails
+# Run measuring sessions up to seven at a time, each with a log of its own, and fail if any fails
 sessions=()
 session() {
   local name=$1 script=$2
   mkdir -p $FLOW_OUT/logs/eco
   openroad -exit -no_init $script > $FLOW_OUT/logs/eco/$name.log 2>&1 &
   sessions+=("$!:$name")
-  if [ ${#sessions[@]} -ge 6 ]; then
+  if [ ${#sessions[@]} -ge 7 ]; then
     wait_sessions
   fi
 }
@@ -56,7 +56,10 @@ FLOW_VT_STEP=swap FLOW_VT_SETUP_MODES="fabric_locked line_locked" FLOW_SDC=$scan
 # Trim the T1 capture chains to their partitions' means by threshold-voltage swaps
 # Measure the offsets and each chain buffer's effect in fabric-locked mode, and the slack of the paths at the
 # T1 flops in every mode, then swap.
-rm -f $FLOW_OUT/reports/capture_trim/*.tsv
+rm -f $FLOW_OUT/reports/capture_trim/*.tsv $FLOW_OUT/reports/late_trim/*.tsv
+# The late trim's limit from the partition's earliest register, beside the capture trim's measurements
+FLOW_LATE_STEP=partition FLOW_LATE_PARTITION=$(dirname $FLOW_PORT_GDS) FLOW_SDC=constraints/csa_port/fabric_locked.sdc \
+  FLOW_CORNER=SS session late_partition flow/csa_top/late_trim.tcl
 for point in "$FLOW_SDC SS" "$FLOW_SDC FF" "$line_sdc SS" "$line_sdc FF" "$scan_sdc SS" "$scan_sdc FF"; do
   set -- $point
   FLOW_TRIM_STEP=measure FLOW_SDC=$1 FLOW_CORNER=$2 FLOW_FROM=eco_vt \
@@ -68,9 +71,6 @@ FLOW_TRIM_STEP=apply FLOW_CORNER=SS FLOW_FROM=eco_vt FLOW_TO=eco_capture openroa
 # Speed up the delay buffers above the top's latest registers by threshold-voltage swaps
 # Take the limit from the partition's earliest register, measure the late registers and their buffers in
 # fabric-locked mode at SS, then the slack below those buffers in every mode, and swap.
-rm -f $FLOW_OUT/reports/late_trim/*.tsv
-FLOW_LATE_STEP=partition FLOW_LATE_PARTITION=$(dirname $FLOW_PORT_GDS) FLOW_SDC=constraints/csa_port/fabric_locked.sdc \
-  FLOW_CORNER=SS openroad -exit -no_init flow/csa_top/late_trim.tcl
 FLOW_LATE_STEP=measure FLOW_SDC=$FLOW_SDC FLOW_CORNER=SS FLOW_FROM=eco_capture openroad -exit -no_init flow/csa_top/late_trim.tcl
 for point in "$FLOW_SDC FF" "$line_sdc SS" "$line_sdc FF" "$scan_sdc SS" "$scan_sdc FF"; do
   set -- $point
@@ -89,6 +89,11 @@ for sdc in $FLOW_SDC $line_sdc; do
     session late_cells_$(basename $sdc .sdc) flow/scripts/vt_hold.tcl
 done
 wait_sessions
+if ! cat $FLOW_OUT/reports/vt_hold/late_cells_*.txt | grep -q .; then
+  # No setup path under the margin in either functional mode: nothing to speed up
+  echo "ECO: no setup path under the margin, no faster swap"
+  cp $FLOW_OUT/eco_late.odb $FLOW_OUT/eco.odb
+else
 for point in "$FLOW_SDC SS" "$FLOW_SDC FF" "$line_sdc SS" "$line_sdc FF" "$scan_sdc SS" "$scan_sdc FF"; do
   set -- $point
   FLOW_VT_STEP=hold FLOW_SDC=$1 FLOW_CORNER=$2 FLOW_FROM=eco_late \
@@ -99,6 +104,7 @@ FLOW_VT_STEP=speed FLOW_SDC=$FLOW_SDC FLOW_CORNER=SS FLOW_FROM=eco_late FLOW_TO=
   openroad -exit -no_init flow/scripts/vt_hold.tcl
 FLOW_VT_STEP=speed FLOW_SDC=$line_sdc FLOW_CORNER=SS FLOW_FROM=eco_speed FLOW_TO=eco \
   openroad -exit -no_init flow/scripts/vt_hold.tcl
+fi
 
 # Time setup again in both functional modes
 for sdc in $FLOW_SDC $line_sdc; do
