@@ -150,10 +150,22 @@ proc cell_hold_slack {inst_name} {
   return $worst
 }
 
-# Find the setup paths under the margin, several an endpoint
+# Find the setup paths under the margin, several an endpoint, between the block's own pins
+# A path from or to a port of the block is left out: the sessions count the ports from the ideal clock edge,
+# where line-locked mode has no register of tm_clk in the top, so those counts are no timing to repair (flat
+# timing checks the ports from the registers' mean arrival). A port's name holds no hierarchy separator.
 proc setup_paths {margin} {
-  return [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 4 \
-    -slack_max $margin]
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 \
+      -endpoint_path_count 4 -slack_max $margin] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[string first / $start] < 0 || [string first / $end] < 0} {
+      continue
+    }
+    lappend paths $path_end
+  }
+  return $paths
 }
 
 switch $step {

@@ -30,19 +30,19 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 941 ps, every mode | met: setup +5.0 ps at SS, hold +6.2 ps (scan shift at FF) | port-r5 sign-off |
+| Core clock, partition | 941 ps, every mode | met: setup +8.8 ps at SS, hold +8.9 ps | port-r6 sign-off |
 | Core clock, top | 941 ps, every mode | setup +2.5 ps at SS, hold +7.4 ps at FF in both functional modes, scan shift hold +1.5 ps at FF; flat timing meets every mode (setup +2.5 ps at SS, hold +6.6 ps at FF, scan shift hold +1.75 ps at FF) | top-r6-eco and release-1.0 sign-off, flat timing of release-1.0 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | none under 470.5 ps, no lost event | shortest high and low phase 470.5 ps at all eight `port_clk`, 288 events in and out of each partition, every bank byte equal | tests/clock_switch on RTL `3eef5b7` |
-| Partition size | about 20,000 cells | 20,136 synthesized, 21,477 placed after the tree, repairs and ECO | port-r5 sign-off |
+| Partition size | about 20,000 cells | 20,136 synthesized, 21,324 placed after the tree, repairs and ECO | port-r6 sign-off |
 | Top's own size | 50,000 logic cells (the specification's planned size) | 51,467 cells after synthesis | top-p8 synthesis |
 | Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r5 sign-off, top-p8 floorplan |
-| SLVT share | at most 25% of cells | 7.6% partition | port-r5 |
+| SLVT share | at most 25% of cells | 7.9% partition | port-r6 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +32.7 ps at FF, worst setup +166.0 ps at SS) | sign-off sdc check, flat timing of top-r6 with port-r5 |
-| Partition clock tree | 340 ps pin to register, 50 ps spread | 220 to 266 ps at SS, 46 ps spread; sign-off clock latency 240 ps, clock slew 59.5 ps at TT | port-r5 |
+| Partition clock tree | 340 ps pin to register, 50 ps spread | routed, midway between the derated early and late arrival: 217.2 to 237.7 ps at SS (20.5 ps spread), output registers -5.5 to +2.6 ps from the mean (-7.3 to +5.5 ps at FF); sign-off clock latency 240 ps, clock slew 59.5 ps at TT | port-r6 |
 | Top clock pin to partition pins | 200 ps, within 15 ps | routed: `core_clk` 185.7 ps within 2.5 ps, `tm_clk` 184.4 ps within 2.4 ps; `scan_clk` 214.3 ps within 4.6 ps (over, with the scan balance's delay buffers) | clock report of top-r6 with port-r5 |
 | Insertion delay | under 600 ps | 462.6 ps from `core_clk` and 459.1 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r6 with port-r5 |
 | Skew, hierarchy | 100 ps between output registers and T1 | at most 95.9 ps at SS (late launch against early capture); T1 flops up to 34.9 ps from their partition's mean against 15 ps, output registers 19.4 ps against 10 ps | clock report of top-r6 with port-r5 |
@@ -109,9 +109,9 @@ Open, each with its figure in `signoff/pending`:
   or a switch ends, which the specification does not fix. The simulation that compared them port by port
   with the design is not kept in the repository, so both stay listed as misses. Survivor 98 is by its
   description the same fault as 102.
-- The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2; the
-  partition's output leaf buffers were sized on placement estimates and its core-side output registers end up
-  to 12 ps after the partition's mean, 2 ps outside their window (port-r5).
+- The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2, and
+  routing moves the leaves against the placement estimate; the ECO stage's trims correct only by the steps
+  that a threshold-voltage swap gives.
 - The hand-off GDS of the top holds the kit cells' shapes twice in most cells that the partition uses, since
   the stream-out merges the kit's layouts and the partition's GDS, which contains them too.
 - The ECO stage mends hold at the top only by threshold-voltage swaps (run top-r6-eco: one swap), which
@@ -125,10 +125,10 @@ Open, each with its figure in `signoff/pending`:
   cover the gap between the global route's estimate and extraction (40 ps of setup in top-r5).
 - Setup of the top closes by 2.5 ps at SS after routing (top-r6). The global route's repair works on an
   estimate that read 40 ps optimistic on top-r5, and its 50 ps margin covers that gap with little to spare.
-- The clock report counts the 5% derates along the whole clock path from the top's pin, so its skew inside a
-  partition (103.9 ps) also holds about 18 ps of derate on the path up to the partition's clock pin, which
-  every register of the partition shares and which an STA's pessimism removal would take out. The figure is
-  reported as measured, against the specification's 80 ps.
+- The clock report counts skew as late launch against early capture with the 5% derates, less the pessimism
+  of the clock path that the two registers share, which it takes from a clock tree traced in the flat
+  session (late less early arrival at the last common pin). The derates on the unshared path still count in
+  full: about 30 ps on 600 ps of insertion, and inside a partition about 40 ps of its 80 ps budget.
 - The east end of the top holds little logic in top-p5, since the outline comes from the 52% rule with the
   partitions counted as full. A tighter east end is for the next floorplan.
 - SRAM timing rests on the kit's typical-only view with a 10% derate, and the top is timed through Liberty
