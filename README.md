@@ -7,7 +7,7 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after routing (run top-r6): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
+![csa_top after routing and its ECO (run top-r7): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: release 1.0 (commit `faaf9c5`), not signed off.** The release rests on one `make signoff` from a
 clean checkout (run record release-1.0), which rebuilt both levels from the sources and reproduced the recorded
@@ -70,7 +70,7 @@ corners, sdc, constrained, exceptions, slack, clocks, electrical, routing, DRC, 
 macros, antenna, rebuilt, levels and faults have nothing to judge at this level). Its clock tree meets its
 budget: registers 220 to 266 ps behind the clock pin at SS with 46 ps of spread, against 340 and 50 ps.
 
-![csa_port after routing and its ECO (run port-r5): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
+![csa_port after routing and its ECO (run port-r6): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
 
 The top is routed (top-r6): the router left no marker, and sign-off passes every check on it but slack
 (see the run record top-r6 for the whole list), including setup at SS, hold in both functional modes and the
