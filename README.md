@@ -114,17 +114,20 @@ Open, each with its figure in `signoff/pending`:
   that a threshold-voltage swap gives.
 - The hand-off GDS of the top holds the kit cells' shapes twice in most cells that the partition uses, since
   the stream-out merges the kit's layouts and the partition's GDS, which contains them too.
-- The ECO stage mends hold at the top only by threshold-voltage swaps (run top-r6-eco: one swap), which
-  need no new wires. A miss on a path whose cells are all RVT, or larger than a swap or two can give, has no
-  repair on the routed top.
+- The ECO stage mends the routed top only by threshold-voltage swaps, which need no new wires: scan-shift
+  hold (top-r7: two swaps of the hclk test mux, -2.7 to +4.7 ps), the T1 capture chains, the delay buffers
+  above the latest registers, and setup paths under 2 ps. A miss on a path whose cells are all RVT (for
+  hold) or all SLVT (for setup), or larger than a swap or two can give, has no repair on the routed top, and
+  a trim moves a T1 group by a few picoseconds at most (top-r7: two chains of eight).
 - An ECO that inserts buffers has routed only a handful of nets in the partition (port-r5: four nets, then
   two). At the top, the router of the ECOs of top-r4 and top-r5 stopped on pins of untouched cells without an
   access point (DRT-1231), and a retry with those cells' nets unrouted left 779 markers (top-r5). The scan
   hold ECO of top-r6 (5 buffers, 10 nets) met no DRT-1231, but left 53 and then 50 markers in passes of
   15 minutes over the whole top. The top's timing is therefore closed before the router, with margins that
   cover the gap between the global route's estimate and extraction (40 ps of setup in top-r5).
-- Setup of the top closes by 2.5 ps at SS after routing (top-r6). The global route's repair works on an
-  estimate that read 40 ps optimistic on top-r5, and its 50 ps margin covers that gap with little to spare.
+- Setup of the top closes by 2.1 ps at SS after routing (top-r7; 2.5 ps in top-r6). The global route's
+  repair works on an estimate that read 32 ps optimistic on top-r7 (43 ps on top-r6), and its 50 ps margin,
+  which the repair reached only to +34.0 ps, covers that gap with little to spare.
 - The clock report counts skew as late launch against early capture with the 5% derates, less the pessimism
   of the clock path that the two registers share, which it takes from a clock tree traced in the flat
   session (late less early arrival at the last common pin). The derates on the unshared path still count in
