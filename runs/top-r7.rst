@@ -121,5 +121,65 @@ The stage took 16 minutes (its sessions run side by side). In order:
 * Setup after all swaps: +2.14 ps at SS in fabric-locked mode, unchanged.
 
 Final stage: setup +2.1 ps at SS in fabric-locked mode and hold +4.7 ps at FF on the flow's own reports.
-Sign-off of this database (``signoff run -j 8 signoff/csa_top.toml --record``) started at 23:01 UTC beside
-flat timing, the clock report and the scan shift simulation of the routed netlists.
+
+Checks across the hierarchy
+---------------------------
+
+Flat timing of both routed netlists (``make flat-timing``) meets every mode:
+
+.. table:: Flat timing of top-r7 with port-r6
+
+   ================ ============ ============ ============ ===============================================
+   Mode, corner     Check        top-r6 (ps)  top-r7 (ps)  Note
+   ================ ============ ============ ============ ===============================================
+   fabric, SS       setup        +2.5         +2.1
+   fabric, FF       hold         +6.6         +4.7
+   line, SS         setup        +2.5         +2.1         as in fabric-locked mode
+   line, FF         hold         +6.6         +4.7         as in fabric-locked mode
+   scan shift, SS   setup        +472.4       +342.8
+   scan shift, FF   hold         +1.8         +4.7
+   ================ ============ ============ ============ ===============================================
+
+Across a partition edge the worst paths read +45.3 ps of setup at SS (``u_port0/u_regs.ack_q`` into the
+register file) and +25.9 ps of hold at FF (a ``tm_data`` input). Every TM port meets its 380 ps budget from
+the mean register arrival (line-locked: ``tm_credit`` setup +213.7 ps at SS, ``tm_data`` hold +75.6 ps at SS
+and +25.9 ps at FF; fabric-locked: ``tm_credit`` setup +155.4 ps at SS).
+
+The clock report (``make clock-report``, page ``doc/skew_report.rst``):
+
+.. table:: Clock report at SS unless named, with the shared-path credit
+
+   =========================================== ==================== ====================
+   Figure (limit)                              release 1.0          top-r7
+   =========================================== ==================== ====================
+   partition pins, core_clk / tm_clk (200)     185.7 / 184.4        188.1 / 183.4
+   partition pins, scan_clk (200)              214.3                188.2
+   pin spread (15)                             4.6                  3.2
+   insertion from core_clk (600)               462.6                459.1
+   output registers from the mean (10)         19.4 (FF)            7.3 (FF)
+   T1 flops from the mean (15)                 34.9 (FF)            31.2 (u_port2)
+   output registers to capture flops (100)     71.8                 63.2
+   skew inside a partition (80)                68.7                 52.4
+   skew across the hierarchy (100)             116.2                104.8
+   =========================================== ==================== ====================
+
+The T1 figure is over on 6 of 16 partition and corner pairs (u_port2 31.2, u_port3 22.4, u_port4 26.2 and
+u_port5 18.3 ps at SS; u_port0 22.8 and u_port7 19.1 ps at FF), and the hierarchy's worst pair is a T1 flop
+of u_port2 late against a flit packer register early. The report also prints each figure with no credit
+(hierarchy 113.0 ps).
+
+The scan shift simulation of the routed netlists passed: ``SCAN PASS: csa_port, 2 chains`` (151 s) and
+``SCAN PASS: csa_top, 18 chains`` (2,635 s). The floorplan checks (56 at the partition, 38 at the top) and
+the clock-switch, latency and four-state simulations passed on this build. ``make handoff`` was not run on
+this run.
+
+Sign-off
+--------
+
+``signoff run -j 8 signoff/csa_top.toml --record`` on the final database of this run, with port-r6, started at
+23:01 UTC. Its slack check is OPEN on the four line-locked ``tool:`` rows alone (59 of 63 items pass):
+``tm_data`` hold counted from the ideal ``tm_clk`` edge, -305.8 ps at SS, -261.5 ps at TT and -237.4 ps at
+FF, and ``tm_credit`` output setup -187.9 ps at SS (top-r6: -280.1, -246.9, -228.9 and -171.1 ps; the
+partition's tree of port-r6 moves its registers). Every other check that has ended passes: lock, size,
+placement, design, structure, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical,
+corners, LVS, IR, routing, gatesim, clocks, exceptions, constrained, sdc, RTL and mutants.

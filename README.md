@@ -9,15 +9,14 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 ![csa_top after routing and its ECO (run top-r7): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
-**Status: release 1.0 (commit `faaf9c5`), not signed off.** The release rests on one `make signoff` from a
-clean checkout (run record release-1.0), which rebuilt both levels from the sources and reproduced the recorded
-runs exactly. The partition `csa_port` is signed off: its sign-off ends in SIGNOFF PASS in all three modes, as
-in run port-r5. The top `csa_top` (eight copies of the partition) ends in SIGNOFF OPEN: 28 checks pass, and
-slack stays open only on the line-locked TM ports, which stand as `tool:` rows since sign-off counts them from
-the ideal `tm_clk` edge (retried with signoff 1.6d, unchanged) while flat timing meets them. Its last hold miss
-in scan shift (-0.8 ps in run top-r6) is mended by the ECO stage's threshold-voltage swap (run top-r6-eco). The
-clock report's budgets of the hierarchy stay open. The figures below name their runs; open items stand in
-`signoff/pending`.
+**Status: not signed off.** The figures below come from runs port-r6 and top-r7, built from an empty build
+folder with the flow of commit `45ed619` (release 1.0, commit `faaf9c5`, is the last release). The partition
+`csa_port` is signed off: SIGNOFF PASS in all three modes (port-r6, built twice with the same result). The top
+`csa_top` (eight copies of the partition) ends in SIGNOFF OPEN: slack stays open only on the line-locked TM
+ports, which stand as `tool:` rows since sign-off counts them from the ideal `tm_clk` edge (retried with
+signoff 1.6d, unchanged) while flat timing meets them. The clock report meets every budget of the hierarchy
+but the T1 flops' distance from their partition's mean and the skew across the hierarchy (104.8 ps against
+100 ps). Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed three times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
@@ -31,7 +30,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 941 ps, every mode | met: setup +8.8 ps at SS, hold +8.9 ps | port-r6 sign-off |
-| Core clock, top | 941 ps, every mode | setup +2.5 ps at SS, hold +7.4 ps at FF in both functional modes, scan shift hold +1.5 ps at FF; flat timing meets every mode (setup +2.5 ps at SS, hold +6.6 ps at FF, scan shift hold +1.75 ps at FF) | top-r6-eco and release-1.0 sign-off, flat timing of release-1.0 |
+| Core clock, top | 941 ps, every mode | flow and flat timing: setup +2.1 ps at SS in both functional modes, hold +4.7 ps at FF in every mode; sign-off: slack open only on the four `tool:` rows | top-r7 final stage, flat timing and sign-off of top-r7 with port-r6 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
@@ -41,11 +40,11 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r5 sign-off, top-p8 floorplan |
 | SLVT share | at most 25% of cells | 7.9% partition | port-r6 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
-| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +32.7 ps at FF, worst setup +166.0 ps at SS) | sign-off sdc check, flat timing of top-r6 with port-r5 |
+| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +25.9 ps at FF, worst setup +155.4 ps at SS) | sign-off sdc check, flat timing of top-r7 with port-r6 |
 | Partition clock tree | 340 ps pin to register, 50 ps spread | routed, midway between the derated early and late arrival: 217.2 to 237.7 ps at SS (20.5 ps spread), output registers -5.5 to +2.6 ps from the mean (-7.3 to +5.5 ps at FF); sign-off clock latency 240 ps, clock slew 59.5 ps at TT | port-r6 |
-| Top clock pin to partition pins | 200 ps, within 15 ps | routed: `core_clk` 185.7 ps within 2.5 ps, `tm_clk` 184.4 ps within 2.4 ps; `scan_clk` 214.3 ps within 4.6 ps (over, with the scan balance's delay buffers) | clock report of top-r6 with port-r5 |
-| Insertion delay | under 600 ps | 462.6 ps from `core_clk` and 459.1 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r6 with port-r5 |
-| Skew, hierarchy | 100 ps between output registers and T1 | at most 95.9 ps at SS (late launch against early capture); T1 flops up to 34.9 ps from their partition's mean against 15 ps, output registers 19.4 ps against 10 ps | clock report of top-r6 with port-r5 |
+| Top clock pin to partition pins | 200 ps, within 15 ps | routed, at SS: `core_clk` 188.1 ps within 2.9 ps, `tm_clk` 183.4 ps within 0.7 ps, `scan_clk` 188.2 ps within 3.2 ps | clock report of top-r7 with port-r6 |
+| Insertion delay | under 600 ps | 459.1 ps from `core_clk` and 451.0 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r7 with port-r6 |
+| Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 63.2 ps; skew across the hierarchy 104.8 ps at SS (over); T1 flops up to 31.2 ps from their partition's mean against 15 ps (over, 6 of 16), output registers 7.3 ps against 10 ps, skew inside a partition 52.4 ps against 80 ps | clock report of top-r7 with port-r6 |
 | Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r5, top-r4, top-r6 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.77% and 0.82%; both levels 1.08% and 1.13% | port-r5 and top-r6 sign-off, `make ir-sum` |
@@ -64,39 +63,35 @@ simulation (`make sim-scan`), flat timing across the hierarchy with the TM ports
 arrival (`make flat-timing`), the clock report with the per-partition skew report (`make clock-report`,
 the Skew report) and the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input.
 
-The partition is signed off: sign-off of port-r5 passes all 27 checks that apply (design, bench, coverage,
+The partition is signed off: sign-off of port-r6 passes all 27 checks that apply (design, bench, coverage,
 mutants, gatesim, size, structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power,
 corners, sdc, constrained, exceptions, slack, clocks, electrical, routing, DRC, LVS, goals and lock; frozen,
-macros, antenna, rebuilt, levels and faults have nothing to judge at this level). Its clock tree meets its
-budget: registers 220 to 266 ps behind the clock pin at SS with 46 ps of spread, against 340 and 50 ps.
+macros, antenna, rebuilt, levels and faults have nothing to judge at this level). It was built twice from
+synthesis with the same result. Its clock tree meets its budget: registers 217.2 to 237.7 ps behind the clock
+pin at SS (midway between the derated early and late arrival), against 340 and 50 ps.
 
 ![csa_port after routing and its ECO (run port-r6): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
 
-The top is routed (top-r6): the router left no marker, and sign-off passes every check on it but slack
-(see the run record top-r6 for the whole list), including setup at SS, hold in both functional modes and the
-electrical limits, which top-r5 missed. Its last hold miss in scan shift (-0.8 ps on one endpoint) was mended
-by the ECO stage's threshold-voltage swap of one inverter, which keeps the routed wires (run top-r6-eco);
-sign-off of the result reads +1.5 ps there and passes DRC, LVS, routing, equivalence and the RTL comparison
-again. In release 1.0, flat timing of both routed netlists meets every mode, and the scan shift simulation
-passes on all 18 chains of the routed top. The hand-off views of release 1.0 were written by `make handoff`
-from that run's final databases and read back by `tests/handoff_check` without a failure.
+The top is routed (top-r7, on eight copies of port-r6): the router left no marker, and the ECO stage trimmed
+its tree and mended its scan-shift hold by threshold-voltage swaps alone. Flat timing of both routed netlists
+meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF), and every TM port meets its budget from the
+register mean. The clock report meets every budget of the hierarchy but two (below). Sign-off of top-r7 leaves slack open only on the four `tool:` rows and passes every other check it has finished (see the run record top-r7); its DRC check was still running when this was written.
 
 Open, each with its figure in `signoff/pending`:
 
 - Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
   since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
   register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5,
-  top-r6 and release 1.0, the count is unchanged.
-- Clock budgets of the hierarchy (Skew report, top-r6 with port-r5, the same figures in release 1.0): T1 flops up to 29.9 ps at SS and 34.9 ps
-  at FF from their partition's mean (15 ps), output registers 12.8 and 19.4 ps (10 ps), skew inside a
-  partition 103.9 ps (80 ps), skew across the hierarchy 122.6 ps (100 ps), and `scan_clk` at the partition
-  pins 214.3 ps (200 ps). The T1 flops were within 8.3 ps of their targets on the placement estimate and
-  moved once routed, since the estimates read their clock wires slower than extraction does (run top-r6).
-  The partition's own figures need a rerun of the partition. Its late and early clock arrivals differ by
-  about 18% (the 5% derates and Liberty's range of pin capacitance; port-r5 at SS), about 40 ps of the 80 ps, so the
-  spread of its registers has to stay well under the plan's 50 ps.
-- `make signoff` of release 1.0 ends with a nonzero exit, since the clock report fails on the budgets above;
-  every other step of it passes (run record release-1.0).
+  top-r6, release 1.0 and top-r7, the count is unchanged.
+- T1 flops up to 31.2 ps from their partition's mean at SS against 15 ps (6 of 16 partition and corner pairs
+  over), and skew across the hierarchy 104.8 ps at SS against 100 ps, through a late T1 flop of u_port2 (Skew
+  report, top-r7 with port-r6). The 129 T1 flops of one partition spread over 6 to 15 ps among themselves
+  once routed, and their SLVT chains still move with the corner unlike the partition (u_port2 to u_port4
+  late at SS and early at FF), so a delay that centres a group at one corner leaves it off at the other; the
+  ECO stage's trim found a useful swap on two chains of eight. The next step is a T1 tree with less spread of
+  its own and a chain whose delay scales with the corner as the partition's does, judged at the clock tree
+  stage on both corners.
+- `make signoff` ends with a nonzero exit while the clock report fails on the figures above.
 
 ## Known weaknesses
 
