@@ -176,10 +176,39 @@ this run.
 Sign-off
 --------
 
-``signoff run -j 8 signoff/csa_top.toml --record`` on the final database of this run, with port-r6, started at
-23:01 UTC. Its slack check is OPEN on the four line-locked ``tool:`` rows alone (59 of 63 items pass):
-``tm_data`` hold counted from the ideal ``tm_clk`` edge, -305.8 ps at SS, -261.5 ps at TT and -237.4 ps at
-FF, and ``tm_credit`` output setup -187.9 ps at SS (top-r6: -280.1, -246.9, -228.9 and -171.1 ps; the
-partition's tree of port-r6 moves its registers). Every other check that has ended passes: lock, size,
-placement, design, structure, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical,
-corners, LVS, IR, routing, gatesim, clocks, exceptions, constrained, sdc, RTL and mutants.
+``signoff run -j 8 signoff/csa_top.toml --record`` on the final database of this run, with port-r6, ended in
+**SIGNOFF OPEN csa_top: 28 passed; open: slack** after 70 minutes (23:01 to 00:11 UTC), beside flat timing,
+the clock report and the scan shift simulation. Its slack check is open on the four line-locked ``tool:``
+rows alone (59 of 63 items pass): ``tm_data`` hold counted from the ideal ``tm_clk`` edge, -305.8 ps at SS,
+-261.5 ps at TT and -237.4 ps at FF, and ``tm_credit`` output setup -187.9 ps at SS (top-r6: -280.1, -246.9,
+-228.9 and -171.1 ps; the partition's tree of port-r6 moves its registers). Every other check passes: lock,
+size, placement, design, structure, grid, crossings, equivalence, bench, coverage, power, parasitics,
+electrical, corners, LVS, IR, routing, gatesim, clocks, exceptions, constrained, sdc, RTL, mutants, DRC (no
+judged marker on the 231 of 1,152 windows that the deck sampled), levels and goals. The record check wrote
+its 16 figures to ``runs/signoff.csv``.
+
+.. table:: Sign-off of top-r6 and top-r7
+
+   ============================== ====================== ======================
+   Item                           top-r6 (after its ECO) top-r7
+   ============================== ====================== ======================
+   setup at SS, fabric-locked     +2.5 ps                +2.1 ps
+   hold at FF, fabric-locked      +7.4 ps                +4.7 ps
+   hold in scan shift at FF       +1.5 ps                +4.7 ps
+   clock slew at TT               not in its record      44.0 ps
+   IR drop, VDD and VSS           0.77% and 0.82%        1.05% and 0.95%
+   power on the workload run      106.9 mW               105.8 mW
+   placed cells                   63,490                 63,019
+   ============================== ====================== ======================
+
+``make ir-sum`` adds the two levels: 1.36% on VDD and 1.25% on VSS against 3%.
+
+Open
+----
+
+* The T1 flops' distance from their partition's mean (31.2 ps against 15 ps) and the skew across the
+  hierarchy (104.8 ps against 100 ps), whose causes the ECO section gives; the next run needs a T1 tree with
+  less spread of its own and a chain whose delay scales with the corner as the partition's does, judged on
+  both corners at the clock tree stage.
+* The four line-locked ``tool:`` rows, unchanged with signoff 1.6d.
+* Setup closes by 2.1 ps at SS; the global route's repair reached only +34.0 ps against its 50 ps margin.

@@ -30,7 +30,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 941 ps, every mode | met: setup +8.8 ps at SS, hold +8.9 ps | port-r6 sign-off |
-| Core clock, top | 941 ps, every mode | flow and flat timing: setup +2.1 ps at SS in both functional modes, hold +4.7 ps at FF in every mode; sign-off: slack open only on the four `tool:` rows | top-r7 final stage, flat timing and sign-off of top-r7 with port-r6 |
+| Core clock, top | 941 ps, every mode | setup +2.1 ps at SS, hold +4.7 ps at FF in fabric-locked mode and in scan shift; line-locked slack open only on the four `tool:` rows; flat timing meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF) | sign-off and flat timing of top-r7 with port-r6 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
@@ -47,9 +47,9 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 63.2 ps; skew across the hierarchy 104.8 ps at SS (over); T1 flops up to 31.2 ps from their partition's mean against 15 ps (over, 6 of 16), output registers 7.3 ps against 10 ps, skew inside a partition 52.4 ps against 80 ps | clock report of top-r7 with port-r6 |
 | Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r5, top-r4, top-r6 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31%; csa_top 0.77% and 0.82%; both levels 1.08% and 1.13% | port-r5 and top-r6 sign-off, `make ir-sum` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31% and 0.30%; csa_top 1.05% and 0.95%; both levels 1.36% and 1.25% | port-r6 and top-r7 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge) | port-r5 and top-r6-eco sign-off, both repeated by release-1.0 |
+| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge) | port-r6 and top-r7 sign-off |
 
 ## What is closed and what is open
 
@@ -75,7 +75,7 @@ pin at SS (midway between the derated early and late arrival), against 340 and 5
 The top is routed (top-r7, on eight copies of port-r6): the router left no marker, and the ECO stage trimmed
 its tree and mended its scan-shift hold by threshold-voltage swaps alone. Flat timing of both routed netlists
 meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF), and every TM port meets its budget from the
-register mean. The clock report meets every budget of the hierarchy but two (below). Sign-off of top-r7 leaves slack open only on the four `tool:` rows and passes every other check it has finished (see the run record top-r7); its DRC check was still running when this was written.
+register mean. The clock report meets every budget of the hierarchy but two (below). Sign-off of top-r7 ends in SIGNOFF OPEN: 28 checks pass (DRC on 231 sampled windows, LVS, routing, electrical, equivalence and the RTL comparison among them), and slack is open only on the four `tool:` rows, with setup +2.1 ps at SS and hold +4.7 ps at FF in fabric-locked mode and in scan shift (see the run record top-r7). The scan shift simulation passes on all 18 chains of the routed top. `make handoff` was not run on top-r7; the hand-off views of release 1.0 were read back by `tests/handoff_check` without a failure.
 
 Open, each with its figure in `signoff/pending`:
 
