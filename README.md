@@ -37,7 +37,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Clock-switch pulses | none under 470.5 ps, no lost event | shortest high and low phase 470.5 ps at all eight `port_clk`, 288 events in and out of each partition, every bank byte equal | tests/clock_switch on RTL `3eef5b7` |
 | Partition size | about 20,000 cells | 20,136 synthesized, 21,324 placed after the tree, repairs and ECO | port-r6 sign-off |
 | Top's own size | 50,000 logic cells (the specification's planned size) | 51,467 cells after synthesis | top-p8 synthesis |
-| Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r5 sign-off, top-p8 floorplan |
+| Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r6 and top-r7 sign-off, top-p8 floorplan |
 | SLVT share | at most 25% of cells | 7.9% partition | port-r6 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +25.9 ps at FF, worst setup +155.4 ps at SS) | sign-off sdc check, flat timing of top-r7 with port-r6 |
@@ -45,7 +45,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Top clock pin to partition pins | 200 ps, within 15 ps | routed, at SS: `core_clk` 188.1 ps within 2.9 ps, `tm_clk` 183.4 ps within 0.7 ps, `scan_clk` 188.2 ps within 3.2 ps | clock report of top-r7 with port-r6 |
 | Insertion delay | under 600 ps | 459.1 ps from `core_clk` and 451.0 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r7 with port-r6 |
 | Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 63.2 ps; skew across the hierarchy 104.8 ps at SS (over); T1 flops up to 31.2 ps from their partition's mean against 15 ps (over, 6 of 16), output registers 7.3 ps against 10 ps, skew inside a partition 52.4 ps against 80 ps | clock report of top-r7 with port-r6 |
-| Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r5, top-r4, top-r6 |
+| Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r6, top-r4, top-r7 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31% and 0.30%; csa_top 1.05% and 0.95%; both levels 1.36% and 1.25% | port-r6 and top-r7 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
