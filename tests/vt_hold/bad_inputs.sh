@@ -24,17 +24,36 @@ set_propagated_clock [all_clocks]
 read_spef $out/eco_vt.spef
 switch $::env(SPOIL) {
   setup {
-    # Slow a cell on the worst setup path
-    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-    foreach pin [[$path_end path] pins] {
-      set inst [[ord::get_db_block] findInst [file dirname [get_full_name $pin]]]
-      if {$inst ne "NULL" && [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![[$inst getMaster] isSequential]} {
+    # Slow a cell on the worst setup path, and again on the next worst, until the worst slack falls by 1 ps
+    # Several endpoints can share the worst slack (the eight partitions' copies of one path), and slowing a
+    # cell on one of them alone left the worst slack as it was (top-r7).
+    set before [worst_slack -max]
+    for {set round 0} {$round < 50 && [worst_slack -max] > $before - 1.0} {incr round} {
+      set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+      set slowed 0
+      foreach pin [[$path_end path] pins] {
+        set inst [[ord::get_db_block] findInst [file dirname [get_full_name $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          continue
+        }
         set name [[$inst getMaster] getName]
-        replace_cell [$inst getName] [string range $name 0 end-3]_R
-        puts "spoil: [$inst getName] $name to R on the worst setup path"
+        foreach from {_SL _L} {
+          if {[string match *_ASAP7_75t$from $name]} {
+            replace_cell [$inst getName] [string range $name 0 end-[string length $from]]_R
+            puts "spoil: [$inst getName] $name to R on the worst setup path"
+            set slowed 1
+            break
+          }
+        }
+        if {$slowed} {
+          break
+        }
+      }
+      if {!$slowed} {
         break
       }
     }
+    puts [format "spoil: worst setup %.2f ps before and %.2f ps after" $before [worst_slack -max]]
     write_db $out/spoiled_setup.odb
   }
   wires {
