@@ -140,10 +140,10 @@ proc trim_score {choice base effect room} {
     dict for {buffer master} $choice {
       set shift [expr {$shift + [dict get $effect $buffer $master $point]}]
     }
-    if {$point eq "SS" && ($shift > [dict get $room setup_from] || -$shift > [dict get $room setup_to])} {
+    if {$point eq "SS" && ($shift > [dict get $room SS setup_from] || -$shift > [dict get $room SS setup_to])} {
       return 1e6
     }
-    if {$shift > [dict get $room hold_to] || -$shift > [dict get $room hold_from]} {
+    if {$shift > [dict get $room $point hold_to] || -$shift > [dict get $room $point hold_from]} {
       return 1e6
     }
     lassign [dict get $base $point] latest earliest
@@ -231,8 +231,13 @@ switch $step {
         }
       }
 
-      # Take the room that the paths at the T1 flops leave above their floors, over every mode
-      set room [dict create setup_from 1e6 setup_to 1e6 hold_from 1e6 hold_to 1e6]
+      # Take the room that the paths at the T1 flops leave above their floors, over every mode, at each corner
+      # Each corner's shift is held to that corner's room. With one room over both, a chain's swap, which moves
+      # the T1 flops three times as far at SS as at FF, was refused against the FF hold room (top-r7).
+      set room {}
+      foreach point {SS FF} {
+        dict set room $point [dict create setup_from 1e6 setup_to 1e6 hold_from 1e6 hold_to 1e6]
+      }
       dict for {label label_rows} $rows {
         set point [lindex [split $label _] end]
         foreach row $label_rows {
@@ -242,11 +247,11 @@ switch $step {
           }
           if {$point eq "SS"} {
             foreach key {setup_from setup_to} {
-              dict set room $key [expr {min([dict get $room $key], [set $key] - $trim_setup_floor_ps)}]
+              dict set room $point $key [expr {min([dict get $room $point $key], [set $key] - $trim_setup_floor_ps)}]
             }
           }
           foreach key {hold_from hold_to} {
-            dict set room $key [expr {min([dict get $room $key], [set $key] - $trim_hold_floor_ps)}]
+            dict set room $point $key [expr {min([dict get $room $point $key], [set $key] - $trim_hold_floor_ps)}]
           }
         }
       }

@@ -80,27 +80,40 @@ done
 wait_sessions
 FLOW_LATE_STEP=apply FLOW_CORNER=SS FLOW_FROM=eco_capture FLOW_TO=eco_late openroad -exit -no_init flow/csa_top/late_trim.tcl
 
+# Slow the cells that hang only over the top's earliest register groups by threshold-voltage swaps
+# Measure the groups against the latest registers in fabric-locked mode at SS, then each swap's shift and the
+# slack below those cells in every mode, and swap.
+rm -f $FLOW_OUT/reports/early_trim/*.tsv
+FLOW_EARLY_STEP=measure FLOW_SDC=$FLOW_SDC FLOW_CORNER=SS FLOW_FROM=eco_late openroad -exit -no_init flow/csa_top/early_trim.tcl
+for point in "$FLOW_SDC FF" "$line_sdc SS" "$line_sdc FF" "$scan_sdc SS" "$scan_sdc FF"; do
+  set -- $point
+  FLOW_EARLY_STEP=measure FLOW_SDC=$1 FLOW_CORNER=$2 FLOW_FROM=eco_late \
+    session early_$(basename $1 .sdc)_$2 flow/csa_top/early_trim.tcl
+done
+wait_sessions
+FLOW_EARLY_STEP=apply FLOW_CORNER=SS FLOW_FROM=eco_late FLOW_TO=eco_early openroad -exit -no_init flow/csa_top/early_trim.tcl
+
 # Mend the setup paths still under the margin by swaps to a faster threshold voltage
 # List the late paths' cells in both functional modes at SS, take their hold slack in every mode at SS and
 # FF, and swap in each functional mode in turn.
 rm -f $FLOW_OUT/reports/vt_hold/late_cells_*.txt $FLOW_OUT/reports/vt_hold/hold_*.txt $FLOW_OUT/reports/vt_hold/speed_swaps_*.txt
 for sdc in $FLOW_SDC $line_sdc; do
-  FLOW_VT_STEP=late FLOW_SDC=$sdc FLOW_CORNER=SS FLOW_FROM=eco_late \
+  FLOW_VT_STEP=late FLOW_SDC=$sdc FLOW_CORNER=SS FLOW_FROM=eco_early \
     session late_cells_$(basename $sdc .sdc) flow/scripts/vt_hold.tcl
 done
 wait_sessions
 if ! cat $FLOW_OUT/reports/vt_hold/late_cells_*.txt | grep -q .; then
   # No setup path under the margin in either functional mode: nothing to speed up
   echo "ECO: no setup path under the margin, no faster swap"
-  cp $FLOW_OUT/eco_late.odb $FLOW_OUT/eco.odb
+  cp $FLOW_OUT/eco_early.odb $FLOW_OUT/eco.odb
 else
 for point in "$FLOW_SDC SS" "$FLOW_SDC FF" "$line_sdc SS" "$line_sdc FF" "$scan_sdc SS" "$scan_sdc FF"; do
   set -- $point
-  FLOW_VT_STEP=hold FLOW_SDC=$1 FLOW_CORNER=$2 FLOW_FROM=eco_late \
+  FLOW_VT_STEP=hold FLOW_SDC=$1 FLOW_CORNER=$2 FLOW_FROM=eco_early \
     session hold_$(basename $1 .sdc)_$2 flow/scripts/vt_hold.tcl
 done
 wait_sessions
-FLOW_VT_STEP=speed FLOW_SDC=$FLOW_SDC FLOW_CORNER=SS FLOW_FROM=eco_late FLOW_TO=eco_speed \
+FLOW_VT_STEP=speed FLOW_SDC=$FLOW_SDC FLOW_CORNER=SS FLOW_FROM=eco_early FLOW_TO=eco_speed \
   openroad -exit -no_init flow/scripts/vt_hold.tcl
 FLOW_VT_STEP=speed FLOW_SDC=$line_sdc FLOW_CORNER=SS FLOW_FROM=eco_speed FLOW_TO=eco \
   openroad -exit -no_init flow/scripts/vt_hold.tcl

@@ -37,7 +37,9 @@ if {$step eq "partition"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(FLOW_LATE_PARTITION)/final.spef
   sta::worst_slack_cmd min
+  sta::worst_slack_cmd max
   set earliest 1e9
+  set latest -1e9
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]] || [string match u_clk_switch.* [$inst getName]]
@@ -49,9 +51,14 @@ if {$step eq "partition"} {
       set earliest $time
       set name [$inst getName]
     }
+    set late_time [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {$late_time < 1e6 && $late_time > $latest} {
+      set latest $late_time
+    }
   }
   set channel [open $work/partition.tcl w]
   puts $channel [format "set partition_earliest_ps %.2f" $earliest]
+  puts $channel [format "set partition_latest_ps %.2f" $latest]
   close $channel
   puts [format "Late trim: the partition's earliest register %s at %.1f ps behind its pin (early, SS)" $name $earliest]
   exit
