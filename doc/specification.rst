@@ -323,9 +323,9 @@ one capture.
    Crossing                           Clocks                Method                                  Bound
    ================================== ===================== ======================================= =======
    Crossing FIFO pointers             port_clk, core_clk    Gray pointers through ``csa_sync``      941 ps
-   Register port request and answer   core_clk, port_clk    Toggle handshake, data held stable      941 ps
+   Register port request and answer   core_clk, port_clk    Four-phase handshake, data held stable  941 ps
    Clock switch selects and enables   core_clk, tm_clk      ``csa_sync`` in each source's clock     941 ps
-   AHB bridge                         hclk, core_clk        Toggle handshake, data held stable      941 ps
+   AHB bridge                         hclk, core_clk        Four-phase handshake, data held stable  941 ps
    Port side reset status             port_clk, core_clk    ``csa_sync`` into ``PORT_IN_RESET``     941 ps
    Reset inputs                       asynchronous          ``csa_reset_sync`` in each domain       941 ps
    ``upd_*`` in fabric-locked mode    port_clk, core_clk    Synchronous, timed at 941 ps            skew

@@ -31,3 +31,9 @@ m90_seed1 reloads the held register access on every `csr_req`, also while an acc
 m98_seed1 and m102_seed2 are one fault in two partitions: both leave the next `port_ack_q` equal to `request_port && !port_ack_q`, so the port side drops its acknowledge after one cycle and repeats the access every second `port_clk` cycle until the request falls. The core side still completes on the first acknowledge, so the ports see only a read sampled two `port_clk` cycles later inside the same access, a write answered with the register's new value, and a flush started again before the first has ended. The specification fixes none of these, because `ahb_rdata` is valid only in the last cycle of an OKAY read (AHB-Lite slave), a register may answer a write with its value from before the write (Register port of a partition), and entries allocated during a flush may stay (Where requests meet); the comparison shows `ahb_rdata` differing only outside valid read samples.
 
 m16_seed2 ends the drain one core cycle after the egress register empties instead of two, when the drained flag of the port side has come back while the last update still waited there. The exit still needs the egress register and the FIFO empty in its own cycle and the drained flag in two, so no update is lost or repeated, and only the end of the switch, the owed credits and `SWITCH_BUSY` come one cycle earlier, for which the specification gives no cycle count (Mahaleb-CSA interface, Clock switch). The comparison finds no differing sample, since no testbench run holds an update in the egress register of u_port4 until its drained flag returns.
+
+A testbench check of the register port's four-phase handshake (the acknowledge held while the request is up,
+and the read data held while the acknowledge is up) failed every run of m98_seed1 and m102_seed2 in RTL
+simulation and passed the design. It cannot stand in the bench, since sign-off's design check fails a bench
+that reaches inside the design, and sign-off simulates its mutants as one flattened netlist in which the
+register port's names are gone. Both stay listed as survivors.
