@@ -59,17 +59,17 @@ short wire from its pin.
 Results
 -------
 
-The figures below come from the run top-r7 with port-r6, flow of commit 45ed619. A figure marked
+The figures below come from the run top-r7-eco with port-r6, flow of commit 75ab7f9. A figure marked
 (over) exceeds its limit.
 
 .. table:: Worst figures
 
-   ======================== ========== ============= ========== =======
+   ======================== ========== ============= ========== ========
    Figure                   Worst (ps) Where         Limit (ps) Over
-   ======================== ========== ============= ========== =======
+   ======================== ========== ============= ========== ========
    Worst pair               63.2       u_port4 at SS 100        0 of 16
    Output offset            7.3        u_port4 at FF 10         0 of 16
-   T1 offset                31.2       u_port2 at SS 15         6 of 16
+   T1 offset                31.2       u_port2 at SS 15         10 of 16
    Partition skew           52.4       u_port6 at SS 80         0 of 16
    ``core_clk`` pin latency 188.1      SS            200        0 of 2
    ``core_clk`` pin spread  2.9        SS            15         0 of 2
@@ -77,21 +77,21 @@ The figures below come from the run top-r7 with port-r6, flow of commit 45ed619.
    ``tm_clk`` pin spread    0.7        FF            15         0 of 2
    ``scan_clk`` pin latency 188.2      SS            200        0 of 2
    ``scan_clk`` pin spread  3.2        SS            15         0 of 2
-   ======================== ========== ============= ========== =======
+   ======================== ========== ============= ========== ========
 
 .. table:: Fabric-locked mode at SS (ps)
 
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
    Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
-   u_port0   394.8 5.5           13.9        4.6         50.4        38.6         50.4       52.3
-   u_port1   394.7 5.5           14.0        -13.3       30.2        54.3         54.3       52.4
+   u_port0   394.8 5.5           23.5 (over) -17.7       29.5        62.4         62.4       52.3
+   u_port1   394.7 5.5           19.9 (over) -19.2       24.8        60.7         60.7       52.4
    u_port2   395.4 5.5           31.2 (over) -22.1       20.3        62.1         62.1       52.3
    u_port3   395.3 5.5           22.4 (over) -16.4       32.0        62.8         62.8       52.4
    u_port4   398.2 5.5           26.2 (over) -21.7       22.5        63.2         63.2       52.3
    u_port5   398.1 5.5           18.3 (over) -8.4        33.6        47.8         47.8       52.4
-   u_port6   395.3 5.5           6.1         -6.1        39.8        44.7         44.7       52.4
-   u_port7   395.4 5.5           9.1         2.9         46.5        40.8         46.5       52.3
+   u_port6   395.3 5.5           15.2 (over) -15.2       31.8        54.9         54.9       52.4
+   u_port7   395.4 5.5           15.2 (over) -9.4        35.5        54.4         54.4       52.3
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 .. table:: Fabric-locked mode at FF (ps)
@@ -99,14 +99,14 @@ The figures below come from the run top-r7 with port-r6, flow of commit 45ed619.
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
    Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
-   u_port0   270.6 7.3           22.8 (over) 16.6        49.1        12.5         49.1       39.4
-   u_port1   270.5 7.3           14.2        6.5         36.9        21.6         36.9       39.4
+   u_port0   270.6 7.3           16.0 (over) 9.8         42.7        19.8         42.7       39.4
+   u_port1   270.5 7.3           12.4        4.7         35.2        23.6         35.2       39.4
    u_port2   271.1 7.3           6.8         -1.9        28.0        29.5         29.5       39.4
    u_port3   271.0 7.3           7.6         1.3         35.4        30.8         35.4       39.4
    u_port4   272.8 7.3           7.5         -0.4        30.6        28.8         30.6       39.4
    u_port5   272.7 7.3           12.2        6.9         37.0        21.1         37.0       39.4
-   u_port6   270.4 7.3           14.1        9.1         41.4        18.0         41.4       39.4
-   u_port7   270.4 7.3           19.1 (over) 15.1        45.7        14.6         45.7       39.4
+   u_port6   270.4 7.3           10.9        5.9         38.8        21.8         38.8       39.4
+   u_port7   270.4 7.3           15.2 (over) 11.1        42.2        19.1         42.2       39.4
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 Each partition has 84 output registers, 88 launch registers, 43 capture flops and 129 T1 flops.
@@ -133,6 +133,6 @@ is written again on every run that names it. You regenerate it from the reposito
 ::
 
    make flat-timing
-   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'run top-r7 with port-r6, flow of commit 45ed619'
+   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'run top-r7-eco with port-r6, flow of commit 75ab7f9'
 
 The script exits nonzero when any figure is over its limit, and writes the page all the same.

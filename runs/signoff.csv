@@ -26,7 +26,7 @@ csa_top,exceptions,32
 csa_top,hold_slack_ns,-0.305754
 csa_top,max_delays_ns,2.823
 csa_top,period_ns,0.941
-csa_top,power_mw,105.759
+csa_top,power_mw,105.75
 csa_top,setup_slack_ns,-0.187854
 csa_top,synth_cells,52095
 csa_top,timed_endpoints,70545

@@ -7,16 +7,17 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after routing and its ECO (run top-r7): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
+![csa_top after routing and its ECO (run top-r7-eco): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
-**Status: not signed off.** The figures below come from runs port-r6 and top-r7, built from an empty build
-folder with the flow of commit `45ed619` (release 1.0, commit `faaf9c5`, is the last release). The partition
-`csa_port` is signed off: SIGNOFF PASS in all three modes (port-r6, built twice with the same result). The top
-`csa_top` (eight copies of the partition) ends in SIGNOFF OPEN: slack stays open only on the line-locked TM
-ports, which stand as `tool:` rows since sign-off counts them from the ideal `tm_clk` edge (retried with
-signoff 1.6d, unchanged) while flat timing meets them. The clock report meets every budget of the hierarchy
-but the T1 flops' distance from their partition's mean and the skew across the hierarchy (104.8 ps against
-100 ps). Open items stand in `signoff/pending`.
+**Status: not signed off.** The figures below come from runs port-r6 and top-r7-eco: the partition and the
+top built from an empty build folder with the flow of commit `45ed619` (runs port-r6 and top-r7), and the
+top's routed database taken through the ECO stage of commit `75ab7f9`, whose earlier stages read the same
+files (release 1.0, commit `faaf9c5`, is the last release). The partition `csa_port` is signed off: SIGNOFF
+PASS in all three modes (port-r6, built twice with the same result). The top `csa_top` (eight copies of the
+partition) ends in SIGNOFF OPEN: slack stays open only on the line-locked TM ports, which stand as `tool:`
+rows since sign-off counts them from the ideal `tm_clk` edge (retried with signoff 1.6d, unchanged) while
+flat timing meets them. The clock report meets every budget of the hierarchy but the T1 flops' distance from
+their partition's mean (31.2 ps against 15 ps). Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed three times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
@@ -30,7 +31,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 941 ps, every mode | met: setup +8.8 ps at SS, hold +8.9 ps | port-r6 sign-off |
-| Core clock, top | 941 ps, every mode | setup +2.1 ps at SS, hold +4.7 ps at FF in fabric-locked mode and in scan shift; line-locked slack open only on the four `tool:` rows; flat timing meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF) | sign-off and flat timing of top-r7 with port-r6 |
+| Core clock, top | 941 ps, every mode | setup +2.1 ps at SS, hold +4.7 ps at FF in fabric-locked mode, +4.2 ps in scan shift; line-locked slack open only on the four `tool:` rows; flat timing meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF, scan shift +4.2 ps at FF) | sign-off and flat timing of top-r7-eco with port-r6 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
@@ -40,11 +41,11 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r6 and top-r7 sign-off, top-p8 floorplan |
 | SLVT share | at most 25% of cells | 7.9% partition | port-r6 |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
-| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +25.9 ps at FF, worst setup +155.4 ps at SS) | sign-off sdc check, flat timing of top-r7 with port-r6 |
+| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +25.9 ps at FF, worst setup +155.4 ps at SS) | sign-off sdc check, flat timing of top-r7-eco with port-r6 |
 | Partition clock tree | 340 ps pin to register, 50 ps spread | routed, midway between the derated early and late arrival: 217.2 to 237.7 ps at SS (20.5 ps spread), output registers -5.5 to +2.6 ps from the mean (-7.3 to +5.5 ps at FF); sign-off clock latency 240 ps, clock slew 59.5 ps at TT | port-r6 |
-| Top clock pin to partition pins | 200 ps, within 15 ps | routed, at SS: `core_clk` 188.1 ps within 2.9 ps, `tm_clk` 183.4 ps within 0.7 ps, `scan_clk` 188.2 ps within 3.2 ps | clock report of top-r7 with port-r6 |
-| Insertion delay | under 600 ps | 459.1 ps from `core_clk` and 451.0 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r7 with port-r6 |
-| Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 63.2 ps; skew across the hierarchy 104.8 ps at SS (over); T1 flops up to 31.2 ps from their partition's mean against 15 ps (over, 6 of 16), output registers 7.3 ps against 10 ps, skew inside a partition 52.4 ps against 80 ps | clock report of top-r7 with port-r6 |
+| Top clock pin to partition pins | 200 ps, within 15 ps | routed, at SS: `core_clk` 188.1 ps within 2.9 ps, `tm_clk` 183.4 ps within 0.7 ps, `scan_clk` 188.2 ps within 3.2 ps | clock report of top-r7-eco with port-r6 |
+| Insertion delay | under 600 ps | 459.1 ps from `core_clk` and 451.0 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r7-eco with port-r6 |
+| Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 63.2 ps; skew across the hierarchy 99.0 ps at SS (top-r7: 104.8 ps); T1 flops up to 31.2 ps from their partition's mean against 15 ps (over, 10 of 16), output registers 7.3 ps against 10 ps, skew inside a partition 52.4 ps against 80 ps | clock report of top-r7-eco with port-r6 |
 | Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r6, top-r4, top-r7 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31% and 0.30%; csa_top 1.05% and 0.95%; both levels 1.36% and 1.25% | port-r6 and top-r7 sign-off, `make ir-sum` |
@@ -72,48 +73,65 @@ pin at SS (midway between the derated early and late arrival), against 340 and 5
 
 ![csa_port after routing and its ECO (run port-r6): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
 
-The top is routed (top-r7, on eight copies of port-r6): the router left no marker, and the ECO stage trimmed
-its tree and mended its scan-shift hold by threshold-voltage swaps alone. Flat timing of both routed netlists
-meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF), and every TM port meets its budget from the
-register mean. The clock report meets every budget of the hierarchy but two (below). Sign-off of top-r7 ends in SIGNOFF OPEN: 28 checks pass (DRC on 231 sampled windows, LVS, routing, electrical, equivalence and the RTL comparison among them), and slack is open only on the four `tool:` rows, with setup +2.1 ps at SS and hold +4.7 ps at FF in fabric-locked mode and in scan shift (see the run record top-r7). The scan shift simulation passes on all 18 chains of the routed top. `make handoff` was not run on top-r7; the hand-off views of release 1.0 were read back by `tests/handoff_check` without a failure.
+The top is routed (top-r7, on eight copies of port-r6): the router left no marker, and the ECO stage
+(top-r7-eco) trimmed its tree and mended its scan-shift hold by threshold-voltage swaps alone. Its early-group
+trim slowed 20 flit packer gates and one leaf, which brought the skew across the hierarchy from 104.8 to
+99.0 ps at SS. Flat timing of both routed netlists meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF,
+scan shift +4.2 ps at FF), and every TM port meets its budget from the register mean. The clock report meets
+every budget of the hierarchy but one (below). Sign-off of top-r7-eco ends in SIGNOFF OPEN: 28 checks pass (DRC on 231 sampled windows, LVS, routing,
+electrical, equivalence and the RTL comparison among them), and slack is open only on the four `tool:` rows,
+with setup +2.1 ps at SS, hold +4.7 ps at FF in fabric-locked mode and +4.2 ps in scan shift (run record
+top-r7-eco). The scan shift simulation passes on all 18
+chains of the routed top. `make handoff` was not run on top-r7-eco; the hand-off views of release 1.0 were
+read back by `tests/handoff_check` without a failure.
+
+One `make signoff` from a clean checkout of commit `75ab7f9` on an empty build folder (run record
+signoff-clean-1) rebuilt both levels: every stage's content hash and the router's marker counts equal those of
+port-r6, top-r7 and top-r7-eco, and the routed top's extracted parasitics are the same file but for its date
+line. The partition's sign-off in that run passed (SIGNOFF PASS, the lock check not applicable outside this
+workspace); the top's ECO stage, sign-off and the project's checks were still running when this README was
+written, and its record gives what had finished.
 
 Open, each with its figure in `signoff/pending`:
 
 - Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
   since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
   register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5,
-  top-r6, release 1.0 and top-r7, the count is unchanged.
-- T1 flops up to 31.2 ps from their partition's mean at SS against 15 ps (6 of 16 partition and corner pairs
-  over), and skew across the hierarchy 104.8 ps at SS against 100 ps, through a late T1 flop of u_port2 (Skew
-  report, top-r7 with port-r6). The 129 T1 flops of one partition spread over 6 to 15 ps among themselves
-  once routed, and their SLVT chains still move with the corner unlike the partition (u_port2 to u_port4
-  late at SS and early at FF), so a delay that centres a group at one corner leaves it off at the other; the
-  ECO stage's trim found a useful swap on two chains of eight. The next step is a T1 tree with less spread of
-  its own and a chain whose delay scales with the corner as the partition's does, judged at the clock tree
-  stage on both corners.
-- `make signoff` ends with a nonzero exit while the clock report fails on the figures above.
+  top-r6, release 1.0, top-r7 and top-r7-eco, the count is unchanged.
+- T1 flops up to 31.2 ps from their partition's mean at SS against 15 ps (10 of 16 partition and corner pairs
+  over; Skew report, top-r7-eco with port-r6), after three builds of the T1 trees and two ECO trims. The 129
+  T1 flops of one partition spread over 6 to 15 ps among themselves once routed. The T1 chains are cell
+  delay, while a partition's clock path carries about 32 ps of wire delay, so routed the T1 flops lie 10 to
+  13 ps later against their partition at SS than at FF beyond what a matched chain would give; wire links
+  between strong chain buffers took only 2 to 5 ps of that off at the tree stage (trial in the top-r7-eco
+  record). The ECO trims also aim at the views' partition mean, which lies 5.1 ps (SS) and 2.2 ps (FF) after
+  the partition timed in place, so the per-corner trim of top-r7-eco moved four chains too late at SS
+  (6 pairs over in top-r7, 10 now, the worst unchanged).
+- `make signoff` ends with a nonzero exit while the clock report fails on the T1 figure.
 
 ## Known weaknesses
 
 - Mutants: the default draw of the top's mutants catches 30 of 30 and 18 of 20 control mutants, and the
-  second draw (`--seed 2`) 29 of 30 and 19 of 20. Survivor 90 (the partition's hold registers loading on a
-  `csr_req` that arrives while an access waits) cannot be reached from the top's ports, since the top never
-  has two requests outstanding toward a partition. Survivors 102 (the port side clearing its acknowledge while
-  the request is still up) and 16 (the switch leaving its drain one core cycle early when the last update
-  waits in the egress register) change, by their descriptions, only the cycle in which a partition answers
-  or a switch ends, which the specification does not fix. The simulation that compared them port by port
-  with the design is not kept in the repository, so both stay listed as misses. Survivor 98 is by its
-  description the same fault as 102.
+  second draw (`--seed 2`) 29 of 30 and 19 of 20. Each survivor was run beside the design over the 12 bench
+  runs, and every output port compared at every clock edge (`make mutant-compare`, tests/mutant_compare).
+  Survivors 90 (default draw) and 16 (second draw) change no output: 90 needs a second request toward a
+  partition while one waits, which the top never sends, and 16 ends a clock switch's drain one core cycle
+  earlier, which no bench run reaches and the specification leaves free. Survivors 98 and 102 are one fault
+  that makes the port side repeat a register access while the request is up; they change `ahb_rdata` only
+  outside valid read samples. A bench check of the register port's four-phase handshake caught both in RTL
+  simulation but cannot stand, since sign-off's design check fails a bench that reaches inside the design
+  and its mutant runs use a flattened netlist. All four stay listed as misses.
 - The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2, and
   routing moves the leaves against the placement estimate; the ECO stage's trims correct only by the steps
   that a threshold-voltage swap gives.
 - The hand-off GDS of the top holds the kit cells' shapes twice in most cells that the partition uses, since
   the stream-out merges the kit's layouts and the partition's GDS, which contains them too.
 - The ECO stage mends the routed top only by threshold-voltage swaps, which need no new wires: scan-shift
-  hold (top-r7: two swaps of the hclk test mux, -2.7 to +4.7 ps), the T1 capture chains, the delay buffers
-  above the latest registers, and setup paths under 2 ps. A miss on a path whose cells are all RVT (for
-  hold) or all SLVT (for setup), or larger than a swap or two can give, has no repair on the routed top, and
-  a trim moves a T1 group by a few picoseconds at most (top-r7: two chains of eight).
+  hold (two swaps of the hclk test mux, -2.7 to +4.7 ps), the T1 capture chains, the delay buffers above the
+  latest registers, the gates above the earliest register groups (top-r7-eco: 20 swaps, skew across the
+  hierarchy 104.8 to 99.0 ps), and setup paths under 2 ps. A miss on a path whose cells are all RVT (for hold)
+  or all SLVT (for setup or a late T1 group), or larger than a swap or two can give, has no repair on the
+  routed top.
 - An ECO that inserts buffers has routed only a handful of nets in the partition (port-r5: four nets, then
   two). At the top, the router of the ECOs of top-r4 and top-r5 stopped on pins of untouched cells without an
   access point (DRT-1231), and a retry with those cells' nets unrouted left 779 markers (top-r5). The scan
