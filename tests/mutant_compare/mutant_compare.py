@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mutant comparison at the ports of csa_top
+# Mutant comparison at the ports of a level
 
 import argparse
 import difflib
@@ -13,6 +13,12 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join(ROOT, "tests", "mutant_compare")
+
+# Design description and shadow of each level
+LEVELS = {
+    "csa_top": ("design.json", "mutant_shadow.sv"),
+    "csa_port": (os.path.join("designs", "csa_port.json"), "mutant_port_shadow.sv"),
+}
 
 VERILATOR_FLAGS = [
     "--binary", "--timing", "--timescale", "1ns/1ps",
@@ -122,11 +128,11 @@ def rename_design(design, mutant, mutant_copy, folder):
     return output
 
 
-def build(design, copy_file, folder, jobs, log):
+def build(design, shadow, copy_file, folder, jobs, log):
     bench = design["bench"]
     files = ([os.path.join(HERE, "cells.sv"), os.path.join(ROOT, "tb", "models", "fakeregfile_128x64.v")]
              + [os.path.join(ROOT, path) for path in design["files"]]
-             + [copy_file, os.path.join(HERE, "mutant_shadow.sv")]
+             + [copy_file, os.path.join(HERE, shadow)]
              + [os.path.join(ROOT, path) for path in bench["files"]])
     includes = [f"-I{os.path.join(ROOT, path)}" for path in bench.get("inc", []) + design.get("inc", [])]
     command = (["verilator"] + VERILATOR_FLAGS + includes
@@ -154,7 +160,7 @@ def run_test(binary, plusargs, period_ns, log, timeout):
     with open(log) as handle:
         lines = handle.read().splitlines()
     outcome = {"seconds": seconds, "diffs": [], "counts": {}, "cycles": None,
-               "bench_pass": False, "bench_fail": False, "last_step": {}}
+               "bench_pass": False, "bench_fail": False, "last_step": {}, "sequences": [], "sequence_lines": 0}
     step = "start of run"
     for line in lines:
         if line.startswith("["):
@@ -165,6 +171,10 @@ def run_test(binary, plusargs, period_ns, log, timeout):
         match = re.match(r"MUTANT COUNT (\S+) (\d+) of (\d+) samples differ, (\d+) in valid cycles", line)
         if match:
             outcome["counts"][match.group(1)] = (int(match.group(2)), int(match.group(4)))
+        if line.startswith("MUTANT SEQUENCE "):
+            outcome["sequence_lines"] += 1
+            if " differs: " in line:
+                outcome["sequences"].append(line[len("MUTANT SEQUENCE "):])
         match = re.match(r"MUTANT CYCLES (\d+)", line)
         if match:
             outcome["cycles"] = int(match.group(1))
@@ -175,7 +185,7 @@ def run_test(binary, plusargs, period_ns, log, timeout):
     return outcome
 
 
-def compare_mutant(mutant, design, tests, period_ns, build_root, jobs, timeout):
+def compare_mutant(mutant, design, shadow, tests, period_ns, build_root, jobs, timeout):
     name = mutant["name"]
     folder = os.path.join(build_root, name)
     shutil.rmtree(folder, ignore_errors=True)
@@ -196,7 +206,7 @@ def compare_mutant(mutant, design, tests, period_ns, build_root, jobs, timeout):
     # Build the bench with the design and the renamed mutant side by side
     say(f"{name}: building in {folder}")
     start = time.time()
-    if not build(design, copy_file, folder, jobs, os.path.join(folder, "build.log")):
+    if not build(design, shadow, copy_file, folder, jobs, os.path.join(folder, "build.log")):
         return False, f"COMPARE FAIL {name}: the build failed, see {folder}/build.log"
     say(f"{name}: built in {time.time() - start:.0f} s")
 
@@ -222,6 +232,10 @@ def compare_mutant(mutant, design, tests, period_ns, build_root, jobs, timeout):
             step = outcome["last_step"]["MUTANT DIFF " + line]
             say(f"{name}: {label}:   {line}")
             say(f"{name}: {label}:     bench step before it: {step}")
+        for line in outcome["sequences"]:
+            say(f"{name}: {label}:   transfers: {line}")
+        if outcome["sequence_lines"] and not outcome["sequences"] and any(port.endswith(("tm_credit", "upd_valid", "upd_voq", "upd_delta")) for port in ports):
+            say(f"{name}: {label}:   transfers: every update and credit crosses in the same order, at other cycles")
         for port in ports:
             count, valid = outcome["counts"][port]
             say(f"{name}: {label}:   {port}: {count} samples differ, {valid} of them in valid cycles")
@@ -239,8 +253,10 @@ def compare_mutant(mutant, design, tests, period_ns, build_root, jobs, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare csa_top with mutants of its RTL at every output port")
+    parser = argparse.ArgumentParser(description="Compare a level with mutants of its RTL at every output port")
     parser.add_argument("table", help="mutant table: name | file | line | text | replacement | instance")
+    parser.add_argument("--top", choices=sorted(LEVELS), default="csa_top",
+                        help="level whose ports are compared; instance paths start below it")
     parser.add_argument("--only", default="", help="mutant names, with commas between them")
     parser.add_argument("--tests", default="", help="bench runs by plusargs, with commas between them")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutant_compare"))
@@ -248,8 +264,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    description, shadow = LEVELS[args.top]
+    with open(os.path.join(ROOT, description)) as handle:
         design = json.load(handle)
+    say(f"comparing at the ports of {design['top']}, bench runs from {description}")
     tests = design["bench"]["plusargs"]
     if args.tests:
         tests = [test for test in tests if test in args.tests.split(",")]
@@ -264,7 +282,7 @@ def main():
 
     verdicts = []
     for mutant in mutants:
-        passed, line = compare_mutant(mutant, design, tests, period_ns, args.build, args.jobs, args.timeout)
+        passed, line = compare_mutant(mutant, design, shadow, tests, period_ns, args.build, args.jobs, args.timeout)
         say(line)
         verdicts.append((passed, line))
 

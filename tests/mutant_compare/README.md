@@ -2,18 +2,23 @@
 
 `mutant_compare.py` runs the testbench with csa_top and a mutant of it side by side, and compares the two at every output port. Each mutant is a copy of one RTL file with one change, written to the build folder and never to `rtl/`. The script renames every module of the copy with the prefix `mutant_`, and gives the changed module to the named instance alone, as the sign-off mutants check does, through copies prefixed `mutated_` of the modules on its path. `mutant_shadow.sv` is bound into csa_top, drives the mutant from the same inputs, and samples all outputs of both at every rising edge of `core_clk`, `tm_clk`, `hclk` and `scan_clk`. The testbench sees only the design, so its stimulus is the same with every mutant.
 
+With `--top csa_port` the script compares at the ports of the partition instead, over the runs of `designs/csa_port.json`. `mutant_port_shadow.sv` is bound into every csa_port, so each of the eight partitions drives a mutated copy of itself from its own inputs, as the sign-off mutants check changes every copy of the block. It samples `tm_credit`, `upd_*`, `csr_*` and `scan_out` of both at every rising edge of `core_clk`, `tm_clk` and `scan_clk`, and names each output after its partition (`u_port3.upd_delta`).
+
 ## Running
 
 ```
 python3 tests/mutant_compare/mutant_compare.py tests/mutant_compare/survivors.txt [--only m90_seed1] [--tests +test=ahb] [--jobs 2]
-make mutant-compare
+python3 tests/mutant_compare/mutant_compare.py --top csa_port tests/mutant_compare/survivors_port.txt [--only port_m4_seed1]
+make mutant-compare mutant-compare-port
 ```
 
-A table row is `name | file | line | text | replacement | instance`, where the text must occur exactly once on that line and the instance path starts below csa_top (`*` changes every instance). Each mutant takes about 4 minutes to build with one core and about 45 seconds for the 12 runs of `design.json`. Builds and logs go to `build/mutant_compare/<name>/`.
+A table row is `name | file | line | text | replacement | instance`, where the text must occur exactly once on that line and the instance path starts below the compared level (`*` changes every instance). A table can't hold the character `|`, so a change that needs an OR is written with `?:`. Each mutant takes about 4 minutes to build with one core and about 45 seconds for the 12 runs of `design.json`. Builds and logs go to `build/mutant_compare/<name>/`. At the partition level a mutant takes about 2 minutes to build with two cores and about 40 seconds for the 12 runs.
 
-For each run the script prints the first differing sample of each port, with the testbench's last step before it, and the number of differing samples. A sample of `fc_data` counts as valid when `fc_valid` is 1, a sample of `ahb_rdata` in the last cycle of an OKAY read, and every other output in every cycle. The last lines are one `COMPARE PASS` (no output differs in any run) or `COMPARE FAIL` (an output differs, or a run did not end with `BENCH PASS`) per mutant, and the exit status is nonzero on any failure.
+For each run the script prints the first differing sample of each port, with the testbench's last step before it, and the number of differing samples. A sample of `fc_data` counts as valid when `fc_valid` is 1, a sample of `ahb_rdata` in the last cycle of an OKAY read, and every other output in every cycle. At the partition level `upd_voq` and `upd_delta` count as valid when `upd_valid` is 1, and `csr_rdata` with the `csr_ack` of a read. The last lines are one `COMPARE PASS` (no output differs in any run) or `COMPARE FAIL` (an output differs, or a run did not end with `BENCH PASS`) per mutant, and the exit status is nonzero on any failure.
 
 `self_check.txt` holds a copy with no change, which must pass, and a copy whose port side reads 0 for `EVENT_COUNT` in u_port0, which must fail on `ahb_rdata`. Both did. The unchanged copy matched in all 12 runs. The other differed on `ahb_rdata` in the workload, limits and random runs, in the valid read of `EVENT_COUNT` in the workload and random runs, and only in a write's data phase in the limits run, which writes that read-only register of u_port0 and never reads it.
+
+`self_check_port.txt` holds the same two copies for `--top csa_port`, where every partition carries the change. Both did as they must. The unchanged copy matched in all 12 runs. The other differed on `csr_rdata` in the acknowledge of a read of `EVENT_COUNT` in the workload, line_locked, limits, stall and random runs, in each partition that those runs read.
 
 ## Survivors
 
@@ -37,3 +42,43 @@ and the read data held while the acknowledge is up) failed every run of m98_seed
 simulation and passed the design. It cannot stand in the bench, since sign-off's design check fails a bench
 that reaches inside the design, and sign-off simulates its mutants as one flattened netlist in which the
 register port's names are gone. Both stay listed as survivors.
+
+## Survivors of csa_port
+
+Sign-off draws mutants of csa_port with its default seed and with `--seed 2`. The partition is tested where it stands in the top's testbench, so each mutant changes all eight copies, and `survivors_port.txt` lists each survivor under its number and draw. Its rows name the line that holds the changed text, which for port_m9_seed2, port_m23_seed2 and port_m108_seed2 is near, not at, the line in sign-off's report. Where sign-off changes a single bit of a generate loop, the row limits the change to that entry or lane with `?:`. The comparison ran over the 12 runs of `designs/csa_port.json` before the testbench changes below.
+
+| Mutant | Change | Comparison | Verdict |
+|---|---|---|---|
+| port_m4_seed1 | `csa_port_regs.sv:77`, bit 27 of the reset value of `rdata_q` inverted | `csr_rdata` differs in every run, in no valid sample | free by the specification |
+| port_m9_seed1 | `csa_clk_switch.sv:29`, `tm_enable_q` stuck at 0 in `!select && !tm_enable_q` | no output differs in 12 runs | not observable |
+| port_m18_seed1 | `csa_coalesce.sv:394`, `risk[1]` stuck at 1 in `add_fold_q[0] && risk[1]` | credits and updates move in 9 runs, none in the workload | timing only, free |
+| port_m21_seed1 | `csa_port_regs.sv:172`, `!request_port` stuck at 1 | `csr_rdata` differs in every run, in no valid sample | free, as m98_seed1 |
+| port_m102_seed1 | `csa_coalesce.sv:413`, `advance` stuck at 1 in the write enable of entry 22 | no output differs in 12 runs | not observable |
+| port_m9_seed2 | `csa_sync.sv:12`, `u_port_alive_sync.stage2_q` stuck at 1 | `upd_valid` pulses after every core reset, in 12 runs | observable at the partition only |
+| port_m23_seed2 | `csa_coalesce.sv:433`, `add_fold_q[k] && overflow[1-k]` stuck at 0 for k = 0 | no output differs in 12 runs | observable, testbench extended |
+| port_m24_seed2 | `csa_coalesce.sv:366`, hold value of `add_fold_q[1]` inverted while Match stalls | no output differs in 12 runs | observable, check proposed |
+| port_m27_seed2 | `csa_coalesce.sv:130`, bit 0 of `queue_count` stuck at 1 in the stall sum | credits and updates move in 11 runs, none in the workload | timing only, check proposed |
+| port_m97_seed2 | `csa_port_regs.sv:172`, `request_port` stuck at 0 in `!request_port` | as port_m21_seed1 | free, as m98_seed1 |
+| port_m108_seed2 | `csa_switch_ctrl.sv:67`, the end condition of the switch stuck at 1 for `pending_q` | credits and updates move after switches in the switch and random runs | observable, testbench extended |
+
+The mutant shadow takes its inputs from the design, so once a mutant returns a credit at another cycle the testbench's beats no longer follow its credits. Counts of updates after that point show where the outputs part, not a fault of their own.
+
+port_m4_seed1 puts 1 in bit 27 of `csr_rdata` while the core side is in reset. `csr_ack` is 0 in those cycles, and `csr_rdata` is valid only with `csr_ack` (Mahaleb-CSA interface, Register port of a partition), which is why the comparison finds no differing valid sample.
+
+port_m9_seed1 opens the core side of the clock switch two `core_clk` edges after the select falls, without waiting for the tm side to close. With the specification's clocks the tm gate's last pulse ends at most 2.5 ns after that edge and the core gate's first pulse starts 2.82 ns after it, so `port_clk` still carries whole pulses, and the switch still ends on the tm side's closed enable and the select's echo, as before. No output differs in the 12 runs, which switch in both directions.
+
+port_m18_seed1 counts every event folded into a victim in lane 0 as a possible update, not only one on a sum at risk of overflow, so Match stalls a cycle more often while the eviction queue is nearly full. The change feeds only the stall, so it moves the cycles of credits and updates, and with the flush timer or a flush running, which entries those take. The specification gives no cycle for a stall and lets the timer and a flush take entries in any cycle (Mahaleb-CSA interface, Register map and Where requests meet), and the workload run, which measures the throughput, is unchanged.
+
+port_m21_seed1 and port_m97_seed2 are one fault, and the same one as m98_seed1 of csa_top above. At the partition's ports only `csr_rdata` differs, in the acknowledge of writes, which carries no data (Mahaleb-CSA interface, Register port of a partition).
+
+port_m102_seed1 writes entry 22 of the buffer also while Match stalls. The write-stage registers hold still during a stall, so the extra writes store the value that the entry takes at the next advance, and a read in between takes that value from the write stage by forwarding. No output differs in the 12 runs.
+
+port_m9_seed2 lets the core side treat the port side as out of reset when its own copy of the reset is released. After a core reset `port_clk` starts two cycles after the core side, so for one cycle `upd_valid` shows the port side's egress state from before the reset, which no `port_clk` edge has cleared yet, and it falls again without a transfer, against the rule that `upd_valid` stays 1 until the transfer (Mahaleb-CSA interface, Updates from a partition). The top holds `upd_ready` at 0 through bank initialization, so nothing is captured and the top's ports can't show it. A check that `upd_valid`, once 1, holds until `upd_valid` and `upd_ready` meet would catch it, but only in a testbench of csa_port itself, since the top's testbench may not reach inside the design.
+
+port_m23_seed2 drops event 0 when it is folded into the victim that event 1 evicts and the sum would leave the 29-bit range, so that delta is lost (Mahaleb-CSA interface, Where requests meet, the event is sent as an update of its own). The testbench folded past the range only in event 1. Its limits run (saturation of every bank) with `+fold_event0` folds in event 0 on the odd partitions. That case also shows a fault of the design: it sends the folded event before the evicted update, since the folded event sits in slot 0 of the eviction queue and the victim in slot 1, where the specification sends it after. That run therefore fails on the unchanged design until the RTL is fixed, on the order of those records alone, and the last level of each VOQ still matches the model. It runs as `make eviction-order`, outside sign-off's runs, since one failing run leaves sign-off's coverage and mutants checks nothing to judge. Built with the mutant in every partition, the testbench also finds the four victims of the odd partitions at level 5 against the model's 7 after the saturation and after the step below it, since their folded events are lost.
+
+port_m24_seed2 inverts `add_fold_q[1]` in every cycle of a stall. After a stall of an odd number of cycles a fold in lane 1 is lost, which drops the event of a fold past the 29-bit range, or a fold appears, which makes an overflowing hit in lane 1 send its event in place of the old sum. The testbench never folds past the range while the eviction queue is full. A case in the limits run's overflow with a full eviction queue, folding past the range in each lane with the stall ended on an odd and on an even cycle, would catch it through the probe of that entry.
+
+port_m27_seed2 counts an eviction queue that holds an even number of updates as one fuller, so Match stalls one update earlier, for example when two beats with two misses each meet an empty queue, which the design absorbs. Only the cycles of credits and updates move, and the workload run, with its throughput, is unchanged. A workload in which misses come in pairs (two beats with two misses each, then two beats that hit) at half hits would show the lost throughput against the two events per cycle of the specification (Mahaleb-CSA interface, Throughput and latency), if the design itself holds that rate there, which has not been measured.
+
+port_m108_seed2 clears `SWITCH_BUSY` one cycle after the select changes instead of when the new source runs. The owed credits then follow on the new clock's first pulses, a few cycles early, which is all that moves in the switch and random runs. If the new source does not run, `SWITCH_BUSY` still falls, where the specification keeps it at 1 (Mahaleb-CSA interface, Clock switch). The stall run now switches partition 0 toward the stopped `tm_clk`, expects `SWITCH_BUSY` 1 and `CLK_ACTIVE` 0 in `PORT_STATUS` 200 cycles later, and then restarts `tm_clk` and lets the switch end. The design passes that run. Built with the mutant in every partition, the testbench fails it at that read, with `SWITCH_BUSY` read as 0.
