@@ -28,7 +28,9 @@ Stages
 Top's ECO stage and sign-off
 ----------------------------
 
-The top's ECO stage started at 05:03 UTC. Its make run then takes the final stage, sign-off with four jobs,
-the floorplan checks, flat timing, the clock report, the IR sum and the simulations, and the scan shift
-simulation beside sign-off. None of these had finished when this record was written; the record of the same
-database's ECO, final stage and sign-off run outside this clone is top-r7-eco.
+The top's ECO stage (21 minutes) and final stage (6 minutes) gave the same swaps as top-r7-eco (early,
+capture and late trims), a final netlist equal to top-r7-eco's, and final parasitics equal but for the date
+line, so the sign-off figures of top-r7-eco stand for this build too. Its make run then takes sign-off with
+four jobs, the floorplan checks, flat timing, the clock report, the IR sum and the simulations, with the scan
+shift simulation beside sign-off. Sign-off had started at 05:31 UTC and none of these had finished when this
+record was written.

@@ -90,8 +90,8 @@ One `make signoff` from a clean checkout of commit `75ab7f9` on an empty build f
 signoff-clean-1) rebuilt both levels: every stage's content hash and the router's marker counts equal those of
 port-r6, top-r7 and top-r7-eco, and the routed top's extracted parasitics are the same file but for its date
 line. The partition's sign-off in that run passed (SIGNOFF PASS, the lock check not applicable outside this
-workspace); the top's ECO stage, sign-off and the project's checks were still running when this README was
-written, and its record gives what had finished.
+workspace), and the top's ECO and final stages gave a netlist and parasitics equal to top-r7-eco's. The
+top's sign-off and the project's checks of that run were still running when this README was written.
 
 Open, each with its figure in `signoff/pending`:
 
