@@ -112,6 +112,7 @@ module csa_coalesce
   logic [1:0][SUM_WIDTH-1:0]         write_data_q;
 
   // Eviction slots
+  logic                              swap_slots;
   logic [1:0]                        slot_valid_q;
   logic [1:0][VOQ_WIDTH-1:0]         slot_voq_q;
   logic [1:0][SUM_WIDTH-1:0]         slot_delta_q;
@@ -448,9 +449,15 @@ module csa_coalesce
     end
   end
 
+  // Send the victim ahead of an event folded into it that did not fit
+  // The eviction queue takes slot 0 first, so with event 0 folded into the victim of event 1 the slots swap.
+  assign swap_slots = add_fold_q[0] && overflow[1];
+
   always_ff @(posedge clk) begin
-    slot_voq_q <= add_slot_voq_q;
-    slot_delta_q <= fire_delta;
+    slot_voq_q[0] <= swap_slots ? add_slot_voq_q[1] : add_slot_voq_q[0];
+    slot_voq_q[1] <= swap_slots ? add_slot_voq_q[0] : add_slot_voq_q[1];
+    slot_delta_q[0] <= swap_slots ? fire_delta[1] : fire_delta[0];
+    slot_delta_q[1] <= swap_slots ? fire_delta[0] : fire_delta[1];
   end
 
   assign slot_valid = slot_valid_q;

@@ -1045,9 +1045,8 @@ package csa_tb_env;
         end
         if (placed % 2 == 1) tm_queue[p].push_back(data);
 
-        // Fold in event 1, and with +fold_event0 in event 0 on odd partitions, so both lanes send the event alone
-        // The event-0 fold fails on the RTL's eviction order, so it stays out of the sign-off runs until the fix.
-        if (p % 2 == 0 || !$test$plusargs("fold_event0")) tm_queue[p].push_back(two_events(port_voq(p, 448), 1, victim, MAX_DELTA));
+        // Fold in event 1 on even partitions and in event 0 on odd ones, so both lanes send the event alone
+        if (p % 2 == 0) tm_queue[p].push_back(two_events(port_voq(p, 448), 1, victim, MAX_DELTA));
         else tm_queue[p].push_back(two_events(victim, MAX_DELTA, port_voq(p, 448), 1));
       end
       drain("saturation of every bank");

@@ -12,20 +12,25 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 **Status: not signed off.** The figures below come from runs port-r6 and top-r7-eco: the partition and the
 top built from an empty build folder with the flow of commit `45ed619` (runs port-r6 and top-r7), and the
 top's routed database taken through the ECO stage of commit `75ab7f9`, whose earlier stages read the same
-files (release 1.0, commit `faaf9c5`, is the last release). The partition `csa_port` is signed off: SIGNOFF PASS
-in all three modes (port-r6, built three times with the same result). A test added since finds an RTL fault
-in the partition's eviction order (below), which is open. The top `csa_top` (eight copies of the
+files (release 1.0, commit `faaf9c5`, is the last release). The partition `csa_port` was signed off: SIGNOFF PASS
+in all three modes (port-r6, built three times with the same result), on the RTL before the eviction-order
+fix below. The top `csa_top` (eight copies of the
 partition) ends in SIGNOFF OPEN: slack stays open only on the line-locked TM ports, which stand as `tool:`
 rows since sign-off counts them from the ideal `tm_clk` edge (retried with signoff 1.6d, unchanged) while
 flat timing meets them. The clock report meets every budget of the hierarchy but the T1 flops' distance from
 their partition's mean (31.2 ps against 15 ps). Open items stand in `signoff/pending`.
 
-**RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed three times, each with a report
+**RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed four times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
 records counter moved beside the flit packer and each partition's T1 flops got a test mux of their own
 (commit `9a9a1bb`, sign-off of top-r3: -64.2 ps into the register file's records counter, and review finding
-DR-25), and the records counter was split at bit 8 with a registered carry (commit `3eef5b7`, placement of
-top-p6: -19.9 ps through its 32-bit ripple add).
+DR-25), the records counter was split at bit 8 with a registered carry (commit `3eef5b7`, placement of
+top-p6: -19.9 ps through its 32-bit ripple add), and the coalescing buffer's eviction slots swap when event 0
+is folded past the range into the victim of event 1 (the commit after `4287fbb`, testbench limits run:
+`BENCH FAIL record of VOQ 0xcb2 has level 0, expected 5`; run record rtl-eviction-order). **The layouts and
+every layout figure above and below are of the RTL of `3eef5b7`**; the RTL with the eviction fix passes the
+testbench, coverage and mutants at both levels but has not been built, and both levels must be rebuilt
+before it is signed off.
 
 ## Targets and results
 
@@ -51,7 +56,7 @@ top-p6: -19.9 ps through its 32-bit ripple add).
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31% and 0.30%; csa_top 1.05% and 0.95%; both levels 1.36% and 1.25% | port-r6 and top-r7 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge); an RTL fault in the partition's eviction order is open (`make eviction-order`) | port-r6 and top-r7-eco sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | on the RTL of `3eef5b7`: csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge); the RTL with the eviction-order fix is not yet built | port-r6 and top-r7-eco sign-off |
 
 ## What is closed and what is open
 
@@ -108,14 +113,9 @@ Open, each with its figure in `signoff/pending`:
   record). The ECO trims also aim at the views' partition mean, which lies 5.1 ps (SS) and 2.2 ps (FF) after
   the partition timed in place, so the per-corner trim of top-r7-eco moved four chains too late at SS
   (6 pairs over in top-r7, 10 now, the worst unchanged).
-- RTL fault in the partition's eviction order: when event 0 of a beat hits the entry that event 1 evicts and
-  the sum would leave the 29-bit range, the partition sends event 0's own update before the evicted one,
-  where the interface (Where requests meet) sends it after, because the folded event takes slot 0 of the
-  eviction queue and the victim slot 1. The testbench's limits run with `+fold_event0` folds past the range
-  in event 0 on the odd partitions and fails on the order of those records (the last level of each VOQ
-  matches the model): `make eviction-order` is a listed miss. Sign-off's runs leave that fold out, since one
-  failing run leaves sign-off's coverage and mutants checks nothing to judge at both levels. The fix changes
-  the partition's coalescing buffer and needs both levels rebuilt.
+- The eviction-order fix of the coalescing buffer (run record rtl-eviction-order) is in the RTL but in no
+  layout: both levels must be rebuilt and signed off again on it, which takes about 5.5 hours on this
+  machine and is the first step of the next run.
 - `make signoff` ends with a nonzero exit while the clock report fails on the T1 figure.
 
 ## Known weaknesses
@@ -130,11 +130,11 @@ Open, each with its figure in `signoff/pending`:
   outside valid read samples. A bench check of the register port's four-phase handshake caught both in RTL
   simulation but cannot stand, since sign-off's design check fails a bench that reaches inside the design
   and its mutant runs use a flattened netlist. All four stay listed as misses.
-- The partition's mutants (default draw 26 of 30 and 19 of 20, second draw 26 of 30 and 18 of 20) leave 11
-  survivors over both draws, each compared at the partition's ports (`make mutant-compare-port`; arguments in
+- The partition's mutants (default draw 26 of 30 and 19 of 20, second draw 27 of 30 and 19 of 20 with the
+  checks below; 26 and 18 before) left 11 survivors over both draws, each compared at the partition's ports (`make mutant-compare-port`; arguments in
   tests/mutant_compare). Two gained testbench checks: port_m108_seed2 (the stall run now switches a
   partition toward a stopped `tm_clk` and expects `SWITCH_BUSY` to stay 1) and port_m23_seed2 (the limits run
-  with `+fold_event0`, which also found the RTL fault above, so it runs outside sign-off's bench for now). port_m9_seed2 (`upd_valid` falling
+  now folds past the range in event 0 on odd partitions, which also found the eviction-order fault). port_m9_seed2 (`upd_valid` falling
   without a transfer after a core reset) can only be seen in a testbench of the partition alone, and checks
   for port_m24_seed2 and port_m27_seed2 are proposed, not written. The others change no output, or only
   cycles or values that the specification leaves free.

@@ -75,7 +75,7 @@ port_m102_seed1 writes entry 22 of the buffer also while Match stalls. The write
 
 port_m9_seed2 lets the core side treat the port side as out of reset when its own copy of the reset is released. After a core reset `port_clk` starts two cycles after the core side, so for one cycle `upd_valid` shows the port side's egress state from before the reset, which no `port_clk` edge has cleared yet, and it falls again without a transfer, against the rule that `upd_valid` stays 1 until the transfer (Mahaleb-CSA interface, Updates from a partition). The top holds `upd_ready` at 0 through bank initialization, so nothing is captured and the top's ports can't show it. A check that `upd_valid`, once 1, holds until `upd_valid` and `upd_ready` meet would catch it, but only in a testbench of csa_port itself, since the top's testbench may not reach inside the design.
 
-port_m23_seed2 drops event 0 when it is folded into the victim that event 1 evicts and the sum would leave the 29-bit range, so that delta is lost (Mahaleb-CSA interface, Where requests meet, the event is sent as an update of its own). The testbench folded past the range only in event 1. Its limits run (saturation of every bank) with `+fold_event0` folds in event 0 on the odd partitions. That case also shows a fault of the design: it sends the folded event before the evicted update, since the folded event sits in slot 0 of the eviction queue and the victim in slot 1, where the specification sends it after. That run therefore fails on the unchanged design until the RTL is fixed, on the order of those records alone, and the last level of each VOQ still matches the model. It runs as `make eviction-order`, outside sign-off's runs, since one failing run leaves sign-off's coverage and mutants checks nothing to judge. Built with the mutant in every partition, the testbench also finds the four victims of the odd partitions at level 5 against the model's 7 after the saturation and after the step below it, since their folded events are lost.
+port_m23_seed2 drops event 0 when it is folded into the victim that event 1 evicts and the sum would leave the 29-bit range, so that delta is lost (Mahaleb-CSA interface, Where requests meet, the event is sent as an update of its own). The testbench folded past the range only in event 1. Its limits run (saturation of every bank) now folds in event 0 on the odd partitions. That case also showed a fault of the design: it sent the folded event before the evicted update, since the folded event sat in slot 0 of the eviction queue and the victim in slot 1, where the specification sends it after. The coalescing buffer now swaps the two slots in that case, and the limits run passes. Built with the mutant in every partition, the testbench finds the four victims of the odd partitions at level 5 against the model's 7 after the saturation and after the step below it, since their folded events are lost.
 
 port_m24_seed2 inverts `add_fold_q[1]` in every cycle of a stall. After a stall of an odd number of cycles a fold in lane 1 is lost, which drops the event of a fold past the 29-bit range, or a fold appears, which makes an overflowing hit in lane 1 send its event in place of the old sum. The testbench never folds past the range while the eviction queue is full. A case in the limits run's overflow with a full eviction queue, folding past the range in each lane with the stall ended on an odd and on an even cycle, would catch it through the probe of that entry.
 
