@@ -26,7 +26,7 @@ records counter moved beside the flit packer and each partition's T1 flops got a
 (commit `9a9a1bb`, sign-off of top-r3: -64.2 ps into the register file's records counter, and review finding
 DR-25), the records counter was split at bit 8 with a registered carry (commit `3eef5b7`, placement of
 top-p6: -19.9 ps through its 32-bit ripple add), and the coalescing buffer's eviction slots swap when event 0
-is folded past the range into the victim of event 1 (the commit after `4287fbb`, testbench limits run:
+is folded past the range into the victim of event 1 (commit `de3d480`, testbench limits run:
 `BENCH FAIL record of VOQ 0xcb2 has level 0, expected 5`; run record rtl-eviction-order). **The layouts and
 every layout figure above and below are of the RTL of `3eef5b7`**; the RTL with the eviction fix passes the
 testbench, coverage and mutants at both levels but has not been built, and both levels must be rebuilt
