@@ -1,8 +1,8 @@
 rtl-eviction-order: a victim ahead of the event folded into it
 ==============================================================
 
-The RTL change is commit ``de3d480``. The partition's mutant survivor port_m23_seed2 (event 0 lost when it is folded past the 29-bit range into
-the victim of event 1) led to a testbench change: the limits run now folds past the range in event 0 on the
+The RTL change is commit ``de3d480``. The partition's mutant survivor port_m23_seed2 (event 0 lost when it
+is folded past the 29-bit range into the victim of event 1) led to a testbench change: the limits run now folds past the range in event 0 on the
 odd partitions, where it had folded only in event 1. On the RTL of ``3eef5b7`` that run failed at both
 levels:
 
