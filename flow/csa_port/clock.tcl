@@ -198,9 +198,14 @@ proc build_clock_tree {} {
     set inst [$block findInst $name]
     $inst setOrient [$switch_or getOrient]
     $inst setLocation [expr {$x + $offset}] $y
-    $inst setPlacementStatus FIRM
   }
-  foreach name {u_clk_switch.u_icg_core.u_cell u_clk_switch.u_icg_tm.u_cell u_clk_switch.u_tm_hold u_clk_switch.u_clk_or} {
+
+  # Legalize the upsized switch cells and the moved muxes before holding them
+  # Once fixed, no later legalization moves a cell: after an RTL change the upsized AND gate of the switch
+  # overlapped its OR gate, and then a test mux, and the tree stage stopped (DPL-0033).
+  detailed_placement
+  foreach name {u_port_test_mux.u_mux u_core_test_mux.u_mux u_clk_switch.u_icg_core.u_cell u_clk_switch.u_icg_tm.u_cell
+      u_clk_switch.u_tm_hold u_clk_switch.u_clk_or} {
     [$block findInst $name] setPlacementStatus FIRM
   }
 
