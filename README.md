@@ -115,7 +115,9 @@ Open, each with its figure in `signoff/pending`:
   (6 pairs over in top-r7, 10 now, the worst unchanged).
 - The eviction-order fix of the coalescing buffer (run record rtl-eviction-order) is in the RTL but in no
   layout: both levels must be rebuilt and signed off again on it, which takes about 5.5 hours on this
-  machine and is the first step of the next run.
+  machine and is the first step of the next run. A rebuild on it was started late in this run: the
+  partition's tree stage first stopped on overlapping switch cells (DPL-0033), which commit `9fda4c3` fixes,
+  and the rebuild had not finished when this README was written.
 - `make signoff` ends with a nonzero exit while the clock report fails on the T1 figure.
 
 ## Known weaknesses
