@@ -1124,6 +1124,63 @@ package csa_tb_env;
       end
     endtask
 
+    // Fold past the 29-bit range while Match stalls on a full eviction queue.
+    // The fold beat waits in Accumulate until upd_ready rises after the
+    // initialization, so the length of its stall follows the cycle in which
+    // the TM sends it. Each pair of partitions sends it one cycle after the
+    // pair before, so that each lane ends a stall on an odd and on an even cycle.
+    task fold_full_queue();
+      localparam int MAX_DELTA = 262143;
+      localparam int QUEUE_FILL = 5;
+      int victim [PORTS];
+      longint fold_cycle;
+      fc_mode = FC_LOW;
+      note("limits: folds past the 29-bit range with fc_ready low during bank initialization");
+      pulse_core_reset();
+      repeat (4) @(hclk_tick);
+      set_thresholds(64'd1 << 20, 64'd1 << 22, 64'd1 << 24, 64'd1 << 26, 64'd1 << 27, OCC_MAX - 1000, OCC_MAX);
+      wait_credits("core reset before the folds");
+
+      // Fill each ring with the victim at the slot that the fold's miss takes
+      for (int p = 0; p < PORTS; p++) begin
+        victim[p] = port_voq(p, 200);
+        for (int i = 0; i < COALESCE_DEPTH; i++) begin
+          if (i != QUEUE_FILL) tm_queue[p].push_back(one_event(port_voq(p, 256 + i), 10 + i));
+          else begin
+            for (int b = 0; b < 511; b++) tm_queue[p].push_back(two_events(victim[p], MAX_DELTA, victim[p], MAX_DELTA));
+            tm_queue[p].push_back(two_events(victim[p], MAX_DELTA, victim[p], 2000));
+          end
+        end
+
+        // Fill the egress register and the eviction queue, one miss at a time
+        for (int i = 0; i < QUEUE_FILL; i++) begin
+          tm_queue[p].push_back(one_event(port_voq(p, 320 + i), 7 + i));
+          repeat (4) tm_queue[p].push_back('0);
+        end
+      end
+      wait_all_sent();
+      wait_core(60);
+
+      // Send the folds, event 1 on even partitions and event 0 on odd ones
+      fold_cycle = core_cycle + 20;
+      for (int p = 0; p < PORTS; p++) begin
+        tm_not_before[p] = fold_cycle + p / 2;
+        if (p % 2 == 0) tm_queue[p].push_back(two_events(port_voq(p, 448), 1, victim[p], MAX_DELTA));
+        else tm_queue[p].push_back(two_events(victim[p], MAX_DELTA, port_voq(p, 448), 1));
+      end
+      wait_all_sent();
+      wait_core(60);
+
+      // Release the banks and check every victim
+      note("limits: fc_ready released after the folds");
+      fc_mode = FC_ALWAYS;
+      wait_init("folds with a full eviction queue");
+      wait_credits("folds with a full eviction queue");
+      release_gates();
+      drain("folds with a full eviction queue");
+      for (int p = 0; p < PORTS; p++) probe_check(victim[p]);
+    endtask
+
     task test_limits();
       int edge_voq;
       int full_voq;
@@ -1198,6 +1255,7 @@ package csa_tb_env;
       flush_timer_timing();
       saturate_banks();
       overflow_full_queue();
+      fold_full_queue();
     endtask
 
     // Register interface
