@@ -132,14 +132,17 @@ Open, each with its figure in `signoff/pending`:
   outside valid read samples. A bench check of the register port's four-phase handshake caught both in RTL
   simulation but cannot stand, since sign-off's design check fails a bench that reaches inside the design
   and its mutant runs use a flattened netlist. All four stay listed as misses.
-- The partition's mutants (default draw 26 of 30 and 19 of 20, second draw 27 of 30 and 19 of 20 with the
+- The partition's mutants (default draw 26 of 30 and 19 of 20, second draw 28 of 30 and 19 of 20 with the
   checks below; 26 and 18 before) left 11 survivors over both draws, each compared at the partition's ports (`make mutant-compare-port`; arguments in
-  tests/mutant_compare). Two gained testbench checks: port_m108_seed2 (the stall run now switches a
-  partition toward a stopped `tm_clk` and expects `SWITCH_BUSY` to stay 1) and port_m23_seed2 (the limits run
-  now folds past the range in event 0 on odd partitions, which also found the eviction-order fault). port_m9_seed2 (`upd_valid` falling
-  without a transfer after a core reset) can only be seen in a testbench of the partition alone, and checks
-  for port_m24_seed2 and port_m27_seed2 are proposed, not written. The others change no output, or only
-  cycles or values that the specification leaves free.
+  tests/mutant_compare). Three gained testbench checks: port_m108_seed2 (the stall run now switches a
+  partition toward a stopped `tm_clk` and expects `SWITCH_BUSY` to stay 1), port_m23_seed2 (the limits run
+  now folds past the range in event 0 on odd partitions, which also found the eviction-order fault) and
+  port_m24_seed2 (the limits run folds past the range in both lanes while Match stalls on a full eviction
+  queue). port_m9_seed2 (`upd_valid` falling without a transfer after a core reset) can only be seen in a
+  testbench of the partition alone. The check proposed for port_m27_seed2, a workload whose misses come in
+  pairs at half hits, is not written, because the design itself takes 1.78 events per `port_clk` cycle in
+  that pattern against the specification's 2.0. The others change no output, or only cycles or values that
+  the specification leaves free.
 - The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2, and
   routing moves the leaves against the placement estimate; the ECO stage's trims correct only by the steps
   that a threshold-voltage swap gives.

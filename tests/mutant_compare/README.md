@@ -51,13 +51,13 @@ Sign-off draws mutants of csa_port with its default seed and with `--seed 2`. Th
 |---|---|---|---|
 | port_m4_seed1 | `csa_port_regs.sv:77`, bit 27 of the reset value of `rdata_q` inverted | `csr_rdata` differs in every run, in no valid sample | free by the specification |
 | port_m9_seed1 | `csa_clk_switch.sv:29`, `tm_enable_q` stuck at 0 in `!select && !tm_enable_q` | no output differs in 12 runs | not observable |
-| port_m18_seed1 | `csa_coalesce.sv:394`, `risk[1]` stuck at 1 in `add_fold_q[0] && risk[1]` | credits and updates move in 9 runs, none in the workload | timing only, free |
+| port_m18_seed1 | `csa_coalesce.sv:395`, `risk[1]` stuck at 1 in `add_fold_q[0] && risk[1]` | credits and updates move in 9 runs, none in the workload | timing only, free |
 | port_m21_seed1 | `csa_port_regs.sv:172`, `!request_port` stuck at 1 | `csr_rdata` differs in every run, in no valid sample | free, as m98_seed1 |
-| port_m102_seed1 | `csa_coalesce.sv:413`, `advance` stuck at 1 in the write enable of entry 22 | no output differs in 12 runs | not observable |
+| port_m102_seed1 | `csa_coalesce.sv:414`, `advance` stuck at 1 in the write enable of entry 22 | no output differs in 12 runs | not observable |
 | port_m9_seed2 | `csa_sync.sv:12`, `u_port_alive_sync.stage2_q` stuck at 1 | `upd_valid` pulses after every core reset, in 12 runs | observable at the partition only |
-| port_m23_seed2 | `csa_coalesce.sv:433`, `add_fold_q[k] && overflow[1-k]` stuck at 0 for k = 0 | no output differs in 12 runs | observable, testbench extended |
-| port_m24_seed2 | `csa_coalesce.sv:366`, hold value of `add_fold_q[1]` inverted while Match stalls | no output differs in 12 runs | observable, check proposed |
-| port_m27_seed2 | `csa_coalesce.sv:130`, bit 0 of `queue_count` stuck at 1 in the stall sum | credits and updates move in 11 runs, none in the workload | timing only, check proposed |
+| port_m23_seed2 | `csa_coalesce.sv:434`, `add_fold_q[k] && overflow[1-k]` stuck at 0 for k = 0 | no output differs in 12 runs | observable, testbench extended |
+| port_m24_seed2 | `csa_coalesce.sv:367`, hold value of `add_fold_q[1]` inverted while Match stalls | no output differs in 12 runs | observable, testbench extended |
+| port_m27_seed2 | `csa_coalesce.sv:131`, bit 0 of `queue_count` stuck at 1 in the stall sum | credits and updates move in 11 runs, none in the workload | timing only, no check while the design misses the rate with paired misses |
 | port_m97_seed2 | `csa_port_regs.sv:172`, `request_port` stuck at 0 in `!request_port` | as port_m21_seed1 | free, as m98_seed1 |
 | port_m108_seed2 | `csa_switch_ctrl.sv:67`, the end condition of the switch stuck at 1 for `pending_q` | credits and updates move after switches in the switch and random runs | observable, testbench extended |
 
@@ -77,8 +77,8 @@ port_m9_seed2 lets the core side treat the port side as out of reset when its ow
 
 port_m23_seed2 drops event 0 when it is folded into the victim that event 1 evicts and the sum would leave the 29-bit range, so that delta is lost (Mahaleb-CSA interface, Where requests meet, the event is sent as an update of its own). The testbench folded past the range only in event 1. Its limits run (saturation of every bank) now folds in event 0 on the odd partitions. That case also showed a fault of the design: it sent the folded event before the evicted update, since the folded event sat in slot 0 of the eviction queue and the victim in slot 1, where the specification sends it after. The coalescing buffer now swaps the two slots in that case, and the limits run passes. Built with the mutant in every partition, the testbench finds the four victims of the odd partitions at level 5 against the model's 7 after the saturation and after the step below it, since their folded events are lost.
 
-port_m24_seed2 inverts `add_fold_q[1]` in every cycle of a stall. After a stall of an odd number of cycles a fold in lane 1 is lost, which drops the event of a fold past the 29-bit range, or a fold appears, which makes an overflowing hit in lane 1 send its event in place of the old sum. The testbench never folds past the range while the eviction queue is full. A case in the limits run's overflow with a full eviction queue, folding past the range in each lane with the stall ended on an odd and on an even cycle, would catch it through the probe of that entry.
+port_m24_seed2 inverts `add_fold_q[1]` in every cycle of a stall. After a stall of an odd number of cycles a fold in lane 1 is lost, which drops the event of a fold past the 29-bit range, or a fold appears, which makes lane 1 send its event in place of the victim's old sum. In lane 1 the inverted bit also leaves the stall sum, so that stall ends while the bit reads 0 and the fold is lost after a stall of either length. The testbench never folded past the range while the eviction queue was full. The limits run now does, after a core reset with `fc_ready` low. Each partition fills its egress register and eviction queue with five evictions and then folds past the range into a victim just below the limit, in event 1 on even partitions and in event 0 on odd ones. Each pair of partitions sends its fold one cycle after the pair before, so the fold beats wait 571, 570, 569 and 568 cycles in Accumulate in each lane. The design passes that run. Built with the mutant in every partition, the testbench fails it at the drain after the folds, first with `BENCH FAIL folds with a full eviction queue: VOQ 0x0c8 still waits for 1 records (next level 7)`. The probes then read the victims of partitions 0, 2 and 4 at 268,174,289 (the fold lost) and those of partitions 1 and 5 at 262,144 (the miss's event sent for the victim), where the model holds 268,435,455. The comparison over the limits run shows one update fewer from partitions 0, 2, 4 and 6 and a changed delta from partitions 1 and 5. Partitions 3 and 7, whose event-0 folds wait an even number of cycles, are not affected. Sign-off's second draw now catches it in the limits run, with 28 of 30 and 19 of 20.
 
-port_m27_seed2 counts an eviction queue that holds an even number of updates as one fuller, so Match stalls one update earlier, for example when two beats with two misses each meet an empty queue, which the design absorbs. Only the cycles of credits and updates move, and the workload run, with its throughput, is unchanged. A workload in which misses come in pairs (two beats with two misses each, then two beats that hit) at half hits would show the lost throughput against the two events per cycle of the specification (Mahaleb-CSA interface, Throughput and latency), if the design itself holds that rate there, which has not been measured.
+port_m27_seed2 counts an eviction queue that holds an even number of updates as one fuller, so Match stalls one update earlier, for example when two beats with two misses each meet an empty queue, which the design absorbs. Only the cycles of credits and updates move, and the workload run, with its throughput, is unchanged. The proposed check was a workload in which misses come in pairs (two beats with two misses each, then two beats that hit) at half hits, held to the two events per cycle of the specification (Mahaleb-CSA interface, Throughput and latency). Measured on the design first, that pattern gives 1.7775 events per `port_clk` cycle in every partition over 800 cycles (16 events in 9 cycles), and in partition 0, where a simulation traced them, `upd_ready` stays high and the eviction queue never holds more than 3 updates. The stall sum counts the queue, both eviction slots and the possible updates of the beat in Accumulate against the queue's 4 places, and credits none of the updates that the egress takes while these move to the queue, so Match stalls in one cycle of nine. The mutant gives 1.3325 in that pattern. Since the design misses the rate there, the check is not in the testbench and the mutant stays a survivor.
 
 port_m108_seed2 clears `SWITCH_BUSY` one cycle after the select changes instead of when the new source runs. The owed credits then follow on the new clock's first pulses, a few cycles early, which is all that moves in the switch and random runs. If the new source does not run, `SWITCH_BUSY` still falls, where the specification keeps it at 1 (Mahaleb-CSA interface, Clock switch). The stall run now switches partition 0 toward the stopped `tm_clk`, expects `SWITCH_BUSY` 1 and `CLK_ACTIVE` 0 in `PORT_STATUS` 200 cycles later, and then restarts `tm_clk` and lets the switch end. The design passes that run. Built with the mutant in every partition, the testbench fails it at that read, with `SWITCH_BUSY` read as 0.
