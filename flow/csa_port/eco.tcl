@@ -2,8 +2,15 @@
 
 # Repair margins on extracted wires
 # Hold leaves room for the top's flat timing, where hold inside a partition reads a few picoseconds worse.
-set eco_setup_margin_ps 3
+# Setup keeps 8 ps, because in port-r7 the reroute of the 12 touched nets and the hold buffers took a repaired
+# +3.5 ps to -1.0 ps at sign-off.
+set eco_setup_margin_ps 8
 set eco_hold_margin_ps 6
+
+# Repair slew on extracted wires
+# The scan_en nets that feed the cloned clock gates' SE pins (BUFx24, 88 loads) met the global route's
+# estimate and read up to 366 ps against 320 once routed in port-r7.
+set eco_slew_margin_pct 10
 
 # Router pass limit
 set eco_drt_end_iter 10

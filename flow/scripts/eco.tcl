@@ -36,6 +36,11 @@ global_route -start_incremental
 if {$check eq "hold"} {
   repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 } else {
+  # Buffer the nets over their slew or load limit on the extracted wires, where a block asks for it
+  if {[info exists eco_slew_margin_pct]} {
+    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+  }
+
   # Swap and size cells in place, so that few nets need routing again
   repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -verbose
