@@ -8,9 +8,12 @@ set eco_setup_margin_ps 8
 set eco_hold_margin_ps 6
 
 # Repair slew on extracted wires
-# The scan_en nets that feed the cloned clock gates' SE pins (BUFx24, 88 loads) met the global route's
-# estimate and read up to 366 ps against 320 once routed in port-r7.
+# The scan_en nets that feed the cloned clock gates' SE pins (BUFx24, 88 loads, 60 um north of the driver)
+# met the global route's estimate and read up to 366 ps against the Liberty limit of 320 once routed in
+# port-r7, 270 ps of it along the wire.
+set eco_slew_limit_ps 320
 set eco_slew_margin_pct 10
+set eco_slew_buffer BUFx6f_ASAP7_75t_R
 
 # Router pass limit
 set eco_drt_end_iter 10

@@ -41,6 +41,46 @@ if {$check eq "hold"} {
     repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
   }
 
+  # Split off the far loads of nets whose routed slew nears the limit, where a block asks for it
+  # repair_design reads no extracted wires here (EST-0027), so it misses a long net that the global route
+  # estimated well under the limit.
+  if {[info exists eco_slew_limit_ps]} {
+    set split 0
+    foreach net [$block_db getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 8} {
+        continue
+      }
+      set far {}
+      set far_x 0
+      set far_y 0
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > 0.7 * $eco_slew_limit_ps} {
+          lappend far $pin
+          lassign [[$iterm getInst] getLocation] x y
+          incr far_x $x
+          incr far_y $y
+        }
+      }
+      if {$worst <= (1.0 - $eco_slew_margin_pct / 100.0) * $eco_slew_limit_ps} {
+        continue
+      }
+      incr split
+      set count [llength $far]
+      puts "ECO: [$net getName] reads [format %.1f $worst] ps, $count loads move to eco_slew_$split"
+      insert_buffer -buffer_cell $eco_slew_buffer -load_pins $far \
+        -location [list [ord::dbu_to_microns [expr {$far_x / $count}]] [ord::dbu_to_microns [expr {$far_y / $count}]]] \
+        -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    }
+    puts "ECO: $split nets split for slew"
+  }
+
   # Swap and size cells in place, so that few nets need routing again
   repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -verbose
