@@ -302,8 +302,10 @@ proc build_clock_tree {} {
   # Route the distribution wide and double spaced on M5
   # The width is 0.12 um, the first wide width of M5's width table, because double width broke the deck's rule
   # against even multiples of the minimum width on M4 and M5 jogs. Double width on M4 left six router markers
-  # where the rule that M4 shapes stay rectangles met its vias (port-r5's first route).
-  create_ndr -name clock_wide -spacing {M5 0.048} -width {M5 0.12}
+  # where the rule that M4 shapes stay rectangles met its vias (port-r5's first route). The spacing is the
+  # width table's 0.072 um for wires of 0.025 um and wider, because with 0.048 the ECO's reroute of port-r7
+  # left 12 M5 spacing errors beside these nets at sign-off while the router reported none.
+  create_ndr -name clock_wide -spacing {M5 0.072} -width {M5 0.12}
   set ndr_nets 0
   foreach net [$block getNets] {
     set driver [net_driver $net]
