@@ -34,3 +34,6 @@ line, so the sign-off figures of top-r7-eco stand for this build too. Its make r
 four jobs, the floorplan checks, flat timing, the clock report, the IR sum and the simulations, with the scan
 shift simulation beside sign-off. Sign-off had started at 05:31 UTC and none of these had finished when this
 record was written.
+
+The machine that ran this build was replaced before the top's sign-off and the project's checks ended, and
+their results and the build folder are lost. Nothing of them is counted here.

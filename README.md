@@ -9,16 +9,16 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 ![csa_top after routing and its ECO (run top-r7-eco): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
-**Status: not signed off.** The figures below come from runs port-r6 and top-r7-eco: the partition and the
-top built from an empty build folder with the flow of commit `45ed619` (runs port-r6 and top-r7), and the
-top's routed database taken through the ECO stage of commit `75ab7f9`, whose earlier stages read the same
-files (release 1.0, commit `faaf9c5`, is the last release). The partition `csa_port` was signed off: SIGNOFF PASS
-in all three modes (port-r6, built three times with the same result), on the RTL before the eviction-order
-fix below. The top `csa_top` (eight copies of the
-partition) ends in SIGNOFF OPEN: slack stays open only on the line-locked TM ports, which stand as `tool:`
-rows since sign-off counts them from the ideal `tm_clk` edge (retried with signoff 1.6d, unchanged) while
-flat timing meets them. The clock report meets every budget of the hierarchy but the T1 flops' distance from
-their partition's mean (31.2 ps against 15 ps). Open items stand in `signoff/pending`.
+**Status: not signed off.** The layout figures below come from runs port-r6 and top-r7-eco, built on the RTL
+of commit `3eef5b7` with the flow of commits `45ed619` and `75ab7f9` (release 1.0, commit `faaf9c5`, is the
+last release). On that RTL the partition `csa_port` was signed off (SIGNOFF PASS in all three modes, built
+three times with the same result), and the top `csa_top` ended in SIGNOFF OPEN, with slack open only on the
+line-locked TM ports, which stand as `tool:` rows since sign-off counts them from the ideal `tm_clk` edge
+(retried with signoff 1.6d, unchanged) while flat timing meets them. The clock report meets every budget of
+the hierarchy but the T1 flops' distance from their partition's mean (31.2 ps against 15 ps). The current
+RTL (commit `de3d480`, the eviction-order fix) is in no signed-off layout: its partition build port-r7 ended
+in SIGNOFF FAIL on 12 M5 spacing errors after its ECO, whose fix (commit `e5c8729`) has not been built, and
+its top has not been built past the clock tree. Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed four times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
@@ -56,7 +56,7 @@ before it is signed off.
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31% and 0.30%; csa_top 1.05% and 0.95%; both levels 1.36% and 1.25% | port-r6 and top-r7 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | on the RTL of `3eef5b7`: csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge); the RTL with the eviction-order fix is not yet built | port-r6 and top-r7-eco sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | on the RTL of `3eef5b7`: csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge); on the RTL with the eviction-order fix, csa_port SIGNOFF FAIL on 12 M5 spacing errors (port-r7), top not built | port-r6, top-r7-eco and port-r7 sign-off |
 
 ## What is closed and what is open
 
@@ -96,7 +96,8 @@ signoff-clean-1) rebuilt both levels: every stage's content hash and the router'
 port-r6, top-r7 and top-r7-eco, and the routed top's extracted parasitics are the same file but for its date
 line. The partition's sign-off in that run passed (SIGNOFF PASS, the lock check not applicable outside this
 workspace), and the top's ECO and final stages gave a netlist and parasitics equal to top-r7-eco's. The
-top's sign-off and the project's checks of that run were still running when this README was written.
+top's sign-off and the project's checks of that run were cut off with the machine that ran them, and their
+results are lost.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -113,11 +114,21 @@ Open, each with its figure in `signoff/pending`:
   record). The ECO trims also aim at the views' partition mean, which lies 5.1 ps (SS) and 2.2 ps (FF) after
   the partition timed in place, so the per-corner trim of top-r7-eco moved four chains too late at SS
   (6 pairs over in top-r7, 10 now, the worst unchanged).
-- The eviction-order fix of the coalescing buffer (run record rtl-eviction-order) is in the RTL but in no
-  layout: both levels must be rebuilt and signed off again on it, which takes about 5.5 hours on this
-  machine and is the first step of the next run. A rebuild on it was started late in this run: the
-  partition's tree stage first stopped on overlapping switch cells (DPL-0033), which commit `9fda4c3` fixes,
-  and the rebuild had not finished when this README was written.
+- The eviction-order fix of the coalescing buffer (run record rtl-eviction-order) is in no signed-off
+  layout. Its partition build (run record port-r7, `make signoff` in a fresh clone) first failed sign-off on
+  slew at 23 scan_en pins of the cloned clock gates (up to 366 ps against 320, 270 ps of it along the routed
+  wire) and on setup (-0.95 ps). The ECO stage now splits the far loads of such nets on extracted wires and
+  keeps 8 ps of setup (commits `d2ce3e5` and `e3aff2d`), which passed electrical and slack (+7.7 ps setup,
+  +3.4 ps hold), but its reroute left 12 M5 spacing errors beside the wide clock distribution, whose
+  non-default rule gave less spacing than M5's width table. Commit `e5c8729` fixes the rule and has not been
+  built. Both levels must be built again on it, and `make signoff` from a clean checkout takes about six
+  hours here (partition one hour, top clock tree to ECO about 3.7 hours, sign-off and the project's checks
+  about 1.5 hours). Hold inside the partition at +3.4 ps is under the 6 ps that its ECO keeps for flat
+  timing, and is checked again on that build.
+- In a workload whose misses come in pairs at half hits (two beats of two misses each, then two beats of two
+  hits), every partition takes 1.78 events per `port_clk` cycle against the requirement's two, because
+  Match's stall sum counts the eviction queue without the update that the egress takes out of it in the same
+  cycle. The testbench's workload run, with misses spread evenly, measures 2.0. The fix is open.
 - `make signoff` ends with a nonzero exit while the clock report fails on the T1 figure.
 
 ## Known weaknesses
