@@ -19,6 +19,8 @@ package csa_tb_env;
   // that is off in any bit leaves a level other than 1.
   localparam longint SUM_TARGET = 200000;
 
+  localparam int PAIRED_CYCLES = 800;
+
   class csa_env;
 
     string test_name;
@@ -707,6 +709,7 @@ package csa_tb_env;
       longint first_events [PORTS];
       longint first_cycles [PORTS];
       real lowest;
+      real paired_lowest;
       real updates_rate;
       int polls;
       bit warm;
@@ -756,7 +759,30 @@ package csa_tb_env;
       measure_check("workload: throughput window", 0, meas_cycles, meas_updates);
       reg_read(ADDR_MEAS_CYCLES, again);
       expect_equal("workload: MEAS_CYCLES frozen after RUN=0", again, meas_cycles);
+
+      // Pair the misses at the same half of hits
+      work_paired = 1;
+      note("workload: two beats of two misses, then two beats of two hits");
+      wait_core(64);
+      for (int p = 0; p < PORTS; p++) begin
+        first_events[p] = tm_events[p];
+        first_cycles[p] = tm_cycles[p];
+      end
+      wait_core(PAIRED_CYCLES);
+      paired_lowest = 1.0e9;
+      for (int p = 0; p < PORTS; p++) begin
+        real rate;
+        rate = real'(tm_events[p] - first_events[p]) / real'(tm_cycles[p] - first_cycles[p]);
+        note($sformatf("workload: paired misses, tm%0d %0d events in %0d port_clk cycles, %0.4f per cycle", p,
+                       tm_events[p] - first_events[p], tm_cycles[p] - first_cycles[p], rate));
+        if (rate < paired_lowest) paired_lowest = rate;
+      end
+      $display("FIGURE paired_events_per_port_cycle %0.4f", paired_lowest);
+      check_count++;
+      if (paired_lowest < 2.0)
+        fail($sformatf("workload: paired misses, %0.4f events per port cycle, below the required 2.0", paired_lowest));
       for (int p = 0; p < PORTS; p++) tm_generate[p] = 0;
+      work_paired = 0;
       updates_rate = meas_cycles == 0 ? 0.0 : real'(meas_updates) / real'(meas_cycles);
       $display("FIGURE events_per_port_cycle %0.4f", lowest);
       $display("FIGURE updates_per_core_cycle %0.4f", updates_rate);

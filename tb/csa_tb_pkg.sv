@@ -80,7 +80,9 @@ package csa_tb_pkg;
 
   // Sustained workload generator
   int work_tc = 0;
+  bit work_paired = 0;
   longint work_misses [PORTS];
+  longint work_beats [PORTS];
 
   // Fabric side
   int fc_mode = 0;
@@ -123,6 +125,7 @@ package csa_tb_pkg;
       tm_stop_at[p] = -1;
       tm_generate[p] = 0;
       work_misses[p] = 0;
+      work_beats[p] = 0;
       for (int v = 0; v < VOQS; v++) touched[p][v] = 0;
     end
     reset_thresholds();
@@ -188,33 +191,61 @@ package csa_tb_pkg;
     for (int p = 0; p < PORTS; p++) for (int v = 0; v < VOQS; v++) touched[p][v] = 0;
   endfunction
 
-  // Build a workload beat of one evicting miss and one hit
-  function automatic logic [63:0] workload_beat(int port);
+  // Take the next miss of the workload, alternating over the partition's pair of banks
+  function automatic int workload_miss(int port);
     int phase;
     int index;
     int pair;
     int bank;
     int device;
-    int miss;
-    int hit;
-    int slots [$];
-    logic [31:0] miss_event;
-    logic [31:0] hit_event;
     phase = int'(work_misses[port] / COALESCE_DEPTH);
     index = int'(work_misses[port] % COALESCE_DEPTH);
     pair = (port + phase) % (BANKS / 2);
     bank = 2 * pair + (index % 2);
     device = ((index / 2) << 4) | ((bank ^ (work_tc << 1)) & 15);
-    miss = voq_of(device, work_tc);
     work_misses[port]++;
-    miss_event = event_word(miss, $urandom_range(2047, 1));
+    return voq_of(device, work_tc);
+  endfunction
 
-    // Hit any held entry but the one this miss evicts
+  // Take a held entry other than the given slot and VOQ, or -1 when none is left
+  function automatic int workload_hit(int port, int skip_slot, int skip_voq);
+    int slots [$];
     for (int s = 0; s < COALESCE_DEPTH; s++) begin
-      if (ports[port].valid[s] && s != ports[port].ring) slots.push_back(s);
+      if (ports[port].valid[s] && s != skip_slot && ports[port].tag[s] != skip_voq) slots.push_back(s);
     end
-    if (slots.size() == 0) return {32'h0, miss_event};
-    hit = ports[port].tag[slots[$urandom_range(slots.size() - 1)]];
+    if (slots.size() == 0) return -1;
+    return ports[port].tag[slots[$urandom_range(slots.size() - 1)]];
+  endfunction
+
+  // Build a workload beat: one evicting miss and one hit, or in the paired
+  // pattern two beats of two misses followed by two beats of two hits
+  function automatic logic [63:0] workload_beat(int port);
+    int miss;
+    int hit;
+    int other;
+    longint beat_index;
+    logic [31:0] miss_event;
+    logic [31:0] hit_event;
+    beat_index = work_beats[port];
+    work_beats[port]++;
+
+    // Paired misses
+    if (work_paired) begin
+      if (beat_index % 4 >= 2) begin
+        hit = workload_hit(port, -1, -1);
+        other = workload_hit(port, -1, hit);
+        if (hit >= 0 && other >= 0) return {event_word(other, $urandom_range(2047, 1)), event_word(hit, $urandom_range(2047, 1))};
+      end
+      miss = workload_miss(port);
+      other = workload_miss(port);
+      return {event_word(other, $urandom_range(2047, 1)), event_word(miss, $urandom_range(2047, 1))};
+    end
+
+    // One miss and one hit on any held entry but the one this miss evicts
+    miss = workload_miss(port);
+    miss_event = event_word(miss, $urandom_range(2047, 1));
+    hit = workload_hit(port, ports[port].ring, -1);
+    if (hit < 0) return {32'h0, miss_event};
     hit_event = event_word(hit, $urandom_range(2047, 1));
     return $urandom_range(1) ? {hit_event, miss_event} : {miss_event, hit_event};
   endfunction
