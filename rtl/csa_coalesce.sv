@@ -26,6 +26,7 @@ module csa_coalesce
 
   // Eviction slots toward the eviction queue
   input  logic [$clog2(EVICT_QUEUE_DEPTH):0]   queue_count,
+  input  logic                                 queue_pop,
   output logic [1:0]                           slot_valid,
   output logic [1:0][VOQ_WIDTH-1:0]            slot_voq,
   output logic [1:0][UPDATE_DELTA_WIDTH-1:0]   slot_delta
@@ -128,12 +129,14 @@ module csa_coalesce
 
   // Stall while the eviction queue may lack room for this beat's updates.
   // Every hit on a sum with |sum| >= 2^27 counts, since it may overflow.
+  // The queue's pop in this cycle frees a place before this beat's updates arrive, so it is credited. The
+  // egress decides that pop from its own registers, which keeps upd_ready off the stage's clock gate enable.
   assign occupancy = SLOT_COUNT_WIDTH'(queue_count)
                    + SLOT_COUNT_WIDTH'(slot_valid_q[0])
                    + SLOT_COUNT_WIDTH'(slot_valid_q[1])
                    + SLOT_COUNT_WIDTH'(potential[0])
                    + SLOT_COUNT_WIDTH'(potential[1]);
-  assign stall = occupancy > SLOT_COUNT_WIDTH'(EVICT_QUEUE_DEPTH);
+  assign stall = occupancy > SLOT_COUNT_WIDTH'(EVICT_QUEUE_DEPTH) + SLOT_COUNT_WIDTH'(queue_pop);
   assign advance = !stall;
   assign pop = advance && head_valid;
 

@@ -202,6 +202,7 @@ module csa_port
     .buffer_empty     (buffer_empty),
     .busy             (coalesce_busy),
     .queue_count      (queue_count),
+    .queue_pop        (evict_pop),
     .slot_valid       (slot_valid),
     .slot_voq         (slot_voq),
     .slot_delta       (slot_delta)

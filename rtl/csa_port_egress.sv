@@ -31,6 +31,11 @@ module csa_port_egress
   logic                       bypass_valid_q;
   logic [UPDATE_WIDTH-1:0]    bypass_data_q;
   logic                       bypass_load;
+  logic                       bypass_pop;
+  logic                       skid_valid_q;
+  logic [UPDATE_WIDTH-1:0]    skid_data_q;
+  logic                       skid_load;
+  logic                       skid_clk;
   logic                       fifo_write;
   logic                       fifo_full;
   logic                       fifo_write_side_empty;
@@ -42,27 +47,54 @@ module csa_port_egress
   logic                       core_load;
   logic [UPDATE_WIDTH-1:0]    selected_data;
 
-  // Bypass register, fabric-locked
+  // Bypass register and its skid register, fabric-locked
+  // The queue's head moves whenever the skid register is empty, so the pop depends on registers alone and
+  // upd_ready, which arrives late, reaches neither the eviction queue nor the stall of the coalescing buffer.
   assign bypass_load = !bypass_valid_q || upd_ready;
+  assign bypass_pop = head_valid && !port_line_mode && !skid_valid_q;
 
   always_ff @(posedge port_clk) begin
     if (!port_rst_n) begin
       bypass_valid_q <= 1'b0;
     end else if (bypass_load) begin
-      bypass_valid_q <= head_valid && !port_line_mode;
+      bypass_valid_q <= skid_valid_q || bypass_pop;
     end
   end
 
   always_ff @(posedge port_clk) begin
-    if (bypass_load && head_valid) begin
-      bypass_data_q <= {head_voq, head_delta};
+    if (bypass_load && (skid_valid_q || head_valid)) begin
+      bypass_data_q <= skid_valid_q ? skid_data_q : {head_voq, head_delta};
     end
+  end
+
+  // Hold the head that leaves the queue while the bypass register waits
+  assign skid_load = bypass_pop && !bypass_load;
+
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      skid_valid_q <= 1'b0;
+    end else if (bypass_load) begin
+      skid_valid_q <= 1'b0;
+    end else if (bypass_pop) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  csa_icg u_skid_gate (
+    .clk         (port_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= {head_voq, head_delta};
   end
 
   // Crossing FIFO, line-locked
   assign fifo_write = head_valid && port_line_mode && !fifo_full;
-  assign pop = port_line_mode ? fifo_write : (head_valid && bypass_load);
-  assign port_busy = bypass_valid_q || !fifo_write_side_empty;
+  assign pop = port_line_mode ? fifo_write : bypass_pop;
+  assign port_busy = bypass_valid_q || skid_valid_q || !fifo_write_side_empty;
 
   csa_cdc_fifo u_fifo (
     .write_clk        (port_clk),

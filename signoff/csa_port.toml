@@ -79,8 +79,8 @@ reason = "scan flops and chains are stitched after global placement"
 scheme = "other"
 modes = ["line_locked"]
 from = ["upd_ready"]
-to = ["u_egress.bypass_valid_q", "u_egress.bypass_data_q", "u_evict_queue.*"]
-reason = "upd_ready reaches the bypass register and the eviction queue's pop only through the bypass side, which the synchronized line mode holds off"
+to = ["u_egress.bypass_valid_q", "u_egress.bypass_data_q", "u_egress.skid_valid_q", "u_egress.u_skid_gate.*"]
+reason = "upd_ready reaches only the bypass and skid registers, which the synchronized line mode holds off"
 
 [[crossing]]
 scheme = "other"

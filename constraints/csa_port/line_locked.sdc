@@ -52,7 +52,7 @@ set_output_delay {*}$core_edge -min 0 $upd_ports
 set bypass_registers [get_cells {u_egress.bypass_valid_q* u_egress.bypass_data_q*}]
 set_max_delay 941 -ignore_clock_latency -from $bypass_registers -to $upd_ports
 set_false_path -hold -from $bypass_registers -to $upd_ports
-# Bound upd_ready into the port side and drop its hold check, because it reaches the eviction queue and the bypass register only through the bypass side, which the egress select shuts out in this mode.
+# Bound upd_ready into the port side and drop its hold check, because it reaches only the bypass and skid registers, which the egress select shuts out in this mode.
 # The input's arrival counts from the core_clk register nearest the mean, so the bound of one core period adds that latency (the largest over the loaded corners): the path inside the block then has the 471 ps that the input's budget leaves.
 lassign [::clock_arrival::measure core_clk] - - core_means
 set core_latency 0.0
