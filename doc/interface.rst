@@ -470,13 +470,17 @@ Throughput and latency
 ----------------------
 
 A partition takes two events per ``port_clk`` cycle when half of them hit its
-buffer, which gives one update per cycle. The top grants up to 8 updates per
+buffer, which gives one update per cycle. It keeps that rate when the misses
+come two to a beat in runs of up to two beats, each run followed by as many
+beats with two hits. Longer runs make it stall, as the Mahaleb-CSA
+specification derives (Throughput and latency). The top grants up to 8 updates per
 ``core_clk`` cycle, one operation per bank per cycle, when in each cycle the
 partitions' updates go to different banks or merge on one entry. With random
 banks, head-of-line blocking lowers the figure, as the Mahaleb-CSA
 specification derives (Throughput and latency).
 The testbench measures both with ``EVENT_COUNT`` and the ``MEAS`` counters in
-fabric-locked mode.
+fabric-locked mode, and the partition's rate also with runs of two beats of two
+misses.
 
 Without contention, a record whose update is on ``upd_*`` in cycle 0, with
 ``upd_ready`` = 1, is on ``fc_data`` with ``fc_valid`` = 1 in cycle 10. The

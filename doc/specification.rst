@@ -59,15 +59,22 @@ Accumulate
    the raw events.
 
 Evict
-   An eviction queue of 4 updates absorbs beats with two misses. The flush timer
-   evicts the longest-held entry every ``FLUSH_PERIOD`` cycles when no miss needs
-   the slot, and a flush command walks the buffer and evicts every valid entry.
+   An eviction queue of 4 updates absorbs beats with two misses. Match stalls
+   when the queue's count, the two eviction slots and the possible updates of
+   the beat in Accumulate add up to more than 4 plus the queue's pop in the same
+   cycle. The flush timer evicts the longest-held entry every ``FLUSH_PERIOD``
+   cycles when no miss needs the slot, and a flush command walks the buffer and
+   evicts every valid entry.
 
 Egress
    In line-locked mode a crossing FIFO of 16 entries with Gray pointers carries
    updates to ``core_clk``, and its output register drives ``upd_*``. In
    fabric-locked mode the FIFO is bypassed and a ``port_clk`` register drives
-   ``upd_*``. The output select changes only inside a clock switch.
+   ``upd_*``. A skid register behind it takes the queue's head while
+   ``upd_ready`` holds the bypass register, and the queue pops whenever the skid
+   register is empty. The pop thus depends on registers alone, and ``upd_ready``
+   reaches only the bypass and skid registers. The output select changes only
+   inside a clock switch.
 
 Top pipeline
 ------------
@@ -290,7 +297,8 @@ Software stops the TM before it writes ``CLK_SEL``, and restarts it once
 1. It stops returning credits and holds the flush timer.
 2. Normal ``upd_valid``/``upd_ready`` transfers go on until every valid bit from
    the beat register through Match, Accumulate, the eviction queue, the FIFO and
-   the egress register has been clear, and ``tm_credit`` low, for one cycle.
+   the egress and skid registers has been clear, and ``tm_credit`` low, for one
+   cycle.
 3. ``upd_valid`` is masked on the core side.
 4. The running source's enable is closed, and the other opens only after the
    closed enable has been seen in the new source's clock.
@@ -438,10 +446,36 @@ Throughput and latency
 A beat carries two events. When half of them hit the buffer, each beat has one
 miss on average, and once the buffer is full every miss evicts one valid
 entry. The partition then produces one update per cycle, which is exactly what
-the egress sends, and the eviction queue of 4 absorbs beats with two misses. A
-partition thus takes two events per ``port_clk`` cycle. If more than half miss,
-the eviction queue fills, Match stalls, the input queue fills and credits slow
-the TM.
+the egress sends. A partition thus takes two events per ``port_clk`` cycle for
+as long as Match does not stall.
+
+The updates of the beat in Accumulate enter the eviction slots at the next edge
+and the queue one edge later. The queue pops in both of these cycles while the
+egress runs, but Match knows only the first pop when it decides, since the
+second depends on ``upd_ready``. The stall rule (Evict) therefore credits that
+first pop, and Match runs on while the queue's count, the slots and the beat's
+possible updates, less the pop, come to at most 4. One of the queue's 4 places
+stays free for the pop that is not credited.
+
+Suppose misses come in runs of k beats with two misses each, and each run is
+followed by k beats with two hits. During a run two updates arrive per cycle
+and the egress takes one, so the sum less the pop rises by one per beat. Its
+peak is k + 2, when the last beat of the run is in Accumulate, so runs of up to
+two beats pass without a stall, and the queue then holds at most 3 updates.
+With one miss in every beat it peaks at 2.
+
+.. table:: Events per ``port_clk`` cycle with misses in runs of k beats, from a cycle model of the stall rule
+
+   === ============ ================= ==============================
+   k   Sum less pop Events per cycle  Without the pop's credit
+   === ============ ================= ==============================
+   1   3            2.00              2.00
+   2   4            2.00              1.78 (16 events in 9 cycles)
+   3   5            1.71              1.50
+   === ============ ================= ==============================
+
+If more than half miss, the eviction queue fills, Match stalls, the input queue
+fills and credits slow the TM.
 
 The credit round trip is 5 cycles. A beat sampled at edge 0 is written to the
 input queue at edge 1 and leaves it at edge 2, its credit pulse is registered at

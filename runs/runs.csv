@@ -34,3 +34,4 @@ top-r6-eco,2026-12-27,csa_top,ECO stage with threshold-voltage hold repair and s
 release-1.0,2026-12-27,both,make signoff from a clean checkout (csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN: slack open only on four tool: rows; clock report FAIL),+2.5 (sign-off SS),0 (sign-off),+7.4 at FF in both functional modes; +1.5 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59423.0,63490
 top-r7,2026-12-27,csa_top,final and sign-off (SIGNOFF OPEN: slack open only on four tool: rows; clock report over on T1 flops and hierarchy skew),+2.1 (sign-off SS),0 (sign-off),+4.7 at FF in fabric-locked mode and scan shift (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59398.3,63019
 top-r7-eco,2026-12-28,csa_top,ECO stage (early-group trim; T1 trim room per corner) on the routed top-r7 and sign-off (SIGNOFF OPEN: slack open only on four tool: rows; clock report over on T1 flops only),+2.1 (sign-off SS),0 (sign-off),+4.7 at FF in fabric-locked mode; +4.2 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59398.3,63019
+rtl-paired-misses,2026-12-28,csa_port,synthesis only (make synth-csa_port on c0b5c2d; before: 20334 cells and 2908.6 um2),not run,not run,not run,not run,not run,2922.1,20376

@@ -22,7 +22,7 @@ For each run the script prints the first differing sample of each port, with the
 
 ## Survivors
 
-Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw. None is observed at the ports in a way that the specification fixes, so none has a testbench check.
+Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw. None of the first four is observed at the ports in a way that the specification fixes, so none of them has a testbench check.
 
 | Mutant | Change | Comparison | Verdict |
 |---|---|---|---|
@@ -30,12 +30,16 @@ Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Eac
 | m98_seed1 | `csa_port_regs.sv:172`, hold of `port_ack_q` lost in u_port6 | `ahb_rdata` differs in every run, in no valid sample | free by the specification |
 | m102_seed2 | `csa_port_regs.sv:172`, `request_port` stuck at 0 in `!request_port` in u_port4 | as m98_seed1 | free by the specification |
 | m16_seed2 | `csa_switch_ctrl.sv:51`, `core_empty` stuck at 1 in `drained_core && core_empty` in u_port4 | no output differs in 12 runs | one cycle of latency, free |
+| m19_seed1 | `csa_port_egress.sv:65`, `skid_valid_q` stuck at 1 in the bypass register's load enable in u_port1 | not run | free by the specification, unconfirmed |
+| m22_seed2 | `csa_reset_sync.sv:16`, the reset of `stage2_q` lost in u_port1's port-side synchronizer | not run | open |
 
 m90_seed1 reloads the held register access on every `csr_req`, also while an access waits for the port side. The top never sends a request then, since it has at most one request outstanding toward a partition, and after a time-out it sends that partition nothing until the late `csr_ack`, which the partition raises on the edge that clears its wait (Mahaleb-CSA interface, Register port of a partition and Where requests meet). The comparison finds no differing sample.
 
 m98_seed1 and m102_seed2 are one fault in two partitions: both leave the next `port_ack_q` equal to `request_port && !port_ack_q`, so the port side drops its acknowledge after one cycle and repeats the access every second `port_clk` cycle until the request falls. The core side still completes on the first acknowledge, so the ports see only a read sampled two `port_clk` cycles later inside the same access, a write answered with the register's new value, and a flush started again before the first has ended. The specification fixes none of these, because `ahb_rdata` is valid only in the last cycle of an OKAY read (AHB-Lite slave), a register may answer a write with its value from before the write (Register port of a partition), and entries allocated during a flush may stay (Where requests meet); the comparison shows `ahb_rdata` differing only outside valid read samples.
 
 m16_seed2 ends the drain one core cycle after the egress register empties instead of two, when the drained flag of the port side has come back while the last update still waited there. The exit still needs the egress register and the FIFO empty in its own cycle and the drained flag in two, so no update is lost or repeated, and only the end of the switch, the owed credits and `SWITCH_BUSY` come one cycle earlier, for which the specification gives no cycle count (Mahaleb-CSA interface, Clock switch). The comparison finds no differing sample, since no testbench run holds an update in the egress register of u_port4 until its drained flag returns.
+
+m19_seed1 and m22_seed2 appeared when the egress gained its skid register, which added mutants to the draw and renumbered the others, so m16_seed2 now stands as survivor 15 of the second draw. m19_seed1 lets the bypass register load when neither the skid register nor the eviction queue holds an update. It changes `upd_voq` and `upd_delta` of u_port1 only while `upd_valid` is 0, which the specification leaves free (Mahaleb-CSA interface, Updates from a partition), and the T1 capture register passes such data on with its valid bit low. m22_seed2 keeps the port side's synchronized reset high while `port_rst_n[1]` is low, so u_port1's port side goes on running through a port reset and is reset for one cycle after its release. No testbench run fails with it. Neither has been compared yet, and m22_seed2 still needs a testbench check.
 
 A testbench check of the register port's four-phase handshake (the acknowledge held while the request is up,
 and the read data held while the acknowledge is up) failed every run of m98_seed1 and m102_seed2 in RTL
@@ -51,13 +55,13 @@ Sign-off draws mutants of csa_port with its default seed and with `--seed 2`. Th
 |---|---|---|---|
 | port_m4_seed1 | `csa_port_regs.sv:77`, bit 27 of the reset value of `rdata_q` inverted | `csr_rdata` differs in every run, in no valid sample | free by the specification |
 | port_m9_seed1 | `csa_clk_switch.sv:29`, `tm_enable_q` stuck at 0 in `!select && !tm_enable_q` | no output differs in 12 runs | not observable |
-| port_m18_seed1 | `csa_coalesce.sv:395`, `risk[1]` stuck at 1 in `add_fold_q[0] && risk[1]` | credits and updates move in 9 runs, none in the workload | timing only, free |
+| port_m18_seed1 | `csa_coalesce.sv:398`, `risk[1]` stuck at 1 in `add_fold_q[0] && risk[1]` | credits and updates move in 9 runs, none in the workload | timing only, free |
 | port_m21_seed1 | `csa_port_regs.sv:172`, `!request_port` stuck at 1 | `csr_rdata` differs in every run, in no valid sample | free, as m98_seed1 |
-| port_m102_seed1 | `csa_coalesce.sv:414`, `advance` stuck at 1 in the write enable of entry 22 | no output differs in 12 runs | not observable |
+| port_m102_seed1 | `csa_coalesce.sv:417`, `advance` stuck at 1 in the write enable of entry 22 | no output differs in 12 runs | not observable |
 | port_m9_seed2 | `csa_sync.sv:12`, `u_port_alive_sync.stage2_q` stuck at 1 | `upd_valid` pulses after every core reset, in 12 runs | observable at the partition only |
-| port_m23_seed2 | `csa_coalesce.sv:434`, `add_fold_q[k] && overflow[1-k]` stuck at 0 for k = 0 | no output differs in 12 runs | observable, testbench extended |
-| port_m24_seed2 | `csa_coalesce.sv:367`, hold value of `add_fold_q[1]` inverted while Match stalls | no output differs in 12 runs | observable, testbench extended |
-| port_m27_seed2 | `csa_coalesce.sv:131`, bit 0 of `queue_count` stuck at 1 in the stall sum | credits and updates move in 11 runs, none in the workload | timing only, no check while the design misses the rate with paired misses |
+| port_m23_seed2 | `csa_coalesce.sv:437`, `add_fold_q[k] && overflow[1-k]` stuck at 0 for k = 0 | no output differs in 12 runs | observable, testbench extended |
+| port_m24_seed2 | `csa_coalesce.sv:370`, hold value of `add_fold_q[1]` inverted while Match stalls | no output differs in 12 runs | observable, testbench extended |
+| port_m27_seed2 | `csa_coalesce.sv:134`, bit 0 of `queue_count` stuck at 1 in the stall sum | credits and updates move in 11 runs, none in the workload | observable, testbench extended |
 | port_m97_seed2 | `csa_port_regs.sv:172`, `request_port` stuck at 0 in `!request_port` | as port_m21_seed1 | free, as m98_seed1 |
 | port_m108_seed2 | `csa_switch_ctrl.sv:67`, the end condition of the switch stuck at 1 for `pending_q` | credits and updates move after switches in the switch and random runs | observable, testbench extended |
 
@@ -79,6 +83,8 @@ port_m23_seed2 drops event 0 when it is folded into the victim that event 1 evic
 
 port_m24_seed2 inverts `add_fold_q[1]` in every cycle of a stall. After a stall of an odd number of cycles a fold in lane 1 is lost, which drops the event of a fold past the 29-bit range, or a fold appears, which makes lane 1 send its event in place of the victim's old sum. In lane 1 the inverted bit also leaves the stall sum, so that stall ends while the bit reads 0 and the fold is lost after a stall of either length. The testbench never folded past the range while the eviction queue was full. The limits run now does, after a core reset with `fc_ready` low. Each partition fills its egress register and eviction queue with five evictions and then folds past the range into a victim just below the limit, in event 1 on even partitions and in event 0 on odd ones. Each pair of partitions sends its fold one cycle after the pair before, so the fold beats wait 571, 570, 569 and 568 cycles in Accumulate in each lane. The design passes that run. Built with the mutant in every partition, the testbench fails it at the drain after the folds, first with `BENCH FAIL folds with a full eviction queue: VOQ 0x0c8 still waits for 1 records (next level 7)`. The probes then read the victims of partitions 0, 2 and 4 at 268,174,289 (the fold lost) and those of partitions 1 and 5 at 262,144 (the miss's event sent for the victim), where the model holds 268,435,455. The comparison over the limits run shows one update fewer from partitions 0, 2, 4 and 6 and a changed delta from partitions 1 and 5. Partitions 3 and 7, whose event-0 folds wait an even number of cycles, are not affected. Sign-off's second draw now catches it in the limits run, with 28 of 30 and 19 of 20.
 
-port_m27_seed2 counts an eviction queue that holds an even number of updates as one fuller, so Match stalls one update earlier, for example when two beats with two misses each meet an empty queue, which the design absorbs. Only the cycles of credits and updates move, and the workload run, with its throughput, is unchanged. The proposed check was a workload in which misses come in pairs (two beats with two misses each, then two beats that hit) at half hits, held to the two events per cycle of the specification (Mahaleb-CSA interface, Throughput and latency). Measured on the design first, that pattern gives 1.7775 events per `port_clk` cycle in every partition over 800 cycles (16 events in 9 cycles), and in partition 0, where a simulation traced them, `upd_ready` stays high and the eviction queue never holds more than 3 updates. The stall sum counts the queue, both eviction slots and the possible updates of the beat in Accumulate against the queue's 4 places, and credits none of the updates that the egress takes while these move to the queue, so Match stalls in one cycle of nine. The mutant gives 1.3325 in that pattern. Since the design misses the rate there, the check is not in the testbench and the mutant stays a survivor.
+port_m27_seed2 counts an eviction queue that holds an even number of updates as one fuller, so Match stalls one update earlier. With one miss in every beat the design never comes near the limit, so only the cycles of credits and updates move, and the workload's throughput is unchanged. The workload run now goes on with misses in pairs at half hits (two beats with two misses each, then two beats that hit) and fails below the two events per cycle of the specification (Mahaleb-CSA interface, Throughput and latency). Measured on the design first, that pattern gave 1.7775 events per `port_clk` cycle in every partition (16 events in 9 cycles), with `upd_ready` high and the eviction queue never above 3 updates: the stall sum credited none of the updates that the egress takes while a beat's updates move to the queue. The stall now credits the queue's pop of the same cycle, which the egress decides from its own registers through a skid register, and the design gives 2.0000. With the mutant the workload fails with `BENCH FAIL workload: paired misses, 1.7775 events per port cycle, below the required 2.0`, and sign-off's second draw catches it in the workload run, with 29 of 30 and 19 of 20. Compared on the new RTL, its outputs differ in all 12 runs, and in the workload first at core cycle 3429, where every partition returns a `tm_credit` pulse late soon after the paired pattern starts.
+
+The skid register's mutants also renumbered the partition's draws: port_m9_seed1 and port_m9_seed2 now stand as survivor 10 of their draws, and the rows keep their old names.
 
 port_m108_seed2 clears `SWITCH_BUSY` one cycle after the select changes instead of when the new source runs. The owed credits then follow on the new clock's first pulses, a few cycles early, which is all that moves in the switch and random runs. If the new source does not run, `SWITCH_BUSY` still falls, where the specification keeps it at 1 (Mahaleb-CSA interface, Clock switch). The stall run now switches partition 0 toward the stopped `tm_clk`, expects `SWITCH_BUSY` 1 and `CLK_ACTIVE` 0 in `PORT_STATUS` 200 cycles later, and then restarts `tm_clk` and lets the switch end. The design passes that run. Built with the mutant in every partition, the testbench fails it at that read, with `SWITCH_BUSY` read as 0.
