@@ -15,22 +15,25 @@ last release). On that RTL the partition `csa_port` was signed off (SIGNOFF PASS
 three times with the same result), and the top `csa_top` ended in SIGNOFF OPEN, with slack open only on the
 line-locked TM ports, which stand as `tool:` rows since sign-off counts them from the ideal `tm_clk` edge
 (retried with signoff 1.6d, unchanged) while flat timing meets them. The clock report meets every budget of
-the hierarchy but the T1 flops' distance from their partition's mean (31.2 ps against 15 ps). The current
-RTL (commit `de3d480`, the eviction-order fix) is in no signed-off layout: its partition build port-r7 ended
-in SIGNOFF FAIL on 12 M5 spacing errors after its ECO, whose fix (commit `e5c8729`) has not been built, and
-its top has not been built past the clock tree. Open items stand in `signoff/pending`.
+the hierarchy but the T1 flops' distance from their partition's mean (31.2 ps against 15 ps). The RTL
+has changed twice since (commits `de3d480`, the eviction-order fix, and `c0b5c2d`, the paired-miss fix), and
+neither is in a signed-off layout. The partition built on `de3d480` (port-r7) ended in SIGNOFF FAIL on 12
+M5 spacing errors after its ECO, whose fix (commit `e5c8729`) has not been built, and no top was built on it
+past the clock tree. Open items stand in `signoff/pending`.
 
-**RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed four times, each with a report
+**RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed five times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
 records counter moved beside the flit packer and each partition's T1 flops got a test mux of their own
 (commit `9a9a1bb`, sign-off of top-r3: -64.2 ps into the register file's records counter, and review finding
 DR-25), the records counter was split at bit 8 with a registered carry (commit `3eef5b7`, placement of
 top-p6: -19.9 ps through its 32-bit ripple add), and the coalescing buffer's eviction slots swap when event 0
 is folded past the range into the victim of event 1 (commit `de3d480`, testbench limits run:
-`BENCH FAIL record of VOQ 0xcb2 has level 0, expected 5`; run record rtl-eviction-order). **The layouts and
-every layout figure above and below are of the RTL of `3eef5b7`**; the RTL with the eviction fix passes the
-testbench, coverage and mutants at both levels but has not been built, and both levels must be rebuilt
-before it is signed off.
+`BENCH FAIL record of VOQ 0xcb2 has level 0, expected 5`; run record rtl-eviction-order), and the eviction
+queue's pop is credited in Match's stall from a skid register in the egress (commit `c0b5c2d`, workload run:
+`BENCH FAIL workload: paired misses, 1.7775 events per port cycle, below the required 2.0`; run record
+rtl-paired-misses). **The signed-off layout figures above and below are of the RTL of `3eef5b7`**, with those
+of port-r7 (RTL `de3d480`) named where they appear. The head's RTL passes the testbench, coverage and mutants
+at both levels but has not been built, and both levels must be rebuilt before it is signed off.
 
 ## Targets and results
 
@@ -126,15 +129,29 @@ Open, each with its figure in `signoff/pending`:
   about 1.5 hours). Hold inside the partition at +3.4 ps is under the 6 ps that its ECO keeps for flat
   timing, and is checked again on that build.
 - In a workload whose misses come in pairs at half hits (two beats of two misses each, then two beats of two
-  hits), every partition takes 1.78 events per `port_clk` cycle against the requirement's two, because
-  Match's stall sum counts the eviction queue without the update that the egress takes out of it in the same
-  cycle. The testbench's workload run, with misses spread evenly, measures 2.0. The fix is open.
+  hits), every partition took 1.78 events per `port_clk` cycle against the requirement's two, because Match's
+  stall sum counted the eviction queue without the updates that leave it meanwhile. Commit `c0b5c2d` credits
+  the queue's pop in the stall sum, from a skid register behind the egress's bypass register, so that the pop
+  depends on registers only and `upd_ready` no longer reaches the queue's count (run record
+  rtl-paired-misses). The workload run now fails below 2.0 in that phase, which it did on the RTL before the
+  fix (1.7775), and passes at 2.0000; runs of up to two double-miss beats hold the rate, three give 1.71.
+  The fix passed sign-off's design, bench and coverage checks at both levels, its mutants at both levels, and
+  the clock-switch, latency and four-state simulations. It has not been synthesized past the partition's
+  synthesis (20,376 cells, 42 more flops), placed, timed, checked for crossings (its crossing entry for
+  `upd_ready` is changed and unverified) or reviewed as a change of the egress's structure, and it is in
+  no layout. **The RTL at the head of this repository is therefore that of `c0b5c2d`, and every layout
+  figure is of an older RTL.**
 - `make signoff` ends with a nonzero exit while the clock report fails on the T1 figure.
 
 ## Known weaknesses
 
-- Mutants: the default draw of the top's mutants catches 30 of 30 and 18 of 20 control mutants, and the
-  second draw (`--seed 2`) 29 of 30 and 19 of 20. Each survivor was run beside the design over the 12 bench
+- Mutants: on the RTL of the paired-miss fix (commit `c0b5c2d`) the default draw of the top's mutants
+  catches 29 of 30 and 18 of 20 control mutants, and the second draw (`--seed 2`) 28 of 30 and 19 of 20; the
+  fix changed the drawn sets. Two survivors are new and not yet compared at the ports: m19_seed1 changes
+  `upd_voq` and `upd_delta` only while `upd_valid` is 0, and m22_seed2 (the reset of `stage2_q` lost in
+  u_port1's port-side reset synchronizer, so u_port1 runs on through a port reset) is a gap of the
+  testbench, which has no check of a port reset yet. On the RTL before it, the default draw caught 30 of 30
+  and 18 of 20 and the second draw 29 of 30 and 19 of 20. Each older survivor was run beside the design over the 12 bench
   runs, and every output port compared at every clock edge (`make mutant-compare`, tests/mutant_compare).
   Survivors 90 (default draw) and 16 (second draw) change no output: 90 needs a second request toward a
   partition while one waits, which the top never sends, and 16 ends a clock switch's drain one core cycle
@@ -143,16 +160,16 @@ Open, each with its figure in `signoff/pending`:
   outside valid read samples. A bench check of the register port's four-phase handshake caught both in RTL
   simulation but cannot stand, since sign-off's design check fails a bench that reaches inside the design
   and its mutant runs use a flattened netlist. All four stay listed as misses.
-- The partition's mutants (default draw 26 of 30 and 19 of 20, second draw 28 of 30 and 19 of 20 with the
+- The partition's mutants (default draw 26 of 30 and 19 of 20, second draw 29 of 30 and 19 of 20 with the
   checks below; 26 and 18 before) left 11 survivors over both draws, each compared at the partition's ports (`make mutant-compare-port`; arguments in
   tests/mutant_compare). Three gained testbench checks: port_m108_seed2 (the stall run now switches a
   partition toward a stopped `tm_clk` and expects `SWITCH_BUSY` to stay 1), port_m23_seed2 (the limits run
   now folds past the range in event 0 on odd partitions, which also found the eviction-order fault) and
   port_m24_seed2 (the limits run folds past the range in both lanes while Match stalls on a full eviction
   queue). port_m9_seed2 (`upd_valid` falling without a transfer after a core reset) can only be seen in a
-  testbench of the partition alone. The check proposed for port_m27_seed2, a workload whose misses come in
-  pairs at half hits, is not written, because the design itself takes 1.78 events per `port_clk` cycle in
-  that pattern against the specification's 2.0. The others change no output, or only cycles or values that
+  testbench of the partition alone. port_m27_seed2 is caught by the workload run's new phase of
+  paired misses at half hits, which first showed the design itself at 1.78 events per `port_clk` cycle
+  there (run record rtl-paired-misses). The others change no output, or only cycles or values that
   the specification leaves free.
 - The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2, and
   routing moves the leaves against the placement estimate; the ECO stage's trims correct only by the steps
