@@ -279,13 +279,14 @@ module csa_port
     .port_in_reset (port_in_reset),
     .clk_active    (tm_active),
     .switch_busy   (switch_busy),
+    .core_empty    (core_empty),
     .clk_sel       (clk_sel),
     .port_clk      (port_clk),
     .port_rst_n    (port_reset_n),
     .flush_start   (flush_start),
     .flush_period  (flush_period),
     .flush_busy    (flush_busy || coalesce_busy || evict_valid || egress_busy),
-    .buffer_empty  (buffer_empty),
+    .buffer_empty  (buffer_empty && !coalesce_busy && !evict_valid && !egress_busy),
     .event_count   (event_count),
     .tc_total      (tc_total)
   );

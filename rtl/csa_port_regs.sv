@@ -18,6 +18,7 @@ module csa_port_regs
   input  logic              port_in_reset,
   input  logic              clk_active,
   input  logic              switch_busy,
+  input  logic              core_empty,
   output logic              clk_sel,
 
   // Port side
@@ -101,6 +102,11 @@ module csa_port_regs
       end else if (waiting_q && request_q && ack_core) begin
         ack_q <= 1'b1;
         rdata_q <= port_rdata_q;
+
+        // Add the crossing FIFO's read side and the output register to BUFFER_EMPTY
+        if (hold_addr_q == REG_FLUSH) begin
+          rdata_q[1] <= port_rdata_q[1] && core_empty;
+        end
         waiting_q <= 1'b0;
         request_q <= 1'b0;
       end else if (waiting_q && !request_q && !ack_core) begin
