@@ -61,8 +61,9 @@ module csa_port_egress
     end
   end
 
+  // Load only on a pop, so that in line-locked mode the deselected input of the upd_* select holds still
   always_ff @(posedge port_clk) begin
-    if (bypass_load && (skid_valid_q || head_valid)) begin
+    if (bypass_load && (skid_valid_q || bypass_pop)) begin
       bypass_data_q <= skid_valid_q ? skid_data_q : {head_voq, head_delta};
     end
   end
@@ -136,5 +137,27 @@ module csa_port_egress
   assign selected_data = core_line_mode ? core_data_q : bypass_data_q;
   assign upd_voq = selected_data[UPDATE_WIDTH-1:UPDATE_DELTA_WIDTH];
   assign upd_delta = selected_data[UPDATE_DELTA_WIDTH-1:0];
+
+  // Check only once a reset has been seen, because registers start random in gate-level runs
+  logic port_reset_seen = 1'b0;
+  logic port_line_mode_q;
+  logic [UPDATE_WIDTH-1:0] bypass_data_last_q;
+
+  always @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      port_reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that the bypass and skid registers hold while the line mode is set, so the
+  // deselected input of the upd_* select is quasi-static; this stands behind that
+  // path's crossing entry and its max-delay bound
+  always @(posedge port_clk) begin
+    port_line_mode_q <= port_line_mode;
+    bypass_data_last_q <= bypass_data_q;
+    if (port_rst_n && port_reset_seen && port_line_mode && port_line_mode_q) begin
+      assert (!bypass_valid_q && !skid_valid_q && bypass_data_q == bypass_data_last_q);
+    end
+  end
 
 endmodule

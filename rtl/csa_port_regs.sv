@@ -103,8 +103,9 @@ module csa_port_regs
         ack_q <= 1'b1;
         rdata_q <= port_rdata_q;
 
-        // Add the crossing FIFO's read side and the output register to BUFFER_EMPTY
+        // Add the crossing FIFO's read side and the output register to FLUSH_BUSY and BUFFER_EMPTY
         if (hold_addr_q == REG_FLUSH) begin
+          rdata_q[0] <= port_rdata_q[0] || !core_empty;
           rdata_q[1] <= port_rdata_q[1] && core_empty;
         end
         waiting_q <= 1'b0;
