@@ -80,4 +80,12 @@ statement of work alone (CR-1 to CR-8).
    "CR-5","Views of the partition written after its tree hide the 49 ps of FF hold from its output registers into T1 that flat timing found.","minor","The top times and balances on the routed partition's views, each corner written by an OpenSTA run of its own, and flat timing judges the boundary.","flat timing at FF of ``upd_*`` into T1 in both functional modes"
    "CR-6","A core reset that lands during a ``tm_clk`` high phase cuts a ``port_clk`` pulse short, against the rule that no pulse is shorter than half a ``core_clk`` period.","minor","The rule is stated for switches, and the reset case and why it is harmless are stated in the specification.","specification (argued from the reset order, not simulated)"
    "CR-7","A clone wired to another gate's enable would go unseen if the comparison ran before the clock stage.","minor","Clones copy CLK, ENA and SE from their source gate, and only gates on a tree root that drive registers are cloned.","sign-off equiv and rtl on the routed partition of port-r5 (both pass with 206 clones)"
-   "CR-8","In line-locked mode the bypass register on ``tm_clk`` drives the deselected input of the ``upd_*`` select into T1 on ``core_clk``, a crossing that the crossings table does not list.","minor","Listed as quasi-static, since the select changes only inside a switch, after the drain and with ``upd_valid`` masked.","sign-off crossings in line_locked, and an assertion that the bypass register holds while the crossing FIFO path is selected (not yet written)"
+   "CR-8","In line-locked mode the bypass register on ``tm_clk`` drives the deselected input of the ``upd_*`` select into T1 on ``core_clk``, a crossing that the crossings table does not list.","minor","Listed as quasi-static, since the select changes only inside a switch, after the drain and with ``upd_valid`` masked.","sign-off crossings in line_locked, and the egress assertion that the bypass and skid registers hold while the line mode is set (SR-2)"
+
+.. csv-table:: Findings of the review of the egress skid register
+   :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 6, 40, 9, 30, 25
+
+   "SR-1","In line-locked mode with ``upd_ready`` low, the last update of a flush waits in the core-side output register while ``FLUSH`` reads ``FLUSH_BUSY`` = 0 and ``BUFFER_EMPTY`` = 1, and a port reset given then loses it.","serious","``BUFFER_EMPTY`` also needs Match, Accumulate, the eviction queue, the egress registers, the crossing FIFO and the output register empty, and ``FLUSH_BUSY`` covers the FIFO's read side and the output register.","planned: testbench case with ``fc_ready`` low through the flush in line-locked mode, seen to fail on the RTL before the fix"
+   "SR-2","In line-locked mode the bypass data register loads the eviction queue's head with every update, so the deselected input of the ``upd_*`` select toggles on ``tm_clk`` and the hold that CR-8 relies on is false.","minor","The bypass data register loads only on a fabric-locked pop or from the skid register, the same function in fabric-locked mode.","assertion in the egress that the bypass and skid registers hold while the line mode is set. With the old load condition it fails seven of the partition's bench runs, among them test=line_locked and test=switch."
+   "SR-3","The skid register worked cycle by cycle with ``upd_ready`` low for one and for many cycles with the queue full, misses in pairs at half hits, a clock switch, and a port or core reset while it holds an update.","minor","None needed. Order is kept, nothing is lost or repeated, and the stall sum keeps the queue within its 4 places.","testbench runs test=workload (paired misses, 2.0 events per port cycle), test=limits and test=switch; no run holds a skid update through a reset"

@@ -328,9 +328,9 @@ waits for ``INIT_DONE``.
 
 Unmapped indexes answer from the core side (read 0, OKAY), even while the port
 side is in reset. ``BUFFER_EMPTY`` is 1 when the coalescing buffer, the eviction
-queue, the crossing FIFO and the egress register are all empty, that is, when
+queue, the crossing FIFO and the egress registers are all empty, that is, when
 everything the partition has taken has been sent to the top. The core side
-adds the state of the FIFO's read side and of the egress register to the port
+adds the state of the FIFO's read side and of the output register to the port
 side's answer, so the bit never reads 1 while an update is still held. A write of
 ``CLK_SEL`` while ``SWITCH_BUSY`` is 1 is ignored, and a write of the value
 already selected starts no switch. The flush timer evicts the longest-held
@@ -393,7 +393,7 @@ Clock switch
 You request a switch by writing ``CLK_SEL``. Stop the TM before the write, and
 restart it only after ``SWITCH_BUSY`` reads 0. The partition stops returning
 credits and holds its flush timer. Updates already in the partition keep flowing
-on ``upd_*`` until every stage from the beat register to the egress register has
+on ``upd_*`` until every stage from the beat register to the egress registers has
 been empty, and ``tm_credit`` low, for one cycle. Only then is ``upd_valid``
 held low, the running source closed and the other opened, and the egress select
 changed. Each ``port_clk`` pulse is a whole pulse of one source. No update is

@@ -32,7 +32,8 @@ The model leaves out the following:
 * signed deltas and the 29-bit range (the overflow path is reached at a sum of 2),
 * the per-TC totals and the event counter,
 * the flush command (the timer, which picks the oldest valid entry, covers its messages),
-* the clock crossing itself (a FIFO entry is seen by the top at once, and the switch is atomic once its condition holds).
+* the clock crossing itself (a FIFO entry is seen by the top at once, and the switch is atomic once its condition holds),
+* the egress skid register, which keeps order like one more place of the eviction queue.
 
 Bank pipeline
 -------------

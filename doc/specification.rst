@@ -73,8 +73,9 @@ Egress
    ``upd_*``. A skid register behind it takes the queue's head while
    ``upd_ready`` holds the bypass register, and the queue pops whenever the skid
    register is empty. The pop thus depends on registers alone, and ``upd_ready``
-   reaches only the bypass and skid registers. The output select changes only
-   inside a clock switch.
+   reaches only the bypass and skid registers. In line-locked mode the queue
+   pops into the FIFO alone, so the bypass and skid registers hold. The output
+   select changes only inside a clock switch.
 
 Top pipeline
 ------------
@@ -338,14 +339,18 @@ one capture.
    Reset inputs                       asynchronous          ``csa_reset_sync`` in each domain       941 ps
    ``upd_*`` in fabric-locked mode    port_clk, core_clk    Synchronous, timed at 941 ps            skew
    Bypass path in line-locked mode    port_clk, core_clk    Quasi-static, deselected                none
+   ``upd_ready`` in line-locked mode  core_clk, port_clk    Quasi-static, bypass and skid held      941 ps
    ================================== ===================== ======================================= =======
 
 In line-locked mode the bypass registers run on ``port_clk`` from ``tm_clk``
 and still drive the deselected input of the ``upd_*`` select, whose output the
 T1 registers capture on ``core_clk``. The select changes only inside a clock
-switch, after the drain and with ``upd_valid`` masked, so no value crosses on
-that path. The top disables the ``tm_clk`` arcs to ``upd_*`` in that mode for
-this reason.
+switch, after the drain and with ``upd_valid`` masked, and the bypass and skid
+registers hold in that mode, so no value crosses on that path. An assertion in
+the egress checks in every testbench run that both registers hold while the
+line mode is set. The top disables the ``tm_clk`` arcs to ``upd_*`` in that mode
+for this reason. ``upd_ready`` still reaches the same registers on ``tm_clk``
+without effect, and its bound of one core period keeps that path short.
 
 In fabric-locked mode ``port_clk`` is generated from ``core_clk``, so the
 partition's crossings then run inside one clock, and their false hold paths need
@@ -378,9 +383,9 @@ transfer while the logic behind it is in reset or initializing.
    ``core_rst_n``    Resets the top, the register file, the core side of the AHB bridge and every
                      partition's core and port sides, and with them every attached TM. Returns
                      every partition to ``core_clk``. Starts bank initialization at release.
-   ``port_rst_n[i]`` Resets partition i's receiver, coalescing buffer, totals, eviction queue and
-                     both sides of its crossing FIFO, and its TM. Other partitions and the banks
-                     go on.
+   ``port_rst_n[i]`` Resets partition i's receiver, coalescing buffer, totals, eviction queue,
+                     egress registers and both sides of its crossing FIFO, and its TM. Other
+                     partitions and the banks go on.
    ``hresetn``       Resets the AHB slave and the hclk side of the bridge. The core side drops an
                      access in flight through a synchronized copy, and a partition whose answer
                      it was waiting for is marked stale.
