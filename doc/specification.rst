@@ -435,7 +435,7 @@ Each partition has 2 chains and the top 2, 18 in all, on ``scan_in[17:0]`` and
 ``scan_out[17:0]``. They are stitched by location after global placement, and the
 RTL ties ``scan_out`` low until then. Every chain takes the registers of one
 functional clock, so that no functional path joins two clocks through a chain. A
-partition's chain 0 therefore holds its 4,096 ``port_clk`` registers and chain 1
+partition's chain 0 therefore holds its 4,138 ``port_clk`` registers and chain 1
 its 135 core-side registers, and the top's chain 16 holds 9,752 ``core_clk``
 registers and chain 17 the 137 ``hclk`` registers. The clock switch's control
 registers and the reset synchronizers have asynchronous resets, and ASAP7 has
