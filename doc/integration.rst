@@ -367,7 +367,7 @@ only in that state.
    Chain (``scan_in`` to            Registers                     Length   Polarity
    ``scan_out``)
    ================================ ============================= ======== ==========
-   2i, i = 0 to 7                   partition i, ``port_clk``     4,096    true
+   2i, i = 0 to 7                   partition i, ``port_clk``     4,138    true
    2i + 1, i = 0 to 7               partition i, core side        135      inverted
    16                               top, ``core_clk``             9,752    true
    17                               top, ``hclk``                 137      inverted
