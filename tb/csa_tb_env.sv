@@ -2113,6 +2113,137 @@ package csa_tb_env;
       random_traffic(100, -300, 2000);
       drain("after port resets");
       probe_some(3);
+      held_update_reset();
+    endtask
+
+    // Partition 6 runs line-locked with fc_ready low, after partition 2 has
+    // filled the record path of one bank. Single updates to that bank are
+    // flushed one at a time, and partition 6 is reset alone each time FLUSH
+    // reads FLUSH_BUSY = 0 and BUFFER_EMPTY = 1, as the interface allows. The
+    // top soon takes no more, so an update stays in the partition, and
+    // BUFFER_EMPTY must then read 0 until fc_ready rises. No update may be lost.
+    task held_update_reset();
+      localparam int HELD_PORT = 6;
+      localparam int FILL_PORT = 2;
+      localparam int FILL_EVENTS = 32;
+      localparam int STEP_LIMIT = 24;
+      localparam int HOLD_READS = 8;
+      int bank;
+      int stepped [$];
+      int lost;
+      int polls;
+      bit held;
+      logic [31:0] data;
+
+      bank = $urandom_range(BANKS - 1);
+      note($sformatf("port_reset: partition %0d line-locked, flushed and reset with fc_ready low and bank %0d backed up",
+                     HELD_PORT, bank));
+      if (!tm_line[HELD_PORT]) switch_clock(HELD_PORT, 1);
+      set_thresholds(1, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX, OCC_MAX);
+      reserved.delete();
+      fc_mode = FC_LOW;
+
+      // Fill the bank's record path from another partition
+      for (int k = 0; k < FILL_EVENTS; k += 2) begin
+        int first;
+        int second;
+        first = take_fresh(bank);
+        second = take_fresh(bank);
+        tm_queue[FILL_PORT].push_back(two_events(first, pick_delta(100, 900), second, pick_delta(100, 900)));
+      end
+      wait_sent(FILL_PORT);
+      wait_port_credits(FILL_PORT);
+      accept_flush(FILL_PORT);
+      port_write(FILL_PORT, REG_FLUSH, 32'h1);
+      wait_core(100);
+
+      // Send one update at a time, resetting the partition after each flush that reads empty
+      held = 0;
+      for (int step = 0; step < STEP_LIMIT && !held; step++) begin
+        int voq;
+        voq = take_fresh(bank);
+        stepped.push_back(voq);
+        tm_queue[HELD_PORT].push_back(one_event(voq, pick_delta(100, 900)));
+        wait_sent(HELD_PORT);
+        wait_port_credits(HELD_PORT);
+        accept_flush(HELD_PORT);
+        port_write(HELD_PORT, REG_FLUSH, 32'h1);
+
+        // Read FLUSH until it reads empty, or take the update as held
+        polls = 0;
+        do begin
+          port_read(HELD_PORT, REG_FLUSH, data);
+          polls++;
+        end while (data[1:0] != 2'b10 && polls < HOLD_READS);
+        if (data[1:0] == 2'b10) begin
+          note($sformatf("port_reset: update %0d left partition %0d, FLUSH empty after %0d reads, port reset", step, HELD_PORT,
+                         polls));
+          reset_port_alone(HELD_PORT);
+        end else begin
+          held = 1;
+          note($sformatf("port_reset: update %0d held in partition %0d, FLUSH reads 0x%0x after %0d reads", step, HELD_PORT,
+                         data[1:0], polls));
+        end
+      end
+
+      // Release fc_ready, then reset once FLUSH reads empty
+      fc_mode = FC_ALWAYS;
+      polls = 0;
+      do begin
+        port_read(HELD_PORT, REG_FLUSH, data);
+        polls++;
+      end while (data[1:0] != 2'b10 && polls < 40);
+      expect_equal($sformatf("partition %0d FLUSH once fc_ready is high", HELD_PORT), data[1:0], 2'b10);
+      reset_port_alone(HELD_PORT);
+
+      // Check that every update reached its entry
+      polls = 0;
+      while (pending_records() > 0 && polls < 200) begin
+        wait_core(8);
+        polls++;
+      end
+      lost = 0;
+      foreach (stepped[n]) begin
+        check_count++;
+        if (seen_level[stepped[n]] != level[stepped[n]]) begin
+          lost++;
+          if (lost <= 3) fail($sformatf("VOQ 0x%03x has no record of update %0d, lost to a port reset after FLUSH read empty",
+                                        stepped[n], n));
+        end
+      end
+      if (lost > 0) fail($sformatf("partition %0d: %0d of %0d updates lost to port resets given when FLUSH read BUFFER_EMPTY = 1",
+                                   HELD_PORT, lost, stepped.size()));
+      else note($sformatf("port_reset: all %0d updates of partition %0d reached bank %0d", stepped.size(), HELD_PORT, bank));
+      check_count++;
+      if (!held) fail($sformatf("partition %0d: FLUSH read BUFFER_EMPTY = 1 after each of %0d single updates with fc_ready low",
+                                HELD_PORT, STEP_LIMIT));
+      drain("held update");
+      probe_check(stepped[0]);
+      probe_check(stepped[stepped.size() - 1]);
+    endtask
+
+    // Wait for one TM's credits after a port reset or a batch of beats
+    task wait_port_credits(input int port);
+      int polls;
+      polls = 0;
+      while ((!tm_ready[port] || tm_credits[port] != BEAT_CREDITS) && polls < 200) begin
+        wait_core(4);
+        polls++;
+      end
+      check_count++;
+      if (!tm_ready[port] || tm_credits[port] != BEAT_CREDITS)
+        fail($sformatf("tm%0d holds %0d credits, expected %0d", port, tm_credits[port], BEAT_CREDITS));
+    endtask
+
+    // Reset one partition alone for the minimum length
+    task reset_port_alone(input int port);
+      port_rst_n[port] = 1'b0;
+      ->pins_changed;
+      port_reset_model(port, 1);
+      #(RESET_NS);
+      port_rst_n[port] = 1'b1;
+      ->pins_changed;
+      wait_port_credits(port);
     endtask
 
     // Resets together, at minimum length, from random states
