@@ -86,6 +86,6 @@ statement of work alone (CR-1 to CR-8).
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 6, 40, 9, 30, 25
 
-   "SR-1","In line-locked mode with ``upd_ready`` low, the last update of a flush waits in the core-side output register while ``FLUSH`` reads ``FLUSH_BUSY`` = 0 and ``BUFFER_EMPTY`` = 1, and a port reset given then loses it.","serious","``BUFFER_EMPTY`` also needs Match, Accumulate, the eviction queue, the egress registers, the crossing FIFO and the output register empty, and ``FLUSH_BUSY`` covers the FIFO's read side and the output register.","planned: testbench case with ``fc_ready`` low through the flush in line-locked mode, seen to fail on the RTL before the fix"
+   "SR-1","In line-locked mode with ``upd_ready`` low, the last update of a flush waits in the core-side output register while ``FLUSH`` reads ``FLUSH_BUSY`` = 0 and ``BUFFER_EMPTY`` = 1, and a port reset given then loses it.","serious","``BUFFER_EMPTY`` also needs Match, Accumulate, the eviction queue, the egress registers, the crossing FIFO and the output register empty, and ``FLUSH_BUSY`` covers the FIFO's read side and the output register.","testbench run test=port_reset (partition 6 line-locked, ``fc_ready`` low, port reset on each empty ``FLUSH``). On the RTL before the fix it fails with 19 of 24 updates lost."
    "SR-2","In line-locked mode the bypass data register loads the eviction queue's head with every update, so the deselected input of the ``upd_*`` select toggles on ``tm_clk`` and the hold that CR-8 relies on is false.","minor","The bypass data register loads only on a fabric-locked pop or from the skid register, the same function in fabric-locked mode.","assertion in the egress that the bypass and skid registers hold while the line mode is set. With the old load condition it fails seven of the partition's bench runs, among them test=line_locked and test=switch."
    "SR-3","The skid register worked cycle by cycle with ``upd_ready`` low for one and for many cycles with the queue full, misses in pairs at half hits, a clock switch, and a port or core reset while it holds an update.","minor","None needed. Order is kept, nothing is lost or repeated, and the stall sum keeps the queue within its 4 places.","testbench runs test=workload (paired misses, 2.0 events per port cycle), test=limits and test=switch; no run holds a skid update through a reset"
