@@ -36,3 +36,4 @@ top-r7,2026-12-27,csa_top,final and sign-off (SIGNOFF OPEN: slack open only on f
 top-r7-eco,2026-12-28,csa_top,ECO stage (early-group trim; T1 trim room per corner) on the routed top-r7 and sign-off (SIGNOFF OPEN: slack open only on four tool: rows; clock report over on T1 flops only),+2.1 (sign-off SS),0 (sign-off),+4.7 at FF in fabric-locked mode; +4.2 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),59398.3,63019
 port-r7,2026-12-28,csa_port,three ECO routes and sign-off (SIGNOFF FAIL: routing 12 M5 spacing errors and record; slew and setup fixed by the ECO),+7.7 (sign-off SS),0 (sign-off),+3.4 (sign-off),0,12 (sign-off routing: M5 spacing beside the wide clock distribution),3399.9,21479
 rtl-paired-misses,2026-12-28,csa_port,synthesis only (make synth-csa_port on c0b5c2d; before: 20334 cells and 2908.6 um2),not run,not run,not run,not run,not run,2922.1,20376
+rtl-flush-status,2026-12-28,csa_port,synthesis in the flow (de30d52; before: 20376 cells and 2922.1 um2),not run,not run,not run,not run,not run,2920.5,20428
