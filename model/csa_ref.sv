@@ -265,9 +265,11 @@ package csa_ref;
   endfunction
 
   // Start a new interval after every update has been applied
+  // Keep an entry that is only bounded loose until a probe or a core reset makes
+  // it exact again, because the bank may hold a different occupancy.
   function automatic void settle();
     for (int v = 0; v < VOQS; v++) begin
-      source[v] = SOURCE_NONE;
+      source[v] = uncertain[v] ? SOURCE_MANY : SOURCE_NONE;
       base[v] = occupancy[v];
       rise[v] = 0;
       fall[v] = 0;

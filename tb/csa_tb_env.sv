@@ -1995,7 +1995,8 @@ package csa_tb_env;
       probe_some(3);
 
       // Reset one partition in mid-traffic. The others stay exact, and its entries
-      // lose at most what it held.
+      // lose at most what it held. Every entry of its pool is probed, so that the
+      // traffic after the reset is checked exactly on all of them.
       note("port_reset: port_rst_n[5] alone in mid-traffic");
       make_pool(5, 60, pool);
       foreach (pool[k]) event_log[pool[k]].delete();
@@ -2026,7 +2027,7 @@ package csa_tb_env;
       port_rst_n[5] = 1'b1;
       ->pins_changed;
       drain("after mid-traffic port reset");
-      for (int k = 0; k < 12; k++) begin
+      foreach (pool[k]) begin
         longint value;
         int value_level;
         bit found;
