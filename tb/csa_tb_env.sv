@@ -2122,7 +2122,8 @@ package csa_tb_env;
     // flushed one at a time, and partition 6 is reset alone each time FLUSH
     // reads FLUSH_BUSY = 0 and BUFFER_EMPTY = 1, as the interface allows. The
     // top soon takes no more, so an update stays in the partition, and
-    // BUFFER_EMPTY must then read 0 until fc_ready rises. No update may be lost.
+    // FLUSH must then read FLUSH_BUSY = 1 and BUFFER_EMPTY = 0 until fc_ready
+    // rises. No update may be lost.
     task held_update_reset();
       localparam int HELD_PORT = 6;
       localparam int FILL_PORT = 2;
@@ -2133,7 +2134,9 @@ package csa_tb_env;
       int stepped [$];
       int lost;
       int polls;
+      int wrong;
       bit held;
+      logic [1:0] reads [$];
       logic [31:0] data;
 
       bank = $urandom_range(BANKS - 1);
@@ -2160,6 +2163,7 @@ package csa_tb_env;
 
       // Send one update at a time, resetting the partition after each flush that reads empty
       held = 0;
+      wrong = 0;
       for (int step = 0; step < STEP_LIMIT && !held; step++) begin
         int voq;
         voq = take_fresh(bank);
@@ -2172,8 +2176,10 @@ package csa_tb_env;
 
         // Read FLUSH until it reads empty, or take the update as held
         polls = 0;
+        reads.delete();
         do begin
           port_read(HELD_PORT, REG_FLUSH, data);
+          reads.push_back(data[1:0]);
           polls++;
         end while (data[1:0] != 2'b10 && polls < HOLD_READS);
         if (data[1:0] == 2'b10) begin
@@ -2185,7 +2191,32 @@ package csa_tb_env;
           note($sformatf("port_reset: update %0d held in partition %0d, FLUSH reads 0x%0x after %0d reads", step, HELD_PORT,
                          data[1:0], polls));
         end
+
+        // Check the reads. BUFFER_EMPTY = 0 means that the update is still in the
+        // partition, and a held update never left it, so each such read needs FLUSH_BUSY.
+        foreach (reads[n]) begin
+          check_count++;
+          if (reads[n] == 2'b00 || (held && reads[n] != 2'b01)) begin
+            wrong++;
+            if (wrong <= 3) fail($sformatf("partition %0d FLUSH read %0d of update %0d is 0x%0x while it is held, expected 0x1",
+                                           HELD_PORT, n + 1, step, reads[n]));
+          end
+        end
       end
+
+      // Read FLUSH again while fc_ready stays low and the held record is still due
+      for (int n = 0; held && n < HOLD_READS && expected[stepped[stepped.size() - 1]].size() > 0; n++) begin
+        port_read(HELD_PORT, REG_FLUSH, data);
+        check_count++;
+        if (data[1:0] != 2'b01) begin
+          wrong++;
+          if (wrong <= 3) fail($sformatf("partition %0d FLUSH reads 0x%0x with the update held and fc_ready low, expected 0x1",
+                                         HELD_PORT, data[1:0]));
+        end
+      end
+      if (wrong > 0) fail($sformatf("partition %0d: %0d FLUSH reads without FLUSH_BUSY = 1 and BUFFER_EMPTY = 0 while an update was held",
+                                    HELD_PORT, wrong));
+      else if (held) note($sformatf("port_reset: FLUSH read 0x1 on every read of the held update of partition %0d", HELD_PORT));
 
       // Release fc_ready, then reset once FLUSH reads empty
       fc_mode = FC_ALWAYS;
