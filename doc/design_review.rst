@@ -17,7 +17,7 @@ were reviewed the same way from the specification alone (third table).
    "DR-4","With bank = ``voq[3:0]``, one traffic class uses two banks and each partition falls to 0.5 events per cycle.","serious","Bank ``device[3:0] ^ {tc, 1'b0}``.","testbench run test=workload (one TC, 2.0 events per port cycle and 8.0 updates per core cycle)"
    "DR-5","A registered SRAM write moves the write to T8, and the operation three behind reads stale data.","minor","Write stays at the end of T7.","testbench run test=hazards (3 cycles apart)"
    "DR-6","Loading the forward register from the adder puts a second mux in the one-cycle loop.","minor","SRAM-or-forward choice made in T5.","sign-off timing of the routed top at SS (top-r3). No T6 loop path misses, and the T7 threshold compares into ``new_record_valid`` miss by up to 60.4 ps."
-   "DR-7","A credit pulse held while ``port_clk`` stops is counted four times, and a pulse in the first cycle after reset reaches a TM still in reset.","serious","Owed credits counted, returned 16 cycles after reset, none during a switch.","testbench runs test=switch and test=port_reset (resets a cycle apart), credits counted by the TM model"
+   "DR-7","A credit pulse held while ``port_clk`` stops is counted four times, and a pulse in the first cycle after reset reaches a TM still in reset.","serious","Owed credits counted, returned 16 cycles after reset, none during a switch.","testbench runs test=switch and test=port_reset (resets a cycle apart, each partition reset alone while its credit pulse is high), credits counted by the TM model"
    "DR-8","``tm_clk`` stops in line-locked mode, the partition never answers and AHB hangs.","serious","Core reset clears both enables, core-side select, 64-cycle time-out.","testbench run test=stall (stopped ``tm_clk``, ERROR, core reset, resume)"
    "DR-9","A port reset in mid-traffic drops buffered deltas, and the shared occupancy never recovers.","serious","Port reset alone only after drain and flush, offset stated.","testbench run test=port_reset (exact after drain, stated offset in mid-traffic)"
    "DR-10","Disabling the unselected source's arcs removes live ``core_clk`` arcs in line-locked mode.","serious","Arcs disabled by pin group per mode.","flat timing across the hierarchy (``make flat-timing``) on the routed netlists of top-r3 and port-r3, in all three modes at SS and FF. It finds -49.1 ps of hold at FF from the partitions' output registers into the top's capture flops, which the hierarchical sign-off does not see (run top-r3)."

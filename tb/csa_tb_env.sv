@@ -1989,6 +1989,37 @@ package csa_tb_env;
         after_port_release($sformatf("port_rst_n[%0d] release", p), p);
         wait_credits($sformatf("after port_rst_n[%0d]", p));
       end
+
+      // Reset each partition alone while it returns a credit. The beats carry
+      // zero deltas, so the banks stay exact whatever the reset discards.
+      for (int p = 0; p < PORTS; p++) begin
+        longint first_beat;
+        int polls;
+        note($sformatf("port_reset: port_rst_n[%0d] alone with a credit pulse high", p));
+        make_pool(p, 16, pool);
+        queue_random(p, 40, pool, 0, 0, 0);
+        first_beat = tm_beats[p];
+        polls = 0;
+        do begin
+          @(core_tick);
+          #0.2;
+          polls++;
+        end while ((tm_beats[p] < first_beat + 12 || !tm_credit_now[p]) && polls < 200);
+        check_count++;
+        if (!tm_credit_now[p]) fail($sformatf("tm%0d_credit never high while its beats flow", p));
+        port_rst_n[p] = 1'b0;
+        ->pins_changed;
+        port_reset_model(p, 1);
+
+        // Check the credit at once, before any port_clk edge
+        #0.05;
+        check_count++;
+        if (tm_credit_now[p]) fail($sformatf("tm%0d_credit still high 50 ps after port_rst_n[%0d] fell", p, p));
+        #(RESET_NS);
+        port_rst_n[p] = 1'b1;
+        ->pins_changed;
+        wait_credits($sformatf("after port_rst_n[%0d] with credits in flight", p));
+      end
       check_counters(3, 1);
       random_traffic(150, -300, 2000);
       drain("after drained port reset");

@@ -13,6 +13,7 @@ package csa_tb_pkg;
   logic hresetn = 1'b0;
   bit tm_clk_run = 1;
   logic fc_valid_now = 1'b0;
+  logic tm_credit_now [PORTS];
   event pins_changed;
   event core_tick;
   event hclk_tick;

@@ -21,6 +21,9 @@ module csa_tb_tm #(
 
   initial tm_data = '0;
 
+  // Show the credit pin to the test steps
+  always @(tm_credit) tm_credit_now[PORT] = tm_credit;
+
   // Run on the clock that the partition's port_clk follows
   always @(negedge core_clk) if (!tm_line[PORT]) step();
   always @(negedge tm_clk) if (tm_line[PORT]) step();

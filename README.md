@@ -146,11 +146,11 @@ Open, each with its figure in `signoff/pending`:
 ## Known weaknesses
 
 - Mutants: on the RTL of the paired-miss fix (commit `c0b5c2d`) the default draw of the top's mutants
-  catches 29 of 30 and 18 of 20 control mutants, and the second draw (`--seed 2`) 28 of 30 and 19 of 20; the
-  fix changed the drawn sets. Two survivors are new and not yet compared at the ports: m19_seed1 changes
-  `upd_voq` and `upd_delta` only while `upd_valid` is 0, and m22_seed2 (the reset of `stage2_q` lost in
-  u_port1's port-side reset synchronizer, so u_port1 runs on through a port reset) is a gap of the
-  testbench, which has no check of a port reset yet. On the RTL before it, the default draw caught 30 of 30
+  catches 29 of 30 and 18 of 20 control mutants, and the second draw (`--seed 2`) 29 of 30 and 19 of 20; the
+  fix changed the drawn sets. Of the two new survivors, m22_seed2 (the asynchronous reset of `stage2_q` lost
+  in u_port1's port-side reset synchronizer) is now caught by the port_reset run, which resets each partition
+  alone while its credit pulse is high and expects `tm<i>_credit` at 0 at once. m19_seed1 changes `upd_voq`
+  and `upd_delta` only while `upd_valid` is 0, and no output in the 12 runs. On the RTL before it, the default draw caught 30 of 30
   and 18 of 20 and the second draw 29 of 30 and 19 of 20. Each older survivor was run beside the design over the 12 bench
   runs, and every output port compared at every clock edge (`make mutant-compare`, tests/mutant_compare).
   Survivors 90 (default draw) and 16 (second draw) change no output: 90 needs a second request toward a

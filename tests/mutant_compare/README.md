@@ -30,8 +30,8 @@ Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Eac
 | m98_seed1 | `csa_port_regs.sv:172`, hold of `port_ack_q` lost in u_port6 | `ahb_rdata` differs in every run, in no valid sample | free by the specification |
 | m102_seed2 | `csa_port_regs.sv:172`, `request_port` stuck at 0 in `!request_port` in u_port4 | as m98_seed1 | free by the specification |
 | m16_seed2 | `csa_switch_ctrl.sv:51`, `core_empty` stuck at 1 in `drained_core && core_empty` in u_port4 | no output differs in 12 runs | one cycle of latency, free |
-| m19_seed1 | `csa_port_egress.sv:65`, `skid_valid_q` stuck at 1 in the bypass register's load enable in u_port1 | not run | free by the specification, unconfirmed |
-| m22_seed2 | `csa_reset_sync.sv:16`, the reset of `stage2_q` lost in u_port1's port-side synchronizer | not run | open |
+| m19_seed1 | `csa_port_egress.sv:65`, `skid_valid_q` stuck at 1 in the bypass register's load enable in u_port1 | no output differs in 12 runs | free by the specification |
+| m22_seed2 | `csa_reset_sync.sv:16`, the asynchronous reset of `stage2_q` lost in u_port1's port-side synchronizer | `tm1_credit` differs in every run, first in the core reset at its start | observable, testbench extended |
 
 m90_seed1 reloads the held register access on every `csr_req`, also while an access waits for the port side. The top never sends a request then, since it has at most one request outstanding toward a partition, and after a time-out it sends that partition nothing until the late `csr_ack`, which the partition raises on the edge that clears its wait (Mahaleb-CSA interface, Register port of a partition and Where requests meet). The comparison finds no differing sample.
 
@@ -39,7 +39,11 @@ m98_seed1 and m102_seed2 are one fault in two partitions: both leave the next `p
 
 m16_seed2 ends the drain one core cycle after the egress register empties instead of two, when the drained flag of the port side has come back while the last update still waited there. The exit still needs the egress register and the FIFO empty in its own cycle and the drained flag in two, so no update is lost or repeated, and only the end of the switch, the owed credits and `SWITCH_BUSY` come one cycle earlier, for which the specification gives no cycle count (Mahaleb-CSA interface, Clock switch). The comparison finds no differing sample, since no testbench run holds an update in the egress register of u_port4 until its drained flag returns.
 
-m19_seed1 and m22_seed2 appeared when the egress gained its skid register, which added mutants to the draw and renumbered the others, so m16_seed2 now stands as survivor 15 of the second draw. m19_seed1 lets the bypass register load when neither the skid register nor the eviction queue holds an update. It changes `upd_voq` and `upd_delta` of u_port1 only while `upd_valid` is 0, which the specification leaves free (Mahaleb-CSA interface, Updates from a partition), and the T1 capture register passes such data on with its valid bit low. m22_seed2 keeps the port side's synchronized reset high while `port_rst_n[1]` is low, so u_port1's port side goes on running through a port reset and is reset for one cycle after its release. No testbench run fails with it. Neither has been compared yet, and m22_seed2 still needs a testbench check.
+m19_seed1 and m22_seed2 appeared when the egress gained its skid register, which added mutants to the draw and renumbered the others, so m16_seed2 now stands as survivor 15 of the second draw. Both rows were corrected before their comparison. The row of m19_seed1 held `||`, which the table can't hold, so it now changes `(skid_valid_q` to `(1'b1` on the same line. The row of m22_seed2 held `stage2_q` at its old value through the reset. Sign-off's mutated netlist cuts only the asynchronous reset of `stage2_q` and keeps its D input, so the row now loads `stage1_q` in the reset branch, and `stage2_q` follows `stage1_q` at the next clock edge as it does there.
+
+m19_seed1 lets the bypass register load when neither the skid register nor the eviction queue holds an update. It changes `upd_voq` and `upd_delta` of u_port1 only while `upd_valid` is 0, which the specification leaves free (Mahaleb-CSA interface, Updates from a partition), and the T1 capture register passes such data on with its valid bit low. The comparison finds no differing sample in the 12 runs.
+
+m22_seed2 lets u_port1's port side enter reset only at the first `port_clk` edge after its reset input falls. Until that edge `tm1_credit` shows the credit register, which the design masks at once. A core reset stops `port_clk`, so a credit that was high when `core_rst_n` fell stays high until the clock returns after the release. The comparison finds `tm1_credit` differing in all 12 runs (81 to 581 samples in each), first in the core reset at the start of each run, where the random start leaves the credit register at 1. A port reset must keep `tm<i>_credit` at 0 for its whole length (Mahaleb-CSA interface, Resets). The port_reset run now resets each partition alone in a cycle where its credit pulse is high, with beats still flowing, and fails when `tm<i>_credit` reads 1 50 ps after `port_rst_n[i]` falls. The beats carry zero deltas, so the banks stay exact whatever the reset discards. The design passes that run. Sign-off's second draw now catches the mutant in it, first with `BENCH FAIL tm1_credit still high 50 ps after port_rst_n[1] fell`, and gives 29 of 30 and 19 of 20. For a core reset the interface says only that no credit pulse reaches a TM still in reset (TM bus and credits), and the testbench does not check `tm<i>_credit` there.
 
 A testbench check of the register port's four-phase handshake (the acknowledge held while the request is up,
 and the read data held while the acknowledge is up) failed every run of m98_seed1 and m102_seed2 in RTL
