@@ -42,6 +42,12 @@ set leaf_driver_masters {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t
 set leaf_sizing_rounds 2
 set leaf_delay_threshold_ps 7
 
+# Slew bound on a leaf's registers at SS, on placement wires
+# An ICGx1 clone of 7 registers spread over 14 um read 67 ps at TT and 98 ps at SS once routed, against the
+# clock slew limit of 60 ps at TT (port-r8). SS reads about 1.47 times TT, so 60 ps at TT is 88 ps at SS, and
+# the bound leaves room for the routed wire.
+set leaf_slew_limit_ps 70
+
 # Halve clusters until they fit
 proc split_cluster {members max_count max_span} {
   set xs [lmap member $members {lindex $member 1}]
@@ -397,18 +403,43 @@ proc mean_pin_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
 }
 
+proc worst_pin_slew {pins} {
+  # Bring the timing up to date first, since reading a vertex's slew does not
+  get_property [lindex $pins 0] arrival_max_rise
+  set worst 0.0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
+    }
+  }
+  return $worst
+}
+
 # Find the size that brings a leaf's registers nearest a target, and how far off they are
+# Sizes over the slew bound are skipped, and where every size is over, the one with the least slew is kept.
 proc best_leaf_size {inst masters pins target} {
   set best ""
+  set sharpest ""
   foreach master $masters {
     resize_clock_cell $inst $master
     set error [expr {[mean_pin_arrival $pins] - $target}]
+    set slew [worst_pin_slew $pins]
+    if {$sharpest eq "" || $slew < [lindex $sharpest 2]} {
+      set sharpest [list $master $error $slew]
+    }
+    if {$slew > $::leaf_slew_limit_ps} {
+      continue
+    }
     if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-      set best [list $master $error]
+      set best [list $master $error $slew]
     }
   }
+  if {$best eq ""} {
+    set best $sharpest
+  }
   resize_clock_cell $inst [lindex $best 0]
-  return $best
+  return [lrange $best 0 1]
 }
 
 # Give each leaf the size that brings its registers nearest the mean of all registers
@@ -463,8 +494,9 @@ proc size_leaves_to_mean {round} {
       set worst [expr {max($worst, abs($error))}]
     }
   }
-  puts [format "Leaf sizing round %d: %d leaves to %.1f ps, %d resized, %d delayed, worst leaf %.1f ps off" \
-    $round [llength $leaves] $target $swaps [llength $early] $worst]
+  set worst_slew [tcl::mathfunc::max {*}[lmap leaf $leaves {worst_pin_slew [lindex $leaf 2]}]]
+  puts [format "Leaf sizing round %d: %d leaves to %.1f ps, %d resized, %d delayed, worst leaf %.1f ps off, worst slew %.1f ps" \
+    $round [llength $leaves] $target $swaps [llength $early] $worst $worst_slew]
 }
 
 # Give each buffer that drives leaves the size that brings its output nearest the mean of all of them

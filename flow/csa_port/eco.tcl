@@ -15,5 +15,8 @@ set eco_slew_limit_ps 320
 set eco_slew_margin_pct 10
 set eco_slew_buffer BUFx6f_ASAP7_75t_R
 
+# Route the wide clock distribution again with the touched nets
+set eco_reroute_ndr_nets 1
+
 # Router pass limit
 set eco_drt_end_iter 10

@@ -104,6 +104,18 @@ foreach inst [$block_db getInsts] {
     }
   }
 }
+
+# Route the nets with a non-default rule again too, where a block asks for it
+# The router reads an existing wire of such a net at the default width, so a net that the ECO routes beside
+# a wide M5 wire of the clock distribution kept only the narrow spacing (port-r8: 3 M5 spacing errors at
+# sign-off, none reported by the router). Routed in the same session, the wide wires keep their spacing.
+if {[info exists eco_reroute_ndr_nets] && $eco_reroute_ndr_nets} {
+  foreach net [$block_db getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 puts "ECO: [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
