@@ -145,32 +145,27 @@ Open, each with its figure in `signoff/pending`:
 
 ## Known weaknesses
 
-- Mutants: on the RTL of the paired-miss fix (commit `c0b5c2d`) the default draw of the top's mutants
-  catches 29 of 30 and 18 of 20 control mutants, and the second draw (`--seed 2`) 29 of 30 and 19 of 20; the
-  fix changed the drawn sets. Of the two new survivors, m22_seed2 (the asynchronous reset of `stage2_q` lost
-  in u_port1's port-side reset synchronizer) is now caught by the port_reset run, which resets each partition
-  alone while its credit pulse is high and expects `tm<i>_credit` at 0 at once. m19_seed1 changes `upd_voq`
-  and `upd_delta` only while `upd_valid` is 0, and no output in the 12 runs. On the RTL before it, the default draw caught 30 of 30
-  and 18 of 20 and the second draw 29 of 30 and 19 of 20. Each older survivor was run beside the design over the 12 bench
-  runs, and every output port compared at every clock edge (`make mutant-compare`, tests/mutant_compare).
-  Survivors 90 (default draw) and 16 (second draw) change no output: 90 needs a second request toward a
-  partition while one waits, which the top never sends, and 16 ends a clock switch's drain one core cycle
-  earlier, which no bench run reaches and the specification leaves free. Survivors 98 and 102 are one fault
-  that makes the port side repeat a register access while the request is up; they change `ahb_rdata` only
-  outside valid read samples. A bench check of the register port's four-phase handshake caught both in RTL
-  simulation but cannot stand, since sign-off's design check fails a bench that reaches inside the design
-  and its mutant runs use a flattened netlist. All four stay listed as misses.
-- The partition's mutants (default draw 26 of 30 and 19 of 20, second draw 29 of 30 and 19 of 20 with the
-  checks below; 26 and 18 before) left 11 survivors over both draws, each compared at the partition's ports (`make mutant-compare-port`; arguments in
-  tests/mutant_compare). Three gained testbench checks: port_m108_seed2 (the stall run now switches a
-  partition toward a stopped `tm_clk` and expects `SWITCH_BUSY` to stay 1), port_m23_seed2 (the limits run
-  now folds past the range in event 0 on odd partitions, which also found the eviction-order fault) and
-  port_m24_seed2 (the limits run folds past the range in both lanes while Match stalls on a full eviction
-  queue). port_m9_seed2 (`upd_valid` falling without a transfer after a core reset) can only be seen in a
-  testbench of the partition alone. port_m27_seed2 is caught by the workload run's new phase of
-  paired misses at half hits, which first showed the design itself at 1.78 events per `port_clk` cycle
-  there (run record rtl-paired-misses). The others change no output, or only cycles or values that
-  the specification leaves free.
+- Mutants: on the RTL of commit `de30d52` the default draw of the top's mutants catches 30 of 30 (2 proved
+  equivalent) and 18 of 20 control mutants, and the second draw (`--seed 2`) 29 of 30 and 19 of 20. The four
+  survivors are three faults, each run beside the design over the 12 bench runs with every output port compared
+  at every clock edge (`make mutant-compare`, tests/mutant_compare). Survivor 90 (default draw) needs a second
+  request toward a partition while one waits, which the top never sends. Survivor 15 (second draw) ends a clock
+  switch's drain one core cycle earlier, which the specification leaves free. Survivors 98 and 102 are one fault
+  that makes the port side repeat a register access while the request is up. They change `ahb_rdata` only
+  outside valid read samples in the bench runs, but a request in the first two cycles after `csr_ack` can get the
+  previous access's data, which the specification does not allow. At the top only an access right after a late
+  `csr_ack` in line-locked mode can meet that window, and no run aims at it, so a better test is owed. All
+  three stay listed as misses.
+- The partition's mutants on `de30d52` (default draw 26 of 30 and 19 of 20 with one set aside, second draw 29 of
+  30 and 19 of 20) leave 7 survivors, all faults that were compared at the partition's ports before
+  (`make mutant-compare-port`; arguments in tests/mutant_compare). Four earlier survivors gained testbench
+  checks and are caught: port_m108_seed2 (a switch toward a stopped `tm_clk` must keep `SWITCH_BUSY` at 1),
+  port_m23_seed2 and port_m24_seed2 (the limits run folds past the 29-bit range in both lanes, also while Match
+  stalls), and port_m27_seed2 (paired misses at half hits in the workload run, which first showed the design at
+  1.78 events per `port_clk` cycle, run record rtl-paired-misses). port_m9_seed2 (`upd_valid` falling without a
+  transfer after a core reset) shows only at the partition's own ports. port_m21_seed1 and port_m97_seed2 are
+  the register-port fault above. The others change no output, or only cycles or values that the
+  specification leaves free.
 - The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2, and
   routing moves the leaves against the placement estimate; the ECO stage's trims correct only by the steps
   that a threshold-voltage swap gives.

@@ -22,28 +22,30 @@ For each run the script prints the first differing sample of each port, with the
 
 ## Survivors
 
-Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw. None of the first four is observed at the ports in a way that the specification fixes, so none of them has a testbench check.
+Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw, and keeps that name when a later draw renumbers it. On the RTL of commit de30d52 the default draw catches 30 of 30 (2 proved equivalent) and 18 of 20 control mutants, and its survivors 90 and 98 are m90_seed1 and m98_seed1. The second draw catches 29 of 30 and 19 of 20, and its survivors 15 and 102 are m16_seed2 and m102_seed2. m19_seed1 and m22_seed2 no longer survive. m90_seed1 and m16_seed2 change nothing that the specification fixes. m98_seed1 and m102_seed2 are one fault, which the specification makes observable and no testbench run catches.
 
 | Mutant | Change | Comparison | Verdict |
 |---|---|---|---|
-| m90_seed1 | `csa_port_regs.sv:114`, `!waiting_q` stuck at 1 in u_port7 | no output differs in 12 runs | not observable |
-| m98_seed1 | `csa_port_regs.sv:172`, hold of `port_ack_q` lost in u_port6 | `ahb_rdata` differs in every run, in no valid sample | free by the specification |
-| m102_seed2 | `csa_port_regs.sv:172`, `request_port` stuck at 0 in `!request_port` in u_port4 | as m98_seed1 | free by the specification |
+| m90_seed1 | `csa_port_regs.sv:121`, `!waiting_q` stuck at 1 in u_port7 | no output differs in 12 runs | not observable |
+| m98_seed1 | `csa_port_regs.sv:180`, kept value of `port_ack_q` stuck at 0 in u_port6 | `ahb_rdata` differs in every run, in no valid sample | observable, no test |
+| m102_seed2 | `csa_port_regs.sv:179`, `request_port` stuck at 0 in `!request_port` in u_port4 | as m98_seed1 | observable, no test |
 | m16_seed2 | `csa_switch_ctrl.sv:51`, `core_empty` stuck at 1 in `drained_core && core_empty` in u_port4 | no output differs in 12 runs | one cycle of latency, free |
-| m19_seed1 | `csa_port_egress.sv:65`, `skid_valid_q` stuck at 1 in the bypass register's load enable in u_port1 | no output differs in 12 runs | free by the specification |
-| m22_seed2 | `csa_reset_sync.sv:16`, the asynchronous reset of `stage2_q` lost in u_port1's port-side synchronizer | `tm1_credit` differs in every run, first in the core reset at its start | observable, testbench extended |
+| m19_seed1 | `csa_port_egress.sv:66`, `skid_valid_q` stuck at 1 in the bypass register's load enable in u_port1 | no output differs in 12 runs | not drawn on de30d52 |
+| m22_seed2 | `csa_reset_sync.sv:16`, the asynchronous reset of `stage2_q` lost in u_port1's port-side synchronizer | `tm1_credit` differs in every run, first in the core reset at its start | caught by the port_reset run |
 
 m90_seed1 reloads the held register access on every `csr_req`, also while an access waits for the port side. The top never sends a request then, since it has at most one request outstanding toward a partition, and after a time-out it sends that partition nothing until the late `csr_ack`, which the partition raises on the edge that clears its wait (Mahaleb-CSA interface, Register port of a partition and Where requests meet). The comparison finds no differing sample.
 
-m98_seed1 and m102_seed2 are one fault in two partitions: both leave the next `port_ack_q` equal to `request_port && !port_ack_q`, so the port side drops its acknowledge after one cycle and repeats the access every second `port_clk` cycle until the request falls. The core side still completes on the first acknowledge, so the ports see only a read sampled two `port_clk` cycles later inside the same access, a write answered with the register's new value, and a flush started again before the first has ended. The specification fixes none of these, because `ahb_rdata` is valid only in the last cycle of an OKAY read (AHB-Lite slave), a register may answer a write with its value from before the write (Register port of a partition), and entries allocated during a flush may stay (Where requests meet); the comparison shows `ahb_rdata` differing only outside valid read samples.
+m98_seed1 and m102_seed2 are one fault in two partitions, and the same one as port_m21_seed1 and port_m97_seed2 below. Sign-off reports survivor 98 of the de30d52 draw at line 180, as `port_ack_q` stuck at 0 in `port_ack_q <= 1'b0;`. Its mutated netlist ANDs the value that `port_ack_q` keeps when neither branch applies (the input of the line-180 multiplexer, ahead of the reset) with the mutant's inverted select, so outside reset the next `port_ack_q` is `request_port && !port_ack_q`. The row adds an `else` that clears `port_ack_q` on that line, which gives the same next value, and so did the older row that replaced the line-179 condition with 1. m102_seed2 reaches the same value through `!request_port` stuck at 1. The port side drops its acknowledge after one `port_clk` cycle and repeats the access every second cycle while the request is up. Inside one access the ports see only a read sampled two `port_clk` cycles later, a write answered with the register's new value, and a flush started again before the first has ended. The specification leaves these free, because `ahb_rdata` is valid only in the last cycle of an OKAY read (AHB-Lite slave), a register may answer a write with its value from before the write (Register port of a partition), and entries allocated during a flush may stay (Where requests meet). On de30d52 the comparison of m98_seed1 finds `ahb_rdata` differing in all 12 runs (194 to 1,355 samples in each), none of them in a valid read cycle.
+
+The fault shows in the next access, however. The acknowledge goes on toggling for about two `port_clk` cycles after the core side has dropped its request, and a request that reaches the core side in that time finds a stale acknowledge. It completes at once with the previous access's read data, and its own access runs only afterwards. The specification allows that request, since no request is outstanding once `csr_ack` has come (Register port of a partition). csa_port_regs alone, with each access followed 0 to 7 `core_clk` cycles later by the next one, was simulated with Verilator in a throwaway bench that is not kept. The mutated copy answered a request in the first cycle after `csr_ack` with the previous access's data. With a `port_clk` of 1.0 ns, as in line-locked mode, some phases gave the same fault in the second cycle. The design answered every access right. At the top an access reaches a partition many cycles after the last `csr_ack`, because each access crosses from `hclk` and back, except after a time-out. The late `csr_ack` clears `PORT_STALE[i]` on the next edge, and an access that reaches the register file then sends its `csr_req` in the second cycle after that `csr_ack`. In line-locked mode that is inside the window, and the read would return the value of the register that timed out, where the register map and the time-out row of Where requests meet give the register's own value. This path through the top has not been simulated, and the stall run's one access after a late `csr_ack` is not aimed at that cycle. A better test is owed: repeated time-outs in line-locked mode on every partition, with a read of a second register swept over the cycles around the late `csr_ack`.
 
 m16_seed2 ends the drain one core cycle after the egress register empties instead of two, when the drained flag of the port side has come back while the last update still waited there. The exit still needs the egress register and the FIFO empty in its own cycle and the drained flag in two, so no update is lost or repeated, and only the end of the switch, the owed credits and `SWITCH_BUSY` come one cycle earlier, for which the specification gives no cycle count (Mahaleb-CSA interface, Clock switch). The comparison finds no differing sample, since no testbench run holds an update in the egress register of u_port4 until its drained flag returns.
 
-m19_seed1 and m22_seed2 appeared when the egress gained its skid register, which added mutants to the draw and renumbered the others, so m16_seed2 now stands as survivor 15 of the second draw. Both rows were corrected before their comparison. The row of m19_seed1 held `||`, which the table can't hold, so it now changes `(skid_valid_q` to `(1'b1` on the same line. The row of m22_seed2 held `stage2_q` at its old value through the reset. Sign-off's mutated netlist cuts only the asynchronous reset of `stage2_q` and keeps its D input, so the row now loads `stage1_q` in the reset branch, and `stage2_q` follows `stage1_q` at the next clock edge as it does there.
+m19_seed1 and m22_seed2 appeared when the egress gained its skid register, which added mutants to the draw and renumbered the others, so m16_seed2 now stands as survivor 15 of the second draw. Both rows were corrected before their comparison. The row of m19_seed1 held `||`, which the table can't hold, so it now changes `(skid_valid_q` to `(1'b1` on the same line. The row of m22_seed2 held `stage2_q` at its old value through the reset. Sign-off's mutated netlist cuts only the asynchronous reset of `stage2_q` and keeps its D input, so the row now loads `stage1_q` in the reset branch, and `stage2_q` follows `stage1_q` at the next clock edge as it does there. Neither survives on de30d52.
 
-m19_seed1 lets the bypass register load when neither the skid register nor the eviction queue holds an update. It changes `upd_voq` and `upd_delta` of u_port1 only while `upd_valid` is 0, which the specification leaves free (Mahaleb-CSA interface, Updates from a partition), and the T1 capture register passes such data on with its valid bit low. The comparison finds no differing sample in the 12 runs.
+m19_seed1 lets the bypass register load when neither the skid register nor the eviction queue holds an update. It changes `upd_voq` and `upd_delta` of u_port1 only while `upd_valid` is 0, which the specification leaves free (Mahaleb-CSA interface, Updates from a partition), and the T1 capture register passes such data on with its valid bit low. The comparison finds no differing sample in the 12 runs. Commit de30d52 changed that load enable to `skid_valid_q || bypass_pop`, so that the register holds in line-locked mode, and the default draw on that RTL holds no mutant of it. The row was not compared again on de30d52.
 
-m22_seed2 lets u_port1's port side enter reset only at the first `port_clk` edge after its reset input falls. Until that edge `tm1_credit` shows the credit register, which the design masks at once. A core reset stops `port_clk`, so a credit that was high when `core_rst_n` fell stays high until the clock returns after the release. The comparison finds `tm1_credit` differing in all 12 runs (81 to 581 samples in each), first in the core reset at the start of each run, where the random start leaves the credit register at 1. A port reset must keep `tm<i>_credit` at 0 for its whole length (Mahaleb-CSA interface, Resets). The port_reset run now resets each partition alone in a cycle where its credit pulse is high, with beats still flowing, and fails when `tm<i>_credit` reads 1 50 ps after `port_rst_n[i]` falls. The beats carry zero deltas, so the banks stay exact whatever the reset discards. The design passes that run. Sign-off's second draw now catches the mutant in it, first with `BENCH FAIL tm1_credit still high 50 ps after port_rst_n[1] fell`, and gives 29 of 30 and 19 of 20. For a core reset the interface says only that no credit pulse reaches a TM still in reset (TM bus and credits), and the testbench does not check `tm<i>_credit` there.
+m22_seed2 lets u_port1's port side enter reset only at the first `port_clk` edge after its reset input falls. Until that edge `tm1_credit` shows the credit register, which the design masks at once. A core reset stops `port_clk`, so a credit that was high when `core_rst_n` fell stays high until the clock returns after the release. The comparison finds `tm1_credit` differing in all 12 runs (81 to 581 samples in each), first in the core reset at the start of each run, where the random start leaves the credit register at 1. A port reset must keep `tm<i>_credit` at 0 for its whole length (Mahaleb-CSA interface, Resets). The port_reset run now resets each partition alone in a cycle where its credit pulse is high, with beats still flowing, and fails when `tm<i>_credit` reads 1 50 ps after `port_rst_n[i]` falls. The beats carry zero deltas, so the banks stay exact whatever the reset discards. The design passes that run. Sign-off's second draw now catches the mutant in it, first with `BENCH FAIL tm1_credit still high 50 ps after port_rst_n[1] fell`, and gives 29 of 30 and 19 of 20. On de30d52 the same draw catches it as mutant 22 in the port_reset run. For a core reset the interface says only that no credit pulse reaches a TM still in reset (TM bus and credits), and the testbench does not check `tm<i>_credit` there.
 
 A testbench check of the register port's four-phase handshake (the acknowledge held while the request is up,
 and the read data held while the acknowledge is up) failed every run of m98_seed1 and m102_seed2 in RTL
@@ -53,20 +55,20 @@ register port's names are gone. Both stay listed as survivors.
 
 ## Survivors of csa_port
 
-Sign-off draws mutants of csa_port with its default seed and with `--seed 2`. The partition is tested where it stands in the top's testbench, so each mutant changes all eight copies, and `survivors_port.txt` lists each survivor under its number and draw. Its rows name the line that holds the changed text, which for port_m9_seed2, port_m23_seed2 and port_m108_seed2 is near, not at, the line in sign-off's report. Where sign-off changes a single bit of a generate loop, the row limits the change to that entry or lane with `?:`. The comparison ran over the 12 runs of `designs/csa_port.json` before the testbench changes below.
+Sign-off draws mutants of csa_port with its default seed and with `--seed 2`. The partition is tested where it stands in the top's testbench, so each mutant changes all eight copies, and `survivors_port.txt` lists each survivor under its number and draw. Its rows name the line that holds the changed text, which for port_m9_seed2, port_m23_seed2 and port_m108_seed2 is near, not at, the line in sign-off's report. Where sign-off changes a single bit of a generate loop, the row limits the change to that entry or lane with `?:`. The comparison ran over the 12 runs of `designs/csa_port.json` before the testbench changes below. On the RTL of commit de30d52 the default draw catches 26 of 30 and 19 of 20 control mutants and sets one aside (a clock gate's test pin). Its survivors are 5 (port_m21_seed1), 10 (port_m9_seed1), 18 (port_m18_seed1), 22 (port_m4_seed1, which sign-off reports at the reset branch on line 74) and 102 (port_m102_seed1, entry 22 as in the row). The second draw catches 29 of 30 and 19 of 20, and its survivors are 10 (port_m9_seed2) and 97 (port_m97_seed2). No survivor of either draw is a new fault.
 
 | Mutant | Change | Comparison | Verdict |
 |---|---|---|---|
-| port_m4_seed1 | `csa_port_regs.sv:77`, bit 27 of the reset value of `rdata_q` inverted | `csr_rdata` differs in every run, in no valid sample | free by the specification |
+| port_m4_seed1 | `csa_port_regs.sv:78`, bit 27 of the reset value of `rdata_q` inverted | `csr_rdata` differs in every run, in no valid sample | free by the specification |
 | port_m9_seed1 | `csa_clk_switch.sv:29`, `tm_enable_q` stuck at 0 in `!select && !tm_enable_q` | no output differs in 12 runs | not observable |
 | port_m18_seed1 | `csa_coalesce.sv:398`, `risk[1]` stuck at 1 in `add_fold_q[0] && risk[1]` | credits and updates move in 9 runs, none in the workload | timing only, free |
-| port_m21_seed1 | `csa_port_regs.sv:172`, `!request_port` stuck at 1 | `csr_rdata` differs in every run, in no valid sample | free, as m98_seed1 |
+| port_m21_seed1 | `csa_port_regs.sv:179`, `!request_port` stuck at 1 | `csr_rdata` differs in every run, in no valid sample | observable, no test, as m98_seed1 |
 | port_m102_seed1 | `csa_coalesce.sv:417`, `advance` stuck at 1 in the write enable of entry 22 | no output differs in 12 runs | not observable |
 | port_m9_seed2 | `csa_sync.sv:12`, `u_port_alive_sync.stage2_q` stuck at 1 | `upd_valid` pulses after every core reset, in 12 runs | observable at the partition only |
 | port_m23_seed2 | `csa_coalesce.sv:437`, `add_fold_q[k] && overflow[1-k]` stuck at 0 for k = 0 | no output differs in 12 runs | observable, testbench extended |
 | port_m24_seed2 | `csa_coalesce.sv:370`, hold value of `add_fold_q[1]` inverted while Match stalls | no output differs in 12 runs | observable, testbench extended |
 | port_m27_seed2 | `csa_coalesce.sv:134`, bit 0 of `queue_count` stuck at 1 in the stall sum | credits and updates move in 11 runs, none in the workload | observable, testbench extended |
-| port_m97_seed2 | `csa_port_regs.sv:172`, `request_port` stuck at 0 in `!request_port` | as port_m21_seed1 | free, as m98_seed1 |
+| port_m97_seed2 | `csa_port_regs.sv:179`, `request_port` stuck at 0 in `!request_port` | as port_m21_seed1 | observable, no test, as m98_seed1 |
 | port_m108_seed2 | `csa_switch_ctrl.sv:67`, the end condition of the switch stuck at 1 for `pending_q` | credits and updates move after switches in the switch and random runs | observable, testbench extended |
 
 The mutant shadow takes its inputs from the design, so once a mutant returns a credit at another cycle the testbench's beats no longer follow its credits. Counts of updates after that point show where the outputs part, not a fault of their own.
@@ -77,7 +79,7 @@ port_m9_seed1 opens the core side of the clock switch two `core_clk` edges after
 
 port_m18_seed1 counts every event folded into a victim in lane 0 as a possible update, not only one on a sum at risk of overflow, so Match stalls a cycle more often while the eviction queue is nearly full. The change feeds only the stall, so it moves the cycles of credits and updates, and with the flush timer or a flush running, which entries those take. The specification gives no cycle for a stall and lets the timer and a flush take entries in any cycle (Mahaleb-CSA interface, Register map and Where requests meet), and the workload run, which measures the throughput, is unchanged.
 
-port_m21_seed1 and port_m97_seed2 are one fault, and the same one as m98_seed1 of csa_top above. At the partition's ports only `csr_rdata` differs, in the acknowledge of writes, which carries no data (Mahaleb-CSA interface, Register port of a partition).
+port_m21_seed1 and port_m97_seed2 are one fault, and the same one as m98_seed1 of csa_top above. In the testbench's runs only `csr_rdata` differs at the partition's ports, in the acknowledge of writes, which carries no data (Mahaleb-CSA interface, Register port of a partition). A request in the first cycle after `csr_ack` would get the previous access's answer, as worked out for m98_seed1, and no run of the top's testbench sends one.
 
 port_m102_seed1 writes entry 22 of the buffer also while Match stalls. The write-stage registers hold still during a stall, so the extra writes store the value that the entry takes at the next advance, and a read in between takes that value from the write stage by forwarding. No output differs in the 12 runs.
 
