@@ -20,6 +20,14 @@ For each run the script prints the first differing sample of each port, with the
 
 `self_check_port.txt` holds the same two copies for `--top csa_port`, where every partition carries the change. Both did as they must. The unchanged copy matched in all 12 runs. The other differed on `csr_rdata` in the acknowledge of a read of `EVENT_COUNT` in the workload, line_locked, limits, stall and random runs, in each partition that those runs read.
 
+`port_regs_gap_tb.sv` drives csa_port_regs alone, with requests close behind each acknowledge. It builds with either copy of `csa_port_regs.sv` (the design's, or a mutant's from `build/mutant_compare/<name>/rtl/`), and takes the half period and start of `port_clk` in ns:
+
+```
+mkdir -p build/port_regs_gap
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --Mdir build/port_regs_gap -o sim rtl/csa_pkg.sv rtl/csa_sync.sv rtl/csa_port_regs.sv tests/mutant_compare/port_regs_gap_tb.sv --top port_regs_gap_tb
+build/port_regs_gap/sim +port_half=0.5 +port_start=0.3
+```
+
 ## Survivors
 
 Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw, and keeps that name when a later draw renumbers it. On the RTL of commit de30d52 the default draw catches 30 of 30 (2 proved equivalent) and 18 of 20 control mutants, and its survivors 90 and 98 are m90_seed1 and m98_seed1. The second draw catches 29 of 30 and 19 of 20, and its survivors 15 and 102 are m16_seed2 and m102_seed2. m19_seed1 and m22_seed2 no longer survive. m90_seed1 and m16_seed2 change nothing that the specification fixes. m98_seed1 and m102_seed2 are one fault, which the specification makes observable and no testbench run catches.
@@ -35,9 +43,9 @@ Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Eac
 
 m90_seed1 reloads the held register access on every `csr_req`, also while an access waits for the port side. The top never sends a request then, since it has at most one request outstanding toward a partition, and after a time-out it sends that partition nothing until the late `csr_ack`, which the partition raises on the edge that clears its wait (Mahaleb-CSA interface, Register port of a partition and Where requests meet). The comparison finds no differing sample.
 
-m98_seed1 and m102_seed2 are one fault in two partitions, and the same one as port_m21_seed1 and port_m97_seed2 below. Sign-off reports survivor 98 of the de30d52 draw at line 180, as `port_ack_q` stuck at 0 in `port_ack_q <= 1'b0;`. Its mutated netlist ANDs the value that `port_ack_q` keeps when neither branch applies (the input of the line-180 multiplexer, ahead of the reset) with the mutant's inverted select, so outside reset the next `port_ack_q` is `request_port && !port_ack_q`. The row adds an `else` that clears `port_ack_q` on that line, which gives the same next value, and so did the older row that replaced the line-179 condition with 1. m102_seed2 reaches the same value through `!request_port` stuck at 1. The port side drops its acknowledge after one `port_clk` cycle and repeats the access every second cycle while the request is up. Inside one access the ports see only a read sampled two `port_clk` cycles later, a write answered with the register's new value, and a flush started again before the first has ended. The specification leaves these free, because `ahb_rdata` is valid only in the last cycle of an OKAY read (AHB-Lite slave), a register may answer a write with its value from before the write (Register port of a partition), and entries allocated during a flush may stay (Where requests meet). On de30d52 the comparison of m98_seed1 finds `ahb_rdata` differing in all 12 runs (194 to 1,355 samples in each), none of them in a valid read cycle.
+m98_seed1 and m102_seed2 are one fault in two partitions, and the same one as port_m21_seed1 and port_m97_seed2 below. Sign-off reports survivor 98 of the de30d52 draw at line 180, as `port_ack_q` stuck at 0 in `port_ack_q <= 1'b0;`. Its mutated netlist ANDs the value that `port_ack_q` keeps when neither branch applies (the input of the line-180 multiplexer, ahead of the reset) with the mutant's inverted select, so outside reset the next `port_ack_q` is `request_port && !port_ack_q`. The row adds an `else` that clears `port_ack_q` on that line, which gives the same next value, and so did the older row that replaced the line-179 condition with 1. m102_seed2 reaches the same value through `request_port` stuck at 0 in `!request_port`. The port side drops its acknowledge after one `port_clk` cycle and repeats the access every second cycle while the request is up. Inside one access the ports see only a read sampled two `port_clk` cycles later, a write answered with the register's new value, and a flush started again before the first has ended. The specification leaves these free, because `ahb_rdata` is valid only in the last cycle of an OKAY read (AHB-Lite slave), a register may answer a write with its value from before the write (Register port of a partition), and entries allocated during a flush may stay (Where requests meet). On de30d52 the comparison of m98_seed1 finds `ahb_rdata` differing in all 12 runs (194 to 1,355 samples in each), none of them in a valid read cycle.
 
-The fault shows in the next access, however. The acknowledge goes on toggling for about two `port_clk` cycles after the core side has dropped its request, and a request that reaches the core side in that time finds a stale acknowledge. It completes at once with the previous access's read data, and its own access runs only afterwards. The specification allows that request, since no request is outstanding once `csr_ack` has come (Register port of a partition). csa_port_regs alone, with each access followed 0 to 7 `core_clk` cycles later by the next one, was simulated with Verilator in a throwaway bench that is not kept. The mutated copy answered a request in the first cycle after `csr_ack` with the previous access's data. With a `port_clk` of 1.0 ns, as in line-locked mode, some phases gave the same fault in the second cycle. The design answered every access right. At the top an access reaches a partition many cycles after the last `csr_ack`, because each access crosses from `hclk` and back, except after a time-out. The late `csr_ack` clears `PORT_STALE[i]` on the next edge, and an access that reaches the register file then sends its `csr_req` in the second cycle after that `csr_ack`. In line-locked mode that is inside the window, and the read would return the value of the register that timed out, where the register map and the time-out row of Where requests meet give the register's own value. This path through the top has not been simulated, and the stall run's one access after a late `csr_ack` is not aimed at that cycle. A better test is owed: repeated time-outs in line-locked mode on every partition, with a read of a second register swept over the cycles around the late `csr_ack`.
+The fault shows in the next access, however. The acknowledge goes on toggling for about two `port_clk` cycles after the core side has dropped its request, and a request that reaches the core side in that time finds a stale acknowledge. It completes at once with the previous access's read data, and its own access runs only afterwards, so a read returns another register's value and a write is answered before it takes effect. The specification allows that request, since no request is outstanding once `csr_ack` has come (Register port of a partition). `port_regs_gap_tb.sv` shows this on csa_port_regs alone. It follows each acknowledge by the next request 0 to 7 `core_clk` cycles later, checks each read, and ends with `GAP PASS` or `GAP FAIL`. It was run with `port_clk` at the `core_clk` period and at 1.0 ns, each at 10 phases 0.1 ns apart. The design passed all 20 runs. The copy of m98_seed1 failed all 20, on 1 to 4 reads in each, always with the previous access's data. At the `core_clk` period only a request in the first cycle after `csr_ack` failed, and at 1.0 ns, as in line-locked mode, 4 of the 10 phases also failed one request in the second cycle. At the top an access reaches a partition many cycles after the last `csr_ack`, because each access crosses from `hclk` and back, except after a time-out. The late `csr_ack` clears `PORT_STALE[i]` on the next edge, and an access that reaches the register file then sends its `csr_req` in the second cycle after that `csr_ack`. In line-locked mode that is inside the window, and the read would return the value of the register that timed out, where the register map and the time-out row of Where requests meet give the register's own value. This path through the top has not been simulated, and the stall run's one access after a late `csr_ack` is not aimed at that cycle. A better test is owed: repeated time-outs in line-locked mode on every partition, with a read of a second register swept over the cycles around the late `csr_ack`.
 
 m16_seed2 ends the drain one core cycle after the egress register empties instead of two, when the drained flag of the port side has come back while the last update still waited there. The exit still needs the egress register and the FIFO empty in its own cycle and the drained flag in two, so no update is lost or repeated, and only the end of the switch, the owed credits and `SWITCH_BUSY` come one cycle earlier, for which the specification gives no cycle count (Mahaleb-CSA interface, Clock switch). The comparison finds no differing sample, since no testbench run holds an update in the egress register of u_port4 until its drained flag returns.
 
