@@ -37,3 +37,5 @@ top-r7-eco,2026-12-28,csa_top,ECO stage (early-group trim; T1 trim room per corn
 port-r7,2026-12-28,csa_port,three ECO routes and sign-off (SIGNOFF FAIL: routing 12 M5 spacing errors and record; slew and setup fixed by the ECO),+7.7 (sign-off SS),0 (sign-off),+3.4 (sign-off),0,12 (sign-off routing: M5 spacing beside the wide clock distribution),3399.9,21479
 rtl-paired-misses,2026-12-28,csa_port,synthesis only (make synth-csa_port on c0b5c2d; before: 20334 cells and 2908.6 um2),not run,not run,not run,not run,not run,2922.1,20376
 rtl-flush-status,2026-12-28,csa_port,synthesis in the flow (de30d52; before: 20376 cells and 2922.1 um2),not run,not run,not run,not run,not run,2920.5,20428
+port-r8,2026-12-28,csa_port,make signoff in a fresh clone on de30d52 (SIGNOFF FAIL: clock slew 7 pins at TT; 3 M5 spacing errors beside the wide clock distribution; record),+35.0 (sign-off SS),0 (sign-off),+5.7 (sign-off FF),0,3 (sign-off routing: M5 spacing after the ECO),3420.8,21633
+port-r9,2026-12-28,csa_port,clock tree to sign-off on the placement of port-r8 with the leaf slew bound and the ECO's reroute of the wide clock nets,+10.8 (sign-off SS),0 (sign-off),+7.1 (sign-off FF),0,0 (sign-off routing and DRC on 36 windows; 0 router markers),3422.7,21655
