@@ -452,7 +452,8 @@ Where requests meet
    Flush with traffic                                       Every entry valid when the flush starts is evicted.
                                                             Entries allocated during it may stay. New events are
                                                             taken normally and every sum stays exact.
-   Flush write while a flush runs                           Ignored, the running flush goes on.
+   Flush write while a flush runs                           The walk starts again over every entry, so the flush
+                                                            ends later. Every entry valid at either write is evicted.
    Flush started while a switch is pending                  The flush runs, and the switch waits for it and its
                                                             evictions to drain.
    Port-side access during a clock switch                   Waits while ``port_clk`` is stopped and completes well
