@@ -1,20 +1,21 @@
 name,figure,value
-csa_port,bench_cycles,8079
+csa_port,bench_cycles,8959
 csa_port,bench_events_per_port_cycle,2
+csa_port,bench_paired_events_per_port_cycle,2
 csa_port,bench_updates_per_core_cycle,8
-csa_port,cell_area_um2,3383.26
+csa_port,cell_area_um2,3422.67
 csa_port,core_area_um2,5326.72
 csa_port,die_area_um2,5694.6
-csa_port,excepted_endpoints,3788
+csa_port,excepted_endpoints,3784
 csa_port,exceptions,54
-csa_port,hold_slack_ns,0.008903
-csa_port,max_delays_ns,2.09979
+csa_port,hold_slack_ns,0.007108
+csa_port,max_delays_ns,2.10262
 csa_port,period_ns,0.941
-csa_port,power_mw,4.23693
-csa_port,setup_slack_ns,0.00877
-csa_port,synth_cells,20136
-csa_port,timed_endpoints,26633
-csa_port,wire_length_um,143633
+csa_port,power_mw,4.57448
+csa_port,setup_slack_ns,0.010841
+csa_port,synth_cells,20428
+csa_port,timed_endpoints,26894
+csa_port,wire_length_um,147303
 csa_top,bench_cycles,8079
 csa_top,bench_events_per_port_cycle,2
 csa_top,bench_updates_per_core_cycle,8
