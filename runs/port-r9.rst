@@ -32,3 +32,17 @@ removed and with ``--record``, which renews ``runs/signoff.csv`` (below).
 
 Setup fell from +35.0 to +10.8 ps at SS, on ``u_coalesce.match_voq_q[0]`` into a tag register: the tag
 compare path is the partition's longest, and the changed leaf sizes moved its capture clock.
+
+Sign-off with the record
+------------------------
+
+With both stale rows removed from ``signoff/pending`` and the figures of the ``--record`` run in
+``runs/signoff.csv``, a full sign-off of the same layout ended::
+
+   PASS  routing      6 of 6 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS csa_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in that clone, which lies outside the workspace that holds the lock.
+Flat timing and the clock report were not run on port-r9, since no top has been built on its views.

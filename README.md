@@ -9,49 +9,46 @@ in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of t
 
 ![csa_top after routing and its ECO (run top-r7-eco): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
-**Status: not signed off.** The layout figures below come from runs port-r6 and top-r7-eco, built on the RTL
-of commit `3eef5b7` with the flow of commits `45ed619` and `75ab7f9` (release 1.0, commit `faaf9c5`, is the
-last release). On that RTL the partition `csa_port` was signed off (SIGNOFF PASS in all three modes, built
-three times with the same result), and the top `csa_top` ended in SIGNOFF OPEN, with slack open only on the
-line-locked TM ports, which stand as `tool:` rows since sign-off counts them from the ideal `tm_clk` edge
-(retried with signoff 1.6d, unchanged) while flat timing meets them. The clock report meets every budget of
-the hierarchy but the T1 flops' distance from their partition's mean (31.2 ps against 15 ps). The RTL
-has changed twice since (commits `de3d480`, the eviction-order fix, and `c0b5c2d`, the paired-miss fix), and
-neither is in a signed-off layout. The partition built on `de3d480` (port-r7) ended in SIGNOFF FAIL on 12
-M5 spacing errors after its ECO, whose fix (commit `e5c8729`) has not been built, and no top was built on it
-past the clock tree. Open items stand in `signoff/pending`.
+**Status: not signed off.** The head's RTL is that of commit `de30d52`. On it the partition `csa_port` is
+built (run port-r9, flow of commit `0fefed1`) and signed off (SIGNOFF PASS, its figures recorded in
+`runs/signoff.csv`). The top `csa_top` on this RTL (top-r8) was built on the views of the partition's first build,
+port-r8, which failed on clock slew and M5 spacing and whose fixes made port-r9, so no top layout of this RTL
+stands on a signed-off partition yet. The last signed-off pair is older: port-r6 (SIGNOFF PASS) and
+top-r7-eco (SIGNOFF OPEN on four `tool:` rows) on the RTL of commit `3eef5b7`. Open items stand in
+`signoff/pending`. The figures below name the run, and through it the RTL, that made them.
 
-**RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed five times, each with a report
+**RTL freeze** is declared at commit `7f12586`. Since then the RTL has changed seven times, each with a report
 as its reason: T10 became a skid buffer (commit `85b1a86`, sign-off of top-r2: -93.5 ps on `fc_ready`), the
 records counter moved beside the flit packer and each partition's T1 flops got a test mux of their own
 (commit `9a9a1bb`, sign-off of top-r3: -64.2 ps into the register file's records counter, and review finding
 DR-25), the records counter was split at bit 8 with a registered carry (commit `3eef5b7`, placement of
-top-p6: -19.9 ps through its 32-bit ripple add), and the coalescing buffer's eviction slots swap when event 0
+top-p6: -19.9 ps through its 32-bit ripple add), the coalescing buffer's eviction slots swap when event 0
 is folded past the range into the victim of event 1 (commit `de3d480`, testbench limits run:
-`BENCH FAIL record of VOQ 0xcb2 has level 0, expected 5`; run record rtl-eviction-order), and the eviction
+`BENCH FAIL record of VOQ 0xcb2 has level 0, expected 5`; run record rtl-eviction-order), the eviction
 queue's pop is credited in Match's stall from a skid register in the egress (commit `c0b5c2d`, workload run:
 `BENCH FAIL workload: paired misses, 1.7775 events per port cycle, below the required 2.0`; run record
-rtl-paired-misses). **The signed-off layout figures above and below are of the RTL of `3eef5b7`**, with those
-of port-r7 (RTL `de3d480`) named where they appear. The head's RTL passes the testbench, coverage and mutants
-at both levels but has not been built, and both levels must be rebuilt before it is signed off.
+rtl-paired-misses), and `FLUSH`'s two bits cover every update the partition holds, while the bypass data
+register holds in line-locked mode (commits `aeb7a18` and `de30d52`, port_reset run: `BENCH FAIL VOQ 0xaaa
+has no record of update 5, lost to a port reset after FLUSH read empty`; review finding SR-2; run record
+rtl-flush-status).
 
 ## Targets and results
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 941 ps, every mode | met: setup +8.8 ps at SS, hold +8.9 ps | port-r6 sign-off |
+| Core clock, partition | 941 ps, every mode | met: setup +10.8 ps at SS, hold +7.1 ps at FF (+7.4 ps in scan shift) | port-r9 sign-off (RTL `de30d52`) |
 | Core clock, top | 941 ps, every mode | setup +2.1 ps at SS, hold +4.7 ps at FF in fabric-locked mode, +4.2 ps in scan shift; line-locked slack open only on the four `tool:` rows; flat timing meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF, scan shift +4.2 ps at FF) | sign-off and flat timing of top-r7-eco with port-r6 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | none under 470.5 ps, no lost event | shortest high and low phase 470.5 ps at all eight `port_clk`, 288 events in and out of each partition, every bank byte equal | tests/clock_switch on RTL `3eef5b7` |
-| Partition size | about 20,000 cells | 20,136 synthesized, 21,324 placed after the tree, repairs and ECO | port-r6 sign-off |
+| Partition size | about 20,000 cells | 20,428 synthesized, 21,655 placed after the tree, repairs and ECO | port-r9 sign-off |
 | Top's own size | 50,000 logic cells (the specification's planned size) | 51,467 cells after synthesis | top-p8 synthesis |
 | Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r6 and top-r7 sign-off, top-p8 floorplan |
-| SLVT share | at most 25% of cells | 7.9% partition | port-r6 |
+| SLVT share | at most 25% of cells | 15.2% partition | port-r9 final stage |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
 | Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +25.9 ps at FF, worst setup +155.4 ps at SS) | sign-off sdc check, flat timing of top-r7-eco with port-r6 |
-| Partition clock tree | 340 ps pin to register, 50 ps spread | routed, midway between the derated early and late arrival: 217.2 to 237.7 ps at SS (20.5 ps spread), output registers -5.5 to +2.6 ps from the mean (-7.3 to +5.5 ps at FF); sign-off clock latency 240 ps, clock slew 59.5 ps at TT | port-r6 |
+| Partition clock tree | 340 ps pin to register, 50 ps spread | sign-off clock latency 241.1 ps and clock slew 53.9 ps at TT (port-r9); the spread was last measured on port-r6 by the clock report, routed midway between the derated early and late arrival: 217.2 to 237.7 ps at SS (20.5 ps spread), output registers -5.5 to +2.6 ps from the mean (-7.3 to +5.5 ps at FF) | port-r9 sign-off, clock report of top-r7-eco with port-r6 |
 | Top clock pin to partition pins | 200 ps, within 15 ps | routed, at SS: `core_clk` 188.1 ps within 2.9 ps, `tm_clk` 183.4 ps within 0.7 ps, `scan_clk` 188.2 ps within 3.2 ps | clock report of top-r7-eco with port-r6 |
 | Insertion delay | under 600 ps | 459.1 ps from `core_clk` and 451.0 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r7-eco with port-r6 |
 | Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 63.2 ps; skew across the hierarchy 99.0 ps at SS (top-r7: 104.8 ps); T1 flops up to 31.2 ps from their partition's mean against 15 ps (over, 10 of 16), output registers 7.3 ps against 10 ps, skew inside a partition 52.4 ps against 80 ps | clock report of top-r7-eco with port-r6 |
@@ -59,7 +56,7 @@ at both levels but has not been built, and both levels must be rebuilt before it
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31% and 0.30%; csa_top 1.05% and 0.95%; both levels 1.36% and 1.25% | port-r6 and top-r7 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
-| Sign-off at both levels, every mode | SIGNOFF PASS | on the RTL of `3eef5b7`: csa_port SIGNOFF PASS; csa_top SIGNOFF OPEN, slack open only on four `tool:` rows (line-locked TM ports from the ideal edge); on the RTL with the eviction-order fix, csa_port SIGNOFF FAIL on 12 M5 spacing errors (port-r7), top not built | port-r6, top-r7-eco and port-r7 sign-off |
+| Sign-off at both levels, every mode | SIGNOFF PASS | on the RTL of `de30d52`: csa_port SIGNOFF PASS (port-r9); csa_top built on port-r8 (top-r8, below); on the RTL of `3eef5b7`: csa_port SIGNOFF PASS, csa_top SIGNOFF OPEN on four `tool:` rows | port-r9, top-r8, port-r6 and top-r7-eco sign-off |
 
 ## What is closed and what is open
 
@@ -73,14 +70,21 @@ simulation (`make sim-scan`), flat timing across the hierarchy with the TM ports
 arrival (`make flat-timing`), the clock report with the per-partition skew report (`make clock-report`,
 the Skew report) and the IR sum (`make ir-sum`). Each of these checks was seen to fail on a bad input.
 
-The partition is signed off: sign-off of port-r6 passes all 27 checks that apply (design, bench, coverage,
-mutants, gatesim, size, structure, crossings, equivalence, RTL, placement, grid, IR, parasitics, power,
-corners, sdc, constrained, exceptions, slack, clocks, electrical, routing, DRC, LVS, goals and lock; frozen,
-macros, antenna, rebuilt, levels and faults have nothing to judge at this level). It was built twice from
-synthesis with the same result. Its clock tree meets its budget: registers 217.2 to 237.7 ps behind the clock
-pin at SS (midway between the derated early and late arrival), against 340 and 50 ps.
+The partition on the head's RTL is port-r9 (RTL `de30d52`, run records port-r8 and port-r9). Its first
+build, port-r8, failed on clock slew at the 7 registers of one cloned ICGx1 gate (67 ps at TT against 60) and on
+3 M5 spacing errors beside the wide clock distribution that the ECO's reroute left, because the router reads an
+existing wide wire of a net with a non-default rule at the default width. Leaf sizing now keeps each clock
+gate's registers under 70 ps of slew at SS, and the ECO routes the wide clock nets again with the nets it
+touches (commit `0fefed1`). port-r9 then passed every check but the two that follow the records: the pending
+rows for the M5 spacing and the wire length had nothing left under them and were removed, and the moved
+figures were written to `runs/signoff.csv` by a sign-off run with `--record`. Setup is +10.8 ps at SS, hold
++7.1 ps at FF, clock slew 53.9 ps at TT, and the router, DRC (36 windows), LVS, equivalence, the RTL
+comparison, crossings (the changed `upd_ready` entry among them), gatesim, IR, mutants and coverage pass.
+A full sign-off of port-r9 with the record in place then ended in **SIGNOFF PASS** (27 checks pass; lock,
+frozen, macros, antenna, rebuilt, levels and faults have nothing to judge, the lock because that run was made
+in a clone outside this workspace, whose CI compares the lock).
 
-![csa_port after routing and its ECO (run port-r6): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
+![csa_port after routing and its ECO (run port-r9): wires on M2 and above, the M5 supply straps and the wide clock distribution running north to south](doc/images/csa_port_route.png)
 
 The top is routed (top-r7, on eight copies of port-r6): the router left no marker, and the ECO stage
 (top-r7-eco) trimmed its tree and mended its scan-shift hold by threshold-voltage swaps alone. Its early-group
@@ -117,33 +121,27 @@ Open, each with its figure in `signoff/pending`:
   record). The ECO trims also aim at the views' partition mean, which lies 5.1 ps (SS) and 2.2 ps (FF) after
   the partition timed in place, so the per-corner trim of top-r7-eco moved four chains too late at SS
   (6 pairs over in top-r7, 10 now, the worst unchanged).
-- The eviction-order fix of the coalescing buffer (run record rtl-eviction-order) is in no signed-off
-  layout. Its partition build (run record port-r7, `make signoff` in a fresh clone) first failed sign-off on
-  slew at 23 scan_en pins of the cloned clock gates (up to 366 ps against 320, 270 ps of it along the routed
-  wire) and on setup (-0.95 ps). The ECO stage now splits the far loads of such nets on extracted wires and
-  keeps 8 ps of setup (commits `d2ce3e5` and `e3aff2d`), which passed electrical and slack (+7.7 ps setup,
-  +3.4 ps hold), but its reroute left 12 M5 spacing errors beside the wide clock distribution, whose
-  non-default rule gave less spacing than M5's width table. Commit `e5c8729` fixes the rule and has not been
-  built. Both levels must be built again on it, and `make signoff` from a clean checkout takes about six
-  hours here (partition one hour, top clock tree to ECO about 3.7 hours, sign-off and the project's checks
-  about 1.5 hours). Hold inside the partition at +3.4 ps is under the 6 ps that its ECO keeps for flat
-  timing, and is checked again on that build.
-- In a workload whose misses come in pairs at half hits (two beats of two misses each, then two beats of two
-  hits), every partition took 1.78 events per `port_clk` cycle against the requirement's two, because Match's
-  stall sum counted the eviction queue without the updates that leave it meanwhile. Commit `c0b5c2d` credits
-  the queue's pop in the stall sum, from a skid register behind the egress's bypass register, so that the pop
-  depends on registers only and `upd_ready` no longer reaches the queue's count (run record
-  rtl-paired-misses). The workload run now fails below 2.0 in that phase, which it did on the RTL before the
-  fix (1.7775), and passes at 2.0000; runs of up to two double-miss beats hold the rate, three give 1.71.
-  The fix passed sign-off's design, bench and coverage checks at both levels, its mutants at both levels, and
-  the clock-switch, latency and four-state simulations. It has not been synthesized past the partition's
-  synthesis (20,376 cells, 42 more flops), placed, timed, checked for crossings (its crossing entry for
-  `upd_ready` is changed and unverified) or reviewed as a change of the egress's structure, and it is in
-  no layout. **The RTL at the head of this repository is therefore that of `c0b5c2d`, and every layout
-  figure is of an older RTL.**
+- The head's RTL (`de30d52`) has no signed-off top. top-r8 was built from the clock tree on the views of
+  port-r8, before port-r9 fixed that partition's clock slew and M5 spacing, and its sign-off reads port-r8's
+  failed verdict through the levels check. Its sign-off had not ended at this commit. A `make signoff` from a clean checkout of the
+  head takes about six hours here (partition one hour; the top's clock tree 26 minutes, global route
+  29 minutes, detailed route about 90 minutes, ECO and final stage about 30 minutes; sign-off and the
+  project's checks about 1.5 hours), so it must start at the beginning of a session to end inside it.
+- Flat timing, the clock report with its per-partition skew table, the IR sum, the scan shift simulation and
+  the hand-off check have not run on the head's RTL.
 - `make signoff` ends with a nonzero exit while the clock report fails on the T1 figure.
 
 ## Known weaknesses
+
+- The testbench's model takes an entry that only has bounds (after a port reset in mid-traffic, or after
+  clamping when several partitions update it) out of the exact checks until a probe or a core reset makes it
+  exact again. It checked such entries against a wrong value before, which failed the port_reset run with
+  other seeds than sign-off's (4, 9 and 10 of 12 tried); seeds 1 to 12 now pass. Those entries are checked
+  less.
+- The port_reset run's held-update case gives its port resets on one partition (6) and one bank, with the
+  record path filled by a second partition's records; other partitions and banks are not exercised there.
+- A flush written while one runs starts the walk again in the coalescing buffer, so the flush ends later;
+  the interface now says so. No testbench run writes a flush while one runs.
 
 - Mutants: on the RTL of commit `de30d52` the default draw of the top's mutants catches 30 of 30 (2 proved
   equivalent) and 18 of 20 control mutants, and the second draw (`--seed 2`) 29 of 30 and 19 of 20. The four
