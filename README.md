@@ -195,7 +195,7 @@ Open, each with its figure in `signoff/pending`:
 - The flow's sessions each load one corner, because OpenSTA here mixes the corners of a session (early delays
   from the fast views, late ones from the slow). Hold is repaired at FF and setup at SS, and the last setup
   pass keeps the hold buffers; the other two modes are not repaired by the flow.
-- The partition's chains are unequal (4,096 and 135 flops), since each takes the registers of one clock.
+- The partition's chains are unequal (4,138 and 135 flops), since each takes the registers of one clock.
 - The balancer reads a register's arrival from OpenSTA's pin property, which differs from the latency that
   `report_clock_latency` prints, so some branches stay early. The partition of port-r1 was balanced with an
   earlier, slower form of the same procedure.
