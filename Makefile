@@ -177,24 +177,23 @@ ci: ci-place abstract-csa_port synth-csa_top
 CHECK_TOP := env CHECK_BLOCK=csa_top CHECK_ODB=$(TOP)/place.odb CHECK_START_ODB=$(TOP)/floorplan.odb
 # Steps that need no result of each other run side by side: the top's synthesis and placement beside the
 # partition's routing, the partition's sign-off beside the top's clock tree and routing, and the scan shift
-# simulations and the clock report beside the top's sign-off (eight jobs), which flat timing and the IR sum
-# read afterwards.
+# simulations beside the top's sign-off (eight jobs), which flat timing and the IR sum read afterwards. The
+# clock report reads flat timing's tables, so it follows flat timing. A failed partition sign-off does not
+# stop the top, whose sign-off then fails its levels check.
 SIGNOFF_TOP := signoff run -j 8
 signoff:
 	$(MAKE) tree-views-csa_port
 	$(MAKE) -j2 views-csa_port place-csa_top
-	$(MAKE) -j2 signoff-csa_port final-csa_top
 	@status=0; \
+	$(MAKE) -j2 -k signoff-csa_port final-csa_top || status=1; \
 	$(MAKE) --no-print-directory sim-scan > $(BUILD)/sim_scan.log 2>&1 & scan=$$!; \
-	$(MAKE) --no-print-directory clock-report > $(BUILD)/clock_report.log 2>&1 & clock=$$!; \
 	$(SIGNOFF_TOP) signoff/csa_top.toml || status=1; \
 	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
 	$(CHECK_TOP) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory ir-sum || status=1; \
 	$(MAKE) --no-print-directory sims || status=1; \
-	wait $$clock || status=1; \
-	cat $(BUILD)/clock_report.log; \
 	wait $$scan || status=1; \
 	cat $(BUILD)/sim_scan.log; \
 	exit $$status
