@@ -46,3 +46,23 @@ The worst setup path is ``u_bank2.new_record_valid`` into the SRAM's write data,
 
 The next step is a top on port-r9's views. Its synthesis, floorplan, placement and clock tree were built in the
 partition's clone after port-r9 (clock tree 1,563 s), and the rest was not run.
+
+Project checks
+--------------
+
+Run by hand in the same clone after the sign-off (the clock report a second time, after flat timing, since
+the recipe had started it beside the sign-off, where it failed on flat timing's missing tables):
+
+- Flat timing of both routed netlists passes every mode: setup +6.5 ps at SS (``u_bank2.new_record_valid`` into
+  the SRAM), hold +5.2 ps at FF in both functional modes, scan shift hold +6.9 ps at FF, and every TM port within
+  its budget from the partitions' mean register arrival (worst hold +27.1 ps at FF in line-locked mode, worst
+  setup +205.8 ps at SS).
+- The clock report meets every budget but one: pins within 1.0 ps (``core_clk``), 4.5 ps (``tm_clk``) and
+  1.8 ps (``scan_clk``) at SS, insertion 450.4 ps from ``core_clk`` and 454.7 ps from ``tm_clk`` (line-locked)
+  at SS, skew across the hierarchy 97.0 ps at SS and 68.4 ps at FF, output registers within 4.3 ps of their
+  partition's mean, skew inside a partition 52.1 ps, output registers to capture flops at most 64.4 ps. The T1
+  flops stand up to 25.6 ps from their partition's mean at SS (u_port4) against 15 ps, over in all eight
+  partitions at SS and in none at FF (top-r7-eco: 31.2 ps, 10 of 16 pairs).
+- The IR sum passes (VDD 1.237%, VSS 1.353% for both levels against 3%), the floorplan checks of both levels
+  pass (widest channel 11.998 um), the scan shift simulation passes on all 18 chains of the routed top and both
+  of the partition, and the clock-switch, latency and four-state simulations pass.
