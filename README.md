@@ -7,7 +7,7 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after routing and its ECO (run top-r7-eco): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
+![csa_top after routing and its ECO (run top-r7-eco, RTL `3eef5b7`): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: not signed off.** The head's RTL is that of commit `de30d52`. On it the partition `csa_port` is
 built (run port-r9, flow of commit `0fefed1`) and signed off (SIGNOFF PASS, its figures recorded in
@@ -37,24 +37,24 @@ rtl-flush-status).
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 941 ps, every mode | met: setup +10.8 ps at SS, hold +7.1 ps at FF (+7.4 ps in scan shift) | port-r9 sign-off (RTL `de30d52`) |
-| Core clock, top | 941 ps, every mode | setup +2.1 ps at SS, hold +4.7 ps at FF in fabric-locked mode, +4.2 ps in scan shift; line-locked slack open only on the four `tool:` rows; flat timing meets every mode (setup +2.1 ps at SS, hold +4.7 ps at FF, scan shift +4.2 ps at FF) | sign-off and flat timing of top-r7-eco with port-r6 |
+| Core clock, top | 941 ps, every mode | setup +6.5 ps at SS, hold +5.2 ps at FF in both functional modes, +2.1 ps in scan shift; line-locked slack open only on the four `tool:` rows; flat timing meets every mode (setup +6.5 ps at SS, hold +5.2 ps at FF, scan shift +6.9 ps at FF) | sign-off and flat timing of top-r8 with port-r8 |
 | Events per port cycle (workload) | 2.0 | 2.0 | testbench run test=workload |
 | Updates per core cycle (workload) | 8.0 | 8.0 | testbench run test=workload |
 | Latency, FIFO output to flit | 12 core cycles | 10 in both modes | tests/latency |
 | Clock-switch pulses | none under 470.5 ps, no lost event | shortest high and low phase 470.5 ps at all eight `port_clk`, 288 events in and out of each partition, every bank byte equal | tests/clock_switch on RTL `3eef5b7` |
 | Partition size | about 20,000 cells | 20,428 synthesized, 21,655 placed after the tree, repairs and ECO | port-r9 sign-off |
-| Top's own size | 50,000 logic cells (the specification's planned size) | 51,467 cells after synthesis | top-p8 synthesis |
+| Top's own size | 50,000 logic cells (the specification's planned size) | 52,095 cells after synthesis | top-r8 sign-off |
 | Outline | csa_port at most 5,700 um2, csa_top at most 113,300 um2 | 5,694.6 and 113,292 um2, fixed in the floorplan scripts | port-r6 and top-r7 sign-off, top-p8 floorplan |
 | SLVT share | at most 25% of cells | 15.2% partition | port-r9 final stage |
 | Setup / hold uncertainty | 28 / 8 ps | in every SDC | sign-off sdc check |
-| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +25.9 ps at FF, worst setup +155.4 ps at SS) | sign-off sdc check, flat timing of top-r7-eco with port-r6 |
+| Port budgets | TM 380 ps, flow control 420 ps, AHB 2.0 ns | in the top's SDC; the TM ports meet in flat timing from the mean register arrival in both functional modes (worst hold +27.1 ps at FF, worst setup +205.8 ps at SS) | sign-off sdc check, flat timing of top-r8 with port-r8 |
 | Partition clock tree | 340 ps pin to register, 50 ps spread | sign-off clock latency 241.1 ps and clock slew 53.9 ps at TT (port-r9); the spread was last measured on port-r6 by the clock report, routed midway between the derated early and late arrival: 217.2 to 237.7 ps at SS (20.5 ps spread), output registers -5.5 to +2.6 ps from the mean (-7.3 to +5.5 ps at FF) | port-r9 sign-off, clock report of top-r7-eco with port-r6 |
-| Top clock pin to partition pins | 200 ps, within 15 ps | routed, at SS: `core_clk` 188.1 ps within 2.9 ps, `tm_clk` 183.4 ps within 0.7 ps, `scan_clk` 188.2 ps within 3.2 ps | clock report of top-r7-eco with port-r6 |
-| Insertion delay | under 600 ps | 459.1 ps from `core_clk` and 451.0 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r7-eco with port-r6 |
-| Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 63.2 ps; skew across the hierarchy 99.0 ps at SS (top-r7: 104.8 ps); T1 flops up to 31.2 ps from their partition's mean against 15 ps (over, 10 of 16), output registers 7.3 ps against 10 ps, skew inside a partition 52.4 ps against 80 ps | clock report of top-r7-eco with port-r6 |
+| Top clock pin to partition pins | 200 ps, within 15 ps | routed, within 1.0 ps (`core_clk`), 4.5 ps (`tm_clk`) and 1.8 ps (`scan_clk`) at SS | clock report of top-r8 with port-r8 |
+| Insertion delay | under 600 ps | 450.4 ps from `core_clk` and 454.7 ps from `tm_clk` (line-locked) to the latest register at SS, both levels flat | clock report of top-r8 with port-r8 |
+| Skew, hierarchy | 100 ps between output registers and T1 | output registers to capture flops at most 64.4 ps; skew across the hierarchy 97.0 ps at SS; T1 flops up to 25.6 ps from their partition's mean against 15 ps (over in all eight partitions at SS, none at FF), output registers 4.3 ps against 10 ps, skew inside a partition 52.1 ps against 80 ps | clock report of top-r8 with port-r8 |
 | Layers | M1 to M5 partition, M1 to M7 top | routed so; 95% of the H-tree's wire on M6 and M7 (top-r4) | port-r6, top-r4, top-r7 |
 | Top channels | at most 12 um | widest 11.998 um | floorplan check |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.31% and 0.30%; csa_top 1.05% and 0.95%; both levels 1.36% and 1.25% | port-r6 and top-r7 sign-off, `make ir-sum` |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | csa_port 0.30% and 0.35%; csa_top 0.94% and 1.00%; both levels 1.24% and 1.35% | port-r8 and top-r8 sign-off, `make ir-sum` |
 | Line and branch coverage | 90% | 100% and 100% at both levels (one exclusion at the top) | sign-off coverage check |
 | Sign-off at both levels, every mode | SIGNOFF PASS | on the RTL of `de30d52`: csa_port SIGNOFF PASS (port-r9); csa_top built on port-r8 (top-r8, below); on the RTL of `3eef5b7`: csa_port SIGNOFF PASS, csa_top SIGNOFF OPEN on four `tool:` rows | port-r9, top-r8, port-r6 and top-r7-eco sign-off |
 
@@ -111,24 +111,28 @@ Open, each with its figure in `signoff/pending`:
 - Line-locked TM budgets at the top stand as `tool:` rows: sign-off counts them from the ideal `tm_clk` edge,
   since `tm_clk` reaches registers only inside the partitions, and flat timing from the partitions' mean
   register arrival meets every TM port in both functional modes. Retried with signoff 1.6d on top-r4, top-r5,
-  top-r6, release 1.0, top-r7 and top-r7-eco, the count is unchanged.
-- T1 flops up to 31.2 ps from their partition's mean at SS against 15 ps (10 of 16 partition and corner pairs
-  over; Skew report, top-r7-eco with port-r6), after three builds of the T1 trees and two ECO trims. The 129
+  top-r6, release 1.0, top-r7, top-r7-eco and top-r8, the count is unchanged.
+- T1 flops up to 25.6 ps from their partition's mean at SS against 15 ps (8 of 16 partition and corner pairs
+  over, all at SS; clock report of top-r8 with port-r8; top-r7-eco: 31.2 ps, 10 of 16), after three builds of the T1 trees and two ECO trims. The 129
   T1 flops of one partition spread over 6 to 15 ps among themselves once routed. The T1 chains are cell
   delay, while a partition's clock path carries about 32 ps of wire delay, so routed the T1 flops lie 10 to
   13 ps later against their partition at SS than at FF beyond what a matched chain would give; wire links
   between strong chain buffers took only 2 to 5 ps of that off at the tree stage (trial in the top-r7-eco
   record). The ECO trims also aim at the views' partition mean, which lies 5.1 ps (SS) and 2.2 ps (FF) after
   the partition timed in place, so the per-corner trim of top-r7-eco moved four chains too late at SS
-  (6 pairs over in top-r7, 10 now, the worst unchanged).
+  (6 pairs over in top-r7, 10 in top-r7-eco, 8 in top-r8).
 - The head's RTL (`de30d52`) has no signed-off top. top-r8 was built from the clock tree on the views of
   port-r8, before port-r9 fixed that partition's clock slew and M5 spacing, and its sign-off reads port-r8's
-  failed verdict through the levels check. Its sign-off had not ended at this commit. A `make signoff` from a clean checkout of the
+  failed verdict through the levels check. It ended in SIGNOFF FAIL on that check and on the record alone
+  (figures that moved with the RTL), with slack open only on the four line-locked `tool:` rows and 26 checks
+  passing, DRC, LVS, routing, clocks and the RTL comparison among them; flat timing passes every mode (run
+  record top-r8). A top on port-r9's views is the next build; its synthesis, placement and clock tree were
+  built after port-r9, and nothing after. A `make signoff` from a clean checkout of the
   head takes about six hours here (partition one hour; the top's clock tree 26 minutes, global route
   29 minutes, detailed route about 90 minutes, ECO and final stage about 30 minutes; sign-off and the
   project's checks about 1.5 hours), so it must start at the beginning of a session to end inside it.
-- Flat timing, the clock report with its per-partition skew table, the IR sum, the scan shift simulation and
-  the hand-off check have not run on the head's RTL.
+- On the head's RTL, flat timing, the clock report, the IR sum and the scan shift simulation ran on top-r8
+  with port-r8 (all pass but the clock report's T1 figure, below); the hand-off check has not run on it.
 - `make signoff` ends with a nonzero exit while the clock report fails on the T1 figure.
 
 ## Known weaknesses
