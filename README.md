@@ -7,7 +7,7 @@ classes) in 16 SRAM banks, and sends every level change to the fabric interface 
 in ASAP7 at a core clock of 1.0625 GHz (941 ps) as two levels: eight copies of the hardened port partition
 `csa_port` and the top `csa_top`, which holds its own logic and all 16 `fakeregfile_128x64` macros.
 
-![csa_top after routing and its ECO (run top-r7-eco, RTL `3eef5b7`): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
+![csa_top after routing and its ECO (run top-r8, RTL `de30d52`, on the views of port-r8): the eight partitions along the south edge, the SRAM row above them, the crossbar and bank logic in the north region, the flit packer and register file at the east end](doc/images/csa_top_route.png)
 
 **Status: not signed off.** The head's RTL is that of commit `de30d52`. On it the partition `csa_port` is
 built (run port-r9, flow of commit `0fefed1`) and signed off (SIGNOFF PASS, its figures recorded in
