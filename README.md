@@ -61,7 +61,7 @@ rtl-flush-status).
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review tables (`doc/`, with the review of the rebuilt clock
-structure, CR-1 to CR-8), the two Murphi models (`make model`), the RTL of both levels, the self-checking
+structure, CR-1 to CR-8, and of the egress skid register, SR-1 to SR-3), the two Murphi models (`make model`), the RTL of both levels, the self-checking
 testbench (12 runs, all passing in sign-off's bench check, 100% line and branch coverage), the clock-switch,
 latency and four-state simulations, the constraints of all three modes at both levels, the flow from synthesis
 to GDS at both levels with every stage scripted, an ECO stage on the routed database in the chain, the
