@@ -152,11 +152,12 @@ can carry a zero delta. The updates of one VOQ leave a partition in the order in
 which their deltas were taken from the TM.
 
 Each partition holds ``COALESCE_DEPTH`` (35) entries. A missing VOQ takes the
-entry at a ring pointer, which steps once per allocation, so the entries are
-replaced in the order in which they were allocated and a VOQ stays in the buffer
-until 35 further allocations have happened (or a flush, the flush timer or an
-overflow evicts it). An event whose VOQ is in the buffer is a hit and leaves no
-update of its own.
+entry at a ring pointer, which steps once per allocation and once for each entry
+that a flush or a timer request walks over, empty or valid. The entries are
+therefore replaced in the order in which they were allocated, and a VOQ stays in
+the buffer until the pointer has made 35 further steps. Without a flush or the
+flush timer, that is 35 further allocations. An event whose VOQ is in the buffer is a hit and leaves
+no update of its own.
 
 Register port of a partition
 ----------------------------
@@ -184,10 +185,10 @@ the pins, then the record FIFOs, then stops the banks, and finally drops
 ``upd_ready``.
 
 Slot s carries only records of bank s, and a flit holds at most one record per
-bank. A load edge is an edge where ``fc_valid`` is 0 or ``fc_ready`` is 1. Of
-the flits that the design loads at the last two of three consecutive load edges,
-at most one carries a record in a given slot, so with ``fc_ready`` held at 1
-each bank sends at most one record every two cycles. Right after a stall, the
+bank. A load edge is an edge where ``fc_valid`` is 0 or ``fc_ready`` is 1. Two
+flits transferred at edges t and t+1 carry no record in the same slot when edges
+t-2 and t-1 were load edges too, so with ``fc_ready`` held at 1 each bank sends
+at most one record every two cycles. Right after a stall, the
 flit that waited at the pins, the flit in the skid register and the next flit
 can each carry a record in one slot and be sent at consecutive edges. A flit
 with no valid slot is never sent. The records of one VOQ therefore
@@ -244,7 +245,7 @@ The checks are made in this order, and the first that applies decides.
    Access                                                                Answer
    ===================================================================== ===================================
    ``ahb_size`` other than ``3'b010``, or ``ahb_addr[1:0]`` not 0         ERROR
-   Any address while the core reset is asserted or releasing              ERROR
+   Any address during core reset or the first ``hclk`` edge after it      ERROR
    Any register of partition i while ``PORT_STALE[i]`` is 1               ERROR at once
    Port-side register of partition i while its port side is in reset      ERROR (``csr_err``)
    Partition i register with no ``csr_ack`` in 64 ``core_clk`` cycles     ERROR, partition i marked stale
@@ -254,8 +255,9 @@ The checks are made in this order, and the first that applies decides.
    ===================================================================== ===================================
 
 The hclk side sees ``core_rst_n`` as soon as it is asserted, and aborts an
-access in flight with ERROR. It serves the core domain again from the third
-rising ``hclk`` edge after the core reset is released. While ``hresetn`` is
+access in flight with ERROR. It serves an address phase sampled at the second
+rising ``hclk`` edge after the core reset is released, and at any later edge.
+One sampled at the first edge answers ERROR. While ``hresetn`` is
 asserted the slave is in reset, with ``ahb_readyout`` = 1 and ``ahb_resp`` = 0,
 and the bus master must be in reset too. The slave serves an address phase sampled at the third rising
 ``hclk`` edge after ``hresetn`` rises, and at any later edge.
@@ -319,7 +321,7 @@ waits for ``INIT_DONE``.
    0     PORT_CTRL      core   RW     0       [0] CLK_SEL, 0 for ``core_clk`` (fabric-locked), 1 for ``tm_clk``
    1     PORT_STATUS    core   RO             [0] CLK_ACTIVE (source now running), [1] SWITCH_BUSY,
                                               [2] PORT_IN_RESET
-   2     FLUSH          port   RW     0       write [0] = 1 starts a flush, read [0] FLUSH_BUSY,
+   2     FLUSH          port   RW     0x2     write [0] = 1 starts a flush, read [0] FLUSH_BUSY,
                                               [1] BUFFER_EMPTY
    3     FLUSH_PERIOD   port   RW     0       [15:0] ``port_clk`` cycles between timer evictions, 0 is off
    4     EVENT_COUNT    port   RO     0       [31:0] valid events taken since the port reset, wrapping
@@ -333,12 +335,18 @@ everything the partition has taken has been sent to the top. The core side
 adds the state of the FIFO's read side and of the output register to the port
 side's answer, so the bit never reads 1 while an update is still held. A write of
 ``CLK_SEL`` while ``SWITCH_BUSY`` is 1 is ignored, and a write of the value
-already selected starts no switch. The flush timer evicts the longest-held
-valid entry every ``FLUSH_PERIOD`` cycles, in a cycle where no miss needs the
-slot. The request is served at the ring pointer, which steps over empty entries
-one per cycle, so an eviction can follow the timer by up to 35 cycles. The timer
-raises no request while the buffer is empty. ``FLUSH_BUSY`` reads 1 while a flush
-or a timer request is pending or any update is still held in the partition.
+already selected starts no switch.
+
+The flush timer evicts the longest-held valid entry every ``FLUSH_PERIOD``
+cycles, in a cycle where no miss needs the slot. The request is served at the
+ring pointer, which steps over empty entries one per cycle, so an eviction can
+follow the timer by up to 35 cycles. The timer raises no request while the
+buffer is empty. After a nonzero value is written to ``FLUSH_PERIOD``, the first
+request comes within that many cycles of the write, and exactly that many when
+the timer was off. A period that ends while an earlier timer request is still
+pending may or may not add an eviction. ``FLUSH_BUSY`` reads 1 while a flush or
+a timer request is pending or any update is still held in the partition.
+Entries that stay in the coalescing buffer do not set ``FLUSH_BUSY``.
 
 Resets
 ------
@@ -356,8 +364,10 @@ is clear of an edge. The Mahaleb-CSA specification derives the length
    ================= =================================================================================
    ``core_rst_n``    Resets the top, every partition's core and port sides and the attached TMs.
                      Clock switches return to ``core_clk`` (``CLK_SEL`` = 0), thresholds to k << 22.
-                     ``upd_ready`` and ``fc_valid`` are 0, and AHB accesses answer ERROR. After it,
-                     the banks initialize, and each TM gets its 8 credits back as described above.
+                     ``fc_valid`` falls at the first ``core_clk`` edge after ``core_rst_n`` falls,
+                     and a flit can still be transferred at that edge. ``upd_ready`` is 0, and AHB
+                     accesses answer ERROR. After it, the banks initialize, and each TM gets its 8
+                     credits back as described above.
    ``port_rst_n[i]`` Resets partition i's port side and its TM. ``tm<i>_credit`` stays 0, and
                      port-side registers of partition i answer ERROR. Other partitions, the banks
                      and the flits go on. Credits restart 16 cycles after the release.
@@ -423,9 +433,10 @@ Where requests meet
                                                             evicted one.
    An event on that VOQ in the next beat                    A miss, since the tag already names the new owner. A
                                                             new entry starts and its update follows the first.
-   An add that would leave the 29-bit range                 Taken as a miss. The entry is sent with its old sum and
-                                                            restarts with the event, stalling input while the
-                                                            eviction queue is full. The sum stays exact.
+   An add that would leave the 29-bit range                 The entry is sent with its old sum and restarts in place
+                                                            with the event. The ring pointer does not move. Input
+                                                            stalls while the eviction queue is full. The sum stays
+                                                            exact.
    Same-entry updates from several partitions, one cycle    Merged at T4 into one operation with a 32-bit sum and
                                                             one saturating add, so a clamp acts on the sum and not
                                                             on each update. At most one record results.
@@ -458,8 +469,9 @@ Where requests meet
                                                             evictions to drain.
    Port-side access during a clock switch                   Waits while ``port_clk`` is stopped and completes well
                                                             inside the 64-cycle time-out.
-   Port reset during a clock switch                         The reset empties every stage, so the switch completes.
-                                                            Credits follow the 16-cycle wait and the switch.
+   Port reset and clock switch, in either order             The switch completes, at the latest after the release,
+                                                            since the reset empties every stage. Credits follow the
+                                                            16-cycle wait and the switch.
    Bank initialization records                              4,096 level-0 records, each VOQ once, before any
                                                             update is taken.
    Records of one VOQ                                       In operation order, in the slot of its bank.
@@ -486,3 +498,11 @@ misses.
 Without contention, a record whose update is on ``upd_*`` in cycle 0, with
 ``upd_ready`` = 1, is on ``fc_data`` with ``fc_valid`` = 1 in cycle 10. The
 limit is 12 cycles.
+
+At the ports of ``csa_top``, take a beat that evicts an entry whose update
+changes the level, without contention and with ``fc_ready`` at 1. In
+fabric-locked mode the victim's record is transferred 18 ``core_clk`` cycles
+after the edge at which the partition samples the beat. In line-locked mode it
+takes 7 ``tm_clk`` cycles and then 13 to 14 ``core_clk`` cycles, depending on
+the phase of the two clocks, which is 20.4 to 21.4 ``core_clk`` cycles with
+``tm_clk`` at 1,000 ps.

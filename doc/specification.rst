@@ -53,10 +53,10 @@ Match
 Accumulate
    The entry's 29-bit signed sum is updated. An event that hits the victim being
    evicted in the same beat is added to the evicted update. An add that would
-   leave the 29-bit range is taken as a miss. The entry is evicted with its old
-   sum and restarted with the event, and input stalls while the eviction queue
-   is full. The eight per-TC totals (32-bit signed, wrapping) are updated from
-   the raw events.
+   leave the 29-bit range sends the entry's old sum as an update, and the entry
+   restarts in place with the event. The ring pointer does not move. Input
+   stalls while the eviction queue is full. The eight per-TC totals (32-bit
+   signed, wrapping) are updated from the raw events.
 
 Evict
    An eviction queue of 4 updates absorbs beats with two misses. Match stalls
