@@ -159,16 +159,41 @@ ci-place: $(PORT_PLACE)
 	@env $(PORT_ENV) $(OPENROAD) flow/scripts/check.tcl 2>&1 | tee $(PORT)/logs/check.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^ci-place: PASS' $(PORT)/logs/check.log
 
-# Checks of every landing: sources, bench and mutants, constraints of both levels, and the placed partition
-# An open item on signoff/pending leaves a run OPEN or PARTIAL with exit 0, and any other failure stops make.
+# Checks of every landing: sources, bench and mutants of both levels, the placed partition with its constraint
+# and floorplan checks, sign-off's early runs on both levels, and the top's floorplan check
+# The RTL checks of both levels run beside the layout steps, each in its own job, and make prints each job's
+# output when it ends. An open item on signoff/pending leaves a run OPEN or PARTIAL with exit 0, and any other
+# failure fails the target.
 SIGNOFF := signoff run -j 4
 CHECK_PORT := env CHECK_BLOCK=csa_port CHECK_ODB=$(PORT)/place.odb CHECK_START_ODB=$(PORT)/floorplan.odb
-ci: ci-place abstract-csa_port synth-csa_top
+ci:
+	$(MAKE) -j3 -k -Otarget ci-rtl-top ci-rtl-port ci-layout
+
+.PHONY: ci-rtl-top ci-rtl-port ci-layout ci-floorplan-top
+ci-rtl-top:
 	$(SIGNOFF) signoff/csa_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top
-	$(SIGNOFF) signoff/csa_port.toml --only lock,design,bench,coverage --out build/ci/port
+
+ci-rtl-port:
+	$(SIGNOFF) signoff/csa_port.toml --only lock,design,bench,mutants,coverage --out build/ci/port
+
+ci-layout: ci-place abstract-csa_port synth-csa_top
 	$(SIGNOFF) signoff/csa_port.toml --early $(PORT)/place.odb --out build/ci/port_early
 	$(SIGNOFF) signoff/csa_top.toml --early $(TOP)/synth.v -D port_views=$(PORT)/abstract --out build/ci/top_early
 	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
+	$(MAKE) --no-print-directory ci-floorplan-top
+
+# Floorplan the top on the placed partition's views and check it without placement
+# Those views have the outline, pins and obstructions of the tree views that the top's own floorplan stage
+# reads, so both stages place the pins, partitions and SRAMs alike.
+CI_TOP := build/ci/csa_top
+ci-floorplan-top: abstract-csa_port synth-csa_top
+	@mkdir -p $(CI_TOP)
+	cp $(TOP)/synth.v $(CI_TOP)/synth.v
+	@env $(TOP_ENV) FLOW_OUT=$(CI_TOP) FLOW_PORT_ABSTRACT=$(PORT)/abstract $(OPENROAD) flow/scripts/floorplan.tcl \
+	  > $(CI_TOP)/floorplan.log 2>&1 && ! grep -qE '^(\[ERROR|Error:|ERROR:)' $(CI_TOP)/floorplan.log \
+	  || { tail -n 25 $(CI_TOP)/floorplan.log; echo "ci-floorplan-top: the top's floorplan stage failed"; exit 1; }
+	env CHECK_BLOCK=csa_top CHECK_STAGE=floorplan CHECK_ODB=$(CI_TOP)/floorplan.odb CHECK_START_ODB=$(CI_TOP)/floorplan.odb \
+	  $(OPENROAD) tests/floorplan_check/check_floorplan.tcl
 
 # Full sign-off of both levels from the sources, the partition first, since the top is built on its views and
 # the top's levels check reads its verdict. Each level's make runs afresh, so that its stamps follow the files
@@ -188,6 +213,7 @@ signoff:
 	$(MAKE) -j2 -k signoff-csa_port final-csa_top || status=1; \
 	$(MAKE) --no-print-directory sim-scan > $(BUILD)/sim_scan.log 2>&1 & scan=$$!; \
 	$(SIGNOFF_TOP) signoff/csa_top.toml || status=1; \
+	$(MAKE) --no-print-directory vt-share || status=1; \
 	$(CHECK_PORT) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
 	$(CHECK_TOP) $(OPENROAD) tests/floorplan_check/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

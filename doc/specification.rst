@@ -748,7 +748,7 @@ Targets
    AHB input and output delay                    2.0 ns                                        port budgets
    Insertion delay, pin to any flop              under 600 ps, both functional modes           own insertion script
    Skew                                          80 ps in a partition, 100 ps across           own skew script
-   SLVT cells                                    at most 25%                                   own cell count script
+   SLVT cells                                    at most 25% of each level and of the block    SLVT share check
    Utilization at start                          60% in partitions, 52% at top                 floorplan check in CI
    Top channels                                  at most 12 um                                 floorplan check in CI
    Routing layers                                M1 to M5 in partitions, M1 to M7 at top       sign-off routing

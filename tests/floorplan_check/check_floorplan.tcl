@@ -4,6 +4,10 @@
 set block_name $::env(CHECK_BLOCK)
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set setup_file [expr {[info exists ::env(CHECK_SETUP)] ? $::env(CHECK_SETUP) : "$root/flow/$block_name/setup.tcl"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage ni {floorplan place}} {
+  error "CHECK_STAGE must be floorplan or place, not $stage"
+}
 set failures 0
 set checks 0
 
@@ -85,7 +89,7 @@ if {[info exists ::env(CHECK_START_ODB)]} {
   fail utilization "no CHECK_START_ODB, so the utilization at the start was not measured"
 }
 
-puts "Reading the placed database $::env(CHECK_ODB)"
+puts "Reading the $stage database $::env(CHECK_ODB)"
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -255,7 +259,9 @@ if {[llength $keep_outs]} {
     }
   }
 }
-judge keep_outs [expr {![llength $intruders]}] "[llength $keep_outs] keep-outs, [llength $intruders] cells inside [lrange $intruders 0 3]"
+if {$stage eq "place"} {
+  judge keep_outs [expr {![llength $intruders]}] "[llength $keep_outs] keep-outs, [llength $intruders] cells inside [lrange $intruders 0 3]"
+}
 
 # Channels between macros at the top
 if {[dict exists $target channel_um]} {
@@ -304,6 +310,17 @@ foreach net [$block getNets] {
   }
 }
 judge layers/supply [expr {![llength $high_wires]}] "[llength $high_wires] supply nets above [dict get $target top_layer] [lsort -unique $high_wires]"
+
+# Stop before the checks that need placed cells and stitched chains
+if {$stage eq "floorplan"} {
+  puts "floorplan_check $block_name: $checks checks at the floorplan stage, $failures failed, keep-outs and scan chains not checked (placed database only)"
+  if {$failures} {
+    puts "floorplan_check: FAIL"
+    exit 1
+  }
+  puts "floorplan_check: PASS"
+  exit 0
+}
 
 # Scan chains, traced from each scan input through the SI pins to a scan output
 proc scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }

@@ -216,7 +216,7 @@ repository. `make model` also needs Debian's `rumur`, which `model/run_models.sh
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the partition through global placement with its constraint checks, sign-off's early runs on both levels, and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition through global placement with its constraint and floorplan checks, sign-off's early runs on both levels, and the top's floorplan check at the floorplan stage, on a floorplan built with the placed partition's views (the top's keep-outs and scan chains are checked on its placed database by `make signoff`) |
 | `make` | Both levels through every stage, the partition first, with its views for the top |
 | `make STAGE-csa_port`, `make STAGE-csa_top` | One level up to a stage (synth, floorplan, place, cts, grt, route, eco, final); each stage reruns only when its inputs change |
 | `make sims` | The clock-switch, latency and four-state simulations (Icarus) |
@@ -224,6 +224,9 @@ repository. `make model` also needs Debian's `rumur`, which `model/run_models.sh
 | `make signoff` | Builds both levels to GDS, runs sign-off on the partition and then the top, and then the project's own checks |
 | `make sim-scan`, `make hierarchy-checks` | The scan shift simulation; flat timing, the clock report and the IR sum across the hierarchy |
 | `make handoff` | Writes the hand-off views of both levels into `build/handoff` from their final databases; `python3 tests/handoff_check/handoff_check.py` reads each one back |
+| `make vt-share` | The SLVT share of each level's final database and of the whole block with its eight partitions, failing above 25% (part of `make signoff`) |
+| `tests/floorplan_check/bad_inputs.sh DB` | Runs the top's floorplan-stage check on a copy of floorplan DB with one SRAM moved 3 um and on settings with a start utilization of 55%, and expects both to fail |
+| `tests/vt_share/bad_inputs.sh PORT TOP` | Runs the SLVT share check on a copy of the partition's database PORT with 30% of its cells swapped to SLVT and without the top's database, and expects both to fail |
 | `tests/vt_hold/bad_inputs.sh DIR` | Runs the ECO stage's threshold-voltage steps on two spoiled copies of a routed top in DIR and expects both to stop |
 | `make images` | Remakes the pictures in `doc/images/` from the placement stages' own pictures (needs ImageMagick) |
 
