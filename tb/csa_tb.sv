@@ -34,8 +34,16 @@ module csa_tb;
     #0.137;
     forever begin
       #0.5;
-      if (tm_clk_run) tm_clk = ~tm_clk;
-      else tm_clk = 1'b0;
+      if (tm_clk_run) begin
+        tm_clk = ~tm_clk;
+      end else if (tm_clk_restart) begin
+        // Start again with a rising edge at the moment tm_clk_run rises
+        tm_clk = 1'b0;
+        wait (tm_clk_run);
+        tm_clk = 1'b1;
+      end else begin
+        tm_clk = 1'b0;
+      end
     end
   end
 
@@ -49,6 +57,7 @@ module csa_tb;
   // Mark clock edges for the test steps
   always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_time = $realtime;
     ->core_tick;
   end
 

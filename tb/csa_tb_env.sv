@@ -21,6 +21,17 @@ package csa_tb_env;
 
   localparam int PAIRED_CYCLES = 800;
 
+  // Restarts of tm_clk across a late csr_ack, counted in eighths of a
+  // core_clk cycle from the core_clk edge before an hclk edge of the given
+  // phase. With that phase the read reaches the register file in the same
+  // cycle at every step, and a quarter of a step keeps the first tm_clk edges
+  // after a restart clear of core_clk edges. The phase of successive hclk
+  // edges moves by the window, so one edge in four falls in it.
+  localparam int LATE_ACK_PHASES = 8;
+  localparam int LATE_ACK_FIRST_STEP = 79;
+  localparam real LATE_ACK_HCLK_PHASE = 0.5;
+  localparam real LATE_ACK_HCLK_WINDOW = 0.236;
+
   class csa_env;
 
     string test_name;
@@ -2498,6 +2509,7 @@ package csa_tb_env;
       random_traffic(100, -200, 2000);
       drain("line-locked after recovery");
       probe_some(3);
+      late_ack_sweep();
     endtask
 
     // hresetn drops a read of partition 3 that waits for a stopped tm_clk and
@@ -2541,6 +2553,100 @@ package csa_tb_env;
         wait_not_stale($sformatf("hresetn step %0d", step));
         reg_check($sformatf("hresetn step %0d: partition 3 FLUSH_PERIOD", step), port_addr(3, REG_FLUSH_PERIOD), 0);
       end
+    endtask
+
+    // Late csr_ack after repeated time-outs
+
+    // Time out a read of FLUSH_PERIOD with tm_clk stopped, restart tm_clk at
+    // the step's eighth of a core_clk cycle, and read EVENT_COUNT from an hclk
+    // edge of fixed phase. The read answers ERROR at once until the late
+    // csr_ack clears PORT_STALE, and must return EVENT_COUNT after it.
+    task late_ack_step(input int port, input int step, output int status);
+      logic [31:0] data;
+      longint first_cycle;
+      realtime restart;
+
+      // Time out a read of FLUSH_PERIOD
+      tm_clk_run = 0;
+      #1;
+      first_cycle = core_cycle;
+      bus(0, port_addr(port, REG_FLUSH_PERIOD), 32'h0, data, status);
+      expect_equal($sformatf("late csr_ack step %0d: partition %0d read with tm_clk stopped", step, port), status, ERROR);
+      check_count++;
+      if (core_cycle - first_cycle < CSR_TIMEOUT)
+        fail($sformatf("late csr_ack step %0d: partition %0d answered ERROR after %0d core cycles, before its time-out",
+                       step, port, core_cycle - first_cycle));
+
+      // Restart tm_clk at the step's phase
+      do @(hclk_tick);
+      while ($realtime - core_edge_time < LATE_ACK_HCLK_PHASE
+             || $realtime - core_edge_time >= LATE_ACK_HCLK_PHASE + LATE_ACK_HCLK_WINDOW);
+      restart = core_edge_time + (real'(step) + 0.25) * core_period / LATE_ACK_PHASES;
+      fork
+        begin
+          #(restart - $realtime);
+          tm_clk_run = 1;
+        end
+      join_none
+
+      // Read EVENT_COUNT across the late csr_ack
+      first_cycle = core_cycle;
+      bus(0, port_addr(port, REG_EVENT_COUNT), 32'h0, data, status);
+      wait (tm_clk_run);
+      check_count++;
+      if (status == OKAY) begin
+        expect_equal($sformatf("late csr_ack step %0d: partition %0d EVENT_COUNT", step, port), data, ports[port].event_count);
+      end else if (core_cycle - first_cycle >= CSR_TIMEOUT) begin
+        fail($sformatf("late csr_ack step %0d: partition %0d read after the restart timed out", step, port));
+      end
+    endtask
+
+    // Sweep each partition over the cycle before the first read that answers
+    // ERROR. Start each partition where the one before found that read, and
+    // step back a cycle when the sweep starts too late.
+    task late_ack_sweep();
+      int step;
+      note("stall: reads swept over the late csr_ack in every partition");
+      for (int p = 0; p < PORTS; p++) begin
+        if (!tm_line[p]) switch_clock(p, 1);
+        port_write(p, REG_FLUSH_PERIOD, 32'(16'ha5a0 + p));
+      end
+
+      // Keep the restart phase to the end of the run. Verilator dropped this
+      // write when the task also cleared the flag at its end.
+      tm_clk_restart = 1;
+      step = LATE_ACK_FIRST_STEP;
+      for (int p = 0; p < PORTS; p++) begin
+        int okay_run;
+        int steps;
+        int status;
+        okay_run = 0;
+        steps = 0;
+        while (steps < 8 * LATE_ACK_PHASES) begin
+          late_ack_step(p, step, status);
+          steps++;
+          if (status == OKAY) begin
+            okay_run++;
+            step++;
+          end else if (okay_run >= LATE_ACK_PHASES) begin
+            break;
+          end else begin
+            step -= LATE_ACK_PHASES;
+            okay_run = 0;
+          end
+        end
+        check_count++;
+        if (okay_run < LATE_ACK_PHASES || status != ERROR) begin
+          fail($sformatf("late csr_ack: partition %0d gives no %0d served reads in a row before an ERROR in %0d steps",
+                         p, LATE_ACK_PHASES, steps));
+        end else begin
+          note($sformatf("late csr_ack: partition %0d served from step %0d up to step %0d, %0d steps",
+                         p, step - LATE_ACK_PHASES, step - 1, steps));
+        end
+        step -= LATE_ACK_PHASES;
+      end
+      wait_not_stale("after the late csr_ack sweep");
+      for (int p = 0; p < PORTS; p++) port_write(p, REG_FLUSH_PERIOD, 0);
     endtask
 
     // Ignored writes while a switch or a probe is pending

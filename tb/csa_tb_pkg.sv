@@ -12,6 +12,7 @@ package csa_tb_pkg;
   logic [7:0] port_rst_n = 8'h00;
   logic hresetn = 1'b0;
   bit tm_clk_run = 1;
+  bit tm_clk_restart = 0;
   logic fc_valid_now = 1'b0;
   logic tm_credit_now [PORTS];
   event pins_changed;
@@ -92,6 +93,7 @@ package csa_tb_pkg;
   longint fc_records = 0;
   longint fc_last_cycle = 0;
   longint core_cycle = 0;
+  realtime core_edge_time = 0;
 
   // Accepted flits by cycle, for the measurement windows
   longint fc_taken_cycle [$];

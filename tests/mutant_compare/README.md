@@ -30,13 +30,13 @@ build/port_regs_gap/sim +port_half=0.5 +port_start=0.3
 
 ## Survivors
 
-Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw, and keeps that name when a later draw renumbers it. On the RTL of commit de30d52 the default draw catches 30 of 30 (2 proved equivalent) and 18 of 20 control mutants, and its survivors 90 and 98 are m90_seed1 and m98_seed1. The second draw catches 29 of 30 and 19 of 20, and its survivors 15 and 102 are m16_seed2 and m102_seed2. m19_seed1 and m22_seed2 no longer survive. m90_seed1 and m16_seed2 change nothing that the specification fixes. m98_seed1 and m102_seed2 are one fault, which the specification makes observable and no testbench run catches.
+Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw, and keeps that name when a later draw renumbers it. On the RTL of commit de30d52 the default draw catches 30 of 30 (2 proved equivalent) and 18 of 20 control mutants, and its survivors 90 and 98 are m90_seed1 and m98_seed1. The second draw catches 29 of 30 and 19 of 20, and its survivors 15 and 102 are m16_seed2 and m102_seed2. m19_seed1 and m22_seed2 no longer survive. m90_seed1 and m16_seed2 change nothing that the specification fixes. m98_seed1 and m102_seed2 are one fault, which the specification makes observable and the stall run now catches.
 
 | Mutant | Change | Comparison | Verdict |
 |---|---|---|---|
 | m90_seed1 | `csa_port_regs.sv:121`, `!waiting_q` stuck at 1 in u_port7 | no output differs in 12 runs | not observable |
-| m98_seed1 | `csa_port_regs.sv:180`, kept value of `port_ack_q` stuck at 0 in u_port6 | `ahb_rdata` differs in every run, in no valid sample | observable, no test |
-| m102_seed2 | `csa_port_regs.sv:179`, `request_port` stuck at 0 in `!request_port` in u_port4 | as m98_seed1 | observable, no test |
+| m98_seed1 | `csa_port_regs.sv:180`, kept value of `port_ack_q` stuck at 0 in u_port6 | in the stall run, `ahb_rdata` differs in 1 valid read | caught by the stall run |
+| m102_seed2 | `csa_port_regs.sv:179`, `request_port` stuck at 0 in `!request_port` in u_port4 | as m98_seed1 | caught by the stall run |
 | m16_seed2 | `csa_switch_ctrl.sv:51`, `core_empty` stuck at 1 in `drained_core && core_empty` in u_port4 | no output differs in 12 runs | one cycle of latency, free |
 | m19_seed1 | `csa_port_egress.sv:66`, `skid_valid_q` stuck at 1 in the bypass register's load enable in u_port1 | no output differs in 12 runs | not drawn on de30d52 |
 | m22_seed2 | `csa_reset_sync.sv:16`, the asynchronous reset of `stage2_q` lost in u_port1's port-side synchronizer | `tm1_credit` differs in every run, first in the core reset at its start | caught by the port_reset run |
@@ -45,7 +45,9 @@ m90_seed1 reloads the held register access on every `csr_req`, also while an acc
 
 m98_seed1 and m102_seed2 are one fault in two partitions, and the same one as port_m21_seed1 and port_m97_seed2 below. Sign-off reports survivor 98 of the de30d52 draw at line 180, as `port_ack_q` stuck at 0 in `port_ack_q <= 1'b0;`. Its mutated netlist ANDs the value that `port_ack_q` keeps when neither branch applies (the input of the line-180 multiplexer, ahead of the reset) with the mutant's inverted select, so outside reset the next `port_ack_q` is `request_port && !port_ack_q`. The row adds an `else` that clears `port_ack_q` on that line, which gives the same next value, and so did the older row that replaced the line-179 condition with 1. m102_seed2 reaches the same value through `request_port` stuck at 0 in `!request_port`. The port side drops its acknowledge after one `port_clk` cycle and repeats the access every second cycle while the request is up. Inside one access the ports see only a read sampled two `port_clk` cycles later, a write answered with the register's new value, and a flush started again before the first has ended. The specification leaves these free, because `ahb_rdata` is valid only in the last cycle of an OKAY read (AHB-Lite slave), a register may answer a write with its value from before the write (Register port of a partition), and entries allocated during a flush may stay (Where requests meet). On de30d52 the comparison of m98_seed1 finds `ahb_rdata` differing in all 12 runs (194 to 1,355 samples in each), none of them in a valid read cycle.
 
-The fault shows in the next access, however. The acknowledge goes on toggling for about two `port_clk` cycles after the core side has dropped its request, and a request that reaches the core side in that time finds a stale acknowledge. It completes at once with the previous access's read data, and its own access runs only afterwards, so a read returns another register's value and a write is answered before it takes effect. The specification allows that request, since no request is outstanding once `csr_ack` has come (Register port of a partition). `port_regs_gap_tb.sv` shows this on csa_port_regs alone. It follows each acknowledge by the next request 0 to 7 `core_clk` cycles later, checks each read, and ends with `GAP PASS` or `GAP FAIL`. It was run with `port_clk` at the `core_clk` period and at 1.0 ns, each at 10 phases 0.1 ns apart. The design passed all 20 runs. The copy of m98_seed1 failed all 20, on 1 to 4 reads in each, always with the previous access's data. At the `core_clk` period only a request in the first cycle after `csr_ack` failed, and at 1.0 ns, as in line-locked mode, 4 of the 10 phases also failed one request in the second cycle. At the top an access reaches a partition many cycles after the last `csr_ack`, because each access crosses from `hclk` and back, except after a time-out. The late `csr_ack` clears `PORT_STALE[i]` on the next edge, and an access that reaches the register file then sends its `csr_req` in the second cycle after that `csr_ack`. In line-locked mode that is inside the window, and the read would return the value of the register that timed out, where the register map and the time-out row of Where requests meet give the register's own value. This path through the top has not been simulated, and the stall run's one access after a late `csr_ack` is not aimed at that cycle. A better test is owed: repeated time-outs in line-locked mode on every partition, with a read of a second register swept over the cycles around the late `csr_ack`.
+The fault shows in the next access, however. The acknowledge goes on toggling for about two `port_clk` cycles after the core side has dropped its request, and a request that reaches the core side in that time finds a stale acknowledge. It completes at once with the previous access's read data, and its own access runs only afterwards, so a read returns another register's value and a write is answered before it takes effect. The specification allows that request, since no request is outstanding once `csr_ack` has come (Register port of a partition). `port_regs_gap_tb.sv` shows this on csa_port_regs alone. It follows each acknowledge by the next request 0 to 7 `core_clk` cycles later, checks each read, and ends with `GAP PASS` or `GAP FAIL`. It was run with `port_clk` at the `core_clk` period and at 1.0 ns, each at 10 phases 0.1 ns apart. The design passed all 20 runs. The copy of m98_seed1 failed all 20, on 1 to 4 reads in each, always with the previous access's data. At the `core_clk` period only a request in the first cycle after `csr_ack` failed, and at 1.0 ns, as in line-locked mode, 4 of the 10 phases also failed one request in the second cycle. At the top an access reaches a partition many cycles after the last `csr_ack`, because each access crosses from `hclk` and back, except after a time-out. The late `csr_ack` clears `PORT_STALE[i]` on the next edge, and an access that reaches the register file then sends its `csr_req` in the second cycle after that `csr_ack`. In line-locked mode that is inside the window, and the read would return the value of the register that timed out, where the register map and the time-out row of Where requests meet give the register's own value.
+
+The stall run now ends with that test. It switches every partition to line-locked mode, and each step times out a read of `FLUSH_PERIOD` with `tm_clk` stopped, restarts `tm_clk` with a rising edge at a set time, and reads `EVENT_COUNT` from an `hclk` edge of fixed phase against `core_clk`. Each step restarts `tm_clk` an eighth of a `core_clk` cycle later than the one before. A read that answers OKAY must return `EVENT_COUNT`, and a read that answers ERROR must do so at once. In every partition the sweep ends at the first read that answers ERROR and covers the eight steps before it. A build with probes inside the design, kept out of the testbench, showed that in those eight steps the read reaches the register file in the cycle after the late `csr_ack`, so that its `csr_req` comes in the second cycle after it. The 72 steps add 12,306 `core_clk` cycles (11.6 us) to the run, which now ends at 20,479 cycles, and about 0.7 s of simulation on a loaded machine (1.0 s before, 1.7 s after). The design passes it and the other 11 runs. The testbench was also built with the comparison's `mutant_design.sv` of each row in place of the RTL, its `mutant_csa_top` renamed to `csa_top`, so that only the named partition carries the change. It fails the stall run with `BENCH FAIL late csr_ack step 85: partition 6 EVENT_COUNT: read 0xa5a6, expected 0x172` for m98_seed1 and `BENCH FAIL late csr_ack step 85: partition 4 EVENT_COUNT: read 0xa5a4, expected 0x17a` for m102_seed2, which is the value of `FLUSH_PERIOD` that timed out. Only one of the eight steps fails, as only some phases failed in the unit bench at 1.0 ns. The comparison over the stall run alone (`--only m98_seed1,m102_seed2 --tests +test=stall`) gives `COMPARE FAIL` for both, with `ahb_rdata` differing in that one valid read and `ahb_readyout` in 20 and 21 samples. The other 11 runs were not compared again, and sign-off's mutants check has not been run on this testbench.
 
 m16_seed2 ends the drain one core cycle after the egress register empties instead of two, when the drained flag of the port side has come back while the last update still waited there. The exit still needs the egress register and the FIFO empty in its own cycle and the drained flag in two, so no update is lost or repeated, and only the end of the switch, the owed credits and `SWITCH_BUSY` come one cycle earlier, for which the specification gives no cycle count (Mahaleb-CSA interface, Clock switch). The comparison finds no differing sample, since no testbench run holds an update in the egress register of u_port4 until its drained flag returns.
 
@@ -59,7 +61,8 @@ A testbench check of the register port's four-phase handshake (the acknowledge h
 and the read data held while the acknowledge is up) failed every run of m98_seed1 and m102_seed2 in RTL
 simulation and passed the design. It cannot stand in the bench, since sign-off's design check fails a bench
 that reaches inside the design, and sign-off simulates its mutants as one flattened netlist in which the
-register port's names are gone. Both stay listed as survivors.
+register port's names are gone. Both stay listed in `survivors.txt` until a sign-off draw confirms that the
+stall run catches them.
 
 ## Survivors of csa_port
 
