@@ -41,7 +41,7 @@ were reviewed the same way from the specification alone (third table).
    "2","With ``upd_valid`` masked from the request, the egress register never empties and the switch waits forever.","serious","Transfers go on until drained, masked only then.","testbench run test=switch (updates queued at the request), clock switch simulation"
    "3","A core reset alone zeroes the banks while the port sides keep buffered deltas and credits.","serious","``core_rst_n`` also resets every port side and its TM.","testbench run test=core_reset (core reset alone in mid-traffic)"
    "4","With ``fc_ready`` low, initialization overruns the record FIFO and level-0 records are lost.","serious","Clear a word only with room for both records, ``upd_ready`` after all entries.","testbench run test=core_reset (4,096 level-0 records after each core reset)"
-   "5","A late ``csr_ack`` after a time-out answers the next access with the wrong data.","serious","Partition marked stale until the late ack or a core reset.","testbench run test=stall (late ``csr_ack`` discarded, timed-out write)"
+   "5","A late ``csr_ack`` after a time-out answers the next access with the wrong data.","serious","Partition marked stale until the late ack or a core reset.","testbench run test=stall (late ``csr_ack`` discarded, timed-out write, and in every partition a read swept over the cycles around the late ``csr_ack`` that must return its own register)"
 
 .. csv-table:: Findings of the review of the reworked top and the chosen depth
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
