@@ -30,7 +30,7 @@ build/port_regs_gap/sim +port_half=0.5 +port_start=0.3
 
 ## Survivors
 
-Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw, and keeps that name when a later draw renumbers it. On the RTL of commit de30d52 the default draw catches 30 of 30 (2 proved equivalent) and 18 of 20 control mutants, and its survivors 90 and 98 are m90_seed1 and m98_seed1. The second draw catches 29 of 30 and 19 of 20, and its survivors 15 and 102 are m16_seed2 and m102_seed2. m19_seed1 and m22_seed2 no longer survive. m90_seed1 and m16_seed2 change nothing that the specification fixes. m98_seed1 and m102_seed2 are one fault, which the specification makes observable and the stall run now catches.
+Sign-off draws mutants of csa_top with its default seed and with `--seed 2`. Each survivor of those draws stands in `survivors.txt` under its number and draw, and keeps that name when a later draw renumbers it. On the RTL of commit de30d52 the default draw catches 30 of 30 (2 proved equivalent) and 18 of 20 control mutants, and its survivors 90 and 98 are m90_seed1 and m98_seed1. The second draw catches 29 of 30 and 19 of 20, and its survivors 15 and 102 are m16_seed2 and m102_seed2. m19_seed1 and m22_seed2 no longer survive. m90_seed1 and m16_seed2 change nothing that the specification fixes. m98_seed1 and m102_seed2 are one fault, which the specification makes observable and the stall run now catches. On the testbench of commit 8a5d3a5, whose stall run ends with the sweep below, sign-off's default draw catches 30 of 30 and 19 of 20, with survivor 90 (m90_seed1) alone, and the second draw 29 of 30 and 20 of 20, with survivor 15 (m16_seed2) alone.
 
 | Mutant | Change | Comparison | Verdict |
 |---|---|---|---|
@@ -47,7 +47,7 @@ m98_seed1 and m102_seed2 are one fault in two partitions, and the same one as po
 
 The fault shows in the next access, however. The acknowledge goes on toggling for about two `port_clk` cycles after the core side has dropped its request, and a request that reaches the core side in that time finds a stale acknowledge. It completes at once with the previous access's read data, and its own access runs only afterwards, so a read returns another register's value and a write is answered before it takes effect. The specification allows that request, since no request is outstanding once `csr_ack` has come (Register port of a partition). `port_regs_gap_tb.sv` shows this on csa_port_regs alone. It follows each acknowledge by the next request 0 to 7 `core_clk` cycles later, checks each read, and ends with `GAP PASS` or `GAP FAIL`. It was run with `port_clk` at the `core_clk` period and at 1.0 ns, each at 10 phases 0.1 ns apart. The design passed all 20 runs. The copy of m98_seed1 failed all 20, on 1 to 4 reads in each, always with the previous access's data. At the `core_clk` period only a request in the first cycle after `csr_ack` failed, and at 1.0 ns, as in line-locked mode, 4 of the 10 phases also failed one request in the second cycle. At the top an access reaches a partition many cycles after the last `csr_ack`, because each access crosses from `hclk` and back, except after a time-out. The late `csr_ack` clears `PORT_STALE[i]` on the next edge, and an access that reaches the register file then sends its `csr_req` in the second cycle after that `csr_ack`. In line-locked mode that is inside the window, and the read would return the value of the register that timed out, where the register map and the time-out row of Where requests meet give the register's own value.
 
-The stall run now ends with that test. It switches every partition to line-locked mode, and each step times out a read of `FLUSH_PERIOD` with `tm_clk` stopped, restarts `tm_clk` with a rising edge at a set time, and reads `EVENT_COUNT` from an `hclk` edge of fixed phase against `core_clk`. Each step restarts `tm_clk` an eighth of a `core_clk` cycle later than the one before. A read that answers OKAY must return `EVENT_COUNT`, and a read that answers ERROR must do so at once. In every partition the sweep ends at the first read that answers ERROR and covers the eight steps before it. A build with probes inside the design, kept out of the testbench, showed that in those eight steps the read reaches the register file in the cycle after the late `csr_ack`, so that its `csr_req` comes in the second cycle after it. The 72 steps add 12,306 `core_clk` cycles (11.6 us) to the run, which now ends at 20,479 cycles, and about 0.7 s of simulation on a loaded machine (1.0 s before, 1.7 s after). The design passes it and the other 11 runs. The testbench was also built with the comparison's `mutant_design.sv` of each row in place of the RTL, its `mutant_csa_top` renamed to `csa_top`, so that only the named partition carries the change. It fails the stall run with `BENCH FAIL late csr_ack step 85: partition 6 EVENT_COUNT: read 0xa5a6, expected 0x172` for m98_seed1 and `BENCH FAIL late csr_ack step 85: partition 4 EVENT_COUNT: read 0xa5a4, expected 0x17a` for m102_seed2, which is the value of `FLUSH_PERIOD` that timed out. Only one of the eight steps fails, as only some phases failed in the unit bench at 1.0 ns. The comparison over the stall run alone (`--only m98_seed1,m102_seed2 --tests +test=stall`) gives `COMPARE FAIL` for both, with `ahb_rdata` differing in that one valid read and `ahb_readyout` in 20 and 21 samples. The other 11 runs were not compared again, and sign-off's mutants check has not been run on this testbench.
+The stall run now ends with that test. It switches every partition to line-locked mode, and each step times out a read of `FLUSH_PERIOD` with `tm_clk` stopped, restarts `tm_clk` with a rising edge at a set time, and reads `EVENT_COUNT` from an `hclk` edge of fixed phase against `core_clk`. Each step restarts `tm_clk` an eighth of a `core_clk` cycle later than the one before. A read that answers OKAY must return `EVENT_COUNT`, and a read that answers ERROR must do so at once. In every partition the sweep ends at the first read that answers ERROR and covers the eight steps before it. A build with probes inside the design, kept out of the testbench, showed that in those eight steps the read reaches the register file in the cycle after the late `csr_ack`, so that its `csr_req` comes in the second cycle after it. The 72 steps add 12,306 `core_clk` cycles (11.6 us) to the run, which now ends at 20,479 cycles, and about 0.7 s of simulation on a loaded machine (1.0 s before, 1.7 s after). The design passes it and the other 11 runs. The testbench was also built with the comparison's `mutant_design.sv` of each row in place of the RTL, its `mutant_csa_top` renamed to `csa_top`, so that only the named partition carries the change. It fails the stall run with `BENCH FAIL late csr_ack step 85: partition 6 EVENT_COUNT: read 0xa5a6, expected 0x172` for m98_seed1 and `BENCH FAIL late csr_ack step 85: partition 4 EVENT_COUNT: read 0xa5a4, expected 0x17a` for m102_seed2, which is the value of `FLUSH_PERIOD` that timed out. Only one of the eight steps fails, as only some phases failed in the unit bench at 1.0 ns. The comparison over the stall run alone (`--only m98_seed1,m102_seed2 --tests +test=stall`) gives `COMPARE FAIL` for both, with `ahb_rdata` differing in that one valid read and `ahb_readyout` in 20 and 21 samples. The other 11 runs were not compared again. Sign-off's mutants check on this testbench catches both, as given above.
 
 m16_seed2 ends the drain one core cycle after the egress register empties instead of two, when the drained flag of the port side has come back while the last update still waited there. The exit still needs the egress register and the FIFO empty in its own cycle and the drained flag in two, so no update is lost or repeated, and only the end of the switch, the owed credits and `SWITCH_BUSY` come one cycle earlier, for which the specification gives no cycle count (Mahaleb-CSA interface, Clock switch). The comparison finds no differing sample, since no testbench run holds an update in the egress register of u_port4 until its drained flag returns.
 
@@ -61,25 +61,25 @@ A testbench check of the register port's four-phase handshake (the acknowledge h
 and the read data held while the acknowledge is up) failed every run of m98_seed1 and m102_seed2 in RTL
 simulation and passed the design. It cannot stand in the bench, since sign-off's design check fails a bench
 that reaches inside the design, and sign-off simulates its mutants as one flattened netlist in which the
-register port's names are gone. Both stay listed in `survivors.txt` until a sign-off draw confirms that the
-stall run catches them.
+register port's names are gone. The stall run's sweep catches both at the ports instead, and both rows stay
+in `survivors.txt` as a record of the fault.
 
 ## Survivors of csa_port
 
-Sign-off draws mutants of csa_port with its default seed and with `--seed 2`. The partition is tested where it stands in the top's testbench, so each mutant changes all eight copies, and `survivors_port.txt` lists each survivor under its number and draw. Its rows name the line that holds the changed text, which for port_m9_seed2, port_m23_seed2 and port_m108_seed2 is near, not at, the line in sign-off's report. Where sign-off changes a single bit of a generate loop, the row limits the change to that entry or lane with `?:`. The comparison ran over the 12 runs of `designs/csa_port.json` before the testbench changes below. On the RTL of commit de30d52 the default draw catches 26 of 30 and 19 of 20 control mutants and sets one aside (a clock gate's test pin). Its survivors are 5 (port_m21_seed1), 10 (port_m9_seed1), 18 (port_m18_seed1), 22 (port_m4_seed1, which sign-off reports at the reset branch on line 74) and 102 (port_m102_seed1, entry 22 as in the row). The second draw catches 29 of 30 and 19 of 20, and its survivors are 10 (port_m9_seed2) and 97 (port_m97_seed2). No survivor of either draw is a new fault.
+Sign-off draws mutants of csa_port with its default seed and with `--seed 2`. The partition is tested where it stands in the top's testbench, so each mutant changes all eight copies, and `survivors_port.txt` lists each survivor under its number and draw. Its rows name the line that holds the changed text, which for port_m9_seed2, port_m23_seed2 and port_m108_seed2 is near, not at, the line in sign-off's report. Where sign-off changes a single bit of a generate loop, the row limits the change to that entry or lane with `?:`. The comparison ran over the 12 runs of `designs/csa_port.json` before the testbench changes below. On the RTL of commit de30d52 the default draw catches 26 of 30 and 19 of 20 control mutants and sets one aside (a clock gate's test pin). Its survivors are 5 (port_m21_seed1), 10 (port_m9_seed1), 18 (port_m18_seed1), 22 (port_m4_seed1, which sign-off reports at the reset branch on line 74) and 102 (port_m102_seed1, entry 22 as in the row). The second draw catches 29 of 30 and 19 of 20, and its survivors are 10 (port_m9_seed2) and 97 (port_m97_seed2). No survivor of either draw is a new fault. On the testbench of commit 8a5d3a5 the stall run's sweep also catches port_m21_seed1 and port_m97_seed2: the default draw catches 27 of 30 and 19 of 20 (survivors 10, 18, 22 and 102), and the second draw 29 of 30 and 20 of 20 (survivor 10).
 
 | Mutant | Change | Comparison | Verdict |
 |---|---|---|---|
 | port_m4_seed1 | `csa_port_regs.sv:78`, bit 27 of the reset value of `rdata_q` inverted | `csr_rdata` differs in every run, in no valid sample | free by the specification |
 | port_m9_seed1 | `csa_clk_switch.sv:29`, `tm_enable_q` stuck at 0 in `!select && !tm_enable_q` | no output differs in 12 runs | not observable |
 | port_m18_seed1 | `csa_coalesce.sv:398`, `risk[1]` stuck at 1 in `add_fold_q[0] && risk[1]` | credits and updates move in 9 runs, none in the workload | timing only, free |
-| port_m21_seed1 | `csa_port_regs.sv:179`, `!request_port` stuck at 1 | `csr_rdata` differs in every run, in no valid sample | observable, no test, as m98_seed1 |
+| port_m21_seed1 | `csa_port_regs.sv:179`, `!request_port` stuck at 1 | `csr_rdata` differs in every run, in no valid sample | caught by the stall run, as m98_seed1 |
 | port_m102_seed1 | `csa_coalesce.sv:417`, `advance` stuck at 1 in the write enable of entry 22 | no output differs in 12 runs | not observable |
 | port_m9_seed2 | `csa_sync.sv:12`, `u_port_alive_sync.stage2_q` stuck at 1 | `upd_valid` pulses after every core reset, in 12 runs | observable at the partition only |
 | port_m23_seed2 | `csa_coalesce.sv:437`, `add_fold_q[k] && overflow[1-k]` stuck at 0 for k = 0 | no output differs in 12 runs | observable, testbench extended |
 | port_m24_seed2 | `csa_coalesce.sv:370`, hold value of `add_fold_q[1]` inverted while Match stalls | no output differs in 12 runs | observable, testbench extended |
 | port_m27_seed2 | `csa_coalesce.sv:134`, bit 0 of `queue_count` stuck at 1 in the stall sum | credits and updates move in 11 runs, none in the workload | observable, testbench extended |
-| port_m97_seed2 | `csa_port_regs.sv:179`, `request_port` stuck at 0 in `!request_port` | as port_m21_seed1 | observable, no test, as m98_seed1 |
+| port_m97_seed2 | `csa_port_regs.sv:179`, `request_port` stuck at 0 in `!request_port` | as port_m21_seed1 | caught by the stall run, as m98_seed1 |
 | port_m108_seed2 | `csa_switch_ctrl.sv:67`, the end condition of the switch stuck at 1 for `pending_q` | credits and updates move after switches in the switch and random runs | observable, testbench extended |
 
 The mutant shadow takes its inputs from the design, so once a mutant returns a credit at another cycle the testbench's beats no longer follow its credits. Counts of updates after that point show where the outputs part, not a fault of their own.
