@@ -43,6 +43,12 @@ run_test() {
   start=$(date +%s)
   timeout 1200 vvp -n "$out/$name.vvp" "$@" 2>&1 | grep --line-buffered -v 'VCD info' | tee "$out/$name.log"
   seconds=$(( $(date +%s) - start ))
+  # Icarus reports a failed assertion of the RTL as an ERROR line and runs on, so count those as failures
+  if grep -q '^ERROR:' "$out/$name.log"; then
+    grep '^ERROR:' "$out/$name.log" | head -5
+    echo "SIM FAIL: $name, $(grep -c '^ERROR:' "$out/$name.log") assertion or run-time errors"
+    return 1
+  fi
   if grep -q "^$name PASS" "$out/$name.log" && ! grep -q "^$name FAIL" "$out/$name.log"; then
     echo "SIM PASS: $name in $seconds s"
     return 0

@@ -147,27 +147,30 @@ Open, each with its figure in `signoff/pending`:
 - A flush written while one runs starts the walk again in the coalescing buffer, so the flush ends later;
   the interface now says so. No testbench run writes a flush while one runs.
 
-- Mutants: on the RTL of commit `de30d52` the default draw of the top's mutants catches 30 of 30 (2 proved
-  equivalent) and 18 of 20 control mutants, and the second draw (`--seed 2`) 29 of 30 and 19 of 20. The four
-  survivors are three faults, each run beside the design over the 12 bench runs with every output port compared
-  at every clock edge (`make mutant-compare`, tests/mutant_compare). Survivor 90 (default draw) needs a second
-  request toward a partition while one waits, which the top never sends. Survivor 15 (second draw) ends a clock
-  switch's drain one core cycle earlier, which the specification leaves free. Survivors 98 and 102 are one fault
-  that makes the port side repeat a register access while the request is up. They change `ahb_rdata` only
-  outside valid read samples in the bench runs, but a request in the first two cycles after `csr_ack` can get the
-  previous access's data, which the specification does not allow. At the top only an access right after a late
-  `csr_ack` in line-locked mode can meet that window, and no run aims at it, so a better test is owed. All
-  three stay listed as misses.
-- The partition's mutants on `de30d52` (default draw 26 of 30 and 19 of 20 with one set aside, second draw 29 of
-  30 and 19 of 20) leave 7 survivors, all faults that were compared at the partition's ports before
-  (`make mutant-compare-port`; arguments in tests/mutant_compare). Four earlier survivors gained testbench
-  checks and are caught: port_m108_seed2 (a switch toward a stopped `tm_clk` must keep `SWITCH_BUSY` at 1),
-  port_m23_seed2 and port_m24_seed2 (the limits run folds past the 29-bit range in both lanes, also while Match
-  stalls), and port_m27_seed2 (paired misses at half hits in the workload run, which first showed the design at
-  1.78 events per `port_clk` cycle, run record rtl-paired-misses). port_m9_seed2 (`upd_valid` falling without a
-  transfer after a core reset) shows only at the partition's own ports. port_m21_seed1 and port_m97_seed2 are
-  the register-port fault above. The others change no output, or only cycles or values that the
-  specification leaves free.
+- Mutants: on the RTL of commit `de30d52` and the testbench of commit `8a5d3a5`, the default draw of the top's
+  mutants catches 30 of 30 (2 proved equivalent) and 19 of 20 control mutants, and the second draw
+  (`--seed 2`) 29 of 30 and 20 of 20. The two survivors were each run beside the design over the 12 bench runs
+  with every output port compared at every clock edge (`make mutant-compare`, tests/mutant_compare). Survivor
+  90 (default draw) needs a second request toward a partition while one waits, which the top never sends.
+  Survivor 15 (second draw) ends a clock switch's drain one core cycle earlier, which the specification leaves
+  free. Both stay listed as misses. The register-port fault that survived the earlier testbench (a request
+  in the first two cycles after `csr_ack` got the previous access's data) is now caught by the stall run,
+  which sweeps a read over the cycles around a late `csr_ack` in every partition.
+- The partition's mutants on the same RTL and testbench (default draw 27 of 30 and 19 of 20 with one set
+  aside, second draw 29 of 30 and 20 of 20) leave 5 survivors, all faults that were compared at the
+  partition's ports before (`make mutant-compare-port`; arguments in tests/mutant_compare). Earlier survivors
+  that gained testbench checks and are caught: port_m108_seed2 (a switch toward a stopped `tm_clk` must keep
+  `SWITCH_BUSY` at 1), port_m23_seed2 and port_m24_seed2 (the limits run folds past the 29-bit range in both
+  lanes, also while Match stalls), port_m27_seed2 (paired misses at half hits in the workload run, which first
+  showed the design at 1.78 events per `port_clk` cycle, run record rtl-paired-misses), and port_m21_seed1 and
+  port_m97_seed2 (the register-port fault above). port_m9_seed2 (`upd_valid` falling without a transfer after a
+  core reset) shows only at the partition's own ports. The others change no output, or only cycles or values
+  that the specification leaves free.
+- The RTL assertion in the egress that the bypass and skid registers hold in line-locked mode compares the
+  bypass data register with `==`. In a four-state simulator (Icarus) it fails in every cycle of a partition
+  that enters line-locked mode before that register has ever loaded, since the register has no reset and
+  reads unknown. Verilator, which the bench and sign-off use, has no unknown values, so no bench run shows it.
+  The comparison should use `===`; the RTL was left as signed off.
 - The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2, and
   routing moves the leaves against the placement estimate; the ECO stage's trims correct only by the steps
   that a threshold-voltage swap gives.
