@@ -169,8 +169,10 @@ Open, each with its figure in `signoff/pending`:
 - The RTL assertion in the egress that the bypass and skid registers hold in line-locked mode compares the
   bypass data register with `==`. In a four-state simulator (Icarus) it fails in every cycle of a partition
   that enters line-locked mode before that register has ever loaded, since the register has no reset and
-  reads unknown. Verilator, which the bench and sign-off use, has no unknown values, so no bench run shows it.
-  The comparison should use `===`; the RTL was left as signed off.
+  reads unknown. A short scratch bench that switched a partition before its first update showed it. Verilator,
+  which the bench and sign-off use, has no unknown values, and the project's Icarus simulations (which now fail
+  on an assertion error) load updates before they switch, so none of them shows it. The comparison should use
+  `===`. The RTL was left as built and signed off.
 - The top's register trees are balanced with a delay chain per early branch in steps of one BUFx2, and
   routing moves the leaves against the placement estimate; the ECO stage's trims correct only by the steps
   that a threshold-voltage swap gives.
