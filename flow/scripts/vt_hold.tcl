@@ -116,6 +116,39 @@ proc path_cells {path_end {direction slower}} {
   return $cells
 }
 
+# List the tree's delay buffers on a register's clock, from the register up
+proc capture_delays {inst} {
+  set found {}
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match clkdelay_* [$driver getName]]} {
+      lappend found $driver
+    }
+    set next [$driver findITerm A]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm CLK]
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net [$next getNet]
+  }
+  return $found
+}
+
 # Find the hold paths under the margin, several a endpoint
 proc hold_paths {margin} {
   return [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 4 \
@@ -238,17 +271,17 @@ switch $step {
     }
     set before [worst_slack -max]
     set swaps {}
-    set unrepaired {}
-    set endpoints {}
+    # Keep each endpoint's pin, and take its worst path over every path group
+    # Without -sort_by_slack the first path returned is that of the endpoint's first group, which for the
+    # register file's read data is a met path of another clock, so the misses behind it were never swapped.
+    set endpoints [dict create]
     foreach path_end [setup_paths $vt_setup_margin_ps] {
-      set endpoint [get_full_name [get_property $path_end endpoint]]
-      if {$endpoint ni $endpoints} {
-        lappend endpoints $endpoint
-      }
+      set pin [get_property $path_end endpoint]
+      dict set endpoints [get_full_name $pin] $pin
     }
-    foreach endpoint $endpoints {
+    dict for {endpoint pin} $endpoints {
       while {1} {
-        set worst [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+        set worst [lindex [find_timing_paths -path_delay max -to $pin -sort_by_slack -group_path_count 1] 0]
         if {$worst eq "" || [get_property $worst slack] >= $vt_setup_margin_ps} {
           break
         }
@@ -262,7 +295,6 @@ switch $step {
           }
         }
         if {$best eq "" || [llength $swaps] >= $vt_max_swaps} {
-          lappend unrepaired [format "%s %.2f" $endpoint [get_property $worst slack]]
           break
         }
         set inst [[ord::get_db_block] findInst $best]
@@ -293,10 +325,17 @@ switch $step {
       puts $channel [join $swap " "]
     }
     close $channel
+    set left [dict create]
+    foreach path_end [setup_paths $vt_setup_margin_ps] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {![dict exists $left $name]} {
+        dict set left $name [get_property $path_end slack]
+      }
+    }
     puts [format "VT setup: %s %s, %d swaps, worst setup %.2f ps before and %.2f ps after, %d endpoints left under the margin" \
-      $mode $corner [llength $swaps] $before [worst_slack -max] [llength $unrepaired]]
-    foreach line $unrepaired {
-      puts "VT setup: left under the margin: $line"
+      $mode $corner [llength $swaps] $before [worst_slack -max] [dict size $left]]
+    dict for {name slack} $left {
+      puts [format "VT setup: left under the margin: %s %.2f" $name $slack]
     }
     write_stage $::env(FLOW_TO)
   }
@@ -344,18 +383,16 @@ switch $step {
     }
     set before [worst_slack -min]
     set swaps {}
-    set unrepaired {}
     set paths [hold_paths $vt_hold_margin_ps]
-    set endpoints {}
+    # Keep each endpoint's pin, and take its worst path over every path group
+    set endpoints [dict create]
     foreach path_end $paths {
-      set endpoint [get_full_name [get_property $path_end endpoint]]
-      if {$endpoint ni $endpoints} {
-        lappend endpoints $endpoint
-      }
+      set pin [get_property $path_end endpoint]
+      dict set endpoints [get_full_name $pin] $pin
     }
-    foreach endpoint $endpoints {
+    dict for {endpoint pin} $endpoints {
       while {1} {
-        set worst [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+        set worst [lindex [find_timing_paths -path_delay min -to $pin -sort_by_slack -group_path_count 1] 0]
         if {$worst eq "" || [get_property $worst slack] >= $vt_hold_margin_ps} {
           break
         }
@@ -369,7 +406,6 @@ switch $step {
           }
         }
         if {$best eq "" || [llength $swaps] >= $vt_max_swaps} {
-          lappend unrepaired [format "%s %.2f" $endpoint [get_property $worst slack]]
           break
         }
         set inst [[ord::get_db_block] findInst $best]
@@ -381,6 +417,38 @@ switch $step {
         lappend swaps [list $best $from $to $endpoint]
         puts [format "VT hold: %s %s -> %s for %s, slack %.2f ps before" $best $from $to $endpoint \
           [get_property $worst slack]]
+      }
+    }
+
+    # Speed up the tree's delay buffers above the registers still under the margin
+    # A shift path whose data cells are all RVT has no slower swap (the register file's thresholds, loaded
+    # from the AHB bridge's write data through one NOR2). The tree's delay buffers above the capturing
+    # registers swap to a faster threshold voltage without new wires and clock those registers earlier. Each
+    # round moves every such buffer one step, and the ECO's later sessions time the functional modes again.
+    for {set round 0} {$round < 2} {incr round} {
+      set buffers [dict create]
+      foreach path_end [hold_paths $vt_hold_margin_ps] {
+        set inst [sta::sta_to_db_inst [[get_property $path_end endpoint] instance]]
+        foreach buffer [capture_delays $inst] {
+          dict set buffers [$buffer getName] $buffer
+        }
+      }
+      set moved 0
+      dict for {name buffer} $buffers {
+        set from [[$buffer getMaster] getName]
+        set to [faster_master $from]
+        if {$to eq ""} {
+          continue
+        }
+        $buffer setDoNotTouch 0
+        replace_cell $name $to
+        $buffer setDoNotTouch 1
+        lappend swaps [list $name $from $to tree]
+        incr moved
+        puts [format "VT hold: tree delay buffer %s %s -> %s, worst hold %.2f ps after" $name $from $to [worst_slack -min]]
+      }
+      if {$moved == 0} {
+        break
       }
     }
 
@@ -400,10 +468,17 @@ switch $step {
       puts $channel [join $swap " "]
     }
     close $channel
+    set left [dict create]
+    foreach path_end [hold_paths $vt_hold_margin_ps] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {![dict exists $left $name]} {
+        dict set left $name [get_property $path_end slack]
+      }
+    }
     puts [format "VT hold: %s %s, %d swaps, worst hold %.2f ps before and %.2f ps after, %d endpoints left under the margin" \
-      $mode $corner [llength $swaps] $before [worst_slack -min] [llength $unrepaired]]
-    foreach line $unrepaired {
-      puts "VT hold: left under the margin: $line"
+      $mode $corner [llength $swaps] $before [worst_slack -min] [dict size $left]]
+    dict for {name slack} $left {
+      puts [format "VT hold: left under the margin: %s %.2f" $name $slack]
     }
     write_stage $::env(FLOW_TO)
   }
