@@ -150,13 +150,13 @@ module csa_port_egress
   end
 
   // Check that the bypass and skid registers hold while the line mode is set, so the
-  // deselected input of the upd_* select is quasi-static; this stands behind that
-  // path's crossing entry and its max-delay bound
+  // deselected input of the upd_* select is quasi-static, by case equality since the bypass register has
+  // no reset; this stands behind that path's crossing entry and its max-delay bound
   always @(posedge port_clk) begin
     port_line_mode_q <= port_line_mode;
     bypass_data_last_q <= bypass_data_q;
     if (port_rst_n && port_reset_seen && port_line_mode && port_line_mode_q) begin
-      assert (!bypass_valid_q && !skid_valid_q && bypass_data_q == bypass_data_last_q);
+      assert (!bypass_valid_q && !skid_valid_q && bypass_data_q === bypass_data_last_q);
     end
   end
 

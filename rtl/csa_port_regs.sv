@@ -183,8 +183,8 @@ module csa_port_regs
   end
 
   // Check that the held access stays steady while the request is up, and the
-  // read data while the acknowledge is up; these stand behind the false hold
-  // paths from the handshake registers
+  // read data while the acknowledge is up, by case equality since the held write data may be unknown in a
+  // read; these stand behind the false hold paths from the handshake registers
   logic [22:0] hold_last_q;
   logic [31:0] port_rdata_last_q;
   logic        port_ack_last_q;
@@ -209,7 +209,7 @@ module csa_port_regs
   always @(posedge core_clk) begin
     hold_last_q <= {hold_write_q, hold_addr_q, hold_wdata_q};
     if (core_rst_n && core_reset_seen && request_q) begin
-      assert ({hold_write_q, hold_addr_q, hold_wdata_q} == hold_last_q);
+      assert ({hold_write_q, hold_addr_q, hold_wdata_q} === hold_last_q);
     end
   end
 
@@ -217,7 +217,7 @@ module csa_port_regs
     port_rdata_last_q <= port_rdata_q;
     port_ack_last_q <= port_ack_q;
     if (port_rst_n && port_reset_seen && port_ack_q && port_ack_last_q) begin
-      assert (port_rdata_q == port_rdata_last_q);
+      assert (port_rdata_q === port_rdata_last_q);
     end
   end
 

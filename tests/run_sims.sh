@@ -63,6 +63,8 @@ run_test() {
 #   clock_switch +fault=lost_event (one beat dropped at the TM but counted)
 #   latency +late_flit=20 (fc_ready low for 20 cycles)
 #   four_state +fault=x (one upd_valid forced unknown)
+#   bringup has no fault switch; on the RTL of commit cecf670, whose hold assertions compared with ==, it
+#   ended in 14,404 assertion errors (14,308 from csa_port_egress and 96 from csa_port_regs)
 if [ $# -gt 0 ]; then
   run_test "$@"
   exit $?
@@ -70,7 +72,7 @@ fi
 
 # Run every test
 failed=0
-for name in clock_switch latency four_state; do
+for name in clock_switch latency four_state bringup; do
   run_test $name || failed=1
 done
 if [ $failed -ne 0 ]; then
