@@ -40,3 +40,5 @@ rtl-flush-status,2026-12-28,csa_port,synthesis in the flow (de30d52; before: 203
 port-r8,2026-12-28,csa_port,make signoff in a fresh clone on de30d52 (SIGNOFF FAIL: clock slew 7 pins at TT; 3 M5 spacing errors beside the wide clock distribution; record),+35.0 (sign-off SS),0 (sign-off),+5.7 (sign-off FF),0,3 (sign-off routing: M5 spacing after the ECO),3420.8,21633
 port-r9,2026-12-28,csa_port,clock tree to sign-off on the placement of port-r8 with the leaf slew bound and the ECO's reroute of the wide clock nets,+10.8 (sign-off SS),0 (sign-off),+7.1 (sign-off FF),0,0 (sign-off routing and DRC on 36 windows; 0 router markers),3422.7,21655
 top-r8,2026-12-28,csa_top,make signoff on de30d52 with port-r8 views; route to sign-off by hand after the recipe stopped (SIGNOFF FAIL: levels on port-r8; record; slack open only on four tool: rows),+6.5 (sign-off SS),0 (sign-off),+5.2 at FF in fabric-locked mode; +2.1 in scan shift at FF (sign-off),0,0 (sign-off DRC; 0 router markers),9373.2,63321
+signoff-clean-2,2026-12-29,csa_port,make signoff in a fresh clone of c6afbcc on de30d52: every stage to sign-off (SIGNOFF PASS; final database equal to port-r9's),+10.8 (sign-off SS),0 (sign-off),+7.1 (sign-off FF),0,0 (sign-off routing and DRC; 0 router markers),3422.7,21655
+top-r9,2026-12-29,csa_top,make signoff on de30d52 with the views of signoff-clean-2; ECO again after cecf670 (SIGNOFF OPEN: slack open only on four tool: rows; clock report over on T1 flops),+3.6 (sign-off SS),0 (sign-off),+3.5 at FF in fabric-locked mode; +4.1 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),9368.5,63228
