@@ -59,39 +59,39 @@ short wire from its pin.
 Results
 -------
 
-The figures below come from the run top-r7-eco with port-r6, flow of commit 75ab7f9. A figure marked
-(over) exceeds its limit.
+The figures below come from the run top-r10 with port-r10, commit 68c3e75. A figure marked (over)
+exceeds its limit.
 
 .. table:: Worst figures
 
-   ======================== ========== ============= ========== ========
+   ======================== ========== ============= ========== =======
    Figure                   Worst (ps) Where         Limit (ps) Over
-   ======================== ========== ============= ========== ========
-   Worst pair               63.2       u_port4 at SS 100        0 of 16
-   Output offset            7.3        u_port4 at FF 10         0 of 16
-   T1 offset                31.2       u_port2 at SS 15         10 of 16
-   Partition skew           52.4       u_port6 at SS 80         0 of 16
-   ``core_clk`` pin latency 188.1      SS            200        0 of 2
-   ``core_clk`` pin spread  2.9        SS            15         0 of 2
-   ``tm_clk`` pin latency   183.4      SS            200        0 of 2
-   ``tm_clk`` pin spread    0.7        FF            15         0 of 2
-   ``scan_clk`` pin latency 188.2      SS            200        0 of 2
-   ``scan_clk`` pin spread  3.2        SS            15         0 of 2
-   ======================== ========== ============= ========== ========
+   ======================== ========== ============= ========== =======
+   Worst pair               62.2       u_port1 at SS 100        0 of 16
+   Output offset            4.4        u_port5 at FF 10         0 of 16
+   T1 offset                22.5       u_port4 at SS 15         8 of 16
+   Partition skew           51.5       u_port6 at SS 80         0 of 16
+   ``core_clk`` pin latency 188.8      SS            200        0 of 2
+   ``core_clk`` pin spread  3.4        SS            15         0 of 2
+   ``tm_clk`` pin latency   186.8      SS            200        0 of 2
+   ``tm_clk`` pin spread    2.8        SS            15         0 of 2
+   ``scan_clk`` pin latency 187.1      SS            200        0 of 2
+   ``scan_clk`` pin spread  2.8        FF            15         0 of 2
+   ======================== ========== ============= ========== =======
 
 .. table:: Fabric-locked mode at SS (ps)
 
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
    Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
-   u_port0   394.8 5.5           23.5 (over) -17.7       29.5        62.4         62.4       52.3
-   u_port1   394.7 5.5           19.9 (over) -19.2       24.8        60.7         60.7       52.4
-   u_port2   395.4 5.5           31.2 (over) -22.1       20.3        62.1         62.1       52.3
-   u_port3   395.3 5.5           22.4 (over) -16.4       32.0        62.8         62.8       52.4
-   u_port4   398.2 5.5           26.2 (over) -21.7       22.5        63.2         63.2       52.3
-   u_port5   398.1 5.5           18.3 (over) -8.4        33.6        47.8         47.8       52.4
-   u_port6   395.3 5.5           15.2 (over) -15.2       31.8        54.9         54.9       52.4
-   u_port7   395.4 5.5           15.2 (over) -9.4        35.5        54.4         54.4       52.3
+   u_port0   395.3 4.0           21.6 (over) -15.7       30.0        61.3         61.3       51.5
+   u_port1   395.3 4.0           21.2 (over) -19.9       21.5        62.2         62.2       51.5
+   u_port2   396.1 4.0           19.7 (over) -19.1       22.2        60.7         60.7       51.5
+   u_port3   396.1 4.0           15.7 (over) -9.5        36.0        56.4         56.4       51.5
+   u_port4   398.8 4.0           22.5 (over) -18.1       24.0        61.0         61.0       51.5
+   u_port5   399.3 4.0           17.7 (over) -13.3       28.0        57.8         57.8       51.5
+   u_port6   396.9 4.0           4.4         -2.4        41.2        44.2         44.2       51.5
+   u_port7   396.8 4.0           18.4 (over) -12.1       32.3        59.1         59.1       51.4
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 .. table:: Fabric-locked mode at FF (ps)
@@ -99,14 +99,14 @@ The figures below come from the run top-r7-eco with port-r6, flow of commit 75ab
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
    Partition Mean  Output offset T1 offset   Mean offset Launch late Capture late Worst pair Partition skew
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
-   u_port0   270.6 7.3           16.0 (over) 9.8         42.7        19.8         42.7       39.4
-   u_port1   270.5 7.3           12.4        4.7         35.2        23.6         35.2       39.4
-   u_port2   271.1 7.3           6.8         -1.9        28.0        29.5         29.5       39.4
-   u_port3   271.0 7.3           7.6         1.3         35.4        30.8         35.4       39.4
-   u_port4   272.8 7.3           7.5         -0.4        30.6        28.8         30.6       39.4
-   u_port5   272.7 7.3           12.2        6.9         37.0        21.1         37.0       39.4
-   u_port6   270.4 7.3           10.9        5.9         38.8        21.8         38.8       39.4
-   u_port7   270.4 7.3           15.2 (over) 11.1        42.2        19.1         42.2       39.4
+   u_port0   270.4 4.4           15.3 (over) 9.0         40.8        18.9         40.8       37.4
+   u_port1   270.4 4.4           12.1        4.6         33.2        21.5         33.2       37.4
+   u_port2   270.8 4.4           8.2         -1.3        27.7        27.4         27.7       37.4
+   u_port3   270.8 4.4           11.2        5.5         37.3        24.2         37.3       37.4
+   u_port4   272.6 4.4           9.8         0.7         30.2        26.2         30.2       37.4
+   u_port5   273.1 4.4           12.1        3.2         32.4        24.8         32.4       37.4
+   u_port6   270.9 4.4           14.9        10.5        41.0        16.1         41.0       37.4
+   u_port7   270.8 4.4           13.5        9.2         39.6        19.4         39.6       37.4
    ========= ===== ============= =========== =========== =========== ============ ========== ==============
 
 Each partition has 84 output registers, 88 launch registers, 43 capture flops and 129 T1 flops.
@@ -116,12 +116,12 @@ Each partition has 84 output registers, 88 launch registers, 43 capture flops an
    ============ ====== ================ =============== ======
    Clock        Corner Shortest latency Longest latency Spread
    ============ ====== ================ =============== ======
-   ``core_clk`` SS     185.1            188.1           2.9
-   ``core_clk`` FF     131.5            133.9           2.2
-   ``tm_clk``   SS     182.7            183.4           0.6
-   ``tm_clk``   FF     129.2            130.0           0.7
-   ``scan_clk`` SS     184.8            188.2           3.2
-   ``scan_clk`` FF     131.1            133.4           2.2
+   ``core_clk`` SS     185.3            188.8           3.4
+   ``core_clk`` FF     131.9            134.4           2.4
+   ``tm_clk``   SS     183.8            186.8           2.8
+   ``tm_clk``   FF     130.4            132.7           2.2
+   ``scan_clk`` SS     184.3            187.1           2.6
+   ``scan_clk`` FF     130.0            133.1           2.8
    ============ ====== ================ =============== ======
 
 Regenerating this page
@@ -133,6 +133,6 @@ is written again on every run that names it. You regenerate it from the reposito
 ::
 
    make flat-timing
-   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'run top-r7-eco with port-r6, flow of commit 75ab7f9'
+   python3 tests/clock_report/clock_report.py --page doc/skew_report.rst --run 'run top-r10 with port-r10, commit 68c3e75'
 
 The script exits nonzero when any figure is over its limit, and writes the page all the same.

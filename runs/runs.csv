@@ -42,3 +42,5 @@ port-r9,2026-12-28,csa_port,clock tree to sign-off on the placement of port-r8 w
 top-r8,2026-12-28,csa_top,make signoff on de30d52 with port-r8 views; route to sign-off by hand after the recipe stopped (SIGNOFF FAIL: levels on port-r8; record; slack open only on four tool: rows),+6.5 (sign-off SS),0 (sign-off),+5.2 at FF in fabric-locked mode; +2.1 in scan shift at FF (sign-off),0,0 (sign-off DRC; 0 router markers),9373.2,63321
 signoff-clean-2,2026-12-29,csa_port,make signoff in a fresh clone of c6afbcc on de30d52: every stage to sign-off (SIGNOFF PASS; final database equal to port-r9's),+10.8 (sign-off SS),0 (sign-off),+7.1 (sign-off FF),0,0 (sign-off routing and DRC; 0 router markers),3422.7,21655
 top-r9,2026-12-29,csa_top,make signoff on de30d52 with the views of signoff-clean-2; ECO again after cecf670 (SIGNOFF OPEN: slack open only on four tool: rows; clock report over on T1 flops),+3.6 (sign-off SS),0 (sign-off),+3.5 at FF in fabric-locked mode; +4.1 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),9368.5,63228
+port-r10,2026-12-29,csa_port,make signoff in a fresh clone of 68c3e75: every stage to sign-off (SIGNOFF PASS; every database equal to port-r9's),+10.8 (sign-off SS),0 (sign-off),+7.1 (sign-off FF),0,0 (sign-off routing and DRC; 0 router markers),3422.7,21655
+top-r10,2026-12-29,csa_top,make signoff on 68c3e75 with the views of port-r10 (SIGNOFF OPEN: slack open only on four tool: rows; clock report over on T1 flops; every database equal to top-r9's),+3.6 (sign-off SS),0 (sign-off),+3.5 at FF in fabric-locked mode; +4.1 in scan shift at FF (sign-off),0,0 (sign-off DRC on 231 windows; 0 router markers),9368.5,63228

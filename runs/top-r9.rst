@@ -78,7 +78,7 @@ Run after the sign-off by the rest of the recipe, in the same clone:
   ``core_clk`` and 456.1 ps from ``tm_clk`` (line-locked) at SS, skew across the hierarchy 94.7 ps at SS,
   output registers within 4.4 ps of their partition's mean, skew inside a partition 51.5 ps, output registers
   to capture flops at most 62.2 ps. T1 flops up to 22.5 ps from their partition's mean at SS (u_port4), 8 of
-  16 pairs over 15 ps, all at SS. FAIL on that figure.
+  16 pairs over 15 ps (seven partitions at SS, u_port0 at FF with 15.3 ps). FAIL on that figure.
 - IR sum: VDD 1.432%, VSS 1.247% for both levels against 3%. PASS.
 - Clock-switch, latency and four-state simulations: PASS. Scan shift simulation of the routed top: 18 chains,
   PASS (1,973 s).
